@@ -1,0 +1,757 @@
+Sparse accumulate engine: specification
+=======================================
+
+The sparse accumulate engine (``sae``) takes index and value pairs from the
+NIC's receive pipeline and adds each value into an FP32 accumulator line. Four
+banks hold 32 lines each. An update whose line is not held leaves the block as
+an update record, and the NIC's memory agent applies it to memory. The agent
+also decides which lines the banks hold, by filling lines into them and taking
+evictions back. The block is one flat level in ASAP7 at 800 MHz, of about
+50,000 cells and 12 SRAM macros.
+
+Everything that can be seen at the ports and registers, including the reset
+behaviour, the summation order, the mapping and the memory agent's rules, is
+given in *Sparse accumulate engine: interface* (the interface document). This
+specification explains how the block is built to meet it.
+
+Data flow
+---------
+
+Pairs flow from the west edge toward the banks on the south edge::
+
+   rx_* -> ingress -> window -> sort -> combine -> queue -> map
+                                                            |
+                                 lanes x4 -> arbiter and crossbar -> banks x4
+                                                                      |
+                                                  memory port <-> mem_*
+
+A header beat selects one of 16 descriptors. The window unit groups the
+packet's pairs into windows of ``SORT_WINDOW`` pairs, and the sort network
+brings equal indices next to each other. The combine unit sums each run of
+equal indices and compacts the survivors, so no two updates of one window
+share an index. The map unit turns each update into a line address, a bank
+and a set. Four merge lanes then offer up to four updates a cycle to the
+banks, and each bank reads, adds and writes back one update a cycle.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Clock
+     - Cycles
+     - Work
+   * - Ingress
+     - ``sae_ingress``
+     - core_clk
+     - 1
+     - AXI4-Stream slave and packet framing. After any reset, beats are
+       dropped until the next header.
+   * - Window
+     - ``sae_window``
+     - core_clk
+     - 1
+     - Collects ``SORT_WINDOW`` pairs of one packet and pads a short last
+       window with invalid entries.
+   * - Sort
+     - ``sae_sort``
+     - core_clk
+     - 3
+     - Batcher odd-even merge network on the key {invalid, index, position},
+       two or three compare-exchange levels a cycle.
+   * - Combine
+     - ``sae_combine``
+     - core_clk
+     - 6 to 7
+     - Segmented sum over log2 ``SORT_WINDOW`` levels of two-stage FP32
+       adders, then compaction of the survivors to the front.
+   * - Map
+     - ``sae_map``
+     - core_clk
+     - 2
+     - Holds the core's copy of the descriptors. Dense or hashed mapping,
+       bounds check, bank and set.
+   * - Lanes
+     - ``sae_lane`` x4
+     - core_clk
+     - 1
+     - Take one group of up to four updates a cycle in lockstep. Each lane
+       keeps a 2-entry queue per bank, so a lane blocked on one bank still
+       offers its updates for the others.
+   * - Arbiter and crossbar
+     - ``sae_arbiter``
+     - core_clk
+     - 1
+     - Each bank grants its oldest queued update, one a cycle.
+   * - Bank pipeline
+     - ``sae_bank`` x4
+     - core_clk
+     - 6
+     - Tag check, read, FP32 add with forwarding, write back.
+   * - Memory port
+     - ``sae_memport``
+     - core_clk
+     -
+     - Update records, fill buffer, evictions and the flush sequencer.
+   * - Registers
+     - ``sae_csr``
+     - cfg_clk and core_clk
+     -
+     - AXI4-Lite slave, descriptor shadows, control and status. The event
+       counters and the descriptor load controller are on core_clk.
+   * - BIST
+     - ``sae_bist``
+     - core_clk
+     -
+     - March C- over all twelve macros at once.
+   * - Test port
+     - ``sae_tport``
+     - scan_clk
+     -
+     - Serial port to the chip test controller.
+
+Adding up the table, a pair reaches its array write about 22 cycles after its
+beat is accepted at a window of 8, when nothing waits in a queue. Two of these
+latencies are fixed limits that cannot be pipelined away. Arbitration and
+crossbar take one cycle from the registered lane queues, and grant to array
+write may take at most 7 cycles, which the bank meets with exactly 6.
+
+The front end from ingress to combine never stalls. Instead, ``rx_tready`` is
+computed from the free space in the queue behind the combine unit, counting
+each window already in flight as taken (a credit scheme). A group of up to
+four updates leaves the map unit each cycle, and the four lanes take a whole
+group or none of it. Groups keep window order, and each bank grants in arrival
+order, which a small per-bank queue of lane numbers keeps. Each bank therefore
+applies its updates in window order whatever the stalls, which is the order
+that the interface document, section *Pair processing*, promises.
+
+FP32 addition is done by one adder module (``sae_fpadd``, two register
+stages), which serves both the combine unit and the banks. Its rounding and
+special cases are those of the interface document.
+
+Bank pipeline
+~~~~~~~~~~~~~
+
+.. list-table:: Bank stages
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - G
+     - Grant register. The tag and data read addresses go to the macros.
+   * - T
+     - Tag and data words come out of the macros.
+   * - H
+     - Tag compare and forwarding match. A miss leaves for the record queue.
+   * - A1
+     - First adder stage. The forwarded operand is chosen at its input.
+   * - A2
+     - Second adder stage, whose result register feeds forwarding.
+   * - W
+     - Array write.
+
+Once granted, an update does not stall. Any hold is a grant withheld at the
+arbiter, for one of these reasons:
+
+* an update to the same element was granted in the previous cycle
+  (distance 1, below),
+* a hit on a clean line needs a tag write to set dirty, and the single-port
+  tag macro needs a free cycle for it,
+* the bank has no miss credit,
+* BIST is running,
+* a fill, eviction or flush is about to start or is in progress.
+
+A bank has four miss credits. One is taken at grant and returned at H when the
+update hits. A miss holds its credit until its record leaves the bank. This is
+what lets a granted update go on without stalling when ``mem_upd_ready`` is
+low.
+
+The data macro takes its read address at the end of G and its write at the end
+of W, and a read on the same edge as a write returns the old word. Take an
+update U2 to the same element as an earlier update U1, granted *d* cycles after
+it. U2 finds U1's sum as follows.
+
+.. list-table:: Forwarding by distance
+   :header-rows: 1
+
+   * - Distance *d*
+     - Source of U2's operand
+   * - 1
+     - Not ready, so the bank withholds U2's grant for one cycle
+   * - 2
+     - A2 result register
+   * - 3, 4, 5
+     - History of the last three array writes (address and data)
+   * - 6 or more
+     - The array
+
+For example, with U1 granted in cycle 0, U1 is written at the end of cycle 5.
+At *d* = 5, U2 reads the array at the end of cycle 5, on the same edge, and
+gets the old word, so U1's sum must come from the write history. The match is
+computed in H and applied at the A1 input, so the timing loop is A1, A2 and one
+multiplexer. A pending tag write is seen by a later update to the same set
+through a bypass in the same way.
+
+A bank operation (fill, eviction or flush step) starts only when the pipeline
+from G to W is empty and no tag write is pending, which is at most six cycles
+after the last grant.
+
+Memories
+~~~~~~~~
+
+.. list-table:: Macros
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Count
+     - Size (um)
+     - Organization
+   * - Data
+     - ``fakeregfile_128x64`` (1R1W)
+     - 8, two per bank
+     - 8.36 x 33.6
+     - Row = {set, element[3:2]}, macro = element[1], half word =
+       element[0]. 32 lines of 64 bytes per bank.
+   * - Tag
+     - ``fakeram_32x46`` (single port)
+     - 4, one per bank
+     - 6.08 x 11.2
+     - One entry per set holding the 44-bit line address, valid and dirty.
+
+A line of 16 elements therefore spans four rows in each of its bank's two data
+macros, and one fill beat of eight elements writes two rows in each. The tag
+keeps the whole line address, so an eviction takes its address straight from
+the tag.
+
+Each macro sits behind a wrapper (``sae_ram_data``, ``sae_ram_tag``) that holds
+the BIST input multiplexers. The kit provides typical timing views only for
+these macros, so sign-off derates them by 10% and any figure that rests on them
+is an estimate. The kit's behavioural models are not usable, so we keep models
+of our own, which return the old word on a read that meets a write to the same
+row.
+
+After a core reset each bank walks all 32 sets and clears their tags. The walk
+ends 35 cycles after the core leaves reset, and ``mem_clear`` stays high until
+then. BIST ends with a
+read of zeros, which leaves all tags invalid as well.
+
+Memory port
+~~~~~~~~~~~
+
+The memory port carries three valid/ready channels to the agent. An update
+that misses leaves as one 128-bit record. A fill brings a line into the block
+in two 256-bit beats. The block takes the whole line into its one-line fill
+buffer first, then the bank reads the set's tag, evicts a valid victim (two
+beats, with its dirty flag), writes the new line and finally its tag. A flush
+from the registers stops ingress at a packet boundary, drains the pipeline,
+stops fills, evicts the valid lines, and reports done only after the agent
+has taken all records and eviction beats.
+
+The agent owns each line that the block does not hold, and it must follow five
+rules, which the interface document gives in section *Memory port*. In short,
+the agent does not fill a line that the block still holds, does not make
+records or evictions wait for its fills, applies records for a held line
+together with that line's eviction, and treats all lines as returned without
+data while ``mem_clear`` is high. The testbench's agent follows the same rules
+and checks them.
+
+BIST is refused while any line is held, so software flushes first.
+
+This protocol and the bank pipeline are model-checked before their RTL is
+written. The two models, what they check, what they leave out and what their
+writing decided are described in the protocol model document.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Setup uncertainty
+     - Drives
+     - Relation
+   * - core_clk
+     - 1.25 ns
+     - 35 ps
+     - Ingress to banks, memory port, BIST, counters
+     - Reference
+   * - cfg_clk
+     - 2.5 ns
+     - 75 ps
+     - AXI4-Lite and the register file
+     - Divided from core_clk outside the block, rising with every other
+       core_clk edge. Paths between the two are timed, not synchronized.
+   * - scan_clk
+     - 10 ns
+     - 75 ps
+     - Test port in all modes, all flip-flops in shift and capture
+     - Asynchronous to both
+
+Setup is timed at SS 0.63 V 100 C and hold at FF, with 5% OCV and a hold
+uncertainty of 8 ps on all clocks. The specification gives no setup
+uncertainty for scan_clk, so cfg_clk's is used.
+
+A test-mode clock multiplexer (``sae_clock_mux``, one kit AO22 cell driven by
+``test_mode`` and its inverse) sits at the root of the core_clk tree and
+another at the root of the cfg_clk tree. With ``test_mode`` high both trees
+are driven from scan_clk. ``test_mode`` is a static pin, so the multiplexer
+needs no glitch protection. Clock gates (``sae_clock_gate``, the kit's
+``ICGx1_ASAP7_75t_L``) sit at unit level with their test enable on
+``scan_en``, so all gates are open during shift.
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - Mode
+     - Constraints
+     - Case analysis
+     - Clocks
+   * - func
+     - ``constraints/func.sdc``
+     - ``test_mode`` = 0, ``scan_en`` = 0, macro inputs from the banks
+     - core_clk, cfg_clk, scan_clk
+   * - shift
+     - ``constraints/shift.sdc``
+     - ``test_mode`` = 1, ``scan_en`` = 1
+     - scan_clk
+   * - capture
+     - ``constraints/capture.sdc``
+     - ``test_mode`` = 1, ``scan_en`` = 0
+     - scan_clk
+   * - bist
+     - ``constraints/bist.sdc``
+     - ``test_mode`` = 0, ``scan_en`` = 0, macro inputs from BIST
+     - core_clk, cfg_clk, scan_clk
+
+Capture is timed as a separate mode because a test port flip-flop on the direct
+scan_clk tree can launch into a core flip-flop behind the multiplexer. That
+path sees the whole insertion delay of the core tree as skew, and its hold
+must close at FF.
+
+Resets
+~~~~~~
+
+Each domain has its own reset port (``core_rst_n``, ``cfg_rst_n``,
+``tp_rst_n``) and a reset synchronizer (``sae_reset_sync``). The kit's
+scan flip-flops have no asynchronous clear, so all registers reset
+synchronously. For that to be safe, both edges of the reset pass through the
+synchronizer's two flip-flops. If assertion reached the registers directly, a
+reset falling just before a clock edge could clear some registers on one edge
+and others on the next, or leave them metastable, while another domain reads
+them. With both edges synchronized, every register of a domain clears on the
+same edge, two or three cycles after the port falls. In test mode the
+synchronizer is bypassed and the port acts directly.
+
+Each domain's in-reset flag is taken from its synchronized reset, not from the
+port. The core and register flags go to each other, the core flag goes to the
+test port, and the test port flag goes to the core, so no port accepts a
+transfer while the logic behind it is in reset. Its crossing delay is part of
+what each minimum reset length covers. The minimum lengths, what a reset of
+each domain does alone, and how each port behaves meanwhile are given in the
+interface document, section *Clocks and resets*.
+
+The core's copy of the descriptors is reset by the core reset only. A register
+reset clears the shadows in the register block, and the core's copy is
+reloaded from them at the next packet boundary once the reset ends, like any
+descriptor load (interface document, section *Descriptors*).
+
+Crossings
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - To
+     - Scheme
+   * - Register writes, control strobes, descriptor loads, cfg in-reset flag
+     - cfg_clk
+     - core_clk
+     - Registered, timed path between synchronous clocks
+   * - Counters, status, load acknowledgements, core in-reset flag
+     - core_clk
+     - cfg_clk
+     - Registered, timed path between synchronous clocks
+   * - Core busy (reset or tag walk)
+     - core_clk
+     - scan_clk
+     - ``sae_sync``
+   * - Test port in-reset flag
+     - scan_clk
+     - core_clk
+     - ``sae_sync``
+   * - BIST start request and its acknowledgement
+     - scan_clk, core_clk
+     - core_clk, scan_clk
+     - Level request held until the acknowledgement returns, each through
+       ``sae_sync``
+   * - BIST status (busy, done, refused, fail bits)
+     - core_clk
+     - scan_clk
+     - ``sae_sync``, bits stable while BIST_DONE is set
+
+The BIST status bits cross into scan_clk through separate synchronizers, so
+bits that change together can arrive one scan_clk edge apart. To keep a status
+word from showing BIST_DONE with a fail bit that has not arrived yet, the core
+sets BIST_DONE (and clears BIST_BUSY) no earlier than 16 core_clk cycles, two
+scan_clk periods, after the last change of a fail bit.
+
+Floorplan
+---------
+
+The outline is the 4:3 box, W wide and H tall, without its northeast quarter
+(x > W/2 and y > H/2). That notch belongs to the NIC's descriptor cache and
+holds no cell, pin, wire or strap of ours.
+
+The L is sized for 53% utilization of the synthesized cells, scan flip-flops
+included, and the macros. The first estimate was 13,000 scan flip-flops
+(``SDFHx1``, 0.3645 um2 each) and 37,000 other cells of about 0.1 um2 on
+average, which the table adds up.
+
+.. list-table:: First-estimate outline
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+   * - 13,000 flip-flops at 0.3645 um2
+     - 4,740
+   * - 37,000 other cells
+     - 3,660
+   * - 8 data macros at 8.36 x 33.6 um
+     - 2,247
+   * - 4 tag macros at 6.08 x 11.2 um
+     - 272
+   * - Total
+     - 10,920
+   * - L at 53% (10,920 / 0.53)
+     - 20,600
+   * - Box (L / 0.75)
+     - 27,470
+
+A 4:3 box of 27,470 um2 is 191 x 144 um, which we round to 190 x 145 um
+(27,550 um2, with 20,660 um2 in the L). The outline is fixed at RTL freeze from
+the trial synthesis, by the same arithmetic, and the trial synthesis figures
+are kept in the run records.
+
+.. list-table:: Regions
+   :header-rows: 1
+
+   * - Region
+     - Units
+   * - South strip, full width, about 45 um tall
+     - Banks 0 to 3 from west to east, each tile about W/4 wide with its two
+       data macros side by side and its tag macro. Rows between the macros
+       and the south edge hold the memory port registers beside their pins.
+   * - West leg, west side
+     - Ingress and window, beside the west-edge pins
+   * - West leg, north half, centre
+     - Sort network, with a finer strap pitch
+   * - West leg, north edge
+     - Registers, BIST, test port, scan and clock entry
+   * - West leg middle and the south leg above the strip
+     - Combine adders, then map, flowing toward the inner corner
+   * - Inner corner, around (W/2, H/2)
+     - Lanes, arbiter and crossbar, which must reach all four banks
+
+Each region is sized from its units' cell area at the trial synthesis, again at
+53%. Note that at a window of 8 the combine unit alone can take half of the L,
+so its region is the one to watch. All macro pins lie on one edge (west in R0,
+on M4), and each macro is oriented so that this edge faces its bank's
+pipeline. Macro and pin placement, keep-outs and the notch are set by script
+from object queries, and a check in CI holds the placed design to this plan
+(utilization, empty notch, pin sides, macro orientation, routing layers,
+chains).
+
+.. list-table:: Pins by edge
+   :header-rows: 1
+
+   * - Edge
+     - Length
+     - Interfaces
+     - Pins
+   * - West
+     - 145 um
+     - Ingress
+     - 292
+   * - South
+     - 190 um
+     - Memory port (records, fill, eviction, ``mem_clear``)
+     - 738
+   * - North of the west leg
+     - 95 um
+     - AXI4-Lite, test port, scan, clocks and resets
+     - 149
+
+The densest edge, the south, has one pin per 0.26 um, against vertical tracks
+every 0.036 um on M3. No pin is placed on the two edges of the notch. The
+clocks and resets enter near x = 45 um, in the middle of the west leg's north
+edge, to keep them away from the corner that is farthest from a VDD bump.
+
+Power grid
+----------
+
+The chip's bumps sit at the centres of its 45 um squares, at (22.5 + 45 i,
+22.5 + 45 j) from the box's lower-left corner. A bump is VDD where i + j is
+even and VSS where it is odd. A bump whose centre lies over the notch is the
+neighbour's. On the 190 x 145 um box there are twelve sites.
+
+.. list-table:: Bump sites on the first-estimate box
+   :header-rows: 1
+
+   * - j (y)
+     - i = 0 (x = 22.5)
+     - i = 1 (x = 67.5)
+     - i = 2 (x = 112.5)
+     - i = 3 (x = 157.5)
+   * - 2 (y = 112.5)
+     - VDD
+     - VSS
+     - VDD, over the notch
+     - VSS, over the notch
+   * - 1 (y = 67.5)
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+   * - 0 (y = 22.5)
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+
+We use ten bumps, five of each net. Each lands on a 16 um square pad, and each
+M9 strap of its net under the pad is a feed point for the sign-off IR
+analysis. The two pads at y = 67.5 and x = 112.5 or 157.5 reach 3 um past the
+notch edge at y = 72.5. Our straps stop at that edge, so those pads are fed
+over 13 of their 16 um.
+
+.. list-table:: Layers
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Use
+   * - M1, M2
+     - vertical, horizontal
+     - Signals. M1 and M2 also carry the follow-pin rails.
+   * - M3, M4
+     - vertical, horizontal
+     - Signals
+   * - M5, M6
+     - vertical, horizontal
+     - Signals, and straps at a 5.4 um pitch (2.7 um over the sort network)
+   * - M7
+     - vertical
+     - Signals, and straps about 0.54 um wide
+   * - M8
+     - horizontal
+     - Power only, a mesh of wide straps
+   * - M9
+     - vertical
+     - Power only, VDD and VSS straps in pairs, at least two of each net under
+       every bump pad
+
+The sort network shuffles eight 64-bit pairs at each level and switches more
+than any other unit, so it needs both signal tracks and strap density on M5 and
+M6. Its straps there are at half the pitch used elsewhere.
+
+The limit is 3% static drop per rail at 1.25 times the peak-workload power. The
+peak workload is the testbench's sustained run (test=workload), with 1.5 mW
+added for each data macro and 0.4 mW for each tag macro, since the abstracts
+carry no power. Static drop is linear in current, so the limit at the
+workload's power is 3% / 1.25 = 2.4%, and that is the figure that sign-off
+checks. At the typical corner's 0.7 V, 2.4% is 16.8 mV, which we plan as
+follows.
+
+.. list-table:: IR budget at the workload's power
+   :header-rows: 1
+
+   * - Path
+     - Drop (mV)
+   * - Bumps through M9 and M8
+     - 8.0
+   * - M7 down to M5 and M6
+     - 4.0
+   * - Follow-pin rails
+     - 4.8
+   * - Total
+     - 16.8
+
+The hub at the inner corner is well fed, 18 um from a VSS bump and 28 um from a
+VDD bump. The drop is worst where a point is farthest from any bump of its
+net. On the first-estimate box those points are the following.
+
+.. list-table:: Farthest points from a bump
+   :header-rows: 1
+
+   * - Net
+     - Point
+     - Nearest bump of the net
+     - Distance
+   * - VDD
+     - (95, 145), north end of the inner edge of the west leg
+     - (22.5, 112.5)
+     - 79 um
+   * - VDD
+     - (190, 0), southeast corner
+     - (157.5, 67.5)
+     - 75 um
+   * - VSS
+     - (0, 145), northwest corner
+     - (67.5, 112.5)
+     - 75 um
+   * - VSS
+     - (0, 0), southwest corner
+     - (22.5, 67.5) and (67.5, 22.5)
+     - 71 um
+
+The M8 and M9 mesh is made densest at these points, and the budget must hold
+there. Extrapolation from other blocks puts M8 and M9 alone near 2% (14 mV),
+well above the 8 mV planned for them, so an early IR run on the real bump
+sources confirms the grid before the outline is fixed.
+
+Test
+----
+
+Every flip-flop is a scan flip-flop. They form sixteen chains whose lengths
+differ by at most one, stitched after a first placement by location. At the
+first estimate each chain holds about 810 flip-flops, so a full load at 100 MHz
+takes about 8 us. Lockup latches are placed wherever a chain passes from one
+clock tree to another (the direct scan_clk tree and the two trees behind the
+clock multiplexers). No chain ends on the first stage of a synchronizer. The
+chain order is written to the hand-off views with the netlist.
+
+BIST runs March C- at core_clk on all twelve macros at once through the
+wrappers' BIST inputs. It is started from the CTRL register or from the test
+port, and reports done and one fail bit per macro to both. Its elements,
+refusal rules and run length are in the interface document, section *BIST*.
+BIST must pass on all twelve macros in a simulation of the final netlist.
+
+The test port is a 17-edge serial frame on scan_clk. It works in all modes,
+so the chip test controller can start BIST and read its result in functional
+mode as well. Its frame and status word are in the interface document,
+section *Test port*.
+
+Verification and sign-off
+-------------------------
+
+This specification, the interface document and a reference model come before
+the RTL. The reference model (``model/``, SystemVerilog) computes each
+window's sums in the order that the interface document gives, with the FP32
+adder written in integer arithmetic, and predicts each held line bit for bit.
+Where a record meets its line's fill, the order is free, and the model follows
+the order that the testbench's agent logs.
+
+The self-checking testbench (``tb/sae_tb.sv``) is written from the interface
+document. Its agent follows the memory agent's rules and asserts that the block
+keeps its side of them. The ``test`` plusarg selects the run.
+
+.. list-table:: Testbench runs
+   :header-rows: 1
+
+   * - Run
+     - Covers
+   * - test=workload
+     - Back-to-back full packets with random values and evenly spread hitting
+       indices. Prints ``FIGURE updates_per_cycle``, the input pairs applied
+       per cycle from the first data beat accepted to the last array write,
+       which must be at least 2.5. Its activity is the peak workload for power
+       and IR.
+   * - test=burst
+     - One 16-beat packet into an idle block. Prints ``FIGURE
+       burst_beats_per_cycle``, which must reach 1.0.
+   * - test=memport
+     - Misses, fills, evictions, record backpressure, a fill behind hits to
+       other sets, and flush
+   * - test=races
+     - Records racing fills of their own lines, checked against the agent's
+       log
+   * - test=forwarding
+     - Repeated elements at distances 1 to 6 in one bank
+   * - test=registers
+     - All registers, decode errors, strobes, counters, and a descriptor
+       rewritten while pairs of the old packet are stalled
+   * - test=bist
+     - BIST from the registers and from the test port, and BIST refused while
+       a line is held
+   * - test=reset_core
+     - Core reset in mid-packet with dirty lines, held records and a half-sent
+       fill, then accesses on each port in the first cycles after it
+   * - test=reset_domains
+     - Register reset and test port reset, each alone in mid-traffic
+   * - test=reset_all
+     - All resets together at their minimum length, in mid-traffic
+   * - test=reset_sweep
+     - Each reset swept over the cycles of a register access and of a test
+       port frame
+
+``make model`` runs the two Murphi models of the protocol model document, the
+bank pipeline model and the memory port model, outside CI. Each checks
+ownership, data, order and deadlock at the smallest size at which requests
+collide, and each counterexample that they find becomes a testbench case.
+
+Sign-off is the installed ``signoff`` command with the configuration
+``signoff/sae.toml``, which includes the locked limits in
+``signoff/sae.limits.toml``. It checks the testbench on the RTL and the
+netlists, coverage and mutants, equivalence, clock-domain crossings, timing in
+all four modes at the slow and fast corners with extracted parasitics, port
+budgets, electrical limits, placement, routing, the grid, static IR drop, DRC
+and LVS. Short project scripts cover the targets that it does not measure.
+
+.. list-table:: Project checks outside the sign-off command
+   :header-rows: 1
+
+   * - Check
+     - Runs in
+   * - Placed design against the floorplan and scan targets (utilization,
+       notch, pin sides, macro orientation, routing layers, sixteen balanced
+       chains)
+     - CI
+   * - Scan shift simulation through every chain of the final netlist
+     - ``make signoff``
+   * - Short four-state simulation in which no control output is unknown
+       after reset
+     - ``make signoff``
+   * - BIST passes on all twelve macros in a simulation of the final netlist
+     - ``make signoff``
+   * - SLVT cells at most 35% of all cells
+     - ``make signoff``
+
+On every landing, CI runs the sign-off checks of the lock, the design
+description and the testbench, with mutants once the testbench first passes and
+coverage from RTL freeze on. It then runs the flow through global placement,
+the early sign-off check on that placement, the floorplan check, and an
+equivalence proof of the placed netlist against the RTL. ``make signoff``
+rebuilds the whole block from a clean checkout to GDS and runs the full
+sign-off with the scripts above.
+
+One flat level
+~~~~~~~~~~~~~~
+
+The block is signed off as one flat level named ``sae``. At about 50,000 cells
+it fits one router and sign-off run (ASAP7 sign-off has been run flat at
+90,000 cells), so a hardened partition would buy nothing. There is then no
+hierarchy, so no budget is split between levels, and the IR limit applies whole
+to this level. Sign-off times the flat netlist itself with the final
+parasitics, so we keep no separate flat-timing script, which is needed only
+to time across a hierarchy.
+
+Sizing
+------
+
+The one sizing parameter is ``SORT_WINDOW``, the number of pairs per window.
+It is 4 or 8, the powers of two in the range of 4 to 8 that the architecture
+accepts, which keeps the merge network regular. The
+combine unit holds 17 FP32 adders at 8 (7, 6 and 4 over its three levels) and
+5 at 4, which moves the block from about 59,000 to about 35,000 cells. The
+window is planned at 8. After the first synthesis it is set to the value whose
+cell count is nearest 50,000, and that count is kept in the run records.
+
+Note that the window changes results bit for bit, not only the size. Values
+for one index within a window are summed before the bank adds them, so the
+rounding depends on how pairs fall into windows. The reference model therefore
+takes the same ``SORT_WINDOW`` as the RTL.
