@@ -426,7 +426,7 @@ effect. Responses are OKAY (2'b00) unless stated.
      - STATUS
      - RO
      - bit 0 IDLE, bit 1 FLUSH_BUSY, bit 2 FLUSH_DONE, bit 3 BIST_BUSY, bit 4
-       BIST_DONE, bit 5 BIST_REFUSED, bit 6 LINES_HELD, bit 7 CLEARING
+       BIST_DONE, bit 5 BIST_REFUSED, bit 6 LINES_HELD (a valid tag or a fill in progress), bit 7 CLEARING
        (``mem_clear`` high)
    * - 0x00C
      - BIST_FAIL
@@ -520,7 +520,8 @@ Flush
 Writing FLUSH starts a flush and sets FLUSH_BUSY (a FLUSH write while one is
 running has no further effect). The block finishes the packet that is open,
 takes no header after it, lets every accepted pair through the banks, stops
-taking fills, evicts every valid line and waits until the agent has taken every
+taking fills at the next first beat (a fill whose first beat was taken is
+completed and installed), evicts every valid line and waits until the agent has taken every
 update record and eviction beat. It then clears FLUSH_BUSY, sets FLUSH_DONE
 (cleared by the next FLUSH write) and takes packets and fills again. After
 FLUSH_DONE every update accepted before the flush started is in memory or in a
@@ -532,7 +533,8 @@ BIST
 BIST_START (from CTRL or the test port) runs March C- on all twelve macros at
 once: up (w0); up (r0, w1); up (r1, w0); down (r0, w1); down (r1, w0); up (r0).
 It is refused, setting BIST_REFUSED and leaving BIST_DONE and BIST_FAIL as they
-were, while any line is held, a flush runs, the core is clearing its tags or
+were, while any line is held (a valid tag, or a fill whose first beat has been
+taken and whose line is not yet installed), a flush runs, the core is clearing its tags or
 BIST is running. Otherwise it clears BIST_REFUSED, BIST_DONE and BIST_FAIL, and
 sets BIST_BUSY. While it runs, the banks take no fill and grant no update, so
 accepted pairs wait and ``rx_tready`` falls once the queues are full. When it
