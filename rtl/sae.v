@@ -1,6 +1,6 @@
 // Sparse accumulate engine top level
 module sae #(
-  parameter SORT_WINDOW = 8
+  parameter SORT_WINDOW = 4
 ) (
   // clocks and resets
   input  wire         core_clk,

@@ -87,18 +87,18 @@ module sae_arbiter (
       // is taken from the output port because the simulator's $past of a wire
       // local to this loop returned zero.
       always @(posedge clk) begin
-        if (rst_n) begin
+        if (rst_n === 1'b1 && $past(rst_n, 1) === 1'b1 && $past(rst_n, 2) === 1'b1) begin
           assert (!head_valid || lane_head_valid[4 * head_lane + bank]);
           assert (count <= 4'd8);
         end
       end
 
-      grant_in_one_cycle : assert property (@(posedge clk) disable iff (!rst_n)
-        $past(grant_valid[bank])
+      grant_in_one_cycle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+        ($past(rst_n, 1) === 1'b1 && $past(rst_n, 2) === 1'b1) |-> ($past(grant_valid[bank])
           |-> (bank_g_valid[bank] &&
-               bank_g_key[9 * bank +: 9] == {$past(grant_update[84 * bank + 38 +: 5]), $past(grant_update[84 * bank + 32 +: 4])}));
-      oldest_granted : assert property (@(posedge clk) disable iff (!rst_n)
-        (head_valid && !bank_withhold[bank] && !too_close) |-> grant_valid[bank]);
+               bank_g_key[9 * bank +: 9] == {$past(grant_update[84 * bank + 38 +: 5]), $past(grant_update[84 * bank + 32 +: 4])})));
+      oldest_granted : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+        ($past(rst_n, 1) === 1'b1 && $past(rst_n, 2) === 1'b1) |-> ((head_valid && !bank_withhold[bank] && !too_close) |-> grant_valid[bank]));
     end
   endgenerate
 

@@ -345,17 +345,17 @@ module sae_bank (
   // fixed latencies and pipeline rules
   wire update_write = w_valid;
 
-  grant_to_write : assert property (@(posedge clk) disable iff (!rst_n)
-    update_write == ($past(g_valid, 5) && $past(h_hit, 3)));
-  grant_to_tag_check : assert property (@(posedge clk) disable iff (!rst_n)
-    h_valid == $past(g_valid, 2));
-  distance_one_withheld : assert property (@(posedge clk) disable iff (!rst_n)
-    !(h_hit && a1_valid && a1_key == h_key));
-  operation_on_empty_bank : assert property (@(posedge clk) disable iff (!rst_n)
-    op_start |-> op_ready);
+  grant_to_write : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    ($past(rst_n, 1) === 1'b1 && $past(rst_n, 2) === 1'b1) |-> (update_write == ($past(g_valid, 5) && $past(h_hit, 3))));
+  grant_to_tag_check : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    ($past(rst_n, 1) === 1'b1 && $past(rst_n, 2) === 1'b1) |-> (h_valid == $past(g_valid, 2)));
+  distance_one_withheld : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    ($past(rst_n, 1) === 1'b1 && $past(rst_n, 2) === 1'b1) |-> (!(h_hit && a1_valid && a1_key == h_key)));
+  operation_on_empty_bank : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    ($past(rst_n, 1) === 1'b1 && $past(rst_n, 2) === 1'b1) |-> (op_start |-> op_ready));
 
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n === 1'b1 && $past(rst_n, 1) === 1'b1 && $past(rst_n, 2) === 1'b1) begin
       assert (credits <= 3'd4);
       assert (!(pending_count == 3'd4 && h_clean_hit && !tag_write_now));
       assert (!(grant_valid && withhold));

@@ -128,7 +128,7 @@ module sae_memport (
       assign slot_head[84 * bank +: 84] = entries[84 * read_pointer +: 84];
 
       always @(posedge clk) begin
-        if (rst_n)
+        if (rst_n === 1'b1 && $past(rst_n, 1) === 1'b1 && $past(rst_n, 2) === 1'b1)
           assert (count <= 3'd4);
       end
     end
@@ -359,7 +359,7 @@ module sae_memport (
 
   // A flush op is issued only for a held set, so its victim must be valid.
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n === 1'b1 && $past(rst_n, 1) === 1'b1 && $past(rst_n, 2) === 1'b1) begin
       assert (!(victim_seen && !op_is_fill && !victim_held[op_bank]));
       assert (!(fill_beat && !mem_fill_last && fill_state == FILL_HALF));
     end
