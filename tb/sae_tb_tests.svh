@@ -1,0 +1,952 @@
+// Test sequences of sae_tb
+
+function automatic void line_range(input logic [43:0] base, input int first, input int count,
+                                  ref logic [43:0] lines[$]);
+  for (int l = first; l < first + count; l++)
+    lines.push_back(base + 44'(l));
+endfunction
+
+function automatic void request_fill(input logic [43:0] line);
+  if (memory.held.exists(line))
+    return;
+  foreach (fill_requests[i])
+    if (fill_requests[i] == line)
+      return;
+  fill_requests.push_back(line);
+endfunction
+
+task automatic init_and_fill(input logic [43:0] lines[$], input bit integers);
+  foreach (lines[i])
+    reference.init_line(lines[i], integers ? integer_line(i % 64 + 1) : random_line());
+  fill_lines(lines);
+endtask
+
+// sustained workload: every pair hits a held line, spread evenly over the banks
+task automatic test_workload();
+  logic [43:0]     base = 44'h000_0000_4000;
+  logic [43:0]     lines[$];
+  longint unsigned end_cycle;
+  real             rate;
+  int              packets = 24;
+  int              pairs;
+
+  program_descriptor(0, base, 28'd128);
+  line_range(base, 0, 128, lines);
+  init_and_fill(lines, 0);
+
+  measuring = 1;
+  beats_accepted = 0;
+  data_beats_accepted = 0;
+  for (int p = 0; p < packets; p++)
+    push_packet(0, 16, 0, 128, 0);
+  wait_rx_drained();
+  wait_status(IDLE, 1, 3000, end_cycle);
+  measuring = 0;
+
+  // The last array write is seen only through IDLE, so the end is the read that returned it.
+  pairs = packets * 16 * 4;
+  rate = real'(pairs) / real'(end_cycle - first_data_cycle);
+  $display("NOTE %0d pairs from cycle %0d (first data beat) to cycle %0d (IDLE read back)", pairs,
+           first_data_cycle, end_cycle);
+  $display("FIGURE updates_per_cycle %0.3f", rate);
+  $display("FIGURE cycles %0d", end_cycle - first_data_cycle);
+  if (rate < 2.5)
+    report_error($sformatf("updates_per_cycle %0.3f is below 2.5", rate));
+  if (memory.records_taken != records_base)
+    report_error($sformatf("%0d update records in a run where every line is held",
+                           memory.records_taken - records_base));
+  settle_and_check();
+endtask
+
+// one packet of a header and 16 data beats into an idle block
+task automatic test_burst();
+  pair_t           pairs[4];
+  real             rate;
+  longint unsigned span;
+
+  program_descriptor(0, 44'h000_0000_1000, 28'd4096);
+  wait_idle();
+  measuring = 1;
+  beats_accepted = 0;
+  push_header(0);
+  for (int b = 0; b < 16; b++) begin
+    for (int k = 0; k < 4; k++)
+      pairs[k] = '{index: $urandom_range(32'hFFFF), value: random_value()};
+    push_data(pairs, 4'hF, b == 15);
+  end
+  wait_rx_drained();
+  measuring = 0;
+
+  // The block must take all 17 beats on consecutive cycles.
+  span = last_beat_cycle - first_beat_cycle + 1;
+  rate = real'(beats_accepted) / real'(span);
+  $display("NOTE burst of %0d beats accepted over %0d cycles", beats_accepted, span);
+  $display("FIGURE burst_beats_per_cycle %0.3f", rate);
+  if (beats_accepted != 17 || span != 17)
+    report_error($sformatf("burst took %0d beats in %0d cycles, expected 17 in 17", beats_accepted,
+                           span));
+  settle_and_check();
+endtask
+
+// misses, fills, evictions, record backpressure, fills behind hits and flush
+task automatic test_memport();
+  logic [43:0]     base = 44'h000_0000_8000;
+  logic [43:0]     lines[$];
+  logic [43:0]     set9[$];
+  logic [31:0]     status;
+  int unsigned     records_before;
+  int              stalled;
+  int              headers_before;
+  int unsigned     refused_before;
+  longint unsigned seen;
+  pair_t           pairs[4];
+
+  program_descriptor(1, base, 28'd512);
+  program_descriptor(2, 44'h000_0010_0000, 28'd256);
+
+  $display("NOTE misses");
+  upd_ready_percent = 70;
+  for (int p = 0; p < 6; p++)
+    push_packet(1, 8, 0, 512, 0);
+  settle_and_check();
+
+  $display("NOTE fills, hits, then conflicting fills that evict dirty lines");
+  upd_ready_percent = 100;
+  evict_ready_percent = 60;
+  line_range(base, 0, 64, lines);
+  init_and_fill(lines, 0);
+  for (int p = 0; p < 4; p++)
+    push_packet(1, 8, 0, 64, 0);
+  wait_idle();
+  lines.delete();
+  line_range(base, 128, 64, lines);
+  init_and_fill(lines, 0);
+  for (int p = 0; p < 4; p++)
+    push_packet(1, 8, 0, 64, 0);
+  for (int p = 0; p < 4; p++)
+    push_packet(1, 8, 128, 64, 0);
+  settle_and_check();
+
+  $display("NOTE mem_upd_ready held low under a miss stream");
+  evict_ready_percent = 100;
+  upd_ready_percent = 0;
+  records_before = memory.records_taken;
+  for (int p = 0; p < 12; p++)
+    push_packet(1, 8, 256, 256, 0);
+  stalled = 0;
+  for (int c = 0; c < 600; c++) begin
+    @(negedge core_clk);
+    if (rx_tready === 1'b0 && rx_tvalid)
+      stalled++;
+  end
+  if (memory.records_taken != records_before)
+    report_error("records moved while mem_upd_ready was low");
+  if (stalled < 100)
+    report_error($sformatf("ingress stalled only %0d cycles with mem_upd_ready low", stalled));
+  upd_ready_percent = 100;
+  settle_and_check();
+
+  $display("NOTE a fill behind a stream of hits to other sets");
+  lines.delete();
+  for (int l = 0; l < 128; l++)
+    if (l[6:2] != 5'd9)
+      lines.push_back(base + 44'(l));
+  init_and_fill(lines, 0);
+  for (int b = 0; b < 4; b++) begin
+    set9.push_back(base + 44'(9 * 4 + b));
+    reference.init_line(set9[b], random_line());
+  end
+  for (int p = 0; p < 8; p++) begin
+    push_header(1);
+    for (int beat = 0; beat < 16; beat++) begin
+      for (int k = 0; k < 4; k++)
+        pairs[k] = '{index: {4'b0, 24'(lines[$urandom_range(lines.size() - 1)] - base),
+                              4'($urandom)}, value: random_value()};
+      push_data(pairs, 4'hF, beat == 15);
+    end
+  end
+  while (data_beats_accepted < 40)
+    @(negedge core_clk);
+  foreach (set9[i])
+    fill_requests.push_back(set9[i]);
+  wait_rx_drained();
+  for (int p = 0; p < 2; p++)
+    push_packet(1, 8, 36, 4, 0);
+  settle_and_check();
+
+  $display("NOTE flush with a packet open and the next one queued");
+  upd_ready_percent = 60;
+  lines.delete();
+  line_range(base, 0, 32, lines);
+  init_and_fill(lines, 0);
+  headers_before = header_cycles.size();
+  push_packet(1, 8, 0, 256, 0);
+  push_packet(1, 16, 0, 256, 0);
+  while (header_cycles.size() < headers_before + 2)
+    @(negedge core_clk);
+  repeat (3) @(negedge core_clk);
+  write_expect(CTRL, 32'h1);
+  push_packet(2, 8, 0, 256, 0);
+  read_status(status);
+  if (status[FLUSH_BUSY] === 1'b1 && header_cycles.size() != headers_before + 2)
+    report_error("a header was taken while FLUSH_BUSY was set");
+  wait_status(FLUSH_DONE, 1, 4000, seen);
+  if (header_cycles.size() > headers_before + 2 && header_cycles[headers_before + 2] < seen - 40)
+    $display("NOTE header after the flush taken at cycle %0d, FLUSH_DONE read at %0d",
+             header_cycles[headers_before + 2], seen);
+  void'(reference.compare(base, base + 44'd511));
+  upd_ready_percent = 100;
+  settle_and_check();
+
+  $display("NOTE FLUSH_DONE clears at the next FLUSH");
+  write_expect(CTRL, 32'h1);
+  wait_status(FLUSH_DONE, 1, 4000, seen);
+  check_counters();
+
+  $display("NOTE IDLE stays low while a packet is open");
+  lines.delete();
+  line_range(base, 0, 16, lines);
+  init_and_fill(lines, 0);
+  push_header(1);
+  for (int b = 0; b < 3; b++) begin
+    for (int k = 0; k < 4; k++)
+      pairs[k] = '{index: {4'b0, 24'($urandom_range(15)), 4'($urandom)}, value: random_value()};
+    push_data(pairs, 4'hF, 0);
+  end
+  wait_rx_drained();
+  core_cycles(100);
+  read_status(status);
+  if (status[IDLE] !== 1'b0)
+    report_error($sformatf("IDLE set with a packet open (STATUS %h)", status));
+
+  $display("NOTE a header refused during a flush closes the open packet");
+  refused_before = headers_refused;
+  write_expect(CTRL, 32'h1);
+  push_packet(1, 4, 0, 16, 0);
+  wait_status(FLUSH_DONE, 1, 4000, seen);
+  $display("NOTE %0d headers refused", headers_refused - refused_before);
+  if (headers_refused == refused_before)
+    report_error("no header was refused while the flush held the ingress");
+  settle_and_check();
+endtask
+
+// records racing fills of their own lines, with integer values so the order is free
+task automatic test_races();
+  logic [43:0] base = 44'h000_0002_0000;
+  logic [43:0] lines[$];
+  logic [43:0] line;
+  int unsigned held_before;
+
+  program_descriptor(3, base, 28'd256);
+  line_range(base, 0, 256, lines);
+  foreach (lines[i])
+    reference.init_line(lines[i], integer_line(i % 50 + 1));
+  memory.log_order = 1;
+  upd_ready_percent = 50;
+  evict_ready_percent = 50;
+  held_before = memory.records_held;
+  for (int round = 0; round < 6; round++) begin
+    for (int p = 0; p < 3; p++)
+      push_packet(3, 8, 0, 64, 1);
+    for (int p = 0; p < 2; p++)
+      push_packet(3, 8, 128, 64, 1);
+    for (int f = 0; f < 12; f++) begin
+      line = base + 44'($urandom_range(63)) + (f % 2 == 1 ? 44'd128 : 44'd0);
+      request_fill(line);
+    end
+    wait_rx_drained();
+    if (round == 2)
+      flush();
+  end
+  while (fill_requests.size() > 0)
+    @(negedge core_clk);
+  memory.log_order = 0;
+  $display("NOTE %0d records met a fill of their line and were applied with its eviction",
+           memory.records_held - held_before);
+  if (memory.records_held == held_before)
+    report_error("no record met a fill of its line, so the race was not exercised");
+  upd_ready_percent = 100;
+  evict_ready_percent = 100;
+  settle_and_check();
+endtask
+
+// repeated elements at short distances in the update stream of bank 0
+task automatic test_forwarding();
+  logic [43:0] base = 44'h000_0003_0000;
+  logic [43:0] lines[$];
+  logic [31:0] pool[$];
+  logic [31:0] chosen[$];
+  logic [31:0] window[$];
+  pair_t       pairs[4];
+
+  program_descriptor(4, base, 28'd64);
+  for (int l = 0; l < 6; l++)
+    lines.push_back(base + 44'(4 * l));
+  init_and_fill(lines, 0);
+  for (int l = 0; l < 6; l++)
+    for (int e = 0; e < 4; e++)
+      pool.push_back({4'b0, 24'(4 * l), 4'(e * 5)});
+
+  // A window leaves its updates in index order, so the largest index of window A comes back at
+  // place d - 1 of window B when B holds d - 1 smaller indices.
+  push_header(4);
+  for (int round = 0; round < 4; round++) begin
+    for (int d = 1; d <= 6; d++) begin
+      window.delete();
+      for (int i = 8; i < 16; i++)
+        window.push_back(pool[i]);
+      for (int i = 0; i < d - 1; i++)
+        window.push_back(pool[i]);
+      window.push_back(pool[15]);
+      for (int i = 16; i < 16 + 8 - d; i++)
+        window.push_back(pool[i]);
+      for (int beat = 0; beat < 4; beat++) begin
+        for (int k = 0; k < 4; k++)
+          pairs[k] = '{index: window[4 * beat + k], value: random_value()};
+        push_data(pairs, 4'hF, 0);
+      end
+    end
+  end
+
+  // random windows over the same pool
+  for (int w = 0; w < 24; w++) begin
+    chosen = pool;
+    chosen.shuffle();
+    for (int beat = 0; beat < 2; beat++) begin
+      for (int k = 0; k < 4; k++)
+        pairs[k] = '{index: chosen[4 * beat + k], value: random_value()};
+      push_data(pairs, 4'hF, w == 23 && beat == 1);
+    end
+  end
+  wait_rx_drained();
+  for (int d = 1; d <= 6; d++) begin
+    $display("NOTE bank 0 repeats at distance %0d: %0d", d, reference.distance_seen[d]);
+    if (reference.distance_seen[d] == 0)
+      report_error($sformatf("no repeat at distance %0d", d));
+  end
+  settle_and_check();
+endtask
+
+// every register, decode errors, strobes, counters and descriptor loading
+task automatic test_registers();
+  logic [31:0]     value;
+  logic [31:0]     previous;
+  logic [1:0]      response;
+  logic [43:0]     lines[$];
+  pair_t           pairs[4];
+  logic [11:0]     holes[$];
+  int              load_cycles;
+  longint unsigned start;
+
+  $display("NOTE values after reset");
+  read_expect(ID, ID_VALUE);
+  read_expect(ID | 12'h003, ID_VALUE);
+  read_expect(CTRL, 32'h0);
+  read_expect(STATUS, 32'h1);
+  read_expect(BIST_FAIL, 32'h0);
+  for (logic [11:0] a = CNT_PAIRS; a <= CNT_DROP_FRAMING; a += 4)
+    read_expect(a, 32'h0);
+  for (int d = 0; d < 16; d++)
+    for (int w = 0; w < 4; w++)
+      read_expect(12'h100 + 12'(16 * d + 4 * w), 32'h0);
+
+  $display("NOTE decode errors and read-only registers");
+  holes = '{12'h034, 12'h038, 12'h0FC, 12'h200, 12'h7F0, 12'hFFC};
+  foreach (holes[i])
+    read_expect(holes[i], 32'h0, DECERR);
+  write_expect(12'h034, 32'hFFFFFFFF, DECERR);
+  write_expect(12'h200, 32'hFFFFFFFF, DECERR);
+  write_expect(ID, 32'h0);
+  write_expect(STATUS, 32'hFF);
+  write_expect(BIST_FAIL, 32'hFFF);
+  write_expect(CNT_PAIRS, 32'h1234);
+  write_expect(CNT_DROP_FRAMING, 32'h1234, OKAY, 4'b0001);
+  read_expect(ID, ID_VALUE);
+  read_expect(STATUS, 32'h1);
+  read_expect(BIST_FAIL, 32'h0);
+  read_expect(CNT_PAIRS, 32'h0);
+  read_expect(CNT_DROP_FRAMING, 32'h0);
+  read_expect(12'h100, 32'h0);
+
+  $display("NOTE byte strobes and unused bits");
+  descriptor_write(12'h120, 32'hFFFFFFFF);
+  descriptor_write(12'h120, 32'h12345678, 4'b0101);
+  read_expect(12'h120, 32'hFF34FF78);
+  descriptor_write(12'h124, 32'hFFFFFFFF);
+  read_expect(12'h124, 32'h00000FFF);
+  descriptor_write(12'h128, 32'hFFFFFFFF);
+  read_expect(12'h128, 32'h0FFFFFFF);
+  descriptor_write(12'h128, 32'h00000000, 4'b1000);
+  read_expect(12'h128, 32'h00FFFFFF);
+  descriptor_write(12'h12C, 32'hFFFFFFFF);
+  read_expect(12'h12C, 32'h00000003);
+  descriptor_write(12'h12C, 32'h00000000, 4'b0000);
+  read_expect(12'h12C, 32'h00000000);
+
+  $display("NOTE address and data in either order");
+  csr_write(12'h158, 32'h00000123, 4'hF, response, 1);
+  shadow_write(12'h158, 32'h00000123, 4'hF);
+  read_expect(12'h158, 32'h00000123);
+  csr_write(12'h158, 32'h00000456, 4'hF, response, 2);
+  shadow_write(12'h158, 32'h00000456, 4'hF);
+  read_expect(12'h158, 32'h00000456);
+
+  $display("NOTE counters against the bench's own counts");
+  program_descriptor(1, 44'h000_0000_8000, 28'd32);
+  program_descriptor(5, 44'h000_0000_9000, 28'd32, 0);
+  program_descriptor(6, 44'h000_0004_0000, 28'd64, 1, 1);
+  program_descriptor(2, 44'hFFF_FFFF_FFF8, 28'd16);
+  lines.delete();
+  line_range(44'h000_0000_8000, 0, 8, lines);
+  init_and_fill(lines, 1);
+  for (int p = 0; p < 3; p++)
+    push_packet(1, 6, 0, 48, 1);
+  push_packet(5, 4, 0, 32, 1);
+  push_packet(6, 6, 0, 4096, 1);
+  push_packet(2, 3, 0, 16, 1);
+  // data beats with no packet open, an empty packet, and a packet closed by a header
+  for (int b = 0; b < 3; b++) begin
+    for (int k = 0; k < 4; k++)
+      pairs[k] = '{index: 32'(k), value: integer_value(1)};
+    push_data(pairs, 4'hF, 0);
+  end
+  push_header(1, 1);
+  push_header(1);
+  for (int b = 0; b < 5; b++) begin
+    for (int k = 0; k < 4; k++)
+      pairs[k] = '{index: $urandom_range(511), value: integer_value($urandom_range(9) + 1)};
+    push_data(pairs, 4'($urandom_range(15)), 0);
+  end
+  push_packet(1, 4, 0, 32, 1);
+  previous = 0;
+  while (rx_queue.size() > 0) begin
+    read_register(CNT_PAIRS, value);
+    if (value < previous)
+      report_error($sformatf("CNT_PAIRS went back from %0d to %0d", previous, value));
+    previous = value;
+  end
+  settle_and_check();
+  $display("NOTE counted pairs %0d packets %0d hits %0d records %0d fills %0d evictions %0d drops %0d %0d %0d",
+           reference.pairs, reference.packets, reference.mapped - (memory.records_taken - records_base),
+           memory.records_taken - records_base, fills_taken - fills_base,
+           memory.evictions_taken - evictions_base, reference.drop_disabled, reference.drop_bounds,
+           reference.drop_framing);
+  if (reference.drop_disabled == 0 || reference.drop_bounds == 0 || reference.drop_framing == 0)
+    report_error("a drop counter was not exercised");
+  if (reference.mapped == memory.records_taken - records_base || memory.records_taken == records_base ||
+      fills_taken == fills_base || memory.evictions_taken == evictions_base)
+    report_error("hits, records, fills or evictions were not exercised before the counter check");
+  write_expect(CTRL, 32'h4);
+  counters_cleared();
+  for (logic [11:0] a = CNT_PAIRS; a <= CNT_DROP_FRAMING; a += 4)
+    read_expect(a, 32'h0);
+  read_expect(CTRL, 32'h0);
+
+  $display("NOTE descriptor rewritten while pairs of the old packet are stalled");
+  program_descriptor(7, 44'h000_0005_0000, 28'd256);
+  upd_ready_percent = 0;
+  push_packet(7, 3, 0, 256, 0);
+  descriptor_write(12'h170, 32'h00060000);
+  push_packet(7, 2, 0, 256, 0);
+  wait_rx_drained(3000);
+  core_cycles(50);
+  start = cycle;
+  fork
+    descriptor_write(12'h17C, 32'h1);
+    begin
+      core_cycles(100);
+      upd_ready_percent = 100;
+    end
+  join
+  load_cycles = int'(cycle - start);
+  $display("NOTE DESC_CFG write answered after %0d cycles", load_cycles);
+  push_packet(7, 4, 0, 256, 0);
+  settle_and_check();
+endtask
+
+// BIST from the registers and from the test port
+task automatic test_bist();
+  logic [31:0]     status;
+  logic [15:0]     word;
+  logic [43:0]     lines[$];
+  longint unsigned start;
+  longint unsigned seen;
+  bit              busy_seen;
+
+  program_descriptor(0, 44'h000_0000_C000, 28'd1024);
+
+  $display("NOTE BIST from CTRL, with traffic waiting");
+  start = cycle;
+  write_expect(CTRL, 32'h2);
+  read_status(status);
+  if (status[BIST_BUSY] !== 1'b1)
+    report_error($sformatf("BIST_BUSY not set after BIST_START (STATUS %h)", status));
+  for (int p = 0; p < 4; p++)
+    push_packet(0, 8, 0, 1024, 0);
+  wait_status(BIST_DONE, 1, 3000, seen);
+  $display("NOTE BIST done seen %0d cycles after the start", seen - start);
+  if (seen - start > 2600 + 40)
+    report_error($sformatf("BIST took %0d cycles", seen - start));
+  read_expect(BIST_FAIL, 32'h0);
+  read_status(status);
+  if (status[BIST_BUSY] !== 1'b0 || status[BIST_REFUSED] !== 1'b0)
+    report_error($sformatf("STATUS %h after BIST", status));
+  settle_and_check();
+
+  $display("NOTE BIST from the test port");
+  tp_frame(16'h0000, word);
+  if (word[15] !== 1'b0 || word[13] !== 1'b1 || word[12] !== 1'b0 || word[11:0] !== 12'h0)
+    report_error($sformatf("test port status %h before the start", word));
+  tp_frame(16'h0001, word);
+  busy_seen = 0;
+  for (int f = 0; f < 60; f++) begin
+    tp_frame(16'h0000, word);
+    if (word[14] === 1'b1)
+      busy_seen = 1;
+    if (word[13] === 1'b1 && word[11:0] !== 12'h0)
+      report_error($sformatf("test port word %h has BIST_DONE with BIST_FAIL not final", word));
+    if (word[14] === 1'b0 && word[13] === 1'b1 && word[15] === 1'b0)
+      break;
+  end
+  if (!busy_seen)
+    report_error("BIST_BUSY never seen on the test port");
+  if (word[13] !== 1'b1 || word[11:0] !== 12'h0 || word[12] !== 1'b0)
+    report_error($sformatf("test port status %h after BIST", word));
+  read_status(status);
+  if (status[BIST_DONE] !== 1'b1)
+    report_error($sformatf("STATUS %h after a test port BIST", status));
+
+  $display("NOTE BIST while a line is held is refused");
+  lines.push_back(44'h000_0000_C003);
+  init_and_fill(lines, 0);
+  write_expect(CTRL, 32'h2);
+  core_cycles(20);
+  read_status(status);
+  if (status[BIST_REFUSED] !== 1'b1 || status[BIST_DONE] !== 1'b1 || status[BIST_BUSY] !== 1'b0 ||
+      status[LINES_HELD] !== 1'b1)
+    report_error($sformatf("STATUS %h after a refused BIST", status));
+  read_expect(BIST_FAIL, 32'h0);
+  tp_frame(16'h0001, word);
+  repeat (4) tp_frame(16'h0000, word);
+  if (word[12] !== 1'b1 || word[14] !== 1'b0 || word[13] !== 1'b1)
+    report_error($sformatf("test port status %h after a refused start", word));
+  for (int p = 0; p < 2; p++)
+    push_packet(0, 4, 0, 8, 0);
+  settle_and_check();
+
+  $display("NOTE BIST after the flush, then lines behave as empty");
+  write_expect(CTRL, 32'h2);
+  wait_status(BIST_DONE, 1, 3000, seen);
+  read_status(status);
+  if (status[BIST_REFUSED] !== 1'b0)
+    report_error($sformatf("BIST_REFUSED still set (STATUS %h)", status));
+  lines.delete();
+  line_range(44'h000_0000_C000, 0, 16, lines);
+  init_and_fill(lines, 0);
+  for (int p = 0; p < 3; p++)
+    push_packet(0, 8, 0, 32, 0);
+  settle_and_check();
+endtask
+
+// first-cycle accesses on every port after the core reset ends
+task automatic accesses_after_core_reset();
+  logic [31:0] data;
+  logic [1:0]  response;
+  logic [15:0] word;
+  fork
+    begin
+      csr_read(CNT_PAIRS, data, response);
+      if (response !== SLVERR)
+        report_error($sformatf("counter read during the tag walk answered %b", response));
+      csr_read(STATUS, data, response);
+      if (response !== OKAY || data[31:8] !== 24'h0 || data[6:1] !== 6'h0 ||
+          (mem_clear === 1'b1 && data[7] !== 1'b1))
+        report_error($sformatf("STATUS read during the tag walk answered %b %h (cycle %0d)",
+                               response, data, cycle - core_release_cycle));
+    end
+    begin
+      csr_write(CTRL, 32'h1, 4'hF, response);
+      if (response !== SLVERR)
+        report_error($sformatf("FLUSH write while the core clears answered %b", response));
+    end
+    begin
+      tp_frame(16'h0001, word);
+      if (word[15] !== 1'b1)
+        report_error($sformatf("test port not busy while the core clears (status %h)", word));
+    end
+  join
+endtask
+
+task automatic check_nothing_started();
+  logic [31:0] status;
+  core_cycles(40);
+  read_status(status);
+  if (status[FLUSH_BUSY] !== 1'b0 || status[FLUSH_DONE] !== 1'b0 || status[BIST_BUSY] !== 1'b0 ||
+      status[BIST_DONE] !== 1'b0)
+    report_error($sformatf("an access during the tag walk took effect (STATUS %h)", status));
+endtask
+
+// core reset in mid-packet with dirty lines, held records and a half sent fill
+task automatic test_reset_core();
+  logic [43:0] base = 44'h000_0000_4000;
+  logic [43:0] lines[$];
+  logic [43:0] refill[$];
+  logic [31:0] status;
+  int unsigned framing;
+  int unsigned clears;
+  pair_t       pairs[4];
+
+  program_descriptor(0, base, 28'd128);
+  line_range(base, 0, 32, lines);
+  init_and_fill(lines, 1);
+  for (int l = 0; l < 128; l++)
+    if (!memory.lines.exists(base + 44'(l)))
+      reference.init_line(base + 44'(l), integer_line(l % 40 + 1));
+  upd_ready_percent = 30;
+  for (int p = 0; p < 6; p++)
+    push_packet(0, 8, 0, 128, 1);
+  while (data_beats_accepted < 6)
+    @(negedge core_clk);
+  fill_gap_cycles = 400;
+  fill_requests.push_back(base + 44'd64);
+  fill_requests.push_back(base + 44'd40);
+  while (agent.fill_state != 2)
+    @(negedge core_clk);
+  while (data_beats_accepted < 20)
+    @(negedge core_clk);
+  if (rx_current.header || !rx_tvalid)
+    $display("NOTE the beat offered across the reset is not a data beat");
+
+  $display("NOTE core reset in mid-packet, %0d lines held, %0d records held",
+           memory.held_count(), memory.held_records.size());
+  clears = clears_seen;
+  fork
+    pulse_core_reset(16);
+    begin
+      while (core_rst_n !== 1'b0)
+        @(negedge core_clk);
+      while (core_rst_n !== 1'b1)
+        @(negedge core_clk);
+      accesses_after_core_reset();
+    end
+  join
+  fill_gap_cycles = 0;
+  upd_ready_percent = 100;
+  wait_core_ready();
+  if (clears_seen != clears + 1 || fills_discarded == 0)
+    report_error($sformatf("mem_clear seen %0d times, %0d fills discarded", clears_seen - clears,
+                           fills_discarded));
+  check_nothing_started();
+  wait_rx_drained();
+  wait_idle();
+  if (reference.drop_framing == 0)
+    report_error("the first data beat after the core reset was not dropped");
+
+  $display("NOTE lines return after mem_clear and can be filled again");
+  init_and_fill(lines, 1);
+  for (int p = 0; p < 4; p++)
+    push_packet(0, 8, 0, 128, 1);
+  settle_and_check();
+endtask
+
+// register reset alone in mid-traffic, then test port reset alone
+task automatic test_reset_domains();
+  logic [43:0]     base = 44'h000_0000_4000;
+  logic [43:0]     lines[$];
+  logic [31:0]     status;
+  logic [31:0]     data;
+  logic [1:0]      response;
+  logic [15:0]     word;
+  int unsigned     disabled_before;
+  longint unsigned seen;
+
+  program_descriptor(0, base, 28'd128);
+  program_descriptor(1, 44'h000_0000_8000, 28'd512);
+  line_range(base, 0, 64, lines);
+  init_and_fill(lines, 0);
+  for (int p = 0; p < 4; p++) begin
+    push_packet(0, 8, 0, 64, 0);
+    push_packet(1, 4, 0, 512, 0);
+  end
+  wait_rx_drained();
+
+  $display("NOTE register reset with pairs in flight");
+  disabled_before = reference.drop_disabled;
+  fork
+    pulse_cfg_reset(8);
+    begin
+      // offered once the registers are surely in reset, so it is held across the reset
+      core_cycles(10);
+      push_packet(0, 4, 0, 64, 0);
+    end
+    begin
+      while (cfg_rst_n !== 1'b0)
+        @(negedge core_clk);
+      while (cfg_rst_n !== 1'b1)
+        @(negedge core_clk);
+      fork
+        read_expect(ID, ID_VALUE);
+        read_expect(12'h10C, 32'h0);
+        begin
+          tp_frame(16'h0000, word);
+          if (word[15] !== 1'b0)
+            report_error($sformatf("test port busy after a register reset (status %h)", word));
+        end
+      join
+    end
+  join
+  wait_rx_drained();
+  wait_idle();
+  if (reference.drop_disabled == disabled_before)
+    report_error("packet after the register reset not counted as disabled");
+  read_status(status);
+  if (status[LINES_HELD] !== 1'b1)
+    report_error($sformatf("lines not kept over a register reset (STATUS %h)", status));
+  check_counters();
+  program_descriptor(0, base, 28'd128);
+  program_descriptor(1, 44'h000_0000_8000, 28'd512);
+  for (int p = 0; p < 3; p++)
+    push_packet(0, 8, 0, 64, 0);
+  settle_and_check();
+
+  $display("NOTE test port reset alone, in a frame and during a BIST");
+  tp_frame(16'h0001, word);
+  wait_status(BIST_BUSY, 1, 200, seen);
+  for (int p = 0; p < 2; p++)
+    push_packet(1, 4, 0, 512, 0);
+  fork
+    tp_frame(16'h0000, word);
+    begin
+      repeat (8) @(negedge scan_clk);
+      pulse_tp_reset(4);
+    end
+  join
+  tp_frame(16'h0000, word);
+  if (word[15] !== 1'b0 || (word[14] !== 1'b1 && word[13] !== 1'b1))
+    report_error($sformatf("test port status %h after its reset", word));
+  wait_status(BIST_DONE, 1, 3000, seen);
+  read_expect(BIST_FAIL, 32'h0);
+  settle_and_check();
+endtask
+
+// every reset together at its minimum length, first at a quiescent point, then in mid-traffic
+task automatic test_reset_all();
+  logic [43:0] base = 44'h000_0000_4000;
+  logic [43:0] lines[$];
+  logic [1:0]  response;
+  logic [31:0] data;
+  logic [15:0] word;
+
+  for (int round = 0; round < 2; round++) begin
+    program_descriptor(0, base, 28'd128);
+    lines.delete();
+    line_range(base, 16 * round, 48, lines);
+    init_and_fill(lines, 1);
+    upd_ready_percent = 50;
+    for (int p = 0; p < 5; p++)
+      push_packet(0, 8, 0, 128, 1);
+    if (round == 0) begin
+      wait_rx_drained();
+      wait_idle();
+      reference.lose_held_lines();
+      resync_on_core_reset = 0;
+    end else begin
+      while (data_beats_accepted % 40 < 20)
+        @(negedge core_clk);
+    end
+    $display("NOTE round %0d: every reset with %0d lines held", round, memory.held_count());
+    fork
+      pulse_core_reset(16);
+      pulse_cfg_reset(8);
+      pulse_tp_reset(4);
+      begin
+        while (core_rst_n !== 1'b0)
+          @(negedge core_clk);
+        while (core_rst_n !== 1'b1 || cfg_rst_n !== 1'b1)
+          @(negedge core_clk);
+        fork
+          read_expect(ID, ID_VALUE);
+          begin
+            csr_read(CNT_PAIRS, data, response);
+            if (response !== SLVERR)
+              report_error($sformatf("counter read while the core clears answered %b", response));
+          end
+          begin
+            tp_frame(16'h0000, word);
+            tp_frame(16'h0001, word);
+            if (word[15] !== 1'b1)
+              $display("NOTE test port status %h in the second frame after the resets", word);
+          end
+        join
+      end
+    join
+    resync_on_core_reset = 1;
+    upd_ready_percent = 100;
+    wait_core_ready();
+
+    // A beat held across the resets may open a packet, so an empty packet closes it.
+    rx_queue.delete();
+    push_header(0, 1);
+    wait_rx_drained();
+    core_cycles(200);
+    wait_idle();
+    read_expect(12'h10C, 32'h0);
+    check_counters();
+    if (memory.held_count() != 0)
+      report_error($sformatf("%0d lines still held after mem_clear", memory.held_count()));
+    void'(reference.compare(44'h0, 44'hFFF_FFFF_FFFF, 48));
+
+    $display("NOTE traffic after the resets, with no line held");
+    program_descriptor(0, base, 28'd128);
+    for (int p = 0; p < 2; p++)
+      push_packet(0, 8, 0, 128, 1);
+    settle_and_check();
+  end
+  program_descriptor(0, base, 28'd128);
+  init_and_fill(lines, 1);
+  for (int p = 0; p < 3; p++)
+    push_packet(0, 8, 0, 128, 1);
+  settle_and_check();
+endtask
+
+// each reset swept over the cycles of a register access and of a test port frame
+task automatic test_reset_sweep();
+  logic [43:0]     lines[$];
+  logic [31:0]     data;
+  logic [31:0]     status;
+  logic [1:0]      response;
+  logic [15:0]     word;
+  longint unsigned seen;
+
+  $display("NOTE register reset over a write and a read");
+  for (int k = 0; k < 8; k++) begin
+    fork
+      begin
+        csr_write(12'h138, 32'h55, 4'hF, response);
+        if (response !== ABANDONED && response !== OKAY)
+          report_error($sformatf("write cut by reset answered %b", response));
+      end
+      begin
+        repeat (k) @(posedge cfg_clk);
+        pulse_cfg_reset(8);
+      end
+    join
+    read_expect(12'h138, 32'h0);
+    fork
+      begin
+        csr_read(ID, data, response);
+        if (response !== ABANDONED && (response !== OKAY || data !== ID_VALUE))
+          report_error($sformatf("read cut by reset answered %b %h", response, data));
+      end
+      begin
+        repeat (k) @(posedge cfg_clk);
+        pulse_cfg_reset(8);
+      end
+    join
+    read_expect(ID, ID_VALUE);
+  end
+
+  $display("NOTE core reset over a counter read and a CTRL write, with dirty lines held");
+  program_descriptor(0, 44'h000_0000_6000, 28'd256);
+  for (int k = 0; k < 8; k++) begin
+    lines.delete();
+    line_range(44'h000_0000_6000, 8 * k, 4, lines);
+    init_and_fill(lines, 1);
+    push_packet(0, 2, 8 * k, 8, 1);
+    wait_rx_drained();
+    wait_idle();
+    reference.lose_held_lines();
+    resync_on_core_reset = 0;
+    fork
+      begin
+        csr_read(CNT_PACKETS, data, response);
+        if (response !== OKAY && response !== SLVERR)
+          report_error($sformatf("counter read over a core reset answered %b", response));
+      end
+      begin
+        csr_write(CTRL, 32'h4, 4'hF, response);
+        if (response !== OKAY && response !== SLVERR)
+          report_error($sformatf("CTRL write over a core reset answered %b", response));
+      end
+      begin
+        repeat (k) @(posedge cfg_clk);
+        pulse_core_reset(16);
+      end
+    join
+    resync_on_core_reset = 1;
+    wait_core_ready();
+    read_expect(CNT_PACKETS, 32'h0);
+    void'(reference.compare(44'h0, 44'hFFF_FFFF_FFFF, 4));
+    if (memory.held_count() != 0)
+      report_error($sformatf("%0d lines still held after mem_clear", memory.held_count()));
+  end
+
+  $display("NOTE STATUS read while the core is held in reset");
+  fork
+    pulse_core_reset(48);
+    begin
+      core_cycles(8);
+      read_expect(STATUS, 32'h80);
+      if (core_rst_n !== 1'b0)
+        report_error("STATUS read outlasted the core reset");
+    end
+  join
+  wait_core_ready();
+  push_packet(0, 4, 0, 64, 1);
+  settle_and_check();
+
+  $display("NOTE test port reset over a BIST start frame");
+  for (int n = 0; n < 20; n++) begin
+    fork
+      tp_frame(16'h0001, word);
+      begin
+        repeat (n + 1) @(posedge scan_clk);
+        pulse_tp_reset(4);
+      end
+    join
+    repeat (4) @(negedge scan_clk);
+    read_status(status);
+    if (status[BIST_BUSY] === 1'b1) begin
+      if (n < 16)
+        report_error($sformatf("BIST started from a frame cut at edge %0d", n));
+      wait_status(BIST_DONE, 1, 3000, seen);
+    end
+    tp_frame(16'h0000, word);
+    if (word[15] !== 1'b0 || word[14] !== 1'b0)
+      report_error($sformatf("test port status %h after a reset at edge %0d", word, n));
+  end
+
+  $display("NOTE core reset over a test port frame");
+  for (int n = 0; n < 18; n += 3) begin
+    fork
+      tp_frame(16'h0000, word);
+      begin
+        repeat (n + 1) @(posedge scan_clk);
+        pulse_core_reset(16);
+      end
+    join
+    wait_core_ready();
+    tp_frame(16'h0000, word);
+    if (word[15] !== 1'b0)
+      report_error($sformatf("test port still busy after a core reset at edge %0d", n));
+  end
+  read_expect(STATUS, 32'h1);
+endtask
+
+task automatic run_test(input string test);
+  $display("NOTE test %s", test);
+  case (test)
+    "workload":      test_workload();
+    "burst":         test_burst();
+    "memport":       test_memport();
+    "races":         test_races();
+    "forwarding":    test_forwarding();
+    "registers":     test_registers();
+    "bist":          test_bist();
+    "reset_core":    test_reset_core();
+    "reset_domains": test_reset_domains();
+    "reset_all":     test_reset_all();
+    "reset_sweep":   test_reset_sweep();
+    default:         report_error($sformatf("unknown test %s", test));
+  endcase
+endtask
