@@ -272,6 +272,9 @@ module sae_csr (
       wire        selected = write_execute && write_descriptor && (write_desc_index == d);
       wire        descriptor_clk;
 
+      // The gate is the write enable. The flops read only the held address,
+      // data and strobes, which stay put over the edge that writes them, so
+      // a zero-delay simulation sees no race with the write sequencer.
       sae_clock_gate u_gate (
         .clk_in      (cfg_clk),
         .enable      (selected || !cfg_rst_n),
@@ -285,7 +288,7 @@ module sae_csr (
           base_high <= 12'd0;
           size <= 28'd0;
           config_bits <= 2'd0;
-        end else if (selected) begin
+        end else begin
           case (aw_word[3:2])
             2'd0: begin
               base_low <= (base_low & ~strobe_mask) | (w_data & strobe_mask);
@@ -429,17 +432,11 @@ module sae_csr (
     for (c = 0; c < COUNTERS; c = c + 1) begin : g_counter
       reg  [31:0] count;
       wire [2:0]  increment = counter_increment[3*c +: 3];
-      wire        counter_clk;
 
-      sae_clock_gate u_gate (
-        .clk_in      (core_clk),
-        .enable      ((increment != 3'd0) || clear_counters || !core_rst_n),
-        .test_enable (scan_en),
-        .clk_out     (counter_clk)
-      );
-
+      // The counters take no clock gate, because their increments change at
+      // every edge and a zero-delay simulation of a gated flop can race them.
       // A clear wins over the events of its own cycle.
-      always @(posedge counter_clk) begin
+      always @(posedge core_clk) begin
         if (!core_rst_n || clear_counters) begin
           count <= 32'd0;
         end else begin
