@@ -51,12 +51,18 @@ module sae_arbiter (
       reg [15:0] next_lanes;
       reg [3:0]  fill;
       integer    lane;
+      integer    slot;
       always @* begin
         next_lanes = grant ? {2'b00, lanes[15:2]} : lanes;
         fill = count - {3'd0, grant};
         for (lane = 0; lane < 4; lane = lane + 1) begin
           if (arrive[lane]) begin
-            next_lanes[2 * fill[2:0] +: 2] = lane[1:0];
+            // Slot writes loop over constant slots. A part-select write with a variable
+            // start becomes a read at a negative offset once flattened, which one
+            // simulator reads from the wrong bits.
+            for (slot = 0; slot < 8; slot = slot + 1)
+              if (fill[2:0] == slot[2:0])
+                next_lanes[2 * slot +: 2] = lane[1:0];
             fill = fill + 4'd1;
           end
         end

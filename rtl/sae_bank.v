@@ -237,13 +237,19 @@ module sae_bank (
   reg [1:0]   pending_slot;
   reg [19:0]  next_pending_set;
   reg [175:0] next_pending_line;
+  integer     slot;
   always @* begin
     next_pending_set = tag_write_now ? {5'd0, pending_set[19:5]} : pending_set;
     next_pending_line = tag_write_now ? {44'd0, pending_line[175:44]} : pending_line;
     pending_slot = pending_count[1:0] - {1'b0, tag_write_now};
-    if (h_clean_hit) begin
-      next_pending_set[5 * pending_slot +: 5] = h_set;
-      next_pending_line[44 * pending_slot +: 44] = h_line;
+    // Slot writes loop over constant slots. A part-select write with a variable
+    // start becomes a read at a negative offset once flattened, which one
+    // simulator reads from the wrong bits.
+    for (slot = 0; slot < 4; slot = slot + 1) begin
+      if (h_clean_hit && pending_slot == slot[1:0]) begin
+        next_pending_set[5 * slot +: 5] = h_set;
+        next_pending_line[44 * slot +: 44] = h_line;
+      end
     end
   end
 

@@ -119,9 +119,14 @@ module sae_memport (
         end
       end
 
+      integer     slot;
+      // Slot writes loop over constant slots. A part-select write with a variable
+      // start becomes a read at a negative offset once flattened, which one
+      // simulator reads from the wrong bits.
       always @(posedge clk) begin
-        if (record_valid[bank])
-          entries[84 * write_pointer +: 84] <= record_update[84 * bank +: 84];
+        for (slot = 0; slot < 4; slot = slot + 1)
+          if (record_valid[bank] && write_pointer == slot[1:0])
+            entries[84 * slot +: 84] <= record_update[84 * bank +: 84];
       end
 
       assign slot_valid[bank] = (count != 3'd0);
@@ -309,6 +314,7 @@ module sae_memport (
   reg [43:0]  evict_line;
   reg         evict_dirty;
   reg [511:0] evict_data;
+  integer     evict_row;
   wire [1:0]  row = victim_row[2 * op_bank +: 2];
   wire        row_valid = op_active & victim_row_valid[op_bank];
   wire        victim_seen = op_active & victim_valid[op_bank];
@@ -340,8 +346,9 @@ module sae_memport (
       evict_line <= victim_line[44 * op_bank +: 44];
       evict_dirty <= victim_dirty[op_bank];
     end
-    if (row_valid)
-      evict_data[128 * row +: 128] <= victim_row_data[128 * op_bank +: 128];
+    for (evict_row = 0; evict_row < 4; evict_row = evict_row + 1)
+      if (row_valid && row == evict_row[1:0])
+        evict_data[128 * evict_row +: 128] <= victim_row_data[128 * op_bank +: 128];
   end
 
   assign eviction_busy = (evict_state != EVICT_EMPTY);
