@@ -1,0 +1,60 @@
+# Tool commands for the flow's steps, included by the Makefile
+
+TOOL_THREADS ?= 8
+
+# synthesis: $(call synthesize,OUTPUT_FOLDER,LOG)
+define synthesize
+env DESIGN_TOP=$(TOP) SYNTH_OUT=$(1) SYNTH_RTL="$(RTL)" SYNTH_SDC=$(FLOW_SDC) \
+    SYNTH_THREADS=$(TOOL_THREADS) SYNTH_PARAMETERS="$(PARAMETERS)" \
+    gatesyn tools/synth.tcl > $(2) 2>&1
+@grep -E 'FLOW-040' $(2)
+endef
+
+# layout: $(call layout,SCRIPT,LOG)
+define layout
+laypnr -threads $(TOOL_THREADS) -no_splash -exit $(1) > $(2) 2>&1
+endef
+
+# A constraint that names nothing shows as one of these warnings when the
+# layout tool reads the SDC: $(call constraint_faults,LOG)
+define constraint_faults
+! grep -E '\[WARNING STA-[0-9]+\] .*(not found|does nothing|is dropped)' $(1)
+endef
+
+# equivalence of the last netlist of the CI flow with the RTL
+# The checker refuses paths through a symbolic link and inputs in its own
+# folder, so it runs in the real build folder with its inputs one level
+# down. Scan enable is held low and the scan outputs are taken off both
+# sides until the chains are stitched. Both designs start from all three
+# resets held for eight cycles, long enough for the reset synchronizers.
+EQUIVALENCE_WALL ?= 900
+
+# $(call equivalence,FOLDER,NETLIST,LOG)
+define equivalence
+rm -rf $(1)/reference $(1)/candidate && mkdir -p $(1)/reference $(1)/candidate
+cp $(2) $(1)/candidate/netlist.v
+gatesyn ref --top $(TOP) $(foreach lib,$(CELL_LIBS_SS) $(MACRO_LIBS),--lib $(lib)) \
+    --remove-port scan_out -o $(1)/reference/rtl.v $(RTL) > $(3) 2>&1
+printf '%s\n' \
+    "input_paths:" \
+    "  - ['reference/rtl.v', 'reference/rtl.v.boxes']" \
+    "  - ['candidate/netlist.v', 'reference/rtl.v.boxes']" \
+    "verilog_design1_top: '$(TOP)'" \
+    "verilog_design2_top: '$(TOP)'" \
+    "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(CELL_LIBS_SS) $(MACRO_LIBS),'$(lib)'))]" \
+    "mode: replace" \
+    "golden_x: free" \
+    "coarse_cells: true" \
+    "clock: ['core_clk', 'cfg_clk', 'scan_clk']" \
+    "control_rule: off" \
+    "constants: {scan_en: 0}" \
+    "reset: {core_rst_n: 0, cfg_rst_n: 0, tp_rst_n: 0}" \
+    "reset_cycles: 8" \
+    "hints: ['$(FLOW_REAL)/synth/stages']" \
+    "budget_wall_s: $(EQUIVALENCE_WALL)" \
+    "threads: $(TOOL_THREADS)" > $(1)/job.yaml
+cd $(1) && eqcheck --config job.yaml >> $(3) 2>&1
+endef
+
+comma := ,
+space := $(subst ,, )
