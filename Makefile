@@ -1,0 +1,170 @@
+# Sparse accumulate engine: synthesis, layout and checks
+
+TOP := sae
+BUILD := build
+FLOW := $(BUILD)/flow
+LOGS := $(FLOW)/logs
+FLOW_REAL := $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)/flow
+
+export FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+CELL_LIBS_SS := $(foreach vt,LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))
+MACRO_LIBS := $(LIB_DIR)/fakeregfile_128x64.lib $(LIB_DIR)/fakeram_32x46.lib
+
+RTL := $(sort $(wildcard rtl/*.v))
+PARAMETERS ?=
+FLOW_SDC := constraints/func.sdc
+CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
+
+# Outline, fixed at RTL freeze from the trial synthesis
+DIE_WIDTH ?= 234.0
+DIE_HEIGHT ?= 175.5
+
+export DESIGN_TOP := $(TOP)
+export FLOW_BUILD = $(FLOW_REAL)
+export FLOW_SDC
+export DIE_WIDTH
+export DIE_HEIGHT
+
+include tools/tools.mk
+
+FLOW_COMMON := flow/common.tcl flow/settings.tcl
+PICTURE := env QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
+CHECK_PLACED := openroad -no_splash -exit scripts/check_placed.tcl
+
+.PHONY: all synth floorplan scan taps grid global_place place ci-flow early model test \
+    sources ir image check-placed test-floorplan-cases clean-flow FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+# Each stage reruns only when the content of its inputs changes. The
+# stamp's recipe always runs, but rewrites the stamp only when the hashes of
+# the inputs (and the outline) differ from the last run.
+define stamp
+@mkdir -p $(dir $@) $(LOGS)
+@{ sha256sum $(filter-out FORCE,$^); echo "outline $(DIE_WIDTH) $(DIE_HEIGHT) parameters $(PARAMETERS)"; } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# synthesis
+$(FLOW)/synth.inputs: FORCE $(RTL) $(CONSTRAINTS) tools/synth.tcl flow/settings.tcl
+	$(stamp)
+
+$(FLOW)/synth/synth.v: $(FLOW)/synth.inputs
+	@mkdir -p $(FLOW)/synth
+	$(call synthesize,$(FLOW)/synth,$(LOGS)/synth.log)
+
+synth: $(FLOW)/synth/synth.v
+
+# floorplan, scan flops, taps and power grid
+export FLOW_NETLIST = $(FLOW_REAL)/synth/synth.v
+
+$(FLOW)/floorplan.inputs: FORCE flow/floorplan.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(FLOW)/synth/synth.v
+	$(stamp)
+$(FLOW)/1_floorplan.odb: $(FLOW)/floorplan.inputs
+	$(call layout,flow/floorplan.tcl,$(LOGS)/1_floorplan.log)
+
+$(FLOW)/scan.inputs: FORCE flow/scan.tcl $(FLOW_COMMON) $(FLOW)/1_floorplan.odb
+	$(stamp)
+$(FLOW)/2_scan.odb: $(FLOW)/scan.inputs
+	$(call layout,flow/scan.tcl,$(LOGS)/2_scan.log)
+
+$(FLOW)/taps.inputs: FORCE flow/taps.tcl $(FLOW_COMMON) $(FLOW)/2_scan.odb
+	$(stamp)
+$(FLOW)/3_taps.odb: $(FLOW)/taps.inputs
+	$(call layout,flow/taps.tcl,$(LOGS)/3_taps.log)
+
+$(FLOW)/grid.inputs: FORCE flow/grid.tcl $(FLOW_COMMON) $(FLOW)/3_taps.odb
+	$(stamp)
+$(FLOW)/4_grid.odb: $(FLOW)/grid.inputs
+	$(call layout,flow/grid.tcl,$(LOGS)/4_grid.log)
+
+scan: $(FLOW)/2_scan.odb
+taps: $(FLOW)/3_taps.odb
+grid: $(FLOW)/4_grid.odb
+floorplan: $(FLOW)/4_grid.odb
+
+# bump sites and supply sources, from the outline and the M9 straps
+$(FLOW)/VDD.vsrc: $(FLOW)/4_grid.odb scripts/bump_sources.tcl
+	env SOURCES_DEF=$(FLOW)/4_grid.def SOURCES_TOML=signoff/power_sources.toml SOURCES_DIR=$(FLOW) \
+	    openroad -no_splash -exit scripts/bump_sources.tcl > $(LOGS)/sources.log 2>&1
+
+sources: $(FLOW)/VDD.vsrc
+
+# placement
+$(FLOW)/global_place.inputs: FORCE flow/global_place.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(FLOW)/4_grid.odb
+	$(stamp)
+$(FLOW)/5_global_place.odb: $(FLOW)/global_place.inputs
+	$(call layout,flow/global_place.tcl,$(LOGS)/5_global_place.log)
+
+$(FLOW)/detail_place.inputs: FORCE flow/detail_place.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(FLOW)/5_global_place.odb
+	$(stamp)
+$(FLOW)/6_detail_place.odb: $(FLOW)/detail_place.inputs
+	$(call layout,flow/detail_place.tcl,$(LOGS)/6_detail_place.log)
+	@cat $(FLOW)/reports/6_setup_slack.rpt
+
+global_place: $(FLOW)/5_global_place.odb
+place: $(FLOW)/6_detail_place.odb
+
+# early drop estimate on the placed design
+ir: $(FLOW)/6_detail_place.odb $(FLOW)/VDD.vsrc
+	$(call layout,flow/ir.tcl,$(LOGS)/7_ir.log)
+	@grep -E 'Net  |Total power|Worstcase IR drop|Percentage drop' $(LOGS)/7_ir.log
+
+# layout picture of the placed design
+image: $(FLOW)/6_detail_place.odb
+	env IMAGE_DEF=$(FLOW)/6_detail_place.def IMAGE_PNG=$(FLOW)/reports/6_detail_place.png \
+	    $(PICTURE) flow/image.tcl > $(LOGS)/image.log 2>&1
+
+# placed design against the floorplan
+check-placed: $(FLOW)/6_detail_place.odb
+	env CHECK_DEF=$(FLOW)/6_detail_place.def $(CHECK_PLACED)
+
+# Each case edits a good placement in one way that the check must reject,
+# with the fault that it must name.
+FLOORPLAN_CASES := $(sort $(wildcard tests/cases/floorplan/*.tcl))
+test-floorplan-cases: $(FLOW)/6_detail_place.odb
+	@failed=0; \
+	for case in $(FLOORPLAN_CASES); do \
+	    expect=$$(sed -n 's/^# expect: //p' $$case); \
+	    if env CHECK_DEF=$(FLOW)/6_detail_place.def CHECK_EDIT=$$case \
+	        $(CHECK_PLACED) > $(LOGS)/case_$$(basename $$case .tcl).log 2>&1; then \
+	        echo "case $$case: accepted, but must be rejected"; failed=1; \
+	    elif grep -qE "^FAIL .*$$expect" $(LOGS)/case_$$(basename $$case .tcl).log; then \
+	        echo "case $$case: rejected"; \
+	    else \
+	        echo "case $$case: rejected without '$$expect'"; failed=1; \
+	    fi; \
+	done; exit $$failed
+
+# CI: through global placement, with constraint, supply, equivalence and
+# floorplan checks
+$(FLOW)/5_global_place.v: $(FLOW)/5_global_place.odb flow/equivalence_netlist.tcl
+	$(call layout,flow/equivalence_netlist.tcl,$(LOGS)/equivalence_netlist.log)
+
+ci-flow: $(FLOW)/5_global_place.odb $(FLOW)/5_global_place.v
+	$(call layout,flow/ci_checks.tcl,$(LOGS)/ci_checks.log) || { tail -30 $(LOGS)/ci_checks.log; exit 1; }
+	$(call constraint_faults,$(LOGS)/ci_checks.log)
+	$(call equivalence,$(FLOW_REAL)/equivalence,$(FLOW)/5_global_place.v,$(FLOW_REAL)/logs/equivalence.log) \
+	    || { tail -30 $(FLOW_REAL)/logs/equivalence.log; exit 1; }
+	env CHECK_DEF=$(FLOW)/5_global_place.def CHECK_LEGALIZED=0 $(CHECK_PLACED)
+
+# sign-off's early checks on the placed design
+early: $(FLOW)/6_detail_place.odb
+	signoff run signoff/$(TOP).toml --early $(FLOW)/6_detail_place.def --out $(BUILD)/signoff/$(TOP).early
+
+model:
+	$(MAKE) -C model/murphi BUILD=$(abspath $(BUILD))/model
+
+SIGNOFF_JOBS ?= 8
+
+test:
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(TOP).ci
+	$(MAKE) ci-flow
+	$(MAKE) test-floorplan-cases
+	$(MAKE) early
+
+clean-flow:
+	rm -rf $(FLOW)

@@ -1,0 +1,27 @@
+# Crossings into and out of scan_clk, and reset inputs
+
+# Every crossing and reset input lands on the first stage of a two-flop
+# synchronizer (register meta of sae_sync, meta_n of sae_reset_sync).
+set sync_first [get_cells -regexp {.*\.meta(\[[0-9]+\])?([^_a-zA-Z0-9].*)?}]
+set reset_first [get_cells -regexp {.*\.meta_n([^_a-zA-Z0-9].*)?}]
+set sync_data [get_pins -of_objects $sync_first -filter "direction == input && name == D"]
+set reset_data [get_pins -of_objects $reset_first -filter "direction == input && name == D"]
+
+# The test port is asynchronous to core_clk and cfg_clk, and its requests
+# cross only through synchronizers. The bound of one core_clk period keeps
+# each bit's delay, and the skew between bits, within one destination cycle.
+# Each bound names the clocks at both ends, so paths inside a synchronizer's
+# own domain that reach its first stage (its reset, for one) keep their
+# setup and hold checks.
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks scan_clk] -through $sync_data -to [get_clocks {core_clk cfg_clk}]
+set_false_path -hold -from [get_clocks scan_clk] -through $sync_data -to [get_clocks {core_clk cfg_clk}]
+
+# Status and in-reset flags cross into scan_clk the same way.
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks {core_clk cfg_clk}] -through $sync_data -to [get_clocks scan_clk]
+set_false_path -hold -from [get_clocks {core_clk cfg_clk}] -through $sync_data -to [get_clocks scan_clk]
+
+# Resets are asserted and released at any time, and each reaches its domain
+# only through the first stage of its reset synchronizer.
+set reset_ports [get_ports {core_rst_n cfg_rst_n tp_rst_n}]
+set_max_delay 1250 -ignore_clock_latency -from $reset_ports -to $reset_data
+set_false_path -hold -from $reset_ports -to $reset_data

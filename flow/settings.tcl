@@ -1,0 +1,107 @@
+# Layout settings, by stage of the flow
+
+proc setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
+# platform
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+    $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_lefs [list \
+    $platform_dir/lef/fakeregfile_128x64.lef \
+    $platform_dir/lef/fakeram_32x46.lef]
+set macro_libs [list \
+    $lib_dir/fakeregfile_128x64.lib \
+    $lib_dir/fakeram_32x46.lib]
+# LVT comes first: the first Vt read gives synthesis its flops and clock
+# buffers. SLVT is allowed, up to the specification's share of the cells.
+proc corner_libs {corner} {
+    set libs {}
+    foreach vt {LVT SLVT} {
+        foreach group {AO INVBUF OA SEQ SIMPLE} {
+            lappend libs {*}[lsort [glob $::lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib*]]
+        }
+    }
+    return $libs
+}
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_L
+
+# Cells of a third of a track and of the xp drive strengths crowd the pins,
+# and the flops listed have no scan twin.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQNx1* DHL* DLL* SDF* ICG*}
+
+# floorplan
+# The die is the 4:3 box, and its northeast quarter (x > W/2, y > H/2) is
+# left to the descriptor cache. Sizes are in um.
+set die_width [setting DIE_WIDTH 234.0]
+set die_height [setting DIE_HEIGHT 175.5]
+set notch_x [expr {$die_width / 2.0}]
+set notch_y [expr {$die_height / 2.0}]
+set core_margin 1.08
+
+# South strip: each bank tile is a quarter of the die wide. The macros stand
+# above a band of rows that holds the memory port's registers.
+set macro_base_y 6.48
+set macro_edge_gap 2.0
+set tag_gap 6.0
+set macro_halo 2.0
+
+# Clock and reset pins are centred on this x on the north edge.
+set clock_pin_x 45.0
+
+# layers
+set signal_layers M1-M7
+set supply_only_layers {M8 M9}
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# taps
+set tap_distance 25.0
+
+# power grid
+set bump_pitch 45.0
+set bump_offset 22.5
+set bump_pad 16.0
+set rail_width 0.018
+set m5_width 0.12
+set m5_spacing 0.072
+set m6_width 0.288
+set m6_spacing 0.096
+set strap_pitch 5.4
+set m7_width 0.544
+set m7_pitch 10.8
+set m8_width 1.6
+set m8_pitch 11.25
+set m9_width 1.6
+set m9_pitch 5.625
+set m9_pair_offset 1.4
+
+# The sort network, in the north half of the west leg, gets M5 and M6 straps
+# at half the pitch. Box in um: x0 y0 x1 y1.
+set sort_region [list 12.0 $notch_y [expr {$notch_x - 12.0}] [expr {$die_height - 8.0}]]
+
+# M8 and M9 carry no resistance in the platform, which stops any drop
+# analysis, so the extraction rules' values are set here.
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
+
+# placement
+set place_density [setting PLACE_DENSITY 0.60]
+set place_seed [setting PLACE_SEED 1]
+
+# repair
+set setup_margin 0
+
+# placed design check
+# The L is sized for this utilization of cells and macros at the start of
+# placement.
+set utilization_target [setting UTILIZATION_TARGET 53.0]
+set utilization_tolerance 3.0

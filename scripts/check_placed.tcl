@@ -1,0 +1,314 @@
+# Placed design against the floorplan: utilization, notch, halos, pins, macros, layers, chains
+
+source [file join [file dirname [info script]] .. flow settings.tcl]
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+}
+read_def $::env(CHECK_DEF)
+
+# A test case edits the design here, to show that the check rejects it.
+if {[info exists ::env(CHECK_EDIT)] && $::env(CHECK_EDIT) ne ""} {
+    source $::env(CHECK_EDIT)
+}
+
+set block [ord::get_db_block]
+set units [[[ord::get_db] getTech] getDbUnitsPerMicron]
+set faults {}
+array set fault_kinds {}
+
+# Faults of one kind after the tenth are counted, not printed.
+proc fault {text {kind ""}} {
+    lappend ::faults $text
+    if {$kind eq ""} {
+        set kind $text
+    }
+    if {[incr ::fault_kinds($kind)] <= 10} {
+        puts "FAIL $text"
+    }
+}
+proc microns {value} {
+    format %.3f [expr {$value / double($::units)}]
+}
+proc in_notch {x0 y0 x1 y1} {
+    expr {$x1 > $::notch_x * $::units && $y1 > $::notch_y * $::units}
+}
+
+# utilization of the L
+set l_area [expr {$die_width * $die_height - ($die_width - $notch_x) * ($die_height - $notch_y)}]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($units) / $units}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $l_area}]
+puts [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2, L %.0f um2)" \
+    $utilization $cell_area $macro_area $l_area]
+if {abs($utilization - $utilization_target) > $utilization_tolerance} {
+    fault [format "utilization %.1f%% is not within %.1f points of %.1f%%" \
+        $utilization $utilization_tolerance $utilization_target]
+}
+
+# notch empty
+# Global placement spreads cells by density, and some drift over the
+# notch's blockage until legalization moves them onto the L's rows. Cells
+# are therefore held to the notch only once they are legalized, and counted
+# before that.
+set legalized [setting CHECK_LEGALIZED 1]
+set notch_cells 0
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$inst isPlaced] && [in_notch [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+        incr notch_cells
+        if {$legalized} {
+            fault "cell [$inst getName] lies in the notch" "cell in the notch"
+        }
+    }
+}
+if {!$legalized} {
+    puts "cells over the notch before legalization: $notch_cells"
+}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[in_notch [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+        fault "row [$row getName] reaches into the notch" "row in the notch"
+    }
+}
+foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            if {[in_notch [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]} {
+                fault "supply wire of [$net getName] on [[$sbox getTechLayer] getName] lies in the notch"
+                break
+            }
+        }
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        set box [$wire getBBox]
+        if {$box ne "NULL" && [in_notch [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+            fault "wire of [$net getName] reaches into the notch"
+        }
+    }
+}
+
+# keep-outs: the notch blockage and obstructions, and the macro halos
+set blocked 0
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box xMin] <= $notch_x * $units && [$box yMin] <= $notch_y * $units
+            && [$box xMax] >= $die_width * $units && [$box yMax] >= $die_height * $units} {
+        set blocked 1
+    }
+}
+if {!$blocked} {
+    fault "no placement blockage covers the notch"
+}
+set obstructed {}
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box xMin] <= $notch_x * $units && [$box yMin] <= $notch_y * $units
+            && [$box xMax] >= $die_width * $units && [$box yMax] >= $die_height * $units} {
+        lappend obstructed [[$box getTechLayer] getName]
+    }
+}
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
+    if {$layer ni $obstructed} {
+        fault "no routing obstruction covers the notch on $layer"
+    }
+}
+
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
+}
+# Rows are cut around every macro. Global placement still spreads cells over
+# the halos, so cells are held to them only once they are legalized.
+set halo [expr {round($macro_halo * $units) - 1}]
+proc in_halo {box} {
+    foreach macro $::macros {
+        set keep [$macro getBBox]
+        if {[$box xMax] > [$keep xMin] - $::halo && [$box xMin] < [$keep xMax] + $::halo
+                && [$box yMax] > [$keep yMin] - $::halo && [$box yMin] < [$keep yMax] + $::halo} {
+            return [$macro getName]
+        }
+    }
+    return ""
+}
+foreach row [$block getRows] {
+    set macro [in_halo [$row getBBox]]
+    if {$macro ne ""} {
+        fault "row [$row getName] reaches into the halo of $macro" "row in a halo"
+    }
+}
+foreach inst [$block getInsts] {
+    if {!$legalized || [[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+        continue
+    }
+    set macro [in_halo [$inst getBBox]]
+    if {$macro ne ""} {
+        fault "cell [$inst getName] lies within the halo of $macro" "cell in a halo"
+    }
+}
+
+# macros: orientation, status, tile and overlap
+set tile_width [expr {$die_width / 4.0}]
+foreach macro $macros {
+    set name [$macro getName]
+    set master [[$macro getMaster] getName]
+    set numbers [regexp -all -inline {[0-9]+} $name]
+    set box [$macro getBBox]
+    if {$master eq "fakeregfile_128x64"} {
+        set wanted [expr {[lindex $numbers 1] == 0 ? "MY" : "R0"}]
+    } else {
+        set wanted R0
+    }
+    if {[$macro getOrient] ne $wanted} {
+        fault "macro $name is [$macro getOrient], not $wanted"
+    }
+    if {[$macro getPlacementStatus] ni {FIRM LOCKED COVER}} {
+        fault "macro $name is not fixed ([$macro getPlacementStatus])"
+    }
+    set tile_x0 [expr {[lindex $numbers 0] * $tile_width * $units}]
+    set tile_x1 [expr {$tile_x0 + $tile_width * $units}]
+    if {[$box xMin] < $tile_x0 || [$box xMax] > $tile_x1 || [$box yMax] > $notch_y * $units} {
+        fault "macro $name lies outside the south strip of bank [lindex $numbers 0]"
+    }
+    if {[$box xMin] < 0 || [$box yMin] < 0 || [$box xMax] > $die_width * $units || [$box yMax] > $die_height * $units} {
+        fault "macro $name lies outside the die"
+    }
+    foreach other $macros {
+        if {$other eq $macro} {
+            continue
+        }
+        set second [$other getBBox]
+        if {[$box xMax] > [$second xMin] && [$box xMin] < [$second xMax]
+                && [$box yMax] > [$second yMin] && [$box yMin] < [$second yMax]} {
+            fault "macro $name overlaps [$other getName]"
+        }
+    }
+}
+if {[llength $macros] != 12} {
+    fault "found [llength $macros] macros, not 12"
+}
+
+# pins by edge, from the port's prefix
+proc pin_edge {name} {
+    switch -glob $name {
+        rx_* {return west}
+        mem_* {return south}
+        default {return north}
+    }
+}
+foreach term [$block getBTerms] {
+    set name [$term getName]
+    if {[$term getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set pins [$term getBPins]
+    if {![llength $pins]} {
+        fault "port $name has no pin"
+        continue
+    }
+    foreach pin $pins {
+        set box [$pin getBBox]
+        set layer [[lindex [[lindex [$pin getBoxes] 0] getTechLayer]] getName]
+        if {$layer ni {M1 M2 M3 M4 M5 M6 M7}} {
+            fault "port $name has its pin on $layer"
+        }
+        set edge [pin_edge $name]
+        switch $edge {
+            west {set good [expr {[$box xMin] == 0}]}
+            south {set good [expr {[$box yMin] == 0}]}
+            north {set good [expr {[$box yMax] == $die_height * $units && [$box xMax] <= $notch_x * $units}]}
+        }
+        if {!$good} {
+            fault "port $name is not on the $edge edge (pin at [microns [$box xMin]] [microns [$box yMin]])" "pin off its edge"
+        }
+        if {[string match *_clk $name] && abs(([$box xMin] + [$box xMax]) / 2.0 / $units - $clock_pin_x) > 5.0} {
+            fault "clock port $name is not within 5 um of x = $clock_pin_x um"
+        }
+    }
+}
+
+# routing layers: signals on M1 to M7, M8 and M9 for supplies alone
+foreach net [$block getNets] {
+    set supply [expr {[$net getSigType] in {POWER GROUND}}]
+    if {$supply} {
+        continue
+    }
+    foreach swire [$net getSWires] {
+        fault "signal net [$net getName] has special wiring"
+        break
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        continue
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+        set layer [$decoder getLayer]
+        if {$layer ne "NULL" && [$layer getName] in $supply_only_layers} {
+            fault "signal net [$net getName] is routed on [$layer getName]"
+            break
+        }
+    }
+}
+
+# scan chains
+set stitched [setting SCAN_STITCHED 0]
+if {!$stitched} {
+    puts "scan chains: not yet stitched"
+} else {
+    set lengths {}
+    for {set chain 0} {$chain < 16} {incr chain} {
+        set term [$block findBTerm "scan_in\[$chain\]"]
+        set net [expr {$term eq "NULL" ? "NULL" : [$term getNet]}]
+        set length 0
+        set seen {}
+        while {$net ne "NULL"} {
+            set next "NULL"
+            foreach iterm [$net getITerms] {
+                if {[[$iterm getMTerm] getName] eq "SI" && [$iterm getInst] ni $seen} {
+                    set flop [$iterm getInst]
+                    lappend seen $flop
+                    incr length
+                    set next [[$flop findITerm QN] getNet]
+                    break
+                }
+            }
+            set net $next
+        }
+        lappend lengths $length
+    }
+    puts "scan chains: lengths $lengths"
+    set shortest [tcl::mathfunc::min {*}$lengths]
+    set longest [tcl::mathfunc::max {*}$lengths]
+    if {$shortest == 0} {
+        fault "a scan chain is empty or not traced"
+    }
+    if {$longest - $shortest > 1} {
+        fault "scan chains differ in length by [expr {$longest - $shortest}]"
+    }
+}
+
+if {[llength $faults]} {
+    foreach kind [lsort [array names fault_kinds]] {
+        if {$fault_kinds($kind) > 10} {
+            puts "FAIL [expr {$fault_kinds($kind) - 10}] more of: $kind"
+        }
+    }
+    puts "placed design check: FAIL ([llength $faults] faults)"
+    exit 1
+}
+puts "placed design check: PASS"
