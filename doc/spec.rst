@@ -433,9 +433,34 @@ average, which the table adds up.
      - 27,470
 
 A 4:3 box of 27,470 um2 is 191 x 144 um, which we round to 190 x 145 um
-(27,550 um2, with 20,660 um2 in the L). The outline is fixed at RTL freeze from
-the trial synthesis, by the same arithmetic, and the trial synthesis figures
-are kept in the run records.
+(27,550 um2, with 20,660 um2 in the L).
+
+The trial synthesis came out far larger than this estimate: 82,550 cells with
+20,745 flip-flops at a window of 4, and 109,642 cells at 8 (see the run record
+of the trial synthesis). The window is therefore 4, and the outline follows
+from that netlist by the same arithmetic.
+
+.. list-table:: Outline from the trial synthesis
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+   * - Synthesized cells without macros
+     - 11,999
+   * - Scan swap, 20,707 flip-flops at +0.073 um2 each
+     - 1,510
+   * - Macros
+     - 2,519
+   * - Total
+     - 16,028
+   * - L at 53% (16,028 / 0.53)
+     - 30,240
+   * - Box (L / 0.75)
+     - 40,320
+
+A 4:3 box of 40,320 um2 is 232 x 174 um. We take 234 x 175.5 um (41,067 um2,
+with 30,800 um2 in the L), which puts the L at 52.7% once the taps are in. The
+west leg is 117 um wide and the notch starts at (117, 87.75).
 
 .. list-table:: Regions
    :header-rows: 1
@@ -474,19 +499,19 @@ chains).
      - Interfaces
      - Pins
    * - West
-     - 145 um
+     - 175.5 um
      - Ingress
      - 292
    * - South
-     - 190 um
+     - 234 um
      - Memory port (records, fill, eviction, ``mem_clear``)
      - 738
    * - North of the west leg
-     - 95 um
+     - 117 um
      - AXI4-Lite, test port, scan, clocks and resets
      - 149
 
-The densest edge, the south, has one pin per 0.26 um, against vertical tracks
+The densest edge, the south, has one pin per 0.32 um, against vertical tracks
 every 0.036 um on M3. No pin is placed on the two edges of the notch. The
 clocks and resets enter near x = 45 um, in the middle of the west leg's north
 edge, to keep them away from the corner that is farthest from a VDD bump.
@@ -497,9 +522,10 @@ Power grid
 The chip's bumps sit at the centres of its 45 um squares, at (22.5 + 45 i,
 22.5 + 45 j) from the box's lower-left corner. A bump is VDD where i + j is
 even and VSS where it is odd. A bump whose centre lies over the notch is the
-neighbour's. On the 190 x 145 um box there are twelve sites.
+neighbour's. On the 234 x 175.5 um outline there are twenty sites, and the
+four in the two northeast columns of the top two rows lie over the notch.
 
-.. list-table:: Bump sites on the first-estimate box
+.. list-table:: Bump sites on the 234 x 175.5 um outline
    :header-rows: 1
 
    * - j (y)
@@ -507,27 +533,38 @@ neighbour's. On the 190 x 145 um box there are twelve sites.
      - i = 1 (x = 67.5)
      - i = 2 (x = 112.5)
      - i = 3 (x = 157.5)
-   * - 2 (y = 112.5)
+     - i = 4 (x = 202.5)
+   * - 3 (y = 157.5)
+     - VSS
      - VDD
      - VSS
      - VDD, over the notch
      - VSS, over the notch
+   * - 2 (y = 112.5)
+     - VDD
+     - VSS
+     - VDD
+     - VSS, over the notch
+     - VDD, over the notch
    * - 1 (y = 67.5)
      - VSS
      - VDD
      - VSS
      - VDD
+     - VSS
    * - 0 (y = 22.5)
      - VDD
      - VSS
      - VDD
      - VSS
+     - VDD
 
-We use ten bumps, five of each net. Each lands on a 16 um square pad, and each
-M9 strap of its net under the pad is a feed point for the sign-off IR
-analysis. The two pads at y = 67.5 and x = 112.5 or 157.5 reach 3 um past the
-notch edge at y = 72.5. Our straps stop at that edge, so those pads are fed
-over 13 of their 16 um.
+We use sixteen bumps, eight of each net. Each lands on a 16 um square pad, and
+each M9 strap of its net under the pad is a feed point for the sign-off IR
+analysis (the generated power sources in signoff/). The bumps at x = 112.5 lie
+4.5 um inside the west leg, so their pads reach 3.5 um past the inner edge at
+x = 117 in the top two rows. Our straps stop at that edge, so those two pads
+feed us over 12.5 of their 16 um.
 
 .. list-table:: Layers
    :header-rows: 1
@@ -581,9 +618,9 @@ follows.
    * - Total
      - 16.8
 
-The hub at the inner corner is well fed, 18 um from a VSS bump and 28 um from a
+The hub at the inner corner is well fed, 21 um from a VSS bump and 25 um from a
 VDD bump. The drop is worst where a point is farthest from any bump of its
-net. On the first-estimate box those points are the following.
+net. On the 234 x 175.5 um outline those points are the following.
 
 .. list-table:: Farthest points from a bump
    :header-rows: 1
@@ -593,26 +630,28 @@ net. On the first-estimate box those points are the following.
      - Nearest bump of the net
      - Distance
    * - VDD
-     - (95, 145), north end of the inner edge of the west leg
-     - (22.5, 112.5)
-     - 79 um
+     - (234, 87.75), east end of the notch's south edge
+     - (202.5, 22.5)
+     - 72 um
    * - VDD
-     - (190, 0), southeast corner
-     - (157.5, 67.5)
-     - 75 um
+     - (0, 175.5), northwest corner
+     - (22.5, 112.5)
+     - 67 um
    * - VSS
-     - (0, 145), northwest corner
-     - (67.5, 112.5)
-     - 75 um
+     - (234, 0), southeast corner
+     - (202.5, 67.5)
+     - 74 um
    * - VSS
      - (0, 0), southwest corner
-     - (22.5, 67.5) and (67.5, 22.5)
+     - (22.5, 67.5)
      - 71 um
 
 The M8 and M9 mesh is made densest at these points, and the budget must hold
 there. Extrapolation from other blocks puts M8 and M9 alone near 2% (14 mV),
 well above the 8 mV planned for them, so an early IR run on the real bump
-sources confirms the grid before the outline is fixed.
+sources confirms the grid before the outline is fixed. That run, on the placed
+trial netlist, read 0.94% on VDD and 1.21% on VSS (see the run record of the
+early IR estimate).
 
 Test
 ----

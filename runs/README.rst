@@ -1,0 +1,57 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Timing is setup and
+hold slack at the SS corner (hold at FF once the clock tree is built), with 5%
+OCV, 35 ps of setup uncertainty on ``core_clk`` and the macros derated by 10%.
+Before the clock tree, clocks are ideal and parasitics are estimated. Area is
+the placed standard-cell and macro area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - `Trial synthesis <trial-synthesis.rst>`_, window 8
+     - d3e9c40
+     - synthesis
+     - +15 (estimate)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 18,616
+   * - `Trial synthesis <trial-synthesis.rst>`_, window 4
+     - d3e9c40
+     - synthesis
+     - +51 (estimate)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 14,518
+   * - `First placement <first-placement.rst>`_, window 8, 264 x 198 um
+     - before 93fb0f1
+     - detailed placement
+     - -129.2
+     - -1,253
+     - +12.0
+     - n/a
+     - n/a
+     - not kept
+   * - `First placement <first-placement.rst>`_, window 4, 234 x 175.5 um
+     - d3e9c40 RTL, flow of 3b3f488
+     - detailed placement
+     - +35.4
+     - 0
+     - +12.0
+     - n/a
+     - n/a
+     - 16,696
