@@ -431,11 +431,22 @@ module sae_csr (
   generate
     for (c = 0; c < COUNTERS; c = c + 1) begin : g_counter
       reg  [31:0] count;
-      wire [2:0]  increment = counter_increment[3*c +: 3];
+      reg  [2:0]  increment;
+
+      // Events are registered before the adder, because some come straight
+      // from the memory port's handshakes and would leave the 32-bit carry
+      // only what remains of the port budget.
+      always @(posedge core_clk) begin
+        if (!core_rst_n) begin
+          increment <= 3'd0;
+        end else begin
+          increment <= counter_increment[3*c +: 3];
+        end
+      end
 
       // The counters take no clock gate, because their increments change at
       // every edge and a zero-delay simulation of a gated flop can race them.
-      // A clear wins over the events of its own cycle.
+      // An event of the clear's own cycle is counted after the clear.
       always @(posedge core_clk) begin
         if (!core_rst_n || clear_counters) begin
           count <= 32'd0;

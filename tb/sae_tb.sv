@@ -422,10 +422,16 @@ module sae_tb;
       if (csr_wvalid && csr_wready === 1'b1)
         data_done = 1;
       cfg_drive_point();
-      if (address_done)
+      // A master may change the payload once a channel has moved, so the block must have kept it.
+      if (address_done) begin
         csr_awvalid = 0;
-      if (data_done)
+        csr_awaddr = 12'($urandom);
+      end
+      if (data_done) begin
         csr_wvalid = 0;
+        csr_wdata = $urandom;
+        csr_wstrb = 4'($urandom);
+      end
       if (count == 3 && order == 1 && !data_done)
         csr_wvalid = 1;
       if (count == 3 && order == 2 && !address_done)
@@ -469,8 +475,10 @@ module sae_tb;
       if (csr_arvalid && csr_arready === 1'b1)
         address_done = 1;
       cfg_drive_point();
-      if (address_done)
+      if (address_done) begin
         csr_arvalid = 0;
+        csr_araddr = 12'($urandom);
+      end
       count++;
       if (count > limit) begin
         report_error($sformatf("no read response for %h", address));

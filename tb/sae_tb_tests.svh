@@ -21,6 +21,171 @@ task automatic init_and_fill(input logic [43:0] lines[$], input bit integers);
   fill_lines(lines);
 endtask
 
+// the word a descriptor register should read back, from the bench's copy of the register block
+function automatic logic [31:0] descriptor_word(input logic [11:0] address);
+  descriptor_t registers;
+  registers = reference.registers[(address - 12'h100) >> 4];
+  case (address[3:2])
+    2'd0:    return registers.base[31:0];
+    2'd1:    return {20'b0, registers.base[43:32]};
+    2'd2:    return {4'b0, registers.size};
+    default: return {30'b0, registers.hashed, registers.enable};
+  endcase
+endfunction
+
+function automatic void push_pattern_beat(input logic [43:0] line_first, input int line_count,
+                                          input logic [43:0] base, input int valid_count, input bit last);
+  pair_t      pairs[4];
+  logic [3:0] valid;
+  int         k;
+  valid = 4'h0;
+  while ($countones(valid) < valid_count) begin
+    k = $urandom_range(3);
+    valid[k] = 1'b1;
+  end
+  for (k = 0; k < 4; k++)
+    pairs[k] = '{index: {4'b0, 24'(line_first - base + 44'($urandom_range(line_count - 1))), 4'($urandom)},
+                 value: integer_value($urandom_range(12) + 1)};
+  push_data(pairs, valid, last);
+endfunction
+
+// Every descriptor gets a base of its own, so a pair carried under the wrong descriptor lands in
+// the wrong line. Windows are closed by a spill, by an empty last beat and by the next header.
+task automatic descriptor_sweep();
+  logic [11:0] address;
+  logic [43:0] bases[16];
+  logic [43:0] lines[$];
+  bit          hashed;
+  int          order[$];
+  int          d;
+
+  $display("NOTE descriptor words read back under every strobe pattern");
+  for (d = 0; d < 16; d++) begin
+    address = 12'h100 + 12'(16 * d);
+    for (int w = 0; w < 3; w++) begin
+      descriptor_write(address + 12'(4 * w), $urandom);
+      descriptor_write(address + 12'(4 * w), $urandom, 4'((d + 5 * w) % 16));
+      read_expect(address + 12'(4 * w), descriptor_word(address + 12'(4 * w)));
+    end
+    descriptor_write(address + 12'hC, 32'($urandom_range(3)), 4'(d));
+    read_expect(address + 12'hC, descriptor_word(address + 12'hC));
+  end
+  for (d = 0; d < 16; d++)
+    for (int w = 0; w < 4; w++)
+      read_expect(12'h100 + 12'(16 * d + 4 * w), descriptor_word(12'h100 + 12'(16 * d + 4 * w)));
+
+  $display("NOTE traffic on all 16 descriptors");
+  // Base 0x20000 + 0x84 d puts line 0 of descriptor d in set d of bank 0.
+  for (d = 0; d < 16; d++) begin
+    bases[d] = 44'h000_0002_0000 + 44'(132 * d);
+    hashed = (d == 3 || d == 9 || d == 14);
+    program_descriptor(d, bases[d], 28'd64, 1, hashed);
+    for (int l = 0; l < 4; l++)
+      lines.push_back(bases[d] + 44'(l));
+  end
+  init_and_fill(lines, 1);
+  rx_valid_percent = 70;
+  upd_ready_percent = 60;
+  for (int round = 0; round < 2; round++) begin
+    order.delete();
+    for (d = 0; d < 16; d++)
+      order.push_back(d);
+    order.shuffle();
+    foreach (order[i]) begin
+      d = order[i];
+
+      // 3 + 3 + 3 pairs overflow a window of 8 in the last beat
+      push_header(d);
+      push_pattern_beat(bases[d], 4, bases[d], 3, 0);
+      push_pattern_beat(bases[d], 64, bases[d], 3, 0);
+      push_pattern_beat(bases[d], 4, bases[d], 3, 1);
+
+      // an empty last beat closes the window
+      push_header(d);
+      push_pattern_beat(bases[d], 4, bases[d], 3, 0);
+      push_pattern_beat(bases[d], 64, bases[d], 0, 1);
+
+      // the next header closes the packet
+      push_header(d);
+      push_pattern_beat(bases[d], 64, bases[d], 2, 0);
+      push_pattern_beat(bases[d], 4, bases[d], 1 + round, 0);
+    end
+  end
+  push_header(0, 1);
+  wait_rx_drained();
+  rx_valid_percent = 100;
+  upd_ready_percent = 100;
+  settle_and_check();
+endtask
+
+// Four equal indices at the first places of the sorted window, whose values cancel to a few bits
+// at the first or the second level of the sum, so each sum reaches memory unrounded.
+task automatic cancellation_windows();
+  logic [43:0] base = 44'h000_0006_0000;
+  logic [43:0] lines[$];
+  logic [31:0] values[4];
+  logic [31:0] partner;
+  logic [31:0] window_index[8];
+  logic [31:0] window_value[8];
+  pair_t       pairs[4];
+  logic [7:0]  chosen;
+  int          next_value;
+  int          low_bits;
+
+  $display("NOTE windows whose sums cancel to few bits");
+  program_descriptor(8, base, 28'd64);
+  for (int l = 0; l < 8; l++) begin
+    lines.push_back(base + 44'(l));
+    reference.init_line(base + 44'(l), '0);
+  end
+  fill_lines(lines);
+  for (int w = 0; w < 64; w++) begin
+    values[0] = random_value();
+    values[1] = values[0] ^ 32'h8000_0000;
+    values[2] = random_value();
+    low_bits = 1 + w % 23;
+    partner = values[2];
+    partner[22:0] = (partner[22:0] & ~((23'd1 << low_bits) - 23'd1)) |
+                    (23'($urandom) & ((23'd1 << low_bits) - 23'd1));
+    values[3] = partner ^ 32'h8000_0000;
+
+    // Every other window moves the cancellation to the second level, where the partial sums of
+    // places 0 and 1 and of places 2 and 3 meet.
+    if (w % 2 == 1) begin
+      values[0] = values[2];
+      values[1] = 32'h0;
+      values[2] = values[3];
+      values[3] = 32'h0;
+    end
+
+    // The four cancelling pairs keep their order in the window, and four pairs of larger indices
+    // take the remaining places.
+    chosen = 8'h00;
+    while ($countones(chosen) < 4)
+      chosen[$urandom_range(7)] = 1'b1;
+    next_value = 0;
+    for (int slot = 0; slot < 8; slot++) begin
+      if (chosen[slot]) begin
+        window_index[slot] = {4'b0, 24'(w / 16), 4'(w % 16)};
+        window_value[slot] = values[next_value];
+        next_value++;
+      end else begin
+        window_index[slot] = {4'b0, 24'(4 + $urandom_range(3)), 4'($urandom)};
+        window_value[slot] = integer_value($urandom_range(20) - 10);
+      end
+    end
+    if (w % 16 == 0)
+      push_header(8);
+    for (int beat = 0; beat < 2; beat++) begin
+      for (int k = 0; k < 4; k++)
+        pairs[k] = '{index: window_index[4 * beat + k], value: window_value[4 * beat + k]};
+      push_data(pairs, 4'hF, w % 16 == 15 && beat == 1);
+    end
+  end
+  wait_rx_drained();
+  settle_and_check();
+endtask
+
 // sustained workload: every pair hits a held line, spread evenly over the banks
 task automatic test_workload();
   logic [43:0]     base = 44'h000_0000_4000;
@@ -325,6 +490,7 @@ task automatic test_forwarding();
       report_error($sformatf("no repeat at distance %0d", d));
   end
   settle_and_check();
+  cancellation_windows();
 endtask
 
 // every register, decode errors, strobes, counters and descriptor loading
@@ -462,6 +628,7 @@ task automatic test_registers();
   $display("NOTE DESC_CFG write answered after %0d cycles", load_cycles);
   push_packet(7, 4, 0, 256, 0);
   settle_and_check();
+  descriptor_sweep();
 endtask
 
 // BIST from the registers and from the test port
