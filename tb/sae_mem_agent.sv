@@ -78,6 +78,10 @@ module sae_mem_agent (
       mem_upd_ready = agent_active && ($urandom_range(99) < upd_ready_percent);
       mem_evict_ready = agent_active && ($urandom_range(99) < evict_ready_percent);
 
+      // hold back the second beat of one chosen eviction
+      if (evict_half && evict_hold_at >= 0 && memory.evictions_taken == evict_hold_at)
+        mem_evict_ready = 0;
+
       // fills, one at a time, never of a line still held (rule 1)
       if (!agent_active || clear_high) begin
         mem_fill_valid = 0;

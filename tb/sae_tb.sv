@@ -315,6 +315,35 @@ module sae_tb;
       report_error($sformatf("ingress did not take %0d queued beats", rx_queue.size() + rx_tvalid));
   endtask
 
+  // memory port handshakes, stamped with the cycle of the edge that moves them
+  int unsigned     fill_first_beats = 0;
+  longint unsigned fill_first_edge = 0;
+  longint unsigned fill_free_edge = 0;
+  bit              fill_free_pending = 0;
+  longint unsigned fill_done_edge[logic [43:0]];
+  longint unsigned evict_last_edge[logic [43:0]];
+
+  initial begin
+    forever begin
+      @(negedge core_clk);
+      #(sample_offset);
+      if (mem_fill_valid === 1'b1 && mem_fill_ready === 1'b1) begin
+        if (mem_fill_last === 1'b0) begin
+          fill_first_beats++;
+          fill_first_edge = cycle;
+        end else begin
+          fill_done_edge[mem_fill_addr] = cycle;
+          fill_free_pending = 1;
+        end
+      end else if (fill_free_pending && mem_fill_ready === 1'b1) begin
+        fill_free_edge = cycle;
+        fill_free_pending = 0;
+      end
+      if (mem_evict_valid === 1'b1 && mem_evict_ready === 1'b1 && mem_evict_last === 1'b1)
+        evict_last_edge[mem_evict_addr] = cycle;
+    end
+  end
+
   // register driver
 
   bit csr_write_busy = 0;
@@ -334,6 +363,7 @@ module sae_tb;
   logic [1:0]   read_response;
   logic [31:0]  read_data;
   int unsigned  writes_done = 0;
+  longint unsigned csr_write_edge = 0;
   int unsigned  reads_done = 0;
 
   // One process per channel runs every access, to keep the simulator's task inlining small.
@@ -421,6 +451,8 @@ module sae_tb;
         address_done = 1;
       if (csr_wvalid && csr_wready === 1'b1)
         data_done = 1;
+      if (address_done && data_done && (csr_awvalid || csr_wvalid))
+        csr_write_edge = cycle;
       cfg_drive_point();
       // A master may change the payload once a channel has moved, so the block must have kept it.
       if (address_done) begin

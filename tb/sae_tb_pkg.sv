@@ -11,6 +11,7 @@ package sae_tb_pkg;
   int           upd_ready_percent = 100;
   int           evict_ready_percent = 100;
   int           fill_gap_cycles = 0;
+  int           evict_hold_at = -1;
   bit           refill_after_clear = 1;
   logic [43:0]  fill_requests[$];
   int unsigned  fills_taken = 0;

@@ -21,6 +21,53 @@ task automatic init_and_fill(input logic [43:0] lines[$], input bit integers);
   fill_lines(lines);
 endtask
 
+// one pair in a packet of its own, so it closes a window alone
+function automatic void push_single(input int descriptor, input logic [27:0] offset,
+                                    input logic [3:0] element, input logic [31:0] value);
+  pair_t pairs[4];
+  foreach (pairs[k])
+    pairs[k] = '{index: 32'h0, value: 32'h0};
+  pairs[0] = '{index: {offset, element}, value: value};
+  push_header(descriptor);
+  push_data(pairs, 4'b0001, 1);
+endfunction
+
+function automatic logic [31:0] element_word(input logic [43:0] line, input int element);
+  logic [511:0] data;
+  data = memory.read_line(line);
+  return data[32 * element +: 32];
+endfunction
+
+task automatic wait_first_fill_beat(input int unsigned beats_before, input int limit = 2000);
+  int count = 0;
+  while (fill_first_beats == beats_before && count < limit) begin
+    @(negedge core_clk);
+    count++;
+  end
+  if (fill_first_beats == beats_before)
+    report_error("first fill beat not taken");
+endtask
+
+task automatic wait_fill_taken(input int unsigned fills_before, input int limit = 2000);
+  int count = 0;
+  while (fills_taken == fills_before && count < limit) begin
+    @(negedge core_clk);
+    count++;
+  end
+  if (fills_taken == fills_before)
+    report_error("second fill beat not taken");
+endtask
+
+task automatic wait_returned(input logic [43:0] line, input int limit = 2000);
+  int count = 0;
+  while (memory.held.exists(line) && count < limit) begin
+    @(negedge core_clk);
+    count++;
+  end
+  if (memory.held.exists(line))
+    report_error($sformatf("line %h not evicted", line));
+endtask
+
 // the word a descriptor register should read back, from the bench's copy of the register block
 function automatic logic [31:0] descriptor_word(input logic [11:0] address);
   descriptor_t registers;
@@ -184,6 +231,97 @@ task automatic cancellation_windows();
   end
   wait_rx_drained();
   settle_and_check();
+endtask
+
+// A line is hit, evicted dirty, changed in memory and filled again. Its next hit on the same
+// element comes within three writes of the first one in the bank, so a write history that
+// outlives the eviction would hand the old sum to the adder.
+task automatic refill_after_hit();
+  logic [43:0] base = 44'h000_0007_0000;
+  logic [43:0] line_a;
+  logic [43:0] line_b;
+  logic [43:0] others[2];
+  logic [43:0] lines[$];
+  int          earlier_counts[6] = '{0, 1, 2, 0, 1, 0};
+  int          later_counts[6] = '{0, 0, 0, 1, 1, 2};
+  int          earlier;
+  int          later;
+  bit          by_flush;
+  int unsigned dirty_before;
+  int unsigned records_before;
+
+  $display("NOTE refill after a hit, with the element hit again within three writes");
+  program_descriptor(9, base, 28'd256);
+  line_a = base;
+  line_b = base + 44'd128;
+  others[0] = base + 44'd4;
+  others[1] = base + 44'd8;
+  for (int variant = 0; variant < 12; variant++) begin
+    by_flush = variant < 6;
+    earlier = earlier_counts[variant % 6];
+    later = later_counts[variant % 6];
+
+    // first hit on A.0, then other lines of bank 0
+    lines = '{line_a, others[0], others[1]};
+    init_and_fill(lines, 1);
+    records_before = memory.records_taken;
+    push_single(9, 28'(line_a - base), 4'd0, integer_value(2));
+    for (int i = 0; i < earlier; i++)
+      push_single(9, 28'(others[i] - base), 4'd0, integer_value(5));
+    wait_rx_drained();
+    wait_idle();
+    if (memory.records_taken != records_before)
+      report_error("updates to held lines left as records");
+
+    // evict A dirty, by a flush or by a fill of B into its set
+    dirty_before = memory.dirty_evictions;
+    if (by_flush) begin
+      flush();
+    end else begin
+      reference.init_line(line_b, integer_line(40));
+      lines = '{line_b};
+      fill_lines(lines);
+      wait_returned(line_a);
+    end
+    if (memory.dirty_evictions == dirty_before)
+      report_error($sformatf("variant %0d: line A not evicted dirty", variant));
+    if (element_word(line_a, 0) !== integer_value(3))
+      report_error($sformatf("variant %0d: A.0 evicted as %h, expected %h", variant,
+                             element_word(line_a, 0), integer_value(3)));
+
+    // A changes in memory, then takes a record while the block does not hold it
+    reference.init_line(line_a, integer_line(20));
+    records_before = memory.records_taken;
+    push_single(9, 28'(line_a - base), 4'd0, integer_value(4));
+    wait_rx_drained();
+    wait_idle();
+    if (memory.records_taken != records_before + 1)
+      report_error($sformatf("variant %0d: %0d records for one update to a returned line", variant,
+                             memory.records_taken - records_before));
+
+    // refill, then hit A.0 again
+    lines = '{line_a};
+    if (by_flush)
+      for (int i = 0; i < later; i++)
+        lines.push_back(others[i]);
+    fill_lines(lines);
+    wait_idle();
+    records_before = memory.records_taken;
+    for (int i = 0; i < later; i++)
+      push_single(9, 28'(others[i] - base), 4'd0, integer_value(6));
+    push_single(9, 28'(line_a - base), 4'd0, integer_value(8));
+    wait_rx_drained();
+    wait_idle();
+    if (memory.records_taken != records_before)
+      report_error($sformatf("variant %0d: hits after the refill left as records", variant));
+    flush();
+    if (element_word(line_a, 0) !== integer_value(32))
+      report_error($sformatf("variant %0d (%s, %0d writes before the eviction, %0d after the refill): A.0 is %h, expected %h",
+                             variant, by_flush ? "flush" : "fill", earlier, later,
+                             element_word(line_a, 0), integer_value(32)));
+    void'(reference.compare(base, base + 44'd255, 3));
+  end
+  check_counters();
 endtask
 
 // sustained workload: every pair hits a held line, spread evenly over the banks
@@ -393,6 +531,159 @@ task automatic test_memport();
   if (headers_refused == refused_before)
     report_error("no header was refused while the flush held the ingress");
   settle_and_check();
+  flush_inside_fill();
+  fill_behind_stalled_bank();
+endtask
+
+// FLUSH written while the agent holds back a fill's second beat. The flush must take that beat,
+// install the line and evict it, and take no further first beat before its last eviction.
+task automatic flush_inside_fill();
+  logic [43:0]     base = 44'h000_0000_8000;
+  logic [43:0]     victim;
+  logic [43:0]     line;
+  logic [43:0]     next_line;
+  logic [43:0]     lines[$];
+  logic [31:0]     status;
+  longint unsigned last_eviction;
+  longint unsigned seen;
+  int unsigned     first_before;
+  int unsigned     fills_before;
+  int unsigned     held_before;
+  bit              with_victim;
+
+  $display("NOTE FLUSH between the two beats of a fill");
+  for (int variant = 0; variant < 4; variant++) begin
+    with_victim = variant % 2;
+    victim = base + 44'(4 * (10 + variant) + 1);
+    line = victim + 44'd128;
+    next_line = base + 44'(4 * (20 + variant) + 3);
+    if (with_victim) begin
+      lines = '{victim};
+      init_and_fill(lines, 1);
+      push_single(1, 28'(victim - base), 4'd5, integer_value(3));
+      wait_rx_drained();
+      wait_idle();
+    end
+    reference.init_line(line, integer_line(10 + variant));
+    reference.init_line(next_line, integer_line(30 + variant));
+    fill_gap_cycles = variant < 2 ? 60 : 120;
+    first_before = fill_first_beats;
+    fills_before = fills_taken;
+    fill_requests.push_back(line);
+    wait_first_fill_beat(first_before);
+
+    // an update to the half filled line misses, and the agent holds its record
+    if (with_victim) begin
+      held_before = memory.records_held;
+      push_single(1, 28'(line - base), 4'd2, integer_value(5));
+      wait_rx_drained();
+      for (int c = 0; c < 20 && memory.records_held == held_before; c++)
+        @(negedge core_clk);
+      if (memory.records_held != held_before + 1)
+        $display("NOTE the update to the half filled line did not meet its fill");
+    end
+    fill_requests.push_back(next_line);
+    write_expect(CTRL, 32'h1);
+    read_status(status);
+    if (fills_taken != fills_before)
+      report_error("second fill beat taken before the FLUSH write was answered");
+    if (status[FLUSH_BUSY] !== 1'b1 || status[LINES_HELD] !== 1'b1)
+      report_error($sformatf("STATUS %h after FLUSH with a fill half taken", status));
+    fill_gap_cycles = 0;
+    wait_status(FLUSH_DONE, 1, 4000, seen);
+
+    // the held-back beat was taken, and the line installed and evicted
+    if (fills_taken == fills_before)
+      report_error($sformatf("variant %0d: the flush never took the second fill beat", variant));
+    if (!evict_last_edge.exists(line) || !fill_done_edge.exists(line) ||
+        evict_last_edge[line] <= fill_done_edge[line])
+      report_error($sformatf("variant %0d: line %h not evicted by the flush", variant, line));
+    if (memory.held.exists(line) || (with_victim && memory.held.exists(victim)))
+      report_error($sformatf("variant %0d: a line is still held after FLUSH_DONE", variant));
+    last_eviction = evict_last_edge.exists(line) ? evict_last_edge[line] : 0;
+    if (with_victim && evict_last_edge.exists(victim) && evict_last_edge[victim] > last_eviction)
+      last_eviction = evict_last_edge[victim];
+    wait_first_fill_beat(first_before + 1);
+    if (fill_first_edge <= last_eviction)
+      report_error($sformatf("variant %0d: first fill beat at cycle %0d, before the last eviction at %0d",
+                             variant, fill_first_edge, last_eviction));
+    wait_fill_taken(fills_before + 1);
+    void'(reference.compare(line, line));
+    if (with_victim)
+      void'(reference.compare(victim, victim));
+    settle_and_check();
+  end
+endtask
+
+// A fill for a bank whose lanes hold queued updates, with mem_upd_ready low so that the bank's
+// record slots are full and its grants stall. The fill must still be taken and installed.
+task automatic fill_behind_stalled_bank();
+  logic [43:0] base = 44'h000_0000_8000;
+  logic [43:0] line;
+  logic [43:0] victim;
+  logic [43:0] lines[$];
+  pair_t       pairs[4];
+  int unsigned records_before;
+  int unsigned fills_before;
+  int          stalled;
+  int          count;
+  bit          with_victim;
+
+  $display("NOTE a fill into a bank whose updates are stalled");
+  for (int variant = 0; variant < 2; variant++) begin
+    with_victim = variant;
+    line = base + 44'(4 * (7 + 8 * variant) + 2);
+    victim = line + 44'd128;
+    if (with_victim) begin
+      lines = '{victim};
+      init_and_fill(lines, 1);
+    end
+    reference.init_line(line, integer_line(50 + variant));
+
+    // a stream of updates to bank 2, the fill's line and its victim among them
+    upd_ready_percent = 0;
+    records_before = memory.records_taken;
+    for (int p = 0; p < 16; p++) begin
+      push_header(1);
+      for (int b = 0; b < 4; b++) begin
+        for (int k = 0; k < 4; k++)
+          pairs[k] = '{index: {4'b0, 24'(4 * $urandom_range(63) + 2), 4'($urandom)},
+                       value: integer_value($urandom_range(9) + 1)};
+        if (b == 1)
+          pairs[0].index = {4'b0, 24'(line - base), 4'd1};
+        if (b == 2)
+          pairs[1].index = {4'b0, 24'(victim - base), 4'd6};
+        push_data(pairs, 4'hF, b == 3);
+      end
+    end
+    stalled = 0;
+    for (int c = 0; c < 150; c++) begin
+      @(negedge core_clk);
+      if (rx_tvalid && rx_tready === 1'b0)
+        stalled++;
+    end
+    if (stalled < 50 || memory.records_taken != records_before)
+      report_error($sformatf("bank 2 did not back up: %0d stalled cycles, %0d records", stalled,
+                             memory.records_taken - records_before));
+
+    // the fill, with mem_upd_ready still low
+    fills_before = fills_taken;
+    fill_requests.push_back(line);
+    count = 0;
+    while ((fills_taken == fills_before || fill_free_pending) && count < 400) begin
+      @(negedge core_clk);
+      count++;
+    end
+    if (fills_taken == fills_before || fill_free_pending)
+      report_error($sformatf("variant %0d: fill into the stalled bank not installed after 400 cycles",
+                             variant));
+    else
+      $display("NOTE fill into the stalled bank installed after %0d cycles (ingress stalled %0d of 150)",
+               count, stalled);
+    upd_ready_percent = 100;
+    wait_rx_drained();
+    settle_and_check();
+  end
 endtask
 
 // records racing fills of their own lines, with integer values so the order is free
@@ -491,6 +782,7 @@ task automatic test_forwarding();
   end
   settle_and_check();
   cancellation_windows();
+  refill_after_hit();
 endtask
 
 // every register, decode errors, strobes, counters and descriptor loading
@@ -713,6 +1005,120 @@ task automatic test_bist();
   for (int p = 0; p < 3; p++)
     push_packet(0, 8, 0, 32, 0);
   settle_and_check();
+  bist_during_fill();
+endtask
+
+// BIST_START written in every cycle from a fill's first beat to the line's install, each attempt
+// after a BIST that ran, so every refusal seen is the attempt's own. The install is taken as the
+// cycle mem_fill_ready returns, since the buffer is freed once the line and its tag are written.
+task automatic bist_during_fill();
+  logic [43:0]     base = 44'h000_0000_C000;
+  logic [43:0]     line;
+  logic [31:0]     status;
+  int              gaps[2] = '{0, 40};
+  bit              swept[longint];
+  longint          offset;
+  longint          install_max;
+  int              window_reads;
+  int              attempt = 0;
+  int unsigned     first_before;
+  int unsigned     fills_before;
+  int unsigned     records_before;
+  longint unsigned seen;
+
+  $display("NOTE BIST_START over every cycle of a fill");
+  for (int g = 0; g < 2; g++) begin
+    swept.delete();
+    install_max = 0;
+    window_reads = 0;
+    for (int delay = -3; delay <= 20; delay++) begin
+      for (int parity = 0; parity < 2; parity++) begin
+        write_expect(CTRL, 32'h2);
+        wait_status(BIST_DONE, 1, 3000, seen);
+        read_status(status);
+        if (status[BIST_REFUSED] !== 1'b0 || status[LINES_HELD] !== 1'b0)
+          report_error($sformatf("STATUS %h after a BIST with no line held", status));
+
+        // the fill, with the write placed a chosen number of cycles after its first beat
+        line = base + 44'(attempt % 512);
+        reference.init_line(line, integer_line(attempt % 40 + 1));
+        fill_gap_cycles = gaps[g];
+        cfg_drive_point();
+        core_cycles(parity);
+        first_before = fill_first_beats;
+        fills_before = fills_taken;
+        // A write takes three cycles to be accepted, so the smallest offsets start it first.
+        if (delay >= 0) begin
+          fill_requests.push_back(line);
+          wait_first_fill_beat(first_before);
+          core_cycles(delay);
+          write_expect(CTRL, 32'h2);
+        end else begin
+          fork
+            write_expect(CTRL, 32'h2);
+            begin
+              core_cycles(3 + delay);
+              fill_requests.push_back(line);
+              wait_first_fill_beat(first_before);
+            end
+          join
+        end
+        read_status(status);
+        offset = longint'(csr_write_edge) - longint'(fill_first_edge);
+
+        // A write accepted before the first beat may start BIST, which the fill then waits out.
+        if (offset < 0) begin
+          if (status[BIST_BUSY] === 1'b1)
+            wait_status(BIST_DONE, 1, 3000, seen);
+          wait_fill_taken(fills_before);
+          fill_gap_cycles = 0;
+          wait_idle();
+          flush();
+          void'(reference.compare(line, line));
+          attempt++;
+          continue;
+        end
+        swept[offset] = 1;
+        if (status[BIST_REFUSED] !== 1'b1 || status[BIST_BUSY] !== 1'b0 ||
+            status[BIST_DONE] !== 1'b1 || status[LINES_HELD] !== 1'b1)
+          report_error($sformatf("BIST_START %0d cycles after the first fill beat of %h: STATUS %h",
+                                 offset, line, status));
+        if (fills_taken == fills_before) begin
+          window_reads++;
+          if (status[IDLE] !== 1'b0)
+            report_error($sformatf("IDLE set with one fill beat taken (STATUS %h)", status));
+        end
+        read_expect(BIST_FAIL, 32'h0);
+        wait_fill_taken(fills_before);
+        fill_gap_cycles = 0;
+        wait_idle();
+        if (fill_free_edge > fill_first_edge && longint'(fill_free_edge - fill_first_edge) > install_max)
+          install_max = longint'(fill_free_edge - fill_first_edge);
+
+        // the line is still held, is hit and comes back with the hit
+        records_before = memory.records_taken;
+        push_single(0, 28'(line - base), 4'(attempt % 16), integer_value(7));
+        wait_rx_drained();
+        wait_idle();
+        if (memory.records_taken != records_before)
+          report_error($sformatf("line %h not held after a refused BIST", line));
+        flush();
+        void'(reference.compare(line, line));
+        attempt++;
+      end
+    end
+
+    // every cycle up to the install must have been written
+    $display("NOTE fill gap %0d: install %0d cycles after the first beat, %0d reads with one beat in",
+             gaps[g], install_max, window_reads);
+    for (longint d = 0; d <= (g == 0 ? install_max : 20); d++)
+      if (!swept.exists(d))
+        report_error($sformatf("fill gap %0d: no BIST_START written %0d cycles after the first beat",
+                               gaps[g], d));
+    if (g == 1 && window_reads == 0)
+      report_error("LINES_HELD never read between the two beats of a fill");
+  end
+  settle_and_check();
 endtask
 
 // first-cycle accesses on every port after the core reset ends
@@ -751,6 +1157,99 @@ task automatic check_nothing_started();
   if (status[FLUSH_BUSY] !== 1'b0 || status[FLUSH_DONE] !== 1'b0 || status[BIST_BUSY] !== 1'b0 ||
       status[BIST_DONE] !== 1'b0)
     report_error($sformatf("an access during the tag walk took effect (STATUS %h)", status));
+endtask
+
+// Core reset while the agent holds back the second beat of an eviction. The agent drops the half
+// eviction, every line returns without data and the held records apply, so memory is exactly the
+// values from before the fills plus those records and the evictions that completed.
+task automatic reset_inside_eviction();
+  logic [43:0] base = 44'h000_0000_4000;
+  logic [43:0] lines[$];
+  logic [43:0] half_line;
+  logic [43:0] late_line;
+  int unsigned discarded;
+  int unsigned clears;
+  int unsigned first_before;
+  int unsigned fills_before;
+  int unsigned held_before;
+  int          skip;
+  int          count;
+
+  $display("NOTE core reset between the two beats of an eviction");
+  program_descriptor(0, base, 28'd128);
+  for (int variant = 0; variant < 8; variant++) begin
+    skip = 2 * (variant % 2);
+    lines.delete();
+    line_range(base, 0, 8, lines);
+    init_and_fill(lines, 1);
+    for (int p = 0; p < 2; p++)
+      push_packet(0, 4, 0, 8, 1);
+
+    // records that the agent holds for a line whose second fill beat it holds back
+    late_line = base + 44'(9 + 4 * (variant % 4));
+    reference.init_line(late_line, integer_line(30));
+    held_before = memory.records_held;
+    fill_gap_cycles = 400;
+    first_before = fill_first_beats;
+    fills_before = fills_taken;
+    fill_requests.push_back(late_line);
+    wait_first_fill_beat(first_before);
+    push_single(0, 28'(late_line - base), 4'd1, integer_value(3));
+    push_single(0, 28'(late_line - base), 4'd2, integer_value(4));
+    wait_rx_drained();
+    count = 0;
+    while (memory.records_held < held_before + 2 && count < 300) begin
+      @(negedge core_clk);
+      count++;
+    end
+    if (memory.records_held < held_before + 2)
+      $display("NOTE %0d records held for the half filled line", memory.records_held - held_before);
+    agent.fill_wait = 0;
+    fill_gap_cycles = 0;
+    wait_fill_taken(fills_before);
+    wait_idle();
+
+    // a flush, with the chosen eviction stopped after its first beat
+    evict_hold_at = memory.evictions_taken + skip;
+    write_expect(CTRL, 32'h1);
+    count = 0;
+    while (!(agent.evict_half && memory.evictions_taken == evict_hold_at) && count < 2000) begin
+      @(negedge core_clk);
+      count++;
+    end
+    if (count >= 2000) begin
+      report_error("the flush never sent the eviction to hold");
+      evict_hold_at = -1;
+      settle_and_check();
+      continue;
+    end
+    half_line = agent.evict_line;
+    core_cycles(variant / 2);
+    $display("NOTE core reset %0d cycles into the half eviction of %h, %0d lines and %0d records held",
+             variant / 2, half_line, memory.held_count(), memory.held_records.size());
+
+    reference.lose_held_lines();
+    resync_on_core_reset = 0;
+    discarded = evictions_discarded;
+    clears = clears_seen;
+    pulse_core_reset(16);
+    resync_on_core_reset = 1;
+    evict_hold_at = -1;
+    wait_core_ready();
+    if (evictions_discarded != discarded + 1 || clears_seen != clears + 1)
+      report_error($sformatf("%0d half evictions discarded over %0d clears", evictions_discarded - discarded,
+                             clears_seen - clears));
+    if (memory.held_count() != 0 || memory.held_records.size() != 0)
+      report_error($sformatf("%0d lines and %0d records still held after mem_clear",
+                             memory.held_count(), memory.held_records.size()));
+    void'(reference.compare(base, base + 44'd127, 9));
+    read_expect(STATUS, 32'h1);
+
+    // evictions start again at a first beat
+    init_and_fill(lines, 1);
+    push_packet(0, 4, 0, 8, 1);
+    settle_and_check();
+  end
 endtask
 
 // core reset in mid-packet with dirty lines, held records and a half sent fill
@@ -814,6 +1313,7 @@ task automatic test_reset_core();
   for (int p = 0; p < 4; p++)
     push_packet(0, 8, 0, 128, 1);
   settle_and_check();
+  reset_inside_eviction();
 endtask
 
 // register reset alone in mid-traffic, then test port reset alone
