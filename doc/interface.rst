@@ -201,8 +201,8 @@ index[3:0]:
   size;
 * hashed: line = base + (hash(*j*) AND (size - 1)), where hash(*j*) = *j* XOR
   (*j* >> 9) XOR ((*j* << 13) AND 0xFFFFFFF), on 28 bits. Size must be a power of
-  two (a size that is not a power of two is masked by the same formula); no
-bounds check is made.
+  two (a size that is not a power of two is masked by the same formula). No
+  bounds check is made.
 
 An update for a disabled descriptor is dropped and counted in
 CNT_DROP_DISABLED. The line address wraps at 44 bits. A line holds 16 FP32
@@ -350,7 +350,9 @@ or follows the order that its agent logs.
 A bank takes a fill only when its pipeline is empty and no tag write is
 pending, so a fill waits behind updates that were granted before it. A fill is
 taken into a one-line fill buffer (two beats) before the bank starts on it, and
-``mem_fill_ready`` stays low until the buffer is free again.
+``mem_fill_ready`` stays low until the line and its tag are written. A fill
+never waits for update records to leave, so it completes while
+``mem_upd_ready`` is held low.
 
 Registers
 ---------
@@ -534,7 +536,8 @@ BIST_START (from CTRL or the test port) runs March C- on all twelve macros at
 once: up (w0); up (r0, w1); up (r1, w0); down (r0, w1); down (r1, w0); up (r0).
 It is refused, setting BIST_REFUSED and leaving BIST_DONE and BIST_FAIL as they
 were, while any line is held (a valid tag, or a fill whose first beat has been
-taken and whose line is not yet installed), a flush runs, the core is clearing its tags or
+taken and whose line is not yet installed; a start taken on the edge of
+that first beat counts as during the fill), a flush runs, the core is clearing its tags or
 BIST is running. Otherwise it clears BIST_REFUSED, BIST_DONE and BIST_FAIL, and
 sets BIST_BUSY. While it runs, the banks take no fill and grant no update, so
 accepted pairs wait and ``rx_tready`` falls once the queues are full. When it
