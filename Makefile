@@ -7,6 +7,7 @@ LOGS := $(FLOW)/logs
 FLOW_REAL := $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)/flow
 
 export FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 CELL_LIBS_SS := $(foreach vt,LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))
@@ -15,6 +16,7 @@ MACRO_LIBS := $(LIB_DIR)/fakeregfile_128x64.lib $(LIB_DIR)/fakeram_32x46.lib
 RTL := $(sort $(wildcard rtl/*.v))
 PARAMETERS ?=
 FLOW_SDC := constraints/func.sdc
+FLOW_TEST_SDC := constraints/shift.sdc constraints/capture.sdc
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 
 # Outline, fixed at RTL freeze from the trial synthesis
@@ -24,6 +26,7 @@ DIE_HEIGHT ?= 175.5
 export DESIGN_TOP := $(TOP)
 export FLOW_BUILD = $(FLOW_REAL)
 export FLOW_SDC
+export FLOW_TEST_SDC
 export DIE_WIDTH
 export DIE_HEIGHT
 
@@ -33,11 +36,12 @@ FLOW_COMMON := flow/common.tcl flow/settings.tcl
 PICTURE := env QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 CHECK_PLACED := openroad -no_splash -exit scripts/check_placed.tcl
 
-.PHONY: all synth floorplan scan taps grid global_place place ci-flow early model test \
-    sources ir image check-placed test-floorplan-cases clean-flow FORCE
+.PHONY: all synth floorplan scan taps grid global_place scan_chains place clock_tree \
+    global_route detail_route eco final views gds handoff ci-flow early model test \
+    sources ir image final-image check-placed test-floorplan-cases signoff clean-flow FORCE
 .DELETE_ON_ERROR:
 
-all: place
+all: handoff
 
 # Each stage reruns only when the content of its inputs changes. The
 # stamp's recipe always runs, but rewrites the stamp only when the hashes of
@@ -99,37 +103,98 @@ $(FLOW)/global_place.inputs: FORCE flow/global_place.tcl $(FLOW_COMMON) $(CONSTR
 $(FLOW)/5_global_place.odb: $(FLOW)/global_place.inputs
 	$(call layout,flow/global_place.tcl,$(LOGS)/5_global_place.log)
 
-$(FLOW)/detail_place.inputs: FORCE flow/detail_place.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(FLOW)/5_global_place.odb
+$(FLOW)/scan_chains.inputs: FORCE flow/scan_chains.tcl $(FLOW_COMMON) $(FLOW)/5_global_place.odb
 	$(stamp)
-$(FLOW)/6_detail_place.odb: $(FLOW)/detail_place.inputs
-	$(call layout,flow/detail_place.tcl,$(LOGS)/6_detail_place.log)
-	@cat $(FLOW)/reports/6_setup_slack.rpt
+$(FLOW)/6_scan_chains.odb: $(FLOW)/scan_chains.inputs
+	$(call layout,flow/scan_chains.tcl,$(LOGS)/6_scan_chains.log)
+
+$(FLOW)/detail_place.inputs: FORCE flow/detail_place.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(FLOW)/6_scan_chains.odb
+	$(stamp)
+$(FLOW)/7_detail_place.odb: $(FLOW)/detail_place.inputs
+	$(call layout,flow/detail_place.tcl,$(LOGS)/7_detail_place.log)
+	@cat $(FLOW)/reports/7_setup_slack.rpt
 
 global_place: $(FLOW)/5_global_place.odb
-place: $(FLOW)/6_detail_place.odb
+scan_chains: $(FLOW)/6_scan_chains.odb
+place: $(FLOW)/7_detail_place.odb
+
+# clock trees and routing
+$(FLOW)/clock_tree.inputs: FORCE flow/clock_tree.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(FLOW)/7_detail_place.odb
+	$(stamp)
+$(FLOW)/8_clock_tree.odb: $(FLOW)/clock_tree.inputs
+	$(call layout,flow/clock_tree.tcl,$(LOGS)/8_clock_tree.log)
+	@cat $(FLOW)/reports/8_setup_slack.rpt
+
+$(FLOW)/global_route.inputs: FORCE flow/global_route.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(FLOW)/8_clock_tree.odb
+	$(stamp)
+$(FLOW)/9_global_route.odb: $(FLOW)/global_route.inputs
+	$(call layout,flow/global_route.tcl,$(LOGS)/9_global_route.log)
+	@cat $(FLOW)/reports/9_setup_slack.rpt
+
+$(FLOW)/detail_route.inputs: FORCE flow/detail_route.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(FLOW)/9_global_route.odb
+	$(stamp)
+$(FLOW)/10_detail_route.odb: $(FLOW)/detail_route.inputs
+	$(call layout,flow/detail_route.tcl,$(LOGS)/10_detail_route.log)
+
+$(FLOW)/eco.inputs: FORCE flow/eco.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(FLOW)/10_detail_route.odb
+	$(stamp)
+$(FLOW)/11_eco.odb: $(FLOW)/eco.inputs
+	$(call layout,flow/eco.tcl,$(LOGS)/11_eco.log)
+	@cat $(FLOW)/reports/11_setup_slack.rpt
+
+clock_tree: $(FLOW)/8_clock_tree.odb
+global_route: $(FLOW)/9_global_route.odb
+detail_route: $(FLOW)/10_detail_route.odb
+eco: $(FLOW)/11_eco.odb
+
+# finishing and hand-off views
+FINAL := $(FLOW)/final
+$(FLOW)/final.inputs: FORCE flow/final.tcl $(FLOW_COMMON) $(FLOW)/11_eco.odb
+	$(stamp)
+$(FLOW)/12_final.odb: $(FLOW)/final.inputs
+	$(call layout,flow/final.tcl,$(LOGS)/12_final.log)
+
+$(FINAL)/$(TOP)_%.lib: $(FLOW)/12_final.odb flow/views.tcl $(CONSTRAINTS)
+	env VIEW_CORNER=$* $(call layout,flow/views.tcl,$(LOGS)/views_$*.log)
+
+# The GDS is the DEF streamed with the platform's layer map and merged with
+# the cells' layouts. The SRAM abstracts have no layout.
+$(FINAL)/$(TOP).gds: $(FLOW)/12_final.odb scripts/merge_gds.py
+	env MERGE_DEF=$(FINAL)/$(TOP).def MERGE_GDS=$@ MERGE_ALLOW_EMPTY='fake.*' \
+	    $(PYTHON_EXE) scripts/merge_gds.py > $(LOGS)/merge_gds.log 2>&1 || { tail -20 $(LOGS)/merge_gds.log; exit 1; }
+
+final: $(FLOW)/12_final.odb
+views: $(FINAL)/$(TOP)_slow.lib $(FINAL)/$(TOP)_fast.lib
+gds: $(FINAL)/$(TOP).gds
+handoff: gds views final-image
 
 # early drop estimate on the placed design
-ir: $(FLOW)/6_detail_place.odb $(FLOW)/VDD.vsrc
+ir: $(FLOW)/7_detail_place.odb $(FLOW)/VDD.vsrc
 	$(call layout,flow/ir.tcl,$(LOGS)/7_ir.log)
 	@grep -E 'Net  |Total power|Worstcase IR drop|Percentage drop' $(LOGS)/7_ir.log
 
 # layout picture of the placed design
-image: $(FLOW)/6_detail_place.odb
-	env IMAGE_DEF=$(FLOW)/6_detail_place.def IMAGE_PNG=$(FLOW)/reports/6_detail_place.png \
+image: $(FLOW)/7_detail_place.odb
+	env IMAGE_DEF=$(FLOW)/7_detail_place.def IMAGE_PNG=$(FLOW)/reports/7_detail_place.png \
 	    $(PICTURE) flow/image.tcl > $(LOGS)/image.log 2>&1
 
+# routed block, about 800 pixels wide
+final-image: $(FLOW)/12_final.odb
+	env IMAGE_DEF=$(FINAL)/$(TOP).def IMAGE_PNG=$(FLOW)/reports/final.png IMAGE_WIDTH=800 \
+	    $(PICTURE) flow/image.tcl > $(LOGS)/final_image.log 2>&1
+
 # placed design against the floorplan
-check-placed: $(FLOW)/6_detail_place.odb
-	env CHECK_DEF=$(FLOW)/6_detail_place.def $(CHECK_PLACED)
+check-placed: $(FLOW)/7_detail_place.odb
+	env CHECK_DEF=$(FLOW)/7_detail_place.def SCAN_STITCHED=1 $(CHECK_PLACED)
 
 # Each case edits a good placement in one way that the check must reject,
 # with the fault that it must name.
 FLOORPLAN_CASES := $(sort $(wildcard tests/cases/floorplan/*.tcl))
-test-floorplan-cases: $(FLOW)/6_detail_place.odb
+test-floorplan-cases: $(FLOW)/7_detail_place.odb
 	@failed=0; \
 	for case in $(FLOORPLAN_CASES); do \
 	    expect=$$(sed -n 's/^# expect: //p' $$case); \
-	    if env CHECK_DEF=$(FLOW)/6_detail_place.def CHECK_EDIT=$$case \
+	    if env CHECK_DEF=$(FLOW)/7_detail_place.def SCAN_STITCHED=1 CHECK_EDIT=$$case \
 	        $(CHECK_PLACED) > $(LOGS)/case_$$(basename $$case .tcl).log 2>&1; then \
 	        echo "case $$case: accepted, but must be rejected"; failed=1; \
 	    elif grep -qE "^FAIL .*$$expect" $(LOGS)/case_$$(basename $$case .tcl).log; then \
@@ -152,8 +217,13 @@ ci-flow: $(FLOW)/5_global_place.odb $(FLOW)/5_global_place.v
 	env CHECK_DEF=$(FLOW)/5_global_place.def CHECK_LEGALIZED=0 $(CHECK_PLACED)
 
 # sign-off's early checks on the placed design
-early: $(FLOW)/6_detail_place.odb
-	signoff run signoff/$(TOP).toml --early $(FLOW)/6_detail_place.def --out $(BUILD)/signoff/$(TOP).early
+early: $(FLOW)/7_detail_place.odb
+	signoff run signoff/$(TOP).toml --early $(FLOW)/7_detail_place.def --out $(BUILD)/signoff/$(TOP).early
+
+# Whole sign-off on the final layout. Four jobs keep a run of about
+# 90,000 cells within 36 GB.
+signoff: handoff
+	signoff run signoff/$(TOP).toml -j 4 --out $(BUILD)/signoff/$(TOP)
 
 model:
 	$(MAKE) -C model/murphi BUILD=$(abspath $(BUILD))/model

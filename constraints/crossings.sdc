@@ -25,3 +25,16 @@ set_false_path -hold -from [get_clocks {core_clk cfg_clk}] -through $sync_data -
 set reset_ports [get_ports {core_rst_n cfg_rst_n tp_rst_n}]
 set_max_delay 1250 -ignore_clock_latency -from $reset_ports -to $reset_data
 set_false_path -hold -from $reset_ports -to $reset_data
+
+# Scan ports in functional use
+# The chains shift only in test modes. In functional use each scan input
+# reaches the first flop of its chain, and each scan output shows the last
+# one, on core_clk or cfg_clk, which are asynchronous to the tester's
+# scan_clk. These paths are bounded by one scan_clk period rather than timed
+# between unrelated edges.
+set scan_inputs [get_ports scan_in*]
+set scan_outputs [get_ports scan_out*]
+set_max_delay 10000 -ignore_clock_latency -from $scan_inputs -to [get_clocks {core_clk cfg_clk}]
+set_false_path -hold -from $scan_inputs -to [get_clocks {core_clk cfg_clk}]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks {core_clk cfg_clk}] -to $scan_outputs
+set_false_path -hold -from [get_clocks {core_clk cfg_clk}] -to $scan_outputs

@@ -1,6 +1,10 @@
 # Drive, load and derates
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# The block's timing views are written without the drive, because a driver
+# there would be counted into every arc of the view.
+if {![info exists sae_view_without_drivers] || !$sae_view_without_drivers} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 set_timing_derate -early 0.95 -cell_delay

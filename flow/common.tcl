@@ -11,8 +11,23 @@ proc read_libraries {} {
     }
 }
 
-proc load_stage {previous {constraints 1}} {
-    read_libraries
+# Setup is timed at SS and hold at FF. The macros have one typical view,
+# which serves both corners.
+proc read_corner_libraries {} {
+    define_corners slow fast
+    foreach {corner name} {slow SS fast FF} {
+        foreach lib [concat [corner_libs $name] $::macro_libs] {
+            read_liberty -corner $corner $lib
+        }
+    }
+}
+
+proc load_stage {previous {constraints 1} {corners 0}} {
+    if {$corners} {
+        read_corner_libraries
+    } else {
+        read_libraries
+    }
     read_db $::build/$previous.odb
     if {$constraints} {
         read_sdc $::sdc
@@ -22,6 +37,19 @@ proc load_stage {previous {constraints 1}} {
     set_layer_rc -layer M8 -resistance $::m8_resistance
     set_layer_rc -layer M9 -resistance $::m9_resistance
     set_dont_use $::dont_use
+}
+
+# After the tree, the functional constraints are read again as mode func,
+# and the test modes join it at FF, where their hold is closed. Their setup
+# at the 10 ns scan_clk period needs no repair.
+proc read_modes {} {
+    set ::clock_tree_built 1
+    read_sdc -mode func $::sdc
+    foreach file $::env(FLOW_TEST_SDC) {
+        set mode [file rootname [file tail $file]]
+        read_sdc -mode $mode $file
+        define_scene ${mode}_fast -mode $mode -liberty [concat [corner_libs FF] $::macro_libs]
+    }
 }
 
 proc save_stage {name} {

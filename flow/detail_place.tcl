@@ -1,7 +1,11 @@
 # Repair and detailed placement, timed on placement estimates at SS
 
 source [file join [file dirname [info script]] common.tcl]
-load_stage 5_global_place
+load_stage 6_scan_chains
+
+# Every port that switches gets a buffer of its own, and the scan ports
+# join them now that the chains reach them.
+buffer_ports
 
 estimate_parasitics -placement
 repair_design
@@ -12,11 +16,11 @@ check_placement
 estimate_parasitics -placement
 set reports $build/reports
 file mkdir $reports
-report_worst_slack -max -digits 1 > $reports/6_setup_slack.rpt
-report_tns -digits 1 >> $reports/6_setup_slack.rpt
-report_worst_slack -min -digits 1 >> $reports/6_setup_slack.rpt
-report_checks -path_delay max -group_path_count 10 -format end > $reports/6_worst_paths.rpt
-report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 >> $reports/6_worst_paths.rpt
-report_design_area > $reports/6_area.rpt
+report_worst_slack -max -digits 1 > $reports/7_setup_slack.rpt
+report_tns -digits 1 >> $reports/7_setup_slack.rpt
+report_worst_slack -min -digits 1 >> $reports/7_setup_slack.rpt
+report_checks -path_delay max -group_path_count 10 -format end > $reports/7_worst_paths.rpt
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 >> $reports/7_worst_paths.rpt
+report_design_area > $reports/7_area.rpt
 
-save_stage 6_detail_place
+save_stage 7_detail_place

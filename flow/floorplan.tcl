@@ -63,13 +63,13 @@ set row_site [[lindex [$block getRows] 0] getSite]
 set site_width [expr {[$row_site getWidth] / $units}]
 set row_height [expr {[$row_site getHeight] / $units}]
 
-# Macros go on the site and row grid, so that the rows cut around them
-# start and end on whole sites.
+# Macros go near the site and row grid, and place_macro then moves them
+# by the least amount that puts their pins on the routing tracks. Pins off
+# the tracks have no access point for the router.
 proc place_macro_at {inst x y orient} {
     set x [expr {round($x / $::site_width) * $::site_width}]
     set y [expr {round($y / $::row_height) * $::row_height}]
-    $inst setOrient $orient
-    $inst setLocation [um $x] [um $y]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
     $inst setPlacementStatus FIRM
 }
 

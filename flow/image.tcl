@@ -8,7 +8,15 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 }
 read_def $::env(IMAGE_DEF)
 
+# A width in pixels sets the resolution from the die's width.
+set resolution [setting IMAGE_RESOLUTION 0.1]
+if {[setting IMAGE_WIDTH 0]} {
+    set die [[ord::get_db_block] getDieArea]
+    set units [[[ord::get_db] getTech] getDbUnitsPerMicron]
+    set resolution [expr {[$die dx] / double($units) / $::env(IMAGE_WIDTH)}]
+}
+
 # The supply grid is hidden, or its straps cover the cells.
-save_image -resolution [setting IMAGE_RESOLUTION 0.1] \
+save_image -resolution $resolution \
     -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     $::env(IMAGE_PNG)

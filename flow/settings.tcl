@@ -48,8 +48,12 @@ set notch_y [expr {$die_height / 2.0}]
 set core_margin 1.08
 
 # South strip: each bank tile is a quarter of the die wide. The macros stand
-# above a band of rows that holds the memory port's registers.
-set macro_base_y 6.48
+# above a band of rows that holds the memory port's registers and port
+# buffers, about 700 um2 of cells beside some 740 pins. With the macros at
+# 6.48 um the band had 12 rows, most of those cells went above the macros,
+# and their nets crossing the macros left the router's last violations on
+# M6. 48 rows (12.96 um) leave about 10 um of rows under the halos.
+set macro_base_y 12.96
 set macro_edge_gap 2.0
 set tag_gap 6.0
 set macro_halo 2.0
@@ -99,6 +103,23 @@ set place_seed [setting PLACE_SEED 1]
 
 # repair
 set setup_margin 0
+
+# clock tree, in ps
+set clock_max_slew 45
+set clock_max_skew 30
+set clock_cluster_size 24
+set macro_clock_buffer BUFx4_ASAP7_75t_L
+
+# Hold is repaired at FF with this much in hand for the extracted wires.
+set hold_margin 10
+
+# routing
+# M1 holds the cells' pins and rails, so signals are routed from M2 up.
+set signal_route_layers M2-M7
+
+# finishing
+# Each threshold flavour has its own implant, so each gets its own fillers.
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # placed design check
 # The L is sized for this utilization of cells and macros at the start of

@@ -41,6 +41,10 @@ set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    # Fillers only fill the gaps that the placement left.
+    if {[$master getName] in $fill_cells} {
+        continue
+    }
     set area [expr {[$master getWidth] * [$master getHeight] / double($units) / $units}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
@@ -88,13 +92,6 @@ foreach net [$block getNets] {
                 fault "supply wire of [$net getName] on [[$sbox getTechLayer] getName] lies in the notch"
                 break
             }
-        }
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        set box [$wire getBBox]
-        if {$box ne "NULL" && [in_notch [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
-            fault "wire of [$net getName] reaches into the notch"
         }
     }
 }
@@ -256,40 +253,108 @@ foreach net [$block getNets] {
     }
     set decoder [odb::dbWireDecoder]
     $decoder begin $wire
-    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+    set on_supply_layer 0
+    set in_notch 0
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
         set layer [$decoder getLayer]
-        if {$layer ne "NULL" && [$layer getName] in $supply_only_layers} {
+        if {!$on_supply_layer && $layer ne "NULL" && [$layer getName] in $supply_only_layers} {
             fault "signal net [$net getName] is routed on [$layer getName]"
-            break
+            set on_supply_layer 1
+        }
+        if {!$in_notch && $opcode == $odb::dbWireDecoder_POINT} {
+            lassign [$decoder getPoint] x y
+            if {[in_notch $x $y $x $y]} {
+                fault "wire of [$net getName] reaches into the notch" "wire in the notch"
+                set in_notch 1
+            }
         }
     }
 }
 
 # scan chains
+# A chain runs from scan_in[c] through SI and QN of each scan flop, and may
+# pass buffers, inverters and lockup latches on the way, up to scan_out[c].
+# Its length counts the scan flops alone.
+proc chain_step {net} {
+    set found {}
+    set nets [list $net]
+    set seen {}
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        if {[dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        foreach bterm [$net getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} {
+                lappend found [list port [$bterm getName]]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set pin [[$iterm getMTerm] getName]
+            if {$pin eq "SI"} {
+                lappend found [list flop $inst]
+            } elseif {[string match DLL* $master] && $pin eq "D"} {
+                lappend nets [[$inst findITerm Q] getNet]
+            } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend nets [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+    return $found
+}
+
 set stitched [setting SCAN_STITCHED 0]
 if {!$stitched} {
     puts "scan chains: not yet stitched"
 } else {
+    set scan_flops 0
+    foreach inst [$block getInsts] {
+        if {[string match SDFH* [[$inst getMaster] getName]]} {
+            incr scan_flops
+        }
+    }
     set lengths {}
+    set chained 0
     for {set chain 0} {$chain < 16} {incr chain} {
         set term [$block findBTerm "scan_in\[$chain\]"]
         set net [expr {$term eq "NULL" ? "NULL" : [$term getNet]}]
         set length 0
-        set seen {}
-        while {$net ne "NULL"} {
-            set next "NULL"
-            foreach iterm [$net getITerms] {
-                if {[[$iterm getMTerm] getName] eq "SI" && [$iterm getInst] ni $seen} {
-                    set flop [$iterm getInst]
-                    lappend seen $flop
-                    incr length
-                    set next [[$flop findITerm QN] getNet]
-                    break
+        set last ""
+        set end ""
+        while {$net ne "NULL" && $length <= $scan_flops} {
+            set steps [chain_step $net]
+            if {[llength $steps] != 1} {
+                if {[llength $steps] > 1} {
+                    fault "scan chain $chain forks after [expr {$last eq "" ? "scan_in" : [$last getName]}]" "chain forks"
                 }
+                break
             }
-            set net $next
+            lassign [lindex $steps 0] kind object
+            if {$kind eq "port"} {
+                set end $object
+                break
+            }
+            set last $object
+            incr length
+            set net [[$object findITerm QN] getNet]
         }
         lappend lengths $length
+        incr chained $length
+        if {$end ne "scan_out\[$chain\]"} {
+            fault "scan chain $chain does not reach scan_out\[$chain\]" "chain without its output"
+        } elseif {$last ne "" && [regexp {\.meta(_n)?[^a-zA-Z0-9_]} [$last getName]]} {
+            fault "scan chain $chain ends on the synchronizer stage [$last getName]"
+        }
     }
     puts "scan chains: lengths $lengths"
     set shortest [tcl::mathfunc::min {*}$lengths]
@@ -299,6 +364,9 @@ if {!$stitched} {
     }
     if {$longest - $shortest > 1} {
         fault "scan chains differ in length by [expr {$longest - $shortest}]"
+    }
+    if {$chained != $scan_flops} {
+        fault "the chains hold $chained of $scan_flops scan flops"
     }
 }
 

@@ -1,2 +1,2 @@
 # expect: a scan chain is empty or not traced
-set ::env(SCAN_STITCHED) 1
+[[ord::get_db_block] findBTerm "scan_in\[3\]"] disconnect

@@ -1,0 +1,122 @@
+# Clock trees, then timing and hold repair on the built trees
+
+source [file join [file dirname [info script]] common.tcl]
+load_stage 7_detail_place 1 1
+
+set block [ord::get_db_block]
+
+# macros off the tree
+# The tree builder would give the SRAMs a macro tree of their own, clocked
+# well ahead of their registers, which costs hold buffers on every macro
+# input. They are taken off now and hung on the register tree below.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] in {clk rclk wclk}} {
+            set net [$iterm getNet]
+            if {$net ne "NULL"} {
+                lappend macro_clocks [list $iterm $net]
+                $iterm disconnect
+            }
+        }
+    }
+}
+
+# Flops on each macro's clock net, as candidate leaves for it later.
+set macro_neighbours {}
+foreach entry $macro_clocks {
+    lassign $entry iterm net
+    set flops {}
+    foreach load [$net getITerms] {
+        if {[[$load getMTerm] getName] eq "CLK" && [string match SDFH* [[[$load getInst] getMaster] getName]]} {
+            lappend flops [$load getInst]
+        }
+    }
+    dict set macro_neighbours $iterm $flops
+}
+
+# trees
+# The clock-pin slew limit of the specification is 60 ps at the typical
+# corner, and the tree is built at SS, where edges are about a third slower.
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+    -max_slew $clock_max_slew -max_skew $clock_max_skew -sink_clustering_size $clock_cluster_size
+
+# macros onto the register tree
+# Each macro gets a clock buffer of its own beside its pins, fed from the
+# net that drives the leaf buffer of the nearest flop that shared its clock
+# before the tree. Hung straight on that leaf, the two clock pins (25 fF
+# each) slowed the leaf, clocked the macro late and cost hold buffers on
+# every macro input.
+set macro_buffers {}
+foreach entry $macro_clocks {
+    lassign $entry iterm net
+    set macro [$iterm getInst]
+    if {[dict exists $macro_buffers [$macro getName]]} {
+        $iterm connect [dict get $macro_buffers [$macro getName]]
+        continue
+    }
+    set pin_box [$iterm getBBox]
+    set pin_x [$pin_box xMin]
+    set pin_y [$pin_box yMin]
+    set best ""
+    set best_distance 0
+    foreach flop [dict get $macro_neighbours $iterm] {
+        lassign [$flop getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $flop
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "clock tree: no register shares the clock of [$macro getName]"
+    }
+    set leaf_net [[$best findITerm CLK] getNet]
+    set leaf ""
+    foreach pin [$leaf_net getITerms] {
+        if {[$pin isOutputSignal]} {
+            set leaf [$pin getInst]
+        }
+    }
+    if {$leaf eq "" || [$leaf findITerm A] eq "NULL"} {
+        error "clock tree: the leaf of [$best getName] is no buffer"
+    }
+    set feed [[$leaf findITerm A] getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] clock_macro_[llength [dict keys $macro_buffers]]]
+    set macro_net [odb::dbNet_create $block [$buffer getName]_clock]
+    $macro_net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $macro_net
+    $iterm connect $macro_net
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    dict set macro_buffers [$macro getName] $macro_net
+}
+detailed_placement
+
+# constraints on the built trees
+# Port budgets now count from the mean arrival at the registers, so the
+# constraints are read again.
+read_modes
+
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+set reports $build/reports
+report_worst_slack -max -digits 1 > $reports/8_setup_slack.rpt
+report_tns -digits 1 >> $reports/8_setup_slack.rpt
+report_worst_slack -min -digits 1 >> $reports/8_setup_slack.rpt
+report_clock_skew -digits 1 > $reports/8_clock_skew.rpt
+report_checks -path_delay max -group_path_count 5 -format end > $reports/8_worst_paths.rpt
+report_checks -path_delay min -group_path_count 5 -format end >> $reports/8_worst_paths.rpt
+report_design_area > $reports/8_area.rpt
+
+save_stage 8_clock_tree
