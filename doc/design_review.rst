@@ -191,5 +191,4 @@ that ``make model`` runs. Testbench runs are named by their ``test`` plusarg.
        fill and drops a half-sent one, and the block offers no eviction and
        the agent drops a half-sent one. Both restart at a first beat.
      - Memory port model. test=reset_core (core reset with a half-sent
-       fill). No testbench run aims a core reset between the two beats of
-       an eviction.
+       fill, and a core reset between the two beats of an eviction).

@@ -55,3 +55,30 @@ the placed standard-cell and macro area.
      - n/a
      - n/a
      - 16,696
+   * - `First route <first-route.rst>`_, run 2
+     - before 7cef404
+     - detailed route
+     - -61.3 (global route)
+     - -61.3
+     - +9.0
+     - 0
+     - 694
+     - not kept
+   * - `First route <first-route.rst>`_, run 3
+     - before 7cef404
+     - detailed route
+     - +58.3 (global route)
+     - 0
+     - +10.0
+     - 0
+     - 99
+     - not kept
+   * - `First route <first-route.rst>`_, run 4
+     - 7cef404
+     - ECO, GDS
+     - +65.7 (extracted)
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - see `first sign-off <first-signoff.rst>`_

@@ -8,30 +8,37 @@ record for the NIC's memory agent. It is one flat level in ASAP7 at 800 MHz,
 about 82,000 cells and 12 SRAM macros, on an L-shaped outline of 234 x 175.5 um
 whose northeast quarter belongs to the NIC's descriptor cache.
 
-![Placed layout](doc/images/layout.png)
+![Routed layout](doc/images/layout.png)
 
-The picture is the placed design of commit 3b3f488 (`make image`, drawn by
-`flow/image.tcl`): banks and their macros along the south edge, the memory port
-pins below them, ingress pins on the west edge, and the notch to the northeast.
+The picture is the routed block of commit 7cef404 (`make image` on the final
+database, drawn by `flow/image.tcl`): the L with the descriptor cache's notch
+to the northeast, ingress pins on the west edge, the memory port's pins along
+the south edge, and the bank macros above them.
 
-**Status: not signed off.** The design is placed, not yet routed. The open items
-are listed in `signoff/pending` and below.
+**Status: not signed off.** The block is routed with no router violation, and
+setup and hold are met in every mode at every corner on extracted parasitics.
+Static IR drop misses its limit at the south strip's macros; that and the other
+open items are listed in `signoff/pending` and below.
 
 ## Targets
 
+Figures come from the whole sign-off run on commit 7cef404 (run record
+`runs/first-signoff.rst`) unless a row names another run.
+
 | Target | Limit | Measured | Run (commit) |
 |---|---|---|---|
-| Setup at 800 MHz, SS, 5% OCV | slack >= 0 | +35.4 ps placed, ideal clocks | first placement (d3e9c40) |
-| Hold at FF | slack >= 0 | +12.0 ps placed (SS), not yet at FF | first placement (d3e9c40) |
-| Updates per cycle, sustained workload | >= 2.5 | 2.738 | sign-off bench (8ad9542) |
-| Beats per cycle, 17-beat burst into an idle block | 1.0 | 1.0 | sign-off bench (8ad9542) |
-| Static IR drop at 1.25 x peak power | <= 3% a rail | 1.18% VDD, 1.51% VSS (estimate) | early IR (d3e9c40) |
+| Setup at 800 MHz, SS, 5% OCV, every mode | slack >= 0 | +86 ps (func and bist); +3.3 ns in shift and capture | sign-off (7cef404) |
+| Hold at FF, every mode | slack >= 0 | +7.9 ps | sign-off (7cef404) |
+| Updates per cycle, sustained workload | >= 2.5 | 2.788 | sign-off bench (afa557a) |
+| Beats per cycle, 17-beat burst into an idle block | 1.0 | 1.0 | sign-off bench (afa557a) |
+| Static IR drop at 1.25 x peak power | <= 3% a rail | 4.3% VDD, 5.1% VSS (open) | sign-off ir (7cef404) |
 | SLVT share of cells | <= 35% | 1.5% placed | first placement (d3e9c40) |
 | Utilization of the L at placement start | 53% | 52.7% | first placement (d3e9c40) |
-| Scan chains | 16, balanced | not yet stitched | open |
-| BIST on every macro, final netlist | pass | passes on RTL; netlist run open | open |
-| Testbench coverage, lines and branches | >= 90% | pass | sign-off coverage (8ad9542) |
-| Mutants caught, all / control | >= 85% / 70% | 83.3% / pass | sign-off mutants (8ad9542) |
+| Scan chains | 16, balanced | 16 of 1,296 or 1,297 flops | first route (7cef404) |
+| Router violations, antennas | 0 | 0, 0 | first route (7cef404) |
+| BIST on every macro, final netlist | pass | sign-off gatesim runs the BIST run on the netlist; own scan and BIST scripts open | open |
+| Testbench coverage, lines and branches | >= 90% | 96.7%, 96.4% | sign-off coverage (afa557a) |
+| Mutants caught, all / control | >= 85% / 70% | 90% / 85% | sign-off mutants (afa557a) |
 
 ## Layout
 
@@ -55,7 +62,9 @@ project's sign-off. Only its `SIGNOFF PASS` counts as signed off.
 | Command | What it does |
 |---|---|
 | `make test` | the CI test: sign-off's lock, design, bench, coverage and mutant checks, the flow through global placement with its checks and the equivalence proof, the placed-design check and its bad inputs, and sign-off's early checks on the placed design |
-| `make place` | synthesis, floorplan, scan flip-flops, taps, power grid and placement |
+| `make place` | synthesis, floorplan, scan flip-flops, taps, power grid, placement and scan stitching |
+| `make handoff` | clock trees, routing, ECO, fillers, and the hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF and SDC |
+| `make signoff` | everything above from a clean checkout, then the whole sign-off run |
 | `make model` | the two Murphi models of the memory port and the bank pipeline (not in CI) |
 | `make image` | the layout picture |
 
@@ -72,11 +81,19 @@ project's sign-off. Only its `SIGNOFF PASS` counts as signed off.
 
 ## Known faults and open items
 
-- The mutant check catches 25 of 30 mutants over all modules (bar 26); the
-  survivors need better tests (`signoff/pending`).
+- Static IR drop is 3.43% on VDD and 4.11% on VSS at the workload's power
+  (88.6 mW), against 2.4%. The worst points are at the macros of banks 2 and 3
+  on the south strip, which the grid feeds through too few M8 and M9 straps.
+  The early estimate of 0.94% and 1.21% rested on 28.5 mW and missed this.
 - Variable-start part-select writes in the RTL were rewritten as loops over
   constant slots, because the mutant check's simulator read the flattened
   form's partly out-of-range selects from the wrong bits. The logic is the
   same, and was shown equal module by module.
-- Scan stitching, clock trees, routing, GDS and the whole sign-off run are the
-  next stages of the flow.
+- Six mutants survive within the bars: the FP32 leading-zero count in one
+  combine adder, BIST_FAIL clearing (no fault can be injected into the macro
+  models from the testbench), the inverted clock of one descriptor clock gate,
+  and three control mutants that appear to be redundant logic.
+- The project's own scripts of `make signoff` (scan shift simulation through
+  every chain, the four-state reset simulation, SLVT share, L utilization,
+  skew and insertion by clock, BIST on the final netlist) are not written yet.
+  RTL freeze is not declared.
