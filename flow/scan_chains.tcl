@@ -137,6 +137,7 @@ proc output_net {inst pin name} {
 }
 
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_L]
+file mkdir $build/reports
 set report [open $build/reports/scan_chains.txt w]
 set lockups 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
