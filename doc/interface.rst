@@ -625,7 +625,10 @@ every flip-flop runs on ``scan_clk`` and each reset port acts directly. With
 ``scan_en`` high as well, chain *c* shifts from ``scan_in[c]`` to
 ``scan_out[c]`` on rising ``scan_clk``. The sixteen chains differ in length by
 at most one. Chain order is set by placement and is written to the hand-off
-views with the netlist.
+views with the netlist. The scan flip-flops have only an inverting output, so
+each flip-flop of a chain passes its bit on inverted. Two lockup latches join
+the parts of chains 0 and 1 that lie on different clock trees. In functional
+use the scan ports are bounded by one ``scan_clk`` period.
 
 Port timing
 -----------

@@ -482,6 +482,11 @@ west leg is 117 um wide and the notch starts at (117, 87.75).
    * - Inner corner, around (W/2, H/2)
      - Lanes, arbiter and crossbar, which must reach all four banks
 
+The macros stand 12.96 um (48 rows) above the south edge. The rows under
+them hold the memory port's registers and port buffers beside their 738 pins.
+With only 6.48 um there, the memory port's nets crossed the macros on M5 and M6
+and the router could not finish (see the run record of the first route).
+
 Each region is sized from its units' cell area at the trial synthesis, again at
 53%. Note that at a window of 8 the combine unit alone can take half of the L,
 so its region is the one to watch. All macro pins lie on one edge (west in R0,
