@@ -93,6 +93,13 @@ project's sign-off. Only its `SIGNOFF PASS` counts as signed off.
   combine adder, BIST_FAIL clearing (no fault can be injected into the macro
   models from the testbench), the inverted clock of one descriptor clock gate,
   and three control mutants that appear to be redundant logic.
+- The core_clk and cfg_clk trees are not balanced against each other:
+  cfg_clk reaches its registers about 90 ps before core_clk. Hold repair
+  covers the paths between them, at the cost of part of the 7,000 hold
+  buffers (+5% area).
+- The whole sign-off run of commit 7cef404 had not printed its drc, gatesim,
+  mutants, clocks, sdc, constrained, exceptions and goals lines when this
+  README was written, so nothing is claimed for them here.
 - The project's own scripts of `make signoff` (scan shift simulation through
   every chain, the four-state reset simulation, SLVT share, L utilization,
   skew and insertion by clock, BIST on the final netlist) are not written yet.
