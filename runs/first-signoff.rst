@@ -29,6 +29,7 @@ jobs beside other work. Its lines as printed:
    FAIL  ir           0 of 2 items passed, 2972 s
            fail drop/VDD: 3.4331 % (at most 2.4), 24 mV at u_tag_b2.u_macro (156.076, 40.8)
            fail drop/VSS: 4.1057 % (at most 2.4), 28.7 mV at u_data_b3_m1.u_macro (227.794, 29.52)
+   PASS  routing      6 of 6 items passed, 4052 s
 
 .. list-table:: Worst slack by mode and corner (ns)
    :header-rows: 1
@@ -59,5 +60,5 @@ onto the macros' supply pins, judged by a run of the ir check alone on the
 routed database before the next whole run. It stays listed in signoff/pending.
 
 The checks that were still running when this record was written (drc, gatesim,
-mutants, clocks, routing, sdc, exceptions, constrained, goals, faults and
+mutants, clocks, sdc, exceptions, constrained, goals, faults and
 record) are not reported here, and nothing is claimed for them.

@@ -35,7 +35,7 @@ Figures come from the whole sign-off run on commit 7cef404 (run record
 | SLVT share of cells | <= 35% | 1.5% placed | first placement (d3e9c40) |
 | Utilization of the L at placement start | 53% | 52.7% | first placement (d3e9c40) |
 | Scan chains | 16, balanced | 16 of 1,296 or 1,297 flops | first route (7cef404) |
-| Router violations, antennas | 0 | 0, 0 | first route (7cef404) |
+| Router violations, antennas | 0 | 0, 0; sign-off routing passes | sign-off (7cef404) |
 | BIST on every macro, final netlist | pass | sign-off gatesim runs the BIST run on the netlist; own scan and BIST scripts open | open |
 | Testbench coverage, lines and branches | >= 90% | 96.7%, 96.4% | sign-off coverage (afa557a) |
 | Mutants caught, all / control | >= 85% / 70% | 90% / 85% | sign-off mutants (afa557a) |
