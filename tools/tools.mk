@@ -58,3 +58,14 @@ endef
 
 comma := ,
 space := $(subst ,, )
+
+# netlist simulation: $(call simulate_netlist,FILE_LIST,TOP,FOLDER,LOG,PLUSARGS,MACROS)
+# Every register and memory starts unknown, since the simulator runs in four
+# states and no option gives them initial values. The netlist and the cell
+# models carry no timescale of their own, so they take the testbench's.
+NETLIST_SIM_THREADS ?= 4
+
+define simulate_netlist
+poppy sim -f $(1) --top $(2) --threads $(NETLIST_SIM_THREADS) --cache $(3)/cache --timescale 1ns/1ps \
+    $(foreach macro,$(6),+define+$(macro)) $(5) > $(4) 2>&1
+endef
