@@ -38,7 +38,7 @@ CHECK_PLACED := openroad -no_splash -exit scripts/check_placed.tcl
 
 .PHONY: all synth floorplan scan taps grid global_place scan_chains place clock_tree \
     global_route detail_route eco final views gds handoff ci-flow early model test \
-    sources ir image final-image check-placed test-floorplan-cases signoff clean-flow FORCE
+    sources ir image final-image check-placed test-floorplan-cases signoff own-checks clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: handoff
@@ -220,10 +220,21 @@ ci-flow: $(FLOW)/5_global_place.odb $(FLOW)/5_global_place.v
 early: $(FLOW)/7_detail_place.odb
 	signoff run signoff/$(TOP).toml --early $(FLOW)/7_detail_place.def --out $(BUILD)/signoff/$(TOP).early
 
-# Whole sign-off on the final layout. Four jobs keep a run of about
-# 90,000 cells within 36 GB.
+# Whole sign-off on the final layout, then the project's own checks of the
+# final netlist and database. Four jobs keep a run of about 100,000 cells
+# within 36 GB. The own checks run whatever the verdict, and make fails if
+# either fails.
+SIGNOFF_RECORD ?=
 signoff: handoff
-	signoff run signoff/$(TOP).toml -j 4 --out $(BUILD)/signoff/$(TOP)
+	status=0; \
+	signoff run signoff/$(TOP).toml -j 4 $(SIGNOFF_RECORD) --out $(BUILD)/signoff/$(TOP) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+# The project's own checks of the final netlist and database, and the bad
+# inputs that each must reject
+own-checks: check-scan-shift check-reset-x check-bist-netlist check-reports \
+    test-netlist-cases test-report-cases
 
 model:
 	$(MAKE) -C model/murphi BUILD=$(abspath $(BUILD))/model
@@ -238,3 +249,6 @@ test:
 
 clean-flow:
 	rm -rf $(FLOW)
+
+include tests/netlist/netlist.mk
+include scripts/reports/reports.mk

@@ -1,0 +1,3 @@
+# check: slvt
+# env: SLVT_SHARE_LIMIT=50
+# expect: would loosen the limit
