@@ -81,6 +81,7 @@
       "+test=forwarding",
       "+test=registers",
       "+test=bist",
+      "+test=bist_fault +data_fault=u_data_b +tag_fault=u_tag_b",
       "+test=reset_core",
       "+test=reset_domains",
       "+test=reset_all",

@@ -408,6 +408,11 @@ words of the descriptors and CTRL act on any write whatever the strobes. An
 address that is not in the map answers DECERR (2'b11), reads as 0 and has no
 effect. Responses are OKAY (2'b00) unless stated.
 
+A read and a write to the same register may meet. A read whose address is
+taken on the edge that completes the write's address and data returns the old
+value, and a read whose address is taken after the write response returns the
+new one. Between those edges either value may be returned.
+
 .. list-table:: Register map
    :header-rows: 1
 
@@ -542,7 +547,8 @@ BIST is running. Otherwise it clears BIST_REFUSED, BIST_DONE and BIST_FAIL, and
 sets BIST_BUSY. While it runs, the banks take no fill and grant no update, so
 accepted pairs wait and ``rx_tready`` falls once the queues are full. When it
 ends, BIST_BUSY clears, BIST_DONE sets, and BIST_FAIL has a 1 for each macro
-that returned a wrong word. Every data word and every tag is then zero, so every
+that returned a wrong word. While it runs, each BIST_FAIL bit reads 0 until its
+macro first returns a wrong word, and then stays 1. Every data word and every tag is then zero, so every
 tag is invalid. A run takes 2,600 ``core_clk`` cycles or fewer.
 
 Test port

@@ -364,6 +364,7 @@ module sae_tb;
   logic [31:0]  read_data;
   int unsigned  writes_done = 0;
   longint unsigned csr_write_edge = 0;
+  longint unsigned csr_read_edge = 0;
   int unsigned  reads_done = 0;
 
   // One process per channel runs every access, to keep the simulator's task inlining small.
@@ -504,8 +505,10 @@ module sae_tb;
         response = csr_rresp;
         break;
       end
-      if (csr_arvalid && csr_arready === 1'b1)
+      if (csr_arvalid && csr_arready === 1'b1) begin
         address_done = 1;
+        csr_read_edge = cycle;
+      end
       cfg_drive_point();
       if (address_done) begin
         csr_arvalid = 0;

@@ -206,8 +206,8 @@ task automatic cancellation_windows();
     end
 
     // The four cancelling pairs keep their order in the window, and four pairs of larger indices
-    // take the remaining places.
-    chosen = 8'h00;
+    // take the remaining places. A window of four holds the cancelling pairs alone.
+    chosen = (WINDOW == 4) ? 8'h0F : 8'h00;
     while ($countones(chosen) < 4)
       chosen[$urandom_range(7)] = 1'b1;
     next_value = 0;
@@ -228,6 +228,72 @@ task automatic cancellation_windows();
         pairs[k] = '{index: window_index[4 * beat + k], value: window_value[4 * beat + k]};
       push_data(pairs, 4'hF, w % 16 == 15 && beat == 1);
     end
+  end
+  wait_rx_drained();
+  settle_and_check();
+endtask
+
+// Every adder of the window sum, after a cancellation of every length. A run of equal indices
+// from place e - d to place e is summed last by the adder of level d at place e. Its first pair
+// carries one operand, its last pair the negated other and the pairs between +0, so that adder
+// alone forms the difference, which is exact and reaches memory in a record unrounded.
+task automatic summation_sweep();
+  logic [43:0] base = 44'h000_0008_0000;
+  logic [31:0] window_index[WINDOW];
+  logic [31:0] window_value[WINDOW];
+  logic [31:0] larger;
+  logic [31:0] smaller;
+  logic [22:0] fraction;
+  pair_t       pairs[4];
+  pair_t       stream[$];
+  int          element = 0;
+  int          lines;
+
+  $display("NOTE every adder of the window sum at every shift after a cancellation");
+  program_descriptor(10, base, 28'd4096);
+  for (int d = 1; d < WINDOW; d = d * 2) begin
+    for (int e = d; e < WINDOW; e++) begin
+      for (int shift = 0; shift < 23; shift++) begin
+        for (int pattern = 0; pattern < 2; pattern++) begin
+          // The difference has its leading one at fraction bit 22 - shift, with either no bit or
+          // every bit set below it.
+          fraction = pattern ? 23'((24'd1 << (23 - shift)) - 24'd1) : 23'(24'd1 << (22 - shift));
+          larger = {1'b0, 8'd127, fraction};
+          smaller = 32'h3F80_0000;
+          for (int place = 0; place < WINDOW; place++) begin
+            if (place < e - d)
+              window_index[place] = {4'b0, 24'(element / 16), 4'(element % 16)};
+            else if (place <= e)
+              window_index[place] = {4'b0, 24'((element + 1) / 16), 4'((element + 1) % 16)};
+            else
+              window_index[place] = {4'b0, 24'((element + 2) / 16), 4'((element + 2) % 16)};
+            window_value[place] = (place < e - d || place > e) ? integer_value(place + 1) : 32'h0;
+          end
+
+          // Every other case puts the smaller operand first, so the reverse difference is taken.
+          if ((shift + pattern) % 2 == 0) begin
+            window_value[e - d] = larger;
+            window_value[e] = smaller ^ 32'h8000_0000;
+          end else begin
+            window_value[e - d] = smaller;
+            window_value[e] = larger ^ 32'h8000_0000;
+          end
+          for (int place = 0; place < WINDOW; place++)
+            stream.push_back('{index: window_index[place], value: window_value[place]});
+          element += 3;
+        end
+      end
+    end
+  end
+
+  lines = (element + 15) / 16;
+  for (int l = 0; l < lines; l++)
+    reference.init_line(base + 44'(l), '0);
+  push_header(10);
+  for (int beat = 0; beat < stream.size() / 4; beat++) begin
+    for (int k = 0; k < 4; k++)
+      pairs[k] = stream[4 * beat + k];
+    push_data(pairs, 4'hF, beat == stream.size() / 4 - 1);
   end
   wait_rx_drained();
   settle_and_check();
@@ -782,6 +848,7 @@ task automatic test_forwarding();
   end
   settle_and_check();
   cancellation_windows();
+  summation_sweep();
   refill_after_hit();
 endtask
 
@@ -921,6 +988,43 @@ task automatic test_registers();
   push_packet(7, 4, 0, 256, 0);
   settle_and_check();
   descriptor_sweep();
+  read_with_write();
+endtask
+
+// A read whose address is taken on the edge that completes a write to the same word returns the
+// word from before the write, and a read after the write response returns the new one.
+task automatic read_with_write();
+  logic [11:0] address;
+  logic [31:0] old_word;
+  logic [31:0] written;
+  logic [31:0] data;
+  logic [1:0]  write_response;
+  logic [1:0]  read_response;
+
+  $display("NOTE reads taken with a write to the same descriptor word");
+  for (int d = 0; d < 16; d++) begin
+    for (int w = 0; w < 3; w++) begin
+      address = 12'h100 + 12'(16 * d + 4 * w);
+      old_word = descriptor_word(address);
+      written = $urandom;
+      fork
+        csr_write(address, written, 4'hF, write_response);
+        csr_read(address, data, read_response);
+      join
+      if (csr_read_edge != csr_write_edge) begin
+        report_error($sformatf("read of %h taken at cycle %0d, write at %0d, not on one edge", address,
+                               csr_read_edge, csr_write_edge));
+      end else if (write_response !== OKAY || read_response !== OKAY) begin
+        report_error($sformatf("read and write of %h: responses %b and %b", address, read_response,
+                               write_response));
+      end else if (data !== old_word) begin
+        report_error($sformatf("read of %h with its write returned %h, expected the old %h", address,
+                               data, old_word));
+      end
+      shadow_write(address, written, 4'hF);
+      read_expect(address, descriptor_word(address));
+    end
+  end
 endtask
 
 // BIST from the registers and from the test port
@@ -1006,6 +1110,100 @@ task automatic test_bist();
     push_packet(0, 8, 0, 32, 0);
   settle_and_check();
   bist_during_fill();
+endtask
+
+// BIST over macros with a stuck cell, picked by the data_fault and tag_fault plusargs: the result
+// on both ports, a refused start that keeps it, and the next start that clears it. A macro has
+// the stuck cell when the plusarg is a part of its wrapper's name, so u_data_b names every data
+// macro and u_tag_b1 one tag macro.
+function automatic bit name_contains(input string name, input string part);
+  for (int i = 0; i + part.len() <= name.len(); i++)
+    if (name.substr(i, i + part.len() - 1) == part)
+      return 1;
+  return 0;
+endfunction
+
+task automatic test_bist_fault();
+  string           data_part;
+  string           tag_part;
+  logic [11:0]     expected = '0;
+  logic [31:0]     status;
+  logic [31:0]     value;
+  logic [15:0]     word;
+  logic [43:0]     lines[$];
+  longint unsigned seen;
+  longint unsigned elapsed;
+  bit              done_seen;
+
+  if ($value$plusargs("data_fault=%s", data_part) && data_part.len() > 0)
+    for (int m = 0; m < 8; m++)
+      expected[m] = name_contains($sformatf("u_data_b%0d_m%0d", m / 2, m % 2), data_part);
+  if ($value$plusargs("tag_fault=%s", tag_part) && tag_part.len() > 0)
+    for (int b = 0; b < 4; b++)
+      expected[8 + b] = name_contains($sformatf("u_tag_b%0d", b), tag_part);
+  if (expected == 12'h0) begin
+    report_error("no macro named by +data_fault or +tag_fault");
+    return;
+  end
+  $display("NOTE stuck cells give BIST_FAIL %h", expected);
+
+  $display("NOTE BIST from the test port");
+  tp_frame(16'h0000, word);
+  if (word[15] !== 1'b0 || word[13:0] !== 14'h0)
+    report_error($sformatf("test port status %h before the start", word));
+  tp_frame(16'h0001, word);
+  done_seen = 0;
+  for (int f = 0; f < 80; f++) begin
+    tp_frame(16'h0000, word);
+    if (word[13] === 1'b1 && word[11:0] !== expected)
+      report_error($sformatf("test port word %h has BIST_DONE with BIST_FAIL %h, expected %h", word,
+                             word[11:0], expected));
+    if (word[14] === 1'b0 && word[13] === 1'b1 && word[15] === 1'b0) begin
+      done_seen = 1;
+      break;
+    end
+  end
+  if (!done_seen)
+    report_error($sformatf("test port BIST not done (status %h)", word));
+  read_expect(BIST_FAIL, {20'h0, expected});
+  read_status(status);
+  if (status[BIST_DONE] !== 1'b1 || status[BIST_BUSY] !== 1'b0 || status[BIST_REFUSED] !== 1'b0)
+    report_error($sformatf("STATUS %h after a failing BIST", status));
+
+  $display("NOTE a refused start keeps the result");
+  reference.init_line(44'h000_0000_D000, integer_line(3));
+  lines.push_back(44'h000_0000_D000);
+  fill_lines(lines);
+  write_expect(CTRL, 32'h2);
+  read_status(status);
+  if (status[BIST_REFUSED] !== 1'b1 || status[BIST_DONE] !== 1'b1 || status[BIST_BUSY] !== 1'b0)
+    report_error($sformatf("STATUS %h after a refused BIST", status));
+  read_expect(BIST_FAIL, {20'h0, expected});
+  repeat (2) tp_frame(16'h0000, word);
+  if (word[13] !== 1'b1 || word[12] !== 1'b1 || word[11:0] !== expected)
+    report_error($sformatf("test port status %h after a refused start", word));
+  flush();
+
+  // The stuck cells sit in the last rows. March C- writes every row before its first read and then
+  // reads upward, one operation a port and cycle, so no stuck cell can be read within 90 cycles.
+  $display("NOTE the next start clears the result");
+  write_expect(CTRL, 32'h2);
+  read_register(BIST_FAIL, value);
+  elapsed = cycle - csr_write_edge;
+  $display("NOTE BIST_FAIL read %0d cycles after BIST_START was taken", elapsed);
+  if (elapsed > 90)
+    report_error($sformatf("BIST_FAIL read %0d cycles after the start, too late to judge", elapsed));
+  else if (value !== 32'h0)
+    report_error($sformatf("BIST_FAIL %h just after a start, expected it cleared", value));
+  read_status(status);
+  if (status[BIST_BUSY] !== 1'b1 || status[BIST_DONE] !== 1'b0 || status[BIST_REFUSED] !== 1'b0)
+    report_error($sformatf("STATUS %h just after a start", status));
+  wait_status(BIST_DONE, 1, 3000, seen);
+  read_expect(BIST_FAIL, {20'h0, expected});
+  repeat (2) tp_frame(16'h0000, word);
+  if (word[13] !== 1'b1 || word[12] !== 1'b0 || word[11:0] !== expected)
+    report_error($sformatf("test port status %h after the second failing BIST", word));
+  settle_and_check();
 endtask
 
 // BIST_START written in every cycle from a fill's first beat to the line's install, each attempt
@@ -1610,6 +1808,7 @@ task automatic run_test(input string test);
     "forwarding":    test_forwarding();
     "registers":     test_registers();
     "bist":          test_bist();
+    "bist_fault":    test_bist_fault();
     "reset_core":    test_reset_core();
     "reset_domains": test_reset_domains();
     "reset_all":     test_reset_all();

@@ -10,6 +10,22 @@ module fakeram_32x46 (
 
   reg [45:0] memory [0:31];
 
+  // Stuck cell for BIST tests: with +tag_fault=NAME, every instance whose path
+  // contains NAME (u_tag_b1 for one macro, u_tag_b for all four) reads bit 0 of
+  // row 31 as 1. The name is matched as a part of the path because a netlist
+  // flattens the wrapper.
+  string own_name;
+  string fault_name;
+  reg    stuck = 1'b0;
+
+  initial begin
+    own_name = $sformatf("%m");
+    if ($value$plusargs("tag_fault=%s", fault_name))
+      for (int i = 0; i + fault_name.len() <= own_name.len(); i++)
+        if (own_name.substr(i, i + fault_name.len() - 1) == fault_name)
+          stuck = 1'b1;
+  end
+
   // A write cycle leaves the read data unknown, as the macro defines none.
   always @(posedge clk) begin
     if (ce_in) begin
@@ -18,6 +34,8 @@ module fakeram_32x46 (
         rd_out <= {46{1'bx}};
       end else begin
         rd_out <= memory[addr_in];
+        if (stuck && addr_in == 5'd31)
+          rd_out[0] <= 1'b1;
       end
     end
   end
