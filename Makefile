@@ -228,7 +228,7 @@ SIGNOFF_RECORD ?=
 signoff: handoff
 	status=0; \
 	signoff run signoff/$(TOP).toml -j 4 $(SIGNOFF_RECORD) --out $(BUILD)/signoff/$(TOP) || status=1; \
-	$(MAKE) own-checks || status=1; \
+	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
 # The project's own checks of the final netlist and database, and the bad
