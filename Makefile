@@ -166,7 +166,7 @@ $(FINAL)/$(TOP).gds: $(FLOW)/12_final.odb scripts/merge_gds.py
 final: $(FLOW)/12_final.odb
 views: $(FINAL)/$(TOP)_slow.lib $(FINAL)/$(TOP)_fast.lib
 gds: $(FINAL)/$(TOP).gds
-handoff: gds views final-image
+handoff: gds views final-image sources
 
 # early drop estimate on the placed design
 ir: $(FLOW)/7_detail_place.odb $(FLOW)/VDD.vsrc

@@ -564,9 +564,12 @@ four in the two northeast columns of the top two rows lie over the notch.
      - VSS
      - VDD
 
-We use sixteen bumps, eight of each net. Each lands on a 16 um square pad, and
-each M9 strap of its net under the pad is a feed point for the sign-off IR
-analysis (the generated power sources in signoff/). The bumps at x = 112.5 lie
+We use sixteen bumps, eight of each net. Each lands on a 16 um square pad,
+which contacts every M9 strap of its net beneath it along the pad's length. The
+sign-off IR analysis therefore feeds each such strap at points 2.4 um apart
+along the pad, from 0.8 um inside one edge to 0.8 um inside the other (the
+generated power sources in signoff/, written by ``scripts/bump_sources.tcl``
+from the grid itself). The bumps at x = 112.5 lie
 4.5 um inside the west leg, so their pads reach 3.5 um past the inner edge at
 x = 117 in the top two rows. Our straps stop at that edge, so those two pads
 feed us over 12.5 of their 16 um.
@@ -585,21 +588,32 @@ feed us over 12.5 of their 16 um.
      - Signals
    * - M5, M6
      - vertical, horizontal
-     - Signals, and straps at a 5.4 um pitch (2.7 um over the sort network)
+     - Signals, and straps at a 5.4 um pitch (2.7 um over the sort network,
+       and M5 at 2.7 um over each macro)
    * - M7
      - vertical
-     - Signals, and straps about 0.54 um wide
+     - Signals, and straps 0.544 um wide at a 10.8 um pitch (5.4 um over each
+       macro)
    * - M8
      - horizontal
-     - Power only, a mesh of wide straps
+     - Power only, VDD and VSS straps 1.8 um wide in pairs every 5.625 um
    * - M9
      - vertical
-     - Power only, VDD and VSS straps in pairs, at least two of each net under
-       every bump pad
+     - Power only, VDD and VSS straps 1.8 um wide in pairs every 5.625 um, at
+       least two of each net under every bump pad
 
 The sort network shuffles eight 64-bit pairs at each level and switches more
 than any other unit, so it needs both signal tracks and strap density on M5 and
 M6. Its straps there are at half the pitch used elsewhere.
+
+The macros' supply pins are M4 stripes across their full width. With the core
+grid alone, one thin M5 strap of each net crossed a data macro, and the first
+sign-off of the routed block found the macros of the south strip 10 mV below
+the cells around them. Each macro therefore has a grid of its own: M5 straps
+0.216 um wide every 2.7 um on its pins, the core's M6 straps across them, and
+M7 straps every 5.4 um up to the M8 mesh. A strap band across the whole strip
+on M6 gave a little less drop, but left the router 160 faults over the data
+macros, where the bank's nets cross on M5 and M6.
 
 The limit is 3% static drop per rail at 1.25 times the peak-workload power. The
 peak workload is the testbench's sustained run (test=workload), with 1.5 mW
@@ -715,13 +729,19 @@ keeps its side of them. The ``test`` plusarg selects the run.
      - Records racing fills of their own lines, checked against the agent's
        log
    * - test=forwarding
-     - Repeated elements at distances 1 to 6 in one bank
+     - Repeated elements at distances 1 to 6 in one bank, and a sweep that
+       drives every adder of the window sum through a cancellation at every
+       shift from 1 to 23
    * - test=registers
-     - All registers, decode errors, strobes, counters, and a descriptor
-       rewritten while pairs of the old packet are stalled
+     - All registers, decode errors, strobes, counters, a descriptor
+       rewritten while pairs of the old packet are stalled, and a read that
+       meets a write to the same word
    * - test=bist
      - BIST from the registers and from the test port, and BIST refused while
        a line is held
+   * - test=bist_fault
+     - BIST with a stuck cell in every macro, from the test port and from CTRL,
+       with a refused start between them
    * - test=reset_core
      - Core reset in mid-packet with dirty lines, held records and a half-sent
        fill, then accesses on each port in the first cycles after it
@@ -732,6 +752,11 @@ keeps its side of them. The ``test`` plusarg selects the run.
    * - test=reset_sweep
      - Each reset swept over the cycles of a register access and of a test
        port frame
+
+The macro models take a stuck cell for the BIST runs: with
+``+data_fault=NAME`` or ``+tag_fault=NAME``, every macro whose instance path
+contains NAME reads bit 0 of its last row as 1. The match is on part of the
+path, so the same names work on the flat netlists.
 
 ``make model`` runs the two Murphi models of the protocol model document, the
 bank pipeline model and the memory port model, outside CI. Each checks
@@ -762,8 +787,19 @@ and LVS. Short project scripts cover the targets that it does not measure.
      - ``make signoff``
    * - BIST passes on all twelve macros in a simulation of the final netlist
      - ``make signoff``
-   * - SLVT cells at most 35% of all cells
+   * - SLVT cells at most 35% of the logic cells (fillers, taps and other
+       physical cells left out)
      - ``make signoff``
+   * - Utilization of the L at the start of placement, 53% within 3 points,
+       and its figure on the final layout
+     - ``make signoff``
+   * - Clock slew at most 60 ps at the typical corner at every pin of the
+       trees (ports, buffers, gates, multiplexers, register and macro clock
+       pins), in every mode; insertion delay and skew by clock at each corner
+     - ``make signoff``
+
+Each of these checks has bad inputs that it must reject (``tests/cases/``),
+run by ``make own-checks`` with the checks themselves.
 
 On every landing, CI runs the sign-off checks of the lock, the design
 description and the testbench, with mutants once the testbench first passes and

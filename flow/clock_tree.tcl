@@ -43,7 +43,8 @@ foreach entry $macro_clocks {
 # corner, and the tree is built at SS, where edges are about a third slower.
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-    -max_slew $clock_max_slew -max_skew $clock_max_skew -sink_clustering_size $clock_cluster_size
+    -max_slew $clock_max_slew -max_skew $clock_max_skew -sink_clustering_size $clock_cluster_size \
+    -distance_between_buffers $clock_buffer_distance
 
 # macros onto the register tree
 # Each macro gets a clock buffer of its own beside its pins, fed from the
@@ -95,6 +96,51 @@ foreach entry $macro_clocks {
     $buffer setLocation $pin_x $pin_y
     $buffer setPlacementStatus PLACED
     dict set macro_buffers [$macro getName] $macro_net
+}
+
+# cfg_clk against core_clk
+# The descriptor and status paths between the two clocks are timed, and
+# cfg_clk's small tree reaches its registers about 90 ps before core_clk's.
+# Clock buffers go between the cfg_clk root buffer and its test multiplexer,
+# so that only the functional clock is delayed, until the mean arrivals at
+# the registers differ by less than half a buffer.
+proc mean_register_arrival {clock} {
+    set sum 0.0
+    set count 0
+    foreach pin [get_pins -hierarchical */CLK] {
+        if {![string match *DF* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            continue
+        }
+        if {[get_name [get_property $pin clocks]] ne $clock} {
+            continue
+        }
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+        incr count
+    }
+    expr {$sum / $count}
+}
+
+set_propagated_clock [all_clocks]
+set cfg_mux_input [[$block findInst u_cfg_clock_mux.u_mux] findITerm A1]
+set balance_master [[ord::get_db] findMaster $clock_balance_buffer]
+for {set stage 0} {$stage < $clock_balance_stages} {incr stage} {
+    estimate_parasitics -placement
+    set gap [expr {[mean_register_arrival core_clk] - [mean_register_arrival cfg_clk]}]
+    puts [format "clock balance: cfg_clk %.1f ps ahead of core_clk after %d buffers" $gap $stage]
+    if {$gap < $clock_balance_step / 2.0} {
+        break
+    }
+    set feed [$cfg_mux_input getNet]
+    set buffer [odb::dbInst_create $block $balance_master clock_balance_cfg_$stage]
+    set delayed [odb::dbNet_create $block clock_balance_cfg_${stage}_net]
+    $delayed setSigType CLOCK
+    $cfg_mux_input disconnect
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $delayed
+    $cfg_mux_input connect $delayed
+    lassign [[$cfg_mux_input getInst] getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
 }
 detailed_placement
 

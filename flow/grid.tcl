@@ -20,7 +20,7 @@ proc core_offset {die_position axis} {
     expr {$die_position - $origin}
 }
 set m9_first [expr {$bump_offset - $m9_pair_offset - 3 * $m9_pitch}]
-set m8_first [expr {$bump_offset - $m9_pair_offset - 2 * $m8_pitch}]
+set m8_first [expr {$bump_offset - $m9_pair_offset - 3 * $m8_pitch}]
 
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 
@@ -43,8 +43,8 @@ add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch
 add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch -offset 1.0
 
 # M8 mesh and M9 straps under the bumps
-add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing 1.2 -pitch $m8_pitch -offset [core_offset $m8_first y]
-add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing 1.2 -pitch $m9_pitch -offset [core_offset $m9_first x]
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $top_pair_spacing -pitch $m8_pitch -offset [core_offset $m8_first y]
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $top_pair_spacing -pitch $m9_pitch -offset [core_offset $m9_first x]
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -56,10 +56,18 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# The macros' supply pins run on M4, and the core's M5 straps cross them.
+# The macros' supply pins run on M4. With only the core's straps, one thin
+# M5 strap of each net crossed a macro and left it 10 mV below its
+# neighbours. Each macro now has M5 straps of its own under the core's M6,
+# and M7 straps of its own up to the M8 mesh.
 define_pdn_grid -name macros -macro -cells {fakeregfile_128x64 fakeram_32x46} \
     -voltage_domains CORE -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid macros -layer M5 -width $macro_m5_width -spacing $macro_m5_spacing -pitch $macro_m5_pitch -offset 0.6
+add_pdn_stripe -grid macros -layer M7 -width $m7_width -pitch $macro_m7_pitch -offset 1.0
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid macros -layers {M7 M8}
 
 pdngen
 

@@ -82,11 +82,20 @@ set m6_spacing 0.096
 set strap_pitch 5.4
 set m7_width 0.544
 set m7_pitch 10.8
-set m8_width 1.6
-set m8_pitch 11.25
-set m9_width 1.6
+# M8 and M9 come in VDD and VSS pairs, 1.0 um apart, and the pairs 1.025 um
+# apart, the least spacing for wires over 1 um wide.
+set m8_width 1.8
+set m8_pitch 5.625
+set m9_width 1.8
 set m9_pitch 5.625
+set top_pair_spacing 1.0
 set m9_pair_offset 1.4
+
+# Each macro gets M5 and M7 straps of its own, at twice the core's density.
+set macro_m5_width 0.216
+set macro_m5_spacing 0.2
+set macro_m5_pitch 2.7
+set macro_m7_pitch 5.4
 
 # The sort network, in the north half of the west leg, gets M5 and M6 straps
 # at half the pitch. Box in um: x0 y0 x1 y1.
@@ -108,7 +117,15 @@ set setup_margin 0
 set clock_max_slew 45
 set clock_max_skew 30
 set clock_cluster_size 24
-set macro_clock_buffer BUFx4_ASAP7_75t_L
+# The tree builder aims its slew at the register pins only. Its upper nets
+# reached 180 um of wire under 37 leaf buffers, with 110 ps edges at SS, so
+# the way between two cells of the tree is bounded.
+set clock_buffer_distance 40
+# A BUFx4 left the data macros' two clock pins with 82 ps edges at TT.
+set macro_clock_buffer BUFx12f_ASAP7_75t_L
+set clock_balance_buffer BUFx4_ASAP7_75t_L
+set clock_balance_step 20
+set clock_balance_stages 12
 
 # Hold is repaired at FF with this much in hand for the extracted wires.
 set hold_margin 10

@@ -26,9 +26,12 @@ for {set i 0} {$bump_offset + $i * $bump_pitch < $die_width} {incr i} {
 }
 
 # Every M9 strap of the bump's net that lies within the pad's width is fed
-# at the pad's centre line, or at the strap's end where the strap stops
-# short of it.
+# along the pad's length, since the pad lands on the whole strap beneath it.
+# Feed points stand every 2.4 um and stop 0.8 um inside the pad's edges, and
+# those beyond a strap's end are left out.
 set half [expr {$bump_pad / 2.0}]
+set feed_step 2.4
+set feed_reach [expr {$half - 0.8}]
 set sources {VDD {} VSS {}}
 set faults {}
 foreach bump $bumps {
@@ -46,9 +49,16 @@ foreach bump $bumps {
             if {$x0 < $x - $half || $x1 > $x + $half || $y1 < $y - $half || $y0 > $y + $half} {
                 continue
             }
-            set feed_y [expr {min(max($y, $y0), $y1)}]
-            dict lappend sources $net_name [list [expr {($x0 + $x1) / 2.0}] $feed_y]
-            incr straps
+            set points 0
+            for {set feed_y [expr {$y - $feed_reach}]} {$feed_y <= $y + $feed_reach + 1e-6} {set feed_y [expr {$feed_y + $feed_step}]} {
+                if {$feed_y >= $y0 && $feed_y <= $y1} {
+                    dict lappend sources $net_name [list [expr {($x0 + $x1) / 2.0}] $feed_y]
+                    incr points
+                }
+            }
+            if {$points} {
+                incr straps
+            }
         }
     }
     puts [format "bump %s at (%.1f, %.1f): %d straps" $net_name $x $y $straps]
