@@ -38,7 +38,7 @@ CHECK_PLACED := openroad -no_splash -exit scripts/check_placed.tcl
 
 .PHONY: all synth floorplan scan taps grid global_place scan_chains place clock_tree \
     global_route detail_route eco final views gds handoff ci-flow early model test \
-    sources ir image final-image check-placed test-floorplan-cases signoff own-checks clean-flow FORCE
+    sources ir ir-report image final-image check-placed test-floorplan-cases signoff own-checks clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: handoff
@@ -173,6 +173,13 @@ ir: $(FLOW)/7_detail_place.odb $(FLOW)/VDD.vsrc
 	$(call layout,flow/ir.tcl,$(LOGS)/7_ir.log)
 	@grep -E 'Net  |Total power|Worstcase IR drop|Percentage drop' $(LOGS)/7_ir.log
 
+# static drop of the final layout at 1.25 times the power of sign-off's
+# workload, kept with the hand-off views
+ir-report: $(FLOW)/12_final.odb $(FLOW)/VDD.vsrc flow/ir_final.tcl
+	env IR_POWER_REPORT=$(BUILD)/signoff/$(TOP)/power/instances.tsv IR_REPORT=$(FINAL)/ir_1.25x.rpt \
+	    $(call layout,flow/ir_final.tcl,$(LOGS)/ir_final.log) || { tail -5 $(LOGS)/ir_final.log; exit 1; }
+	@grep -E 'worst drop|^Power' $(FINAL)/ir_1.25x.rpt
+
 # layout picture of the placed design
 image: $(FLOW)/7_detail_place.odb
 	env IMAGE_DEF=$(FLOW)/7_detail_place.def IMAGE_PNG=$(FLOW)/reports/7_detail_place.png \
@@ -228,6 +235,7 @@ SIGNOFF_RECORD ?=
 signoff: handoff
 	status=0; \
 	signoff run signoff/$(TOP).toml -j 4 $(SIGNOFF_RECORD) --out $(BUILD)/signoff/$(TOP) || status=1; \
+	$(MAKE) ir-report || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
