@@ -665,12 +665,16 @@ net. On the 234 x 175.5 um outline those points are the following.
      - (22.5, 67.5)
      - 71 um
 
-The M8 and M9 mesh is made densest at these points, and the budget must hold
-there. Extrapolation from other blocks puts M8 and M9 alone near 2% (14 mV),
-well above the 8 mV planned for them, so an early IR run on the real bump
-sources confirms the grid before the outline is fixed. That run, on the placed
-trial netlist, read 0.94% on VDD and 1.21% on VSS (see the run record of the
-early IR estimate).
+The budget must hold at these points. An early IR run on the placed trial
+netlist read 0.94% on VDD and 1.21% on VSS (see the run record of the early IR
+estimate), but it took a uniform activity and 28.5 mW. The workload's power on
+the routed block is 88 mW, and 62 mW of it is drawn in the south strip, by the
+macros and the bank pipelines between them. On the first grid sign-off read
+3.43% and 4.11%, with the macros 10 mV below their neighbours. The macros' own
+straps, the M8 pairs at the M9 pitch and the wider M8 and M9 straps described
+above are the result (see the run record of the second route). The south-east
+corner of the strip, 74 um from a VSS bump and beside bank 3, stays the worst
+point on VSS.
 
 Test
 ----
@@ -812,13 +816,37 @@ sign-off with the scripts above.
 One flat level
 ~~~~~~~~~~~~~~
 
-The block is signed off as one flat level named ``sae``. At about 50,000 cells
-it fits one router and sign-off run (ASAP7 sign-off has been run flat at
-90,000 cells), so a hardened partition would buy nothing. There is then no
+The block is signed off as one flat level named ``sae``. At 82,000 cells after
+synthesis and about 97,000 after layout it still fits one router run and one
+sign-off run, so a hardened partition would buy nothing. There is then no
 hierarchy, so no budget is split between levels, and the IR limit applies whole
 to this level. Sign-off times the flat netlist itself with the final
 parasitics, so we keep no separate flat-timing script, which is needed only
 to time across a hierarchy.
+
+RTL freeze
+----------
+
+The block's RTL (``rtl/*.v``) is frozen at commit 5fd6760, with the outline
+that its trial synthesis sized. After the freeze, an RTL change needs a reason
+from a report, a review or a failing test, and its run record gives it. The
+macro models in ``rtl/macros/`` are simulation models of the hard macros and
+not part of the frozen RTL.
+
+.. list-table:: Outline fixed at RTL freeze
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Box
+     - 234 x 175.5 um
+   * - Notch (descriptor cache)
+     - x > 117 um and y > 87.75 um
+   * - Area of the L
+     - 30,800 um2 (30,139 um2 inside the 1.08 um core margin)
+   * - Utilization at the start of placement (cells, taps and macros,
+       16,194 um2)
+     - 52.6% of the L, 53.7% of its core
 
 Sizing
 ------
