@@ -185,10 +185,12 @@ image: $(FLOW)/7_detail_place.odb
 	env IMAGE_DEF=$(FLOW)/7_detail_place.def IMAGE_PNG=$(FLOW)/reports/7_detail_place.png \
 	    $(PICTURE) flow/image.tcl > $(LOGS)/image.log 2>&1
 
-# routed block, about 800 pixels wide
+# routed block and its supply grid, about 800 pixels wide
 final-image: $(FLOW)/12_final.odb
 	env IMAGE_DEF=$(FINAL)/$(TOP).def IMAGE_PNG=$(FLOW)/reports/final.png IMAGE_WIDTH=800 \
 	    $(PICTURE) flow/image.tcl > $(LOGS)/final_image.log 2>&1
+	env IMAGE_DEF=$(FINAL)/$(TOP).def IMAGE_PNG=$(FLOW)/reports/grid.png IMAGE_WIDTH=800 IMAGE_GRID=1 \
+	    $(PICTURE) flow/image.tcl > $(LOGS)/grid_image.log 2>&1
 
 # placed design against the floorplan
 check-placed: $(FLOW)/7_detail_place.odb

@@ -16,7 +16,14 @@ if {[setting IMAGE_WIDTH 0]} {
     set resolution [expr {[$die dx] / double($units) / $::env(IMAGE_WIDTH)}]
 }
 
-# The supply grid is hidden, or its straps cover the cells.
-save_image -resolution $resolution \
-    -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-    $::env(IMAGE_PNG)
+# The supply grid is hidden, or its straps cover the cells. The grid's own
+# picture shows the supply nets and the macros alone.
+if {[setting IMAGE_GRID 0]} {
+    save_image -resolution $resolution \
+        -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
+        $::env(IMAGE_PNG)
+} else {
+    save_image -resolution $resolution \
+        -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+        $::env(IMAGE_PNG)
+}

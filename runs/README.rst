@@ -82,3 +82,30 @@ the placed standard-cell and macro area.
      - 0
      - 0
      - see `first sign-off <first-signoff.rst>`_
+   * - `Second route <second-route.rst>`_, M6 band over the strip
+     - before 23aa9d4
+     - ECO (route not closed)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 160
+     - not kept
+   * - `Second route <second-route.rst>`_, macro straps, balanced cfg_clk
+     - before 23aa9d4
+     - GDS
+     - +46.7 (extracted)
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - see the record
+   * - `Second route <second-route.rst>`_, trunks at most 40 um, M8 and M9 1.8 um
+     - 92bba98
+     - GDS, whole sign-off
+     - +43.4 (extracted)
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 17,571 at global route; see `second sign-off <second-signoff.rst>`_
