@@ -38,7 +38,7 @@ CHECK_PLACED := openroad -no_splash -exit scripts/check_placed.tcl
 
 .PHONY: all synth floorplan scan taps grid global_place scan_chains place clock_tree \
     global_route detail_route eco final views gds handoff ci-flow early model test \
-    sources ir ir-report image final-image check-placed test-floorplan-cases signoff own-checks clean-flow FORCE
+    sources scan-crossings ir ir-report image final-image check-placed test-floorplan-cases signoff own-checks clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: handoff
@@ -96,6 +96,12 @@ $(FLOW)/VDD.vsrc: $(FLOW)/4_grid.odb scripts/bump_sources.tcl
 	    openroad -no_splash -exit scripts/bump_sources.tcl > $(LOGS)/sources.log 2>&1
 
 sources: $(FLOW)/VDD.vsrc
+
+# sign-off's crossing entry for the scan outputs, from the chains' last flops
+signoff/scan_crossings.toml: $(FLOW)/6_scan_chains.odb scripts/scan_crossings.py
+	$(PYTHON_EXE) scripts/scan_crossings.py --report $(FLOW)/reports/scan_chains.txt --output $@
+
+scan-crossings: signoff/scan_crossings.toml
 
 # placement
 $(FLOW)/global_place.inputs: FORCE flow/global_place.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(FLOW)/4_grid.odb
@@ -166,7 +172,7 @@ $(FINAL)/$(TOP).gds: $(FLOW)/12_final.odb scripts/merge_gds.py
 final: $(FLOW)/12_final.odb
 views: $(FINAL)/$(TOP)_slow.lib $(FINAL)/$(TOP)_fast.lib
 gds: $(FINAL)/$(TOP).gds
-handoff: gds views final-image sources
+handoff: gds views final-image sources scan-crossings
 
 # early drop estimate on the placed design
 ir: $(FLOW)/7_detail_place.odb $(FLOW)/VDD.vsrc

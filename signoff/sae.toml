@@ -1,4 +1,4 @@
-include = ["signoff/sae.limits.toml", "signoff/power_sources.toml"]
+include = ["signoff/sae.limits.toml", "signoff/power_sources.toml", "signoff/scan_crossings.toml"]
 design = "design.json"
 related_clocks = [["core_clk", "cfg_clk"]]
 
@@ -79,9 +79,3 @@ scheme = "reset"
 from = ["u_tp_reset_sync.stable_n"]
 modes = ["func", "bist"]
 reason = "the test port's synchronized reset reaches core_clk as its in-reset flag only through the two-flop u_tp_reset_flag_sync"
-
-[[crossing]]
-scheme = "other"
-from = ["u_back.banks[*].u_bank.t_update", "u_back.banks[0].u_bank.g_update[40]", "u_back.banks[1].u_bank.u_adder.stage_magnitude[24]", "u_back.lanes[*].u_lane.queue[*].head", "u_back.u_memport.evict_data[389]", "u_back.u_memport.slots[3].entries[84]", "u_csr.desc_load_base[17]", "u_csr.w_data[20]", "u_front.u_combine.sum_level[0].index_1[85]", "u_front.u_map.first_offset[107]", "u_front.u_map.table_limit[5][15]", "u_front.u_queue.storage"]
-to = ["scan_out"]
-reason = "each scan output shows the last flop of its chain; the tester strobes it only in shift mode, where every flop runs on scan_clk, and in functional mode the path is bounded by one scan_clk period"
