@@ -102,10 +102,19 @@ the placed standard-cell and macro area.
      - see the record
    * - `Second route <second-route.rst>`_, trunks at most 40 um, M8 and M9 1.8 um
      - 92bba98
-     - GDS, whole sign-off
+     - GDS; its sign-off run was cut short when the machine stopped
      - +43.4 (extracted)
      - 0
      - +8.4
      - 0
      - 0
      - 17,571 at global route; see `second sign-off <second-signoff.rst>`_
+   * - `Second sign-off <second-signoff.rst>`_, clean checkout, ``make signoff``
+     - d24bffb
+     - GDS, whole sign-off (SIGNOFF PASS), own checks
+     - +65.9 (sign-off, SS)
+     - 0
+     - +8.2 (sign-off, FF)
+     - 0
+     - 0
+     - 14,928 (sign-off cell area, macros out)

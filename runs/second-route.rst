@@ -107,7 +107,7 @@ two of its cells (``-distance_between_buffers``). Every tree pin is then under
      - This route (23aa9d4)
    * - Drop, VDD and VSS, sign-off
      - 3.43%, 4.11%
-     - see the second sign-off record
+     - 1.30%, 1.67% (second sign-off, commit d24bffb)
    * - core_clk less cfg_clk mean arrival, SS
      - about 90 ps
      - -7.4 ps at the tree stage
@@ -127,6 +127,9 @@ two of its cells (``-distance_between_buffers``). Every tree pin is then under
      - +65.7 ps, +8.3 ps
      - +45.0 ps, +8.3 ps
 
-Not checked here: the clock figures come from the report check on a build of
-the working tree just before commit 23aa9d4, which differs from it only in the
-width of the M8 and M9 straps.
+Not checked here: the clock figures of the table come from the report check
+on a build of the working tree just before commit 23aa9d4, which differs from
+it only in the width of the M8 and M9 straps. The same check on the build of
+the second sign-off (commit d24bffb) reads a worst tree pin of 47.7 ps at TT
+and a core_clk insertion at the registers of 333 to 347 ps at SS, and that
+build is the one that the README's figures come from.
