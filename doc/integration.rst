@@ -3,8 +3,8 @@ Sparse accumulate engine: integration notes
 
 The engine (``sae``) is a flat hard block, one per 200 Gb/s port of the NIC.
 Its outline is an L, a 4:3 box with the northeast quarter removed for the NIC's
-descriptor cache. The first estimate of the box is 190 x 145 um, and the final
-outline is fixed at RTL freeze. Everything seen at its ports and registers is
+descriptor cache. The box is 234 x 175.5 um and the notch is x > 117 um and
+y > 87.75 um, fixed at RTL freeze. Everything seen at its ports and registers is
 given in *Sparse accumulate engine: interface* (the interface document). These
 notes list what the chip must provide around the block.
 
@@ -105,13 +105,14 @@ bounding box as the block's size, so the chip floorplan must treat the block as
 the L and let the descriptor cache occupy the notch.
 
 The block's grid is fed only from the chip's bumps above it, on the 45 um
-checkerboard with its origin at the box's lower-left corner. On the
-first-estimate box the block uses ten bumps, five VDD and five VSS. The two
-sites whose centres lie over the notch, (112.5, 112.5) VDD and (157.5, 112.5)
-VSS, are the descriptor cache's. The VSS pad at (112.5, 67.5) and the VDD pad
-at (157.5, 67.5) reach 3 um over the notch edge at y = 72.5. The block's straps
-stop at that edge, so it feeds from those two pads only south of it, and what
-lies under the 3 um strip is the descriptor cache's. The block's IR limit
+checkerboard with its origin at the box's lower-left corner. The box holds
+twenty sites, and the block uses sixteen of them, eight VDD and eight VSS. The
+four sites whose centres lie over the notch, (157.5, 112.5) VSS,
+(202.5, 112.5) VDD, (157.5, 157.5) VDD and (202.5, 157.5) VSS, are the
+descriptor cache's. The VDD pad at (112.5, 112.5) and the VSS pad at
+(112.5, 157.5) reach 3.5 um past the notch edge at x = 117. The block's straps
+stop at that edge, so it feeds from those two pads only west of it, and what
+lies under the 3.5 um strip is the descriptor cache's. The block's IR limit
 counts from the bumps, so the drop in the package and the bumps themselves
 comes on top of it.
 

@@ -672,17 +672,19 @@ the routed block is 88 mW, and 62 mW of it is drawn in the south strip, by the
 macros and the bank pipelines between them. On the first grid sign-off read
 3.43% and 4.11%, with the macros 10 mV below their neighbours. The macros' own
 straps, the M8 pairs at the M9 pitch and the wider M8 and M9 straps described
-above are the result (see the run record of the second route). The south-east
-corner of the strip, 74 um from a VSS bump and beside bank 3, stays the worst
-point on VSS.
+above are the result (see the run record of the second route). On the final
+grid, sign-off reads 1.30% on VDD and 1.67% on VSS at the workload's power,
+with the worst points at the tag macros of banks 2 and 3 (see the run record
+of the second sign-off). Bank 3's corner of the strip, 74 um from a VSS bump,
+stays the weakest region on VSS.
 
 Test
 ----
 
 Every flip-flop is a scan flip-flop. They form sixteen chains whose lengths
 differ by at most one, stitched after a first placement by location. At the
-first estimate each chain holds about 810 flip-flops, so a full load at 100 MHz
-takes about 8 us. Lockup latches are placed wherever a chain passes from one
+final netlist each chain holds 1,298 or 1,299 flip-flops, so a full load at
+100 MHz takes about 13 us. Lockup latches are placed wherever a chain passes from one
 clock tree to another (the direct scan_clk tree and the two trees behind the
 clock multiplexers). No chain ends on the first stage of a synchronizer. The
 chain order is written to the hand-off views with the netlist.

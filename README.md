@@ -5,49 +5,63 @@ streams of index and FP32 value pairs into accumulator lines. Pairs arrive on a
 256-bit AXI4-Stream port, equal indices within a window are summed, and each
 update is added into a line held by one of four banks, or leaves as an update
 record for the NIC's memory agent. It is one flat level in ASAP7 at 800 MHz,
-about 82,000 cells and 12 SRAM macros, on an L-shaped outline of 234 x 175.5 um
-whose northeast quarter belongs to the NIC's descriptor cache.
+about 96,000 cells after layout and 12 SRAM macros, on an L-shaped outline of
+234 x 175.5 um whose northeast quarter belongs to the NIC's descriptor cache.
 
 ![Routed layout](doc/images/layout.png)
 
-The picture is the routed block of commit 7cef404 (`make image` on the final
-database, drawn by `flow/image.tcl`): the L with the descriptor cache's notch
-to the northeast, ingress pins on the west edge, the memory port's pins along
-the south edge, and the bank macros above them.
+The picture is the routed block of commit d24bffb (`make final-image`, drawn
+by `flow/image.tcl`): the L with the descriptor cache's notch to the
+northeast, ingress pins on the west edge, the memory port's pins along the
+south edge, and the bank macros above them. `doc/images/grid.png` shows its
+supply grid from the same build.
 
-**Status: not signed off.** The block is routed with no router violation, and
-setup and hold are met in every mode at every corner on extracted parasitics.
-Static IR drop misses its limit at the south strip's macros; that and the other
-open items are listed in `signoff/pending` and below.
+**Status: signed off.** `make signoff` on a clean checkout of commit d24bffb
+ended with `SIGNOFF PASS sae` (28 checks passed; levels, faults, record,
+frozen, antenna and rebuilt not applicable) and every own check passed.
+`signoff/pending` is empty. The RTL is frozen.
 
 ## Targets
 
-Figures come from the whole sign-off run on commit 7cef404 (run record
-`runs/first-signoff.rst`) unless a row names another run.
+Figures come from `make signoff` on a clean checkout of commit d24bffb (run
+record `runs/second-signoff.rst`), which rebuilt the block to GDS and ran the
+whole sign-off command and the project's own checks.
 
-| Target | Limit | Measured | Run (commit) |
+| Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at 800 MHz, SS, 5% OCV, every mode | slack >= 0 | +86 ps (func and bist); +3.3 ns in shift and capture | sign-off (7cef404) |
-| Hold at FF, every mode | slack >= 0 | +7.9 ps | sign-off (7cef404) |
-| Updates per cycle, sustained workload | >= 2.5 | 2.788 | sign-off bench (afa557a) |
-| Beats per cycle, 17-beat burst into an idle block | 1.0 | 1.0 | sign-off bench (afa557a) |
-| Static IR drop at 1.25 x peak power | <= 3% a rail | 4.3% VDD, 5.1% VSS (open) | sign-off ir (7cef404) |
-| SLVT share of cells | <= 35% | 1.5% placed | first placement (d3e9c40) |
-| Utilization of the L at placement start | 53% | 52.7% | first placement (d3e9c40) |
-| Scan chains | 16, balanced | 16 of 1,296 or 1,297 flops | first route (7cef404) |
-| Router violations, antennas | 0 | 0, 0; sign-off routing passes | sign-off (7cef404) |
-| BIST on every macro, final netlist | pass | sign-off gatesim runs the BIST run on the netlist; own scan and BIST scripts open | open |
-| Testbench coverage, lines and branches | >= 90% | 96.7%, 96.4% | sign-off coverage (afa557a) |
-| Mutants caught, all / control | >= 85% / 70% | 90% / 85% | sign-off mutants (afa557a) |
+| Setup at 800 MHz, SS, 5% OCV, every mode | slack >= 0 | +65.9 ps in func and bist; +4.64 ns in shift and capture | sign-off slack |
+| Hold at FF, TT and SS, every mode | slack >= 0 | +8.2 ps (FF) | sign-off slack |
+| Updates per cycle, sustained workload | >= 2.5 | 2.788 | sign-off bench |
+| Beats per cycle, one packet (header and 16 data beats) into an idle block | 1.0 | 1.000 | sign-off bench |
+| Static IR drop at the workload's power (88.6 mW) | <= 2.4% a rail | 1.30% VDD, 1.67% VSS | sign-off ir |
+| Static IR drop at 1.25 x the workload's power | <= 3% a rail | 1.63% VDD, 2.09% VSS (the figures above x 1.25) | sign-off ir |
+| SLVT share of logic cells | <= 35% | 0.6% (593 of 96,078) | own check |
+| Utilization at the start of placement | 53% +/- 3 | 52.6% of the L, 53.7% of its core | own check |
+| Scan chains | 16, lengths within one | 16 chains of 1,298 or 1,299 flip-flops, shifted on the final netlist | own check |
+| Clock slew at every tree pin, TT, every mode | <= 60 ps | 47.7 ps | own check |
+| Clock skew at the port registers, every corner | core_clk 62.5 ps | 5.5 ps at SS | sign-off clocks |
+| BIST on every macro, final netlist | pass | pass, from the test port and from CTRL | own check, sign-off gatesim |
+| Control outputs after reset, four-state netlist simulation | none unknown | none unknown | own check |
+| Router violations, antenna violations | 0 | 0, 0 | sign-off routing; the router's antenna check |
+| DRC, LVS | clean | 0 violations on the deck's sampled windows; 0 opens and 0 shorts | sign-off drc, lvs |
+| Testbench coverage, lines and branches | >= 90% | 96.9%, 96.6% | sign-off coverage |
+| Mutants caught, all / control | >= 85% / 70% | 100% (30 of 30) / 90% (18 of 20) | sign-off mutants |
 
-## Layout
+## Outline
+
+The RTL is frozen at commit 5fd6760, with the outline below. After the freeze
+an RTL change needs a reason from a report, a review or a failing test
+(see `doc/spec.rst`, section RTL freeze).
 
 | Item | Value |
 |---|---|
-| Outline | 234 x 175.5 um box, notch x > 117 um and y > 87.75 um |
-| L area | 30,800 um2 |
+| Box | 234 x 175.5 um |
+| Notch (descriptor cache) | x > 117 um and y > 87.75 um |
+| Area of the L | 30,800 um2 (30,139 um2 inside the 1.08 um core margin) |
+| Utilization at the start of placement | 52.6% of the L, 53.7% of its core (16,194 um2 of cells, taps and macros) |
 | Sort window | 4 pairs |
-| Cells at synthesis | 82,550, of which 20,745 flip-flops |
+| Cells | 82,319 after synthesis; 96,078 logic cells in the final layout, 8,410 of them hold buffers |
+| Flip-flops | 20,772 on the scan chains, with 2 lockup latches |
 | Macros | 8 x fakeregfile_128x64, 4 x fakeram_32x46 |
 | Signal layers | M1 to M7; M8 and M9 carry power only |
 
@@ -55,18 +69,21 @@ Figures come from the whole sign-off run on commit 7cef404 (run record
 
 The project needs the installed tool set of its machine: synthesis, place and
 route, simulation and equivalence tools (their names, versions and which one
-runs each step are in `tools/README.rst`), OpenROAD for pictures, the ASAP7
-platform in `$FLOW_HOME`, and the sign-off command `signoff`, which is the
-project's sign-off. Only its `SIGNOFF PASS` counts as signed off.
+runs each step are in `tools/README.rst`), OpenROAD for pictures, KLayout for
+the GDS merge, the ASAP7 platform in `$FLOW_HOME`, and the sign-off
+command `signoff`, which is the project's sign-off. Only its `SIGNOFF PASS`
+counts as signed off.
 
 | Command | What it does |
 |---|---|
 | `make test` | the CI test: sign-off's lock, design, bench, coverage and mutant checks, the flow through global placement with its checks and the equivalence proof, the placed-design check and its bad inputs, and sign-off's early checks on the placed design |
 | `make place` | synthesis, floorplan, scan flip-flops, taps, power grid, placement and scan stitching |
 | `make handoff` | clock trees, routing, ECO, fillers, and the hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF and SDC |
-| `make signoff` | everything above from a clean checkout, then the whole sign-off run |
+| `make signoff` | everything above from a clean checkout, the whole sign-off run, the IR report at 1.25 times power and the own checks |
+| `make own-checks` | the project's own checks of the final layout and the bad inputs that each must reject |
+| `make ir-report` | the hand-off report of static drop at 1.25 times the workload's power (`build/flow/final/ir_1.25x.rpt`) |
 | `make model` | the two Murphi models of the memory port and the bank pipeline (not in CI) |
-| `make image` | the layout picture |
+| `make image`, `make final-image` | the placed and routed layout pictures |
 
 `build/` is written by the flow. A clean checkout rebuilds everything.
 
@@ -81,26 +98,35 @@ project's sign-off. Only its `SIGNOFF PASS` counts as signed off.
 
 ## Known faults and open items
 
-- Static IR drop is 3.43% on VDD and 4.11% on VSS at the workload's power
-  (88.6 mW), against 2.4%. The worst points are at the macros of banks 2 and 3
-  on the south strip, which the grid feeds through too few M8 and M9 straps.
-  The early estimate of 0.94% and 1.21% rested on 28.5 mW and missed this.
+What was checked and what was not, and the weaknesses that are known:
+
+- The SRAMs are the kit's abstract-only memories. Their timing views are
+  typical only, derated by 10%, and carry no power, so the macros' timing and
+  the power and drop figures rest on the specification's estimates of 1.5 mW
+  a data macro and 0.4 mW a tag macro. They are black boxes in DRC and LVS.
+- Sign-off's DRC deck ran on 87 of the die's 432 windows, as the command
+  samples them. ASAP7 has no LVS deck, so LVS traced the metal to the cells'
+  pins without extracting devices, and the kit has no antenna rules, so the
+  router's own antenna check (0 violations) is the only one.
+- The hand-off drop report at 1.25 times power (`make ir-report`) uses the
+  platform's resistances and reads 2.02% on VDD and 2.29% on VSS, above the
+  sign-off figures scaled by 1.25 (1.63% and 2.09%). Both are under 3%.
+- 8,410 hold buffers, 9% of the logic cells, mostly close hold in the test
+  modes. About 900 paths from the input ports missed by up to 51 ps before
+  repair, because in test modes the port budgets count from a register on
+  scan_clk's own tree, which shares only its root with the core tree, and
+  the scan paths took one buffer each for the 10 ps repair margin. The
+  constraint is kept; see `runs/second-signoff.rst`.
+- After routing, cfg_clk reaches its registers 29 ps after core_clk at SS
+  (18 ps at TT), against 12.7 ps at the tree stage's estimate. The paths
+  between the two clocks meet setup and hold with it.
+- The clock slew limit of 60 ps is judged at TT. At SS the worst tree pin is
+  66 ps. The constraints set no clock-path transition limit.
+- Two control mutants survive (a bank's tag chip enable held at 1, and
+  `op_rows` taken as `operating`). The mutants record argues both to be
+  equivalent, which no proof has confirmed. A third, once argued equivalent,
+  was proved so by the command.
 - Variable-start part-select writes in the RTL were rewritten as loops over
   constant slots, because the mutant check's simulator read the flattened
   form's partly out-of-range selects from the wrong bits. The logic is the
   same, and was shown equal module by module.
-- Six mutants survive within the bars: the FP32 leading-zero count in one
-  combine adder, BIST_FAIL clearing (no fault can be injected into the macro
-  models from the testbench), the inverted clock of one descriptor clock gate,
-  and three control mutants that appear to be redundant logic.
-- The core_clk and cfg_clk trees are not balanced against each other:
-  cfg_clk reaches its registers about 90 ps before core_clk. Hold repair
-  covers the paths between them, at the cost of part of the 7,000 hold
-  buffers (+5% area).
-- The whole sign-off run of commit 7cef404 had not printed its drc, gatesim,
-  mutants, clocks, sdc, constrained, exceptions and goals lines when this
-  README was written, so nothing is claimed for them here.
-- The project's own scripts of `make signoff` (scan shift simulation through
-  every chain, the four-state reset simulation, SLVT share, L utilization,
-  skew and insertion by clock, BIST on the final netlist) are not written yet.
-  RTL freeze is not declared.
