@@ -123,13 +123,25 @@ proc mean_register_arrival {clock} {
 set_propagated_clock [all_clocks]
 set cfg_mux_input [[$block findInst u_cfg_clock_mux.u_mux] findITerm A1]
 set balance_master [[ord::get_db] findMaster $clock_balance_buffer]
+set last_gap ""
 for {set stage 0} {$stage < $clock_balance_stages} {incr stage} {
     estimate_parasitics -placement
     set gap [expr {[mean_register_arrival core_clk] - [mean_register_arrival cfg_clk]}]
     puts [format "clock balance: cfg_clk %.1f ps ahead of core_clk after %d buffers" $gap $stage]
     if {$gap < $clock_balance_step / 2.0} {
+        # The route later adds about 16 ps at SS to the balance buffers'
+        # side, so an overshoot is taken back when the gap before it was
+        # the smaller one.
+        if {$last_gap ne "" && abs($last_gap) < abs($gap)} {
+            $cfg_mux_input disconnect
+            $cfg_mux_input connect $feed
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $delayed
+            puts [format "clock balance: last buffer taken back, cfg_clk %.1f ps ahead" $last_gap]
+        }
         break
     }
+    set last_gap $gap
     set feed [$cfg_mux_input getNet]
     set buffer [odb::dbInst_create $block $balance_master clock_balance_cfg_$stage]
     set delayed [odb::dbNet_create $block clock_balance_cfg_${stage}_net]
@@ -151,7 +163,7 @@ read_modes
 
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 detailed_placement
 check_placement
 

@@ -52,6 +52,12 @@ proc read_modes {} {
     }
 }
 
+proc repair_hold {} {
+    unset_dont_use $::hold_cells
+    repair_timing -hold -hold_margin $::hold_margin
+    set_dont_use $::hold_cells
+}
+
 proc save_stage {name} {
     write_db $::build/$name.odb
     write_def $::build/$name.def

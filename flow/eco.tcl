@@ -37,7 +37,7 @@ if {[sta::worst_slack -max] < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin
 }
 if {[sta::worst_slack -min] < 0} {
-    repair_timing -hold -hold_margin $hold_margin
+    repair_hold
 }
 detailed_placement
 

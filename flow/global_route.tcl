@@ -17,7 +17,7 @@ report_worst_slack -min -digits 1 >> $reports/9_before_repair.rpt
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 detailed_placement
 global_route -end_incremental
 

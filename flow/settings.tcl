@@ -129,6 +129,10 @@ set clock_balance_stages 12
 
 # Hold is repaired at FF with this much in hand for the extracted wires.
 set hold_margin 10
+# The kit's delay cells give up to 28 ps at FF for 1.4 times a BUFx2's area,
+# so hold repair takes them in place of chains of buffers. They are barred
+# with the other xp cells everywhere else.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # routing
 # M1 holds the cells' pins and rails, so signals are routed from M2 up.
