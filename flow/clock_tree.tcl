@@ -103,7 +103,7 @@ foreach entry $macro_clocks {
 # cfg_clk's small tree reaches its registers about 90 ps before core_clk's.
 # Clock buffers go between the cfg_clk root buffer and its test multiplexer,
 # so that only the functional clock is delayed, until the mean arrivals at
-# the registers differ by less than half a buffer.
+# the registers are within half a buffer of the target gap.
 proc mean_register_arrival {clock} {
     set sum 0.0
     set count 0
@@ -128,11 +128,10 @@ for {set stage 0} {$stage < $clock_balance_stages} {incr stage} {
     estimate_parasitics -placement
     set gap [expr {[mean_register_arrival core_clk] - [mean_register_arrival cfg_clk]}]
     puts [format "clock balance: cfg_clk %.1f ps ahead of core_clk after %d buffers" $gap $stage]
-    if {$gap < $clock_balance_step / 2.0} {
-        # The route later adds about 16 ps at SS to the balance buffers'
-        # side, so an overshoot is taken back when the gap before it was
-        # the smaller one.
-        if {$last_gap ne "" && abs($last_gap) < abs($gap)} {
+    if {$gap - $clock_balance_target < $clock_balance_step / 2.0} {
+        # An overshoot is taken back when the gap before it was nearer the
+        # target.
+        if {$last_gap ne "" && abs($last_gap - $clock_balance_target) < abs($gap - $clock_balance_target)} {
             $cfg_mux_input disconnect
             $cfg_mux_input connect $feed
             odb::dbInst_destroy $buffer

@@ -125,6 +125,9 @@ set clock_buffer_distance 40
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
 set clock_balance_buffer BUFx4_ASAP7_75t_L
 set clock_balance_step 20
+# cfg_clk is left this far ahead at the placement estimate, because the
+# route added 16.5 ps at SS to the balance buffers' side of the gap.
+set clock_balance_target 10
 set clock_balance_stages 12
 
 # Hold is repaired at FF with this much in hand for the extracted wires.
