@@ -331,6 +331,39 @@ scan_clk tree can launch into a core flip-flop behind the multiplexer. That
 path sees the whole insertion delay of the core tree as skew, and its hold
 must close at FF.
 
+Clock trees
+~~~~~~~~~~~
+
+The tree builder makes one tree behind each clock multiplexer and a small
+direct tree of scan_clk for the test port. It uses BUFx4 to BUFx12f buffers,
+a BUFx12f at each root, clusters of at most 24 sinks, at most 40 um of wire
+between two of its cells, and a slew target of 45 ps at SS at the sinks. That keeps every
+pin of the tree under the 60 ps limit at TT. Clock wires are estimated with
+M5's resistance and capacitance, since the platform's default estimate is
+about three times M5's resistance.
+
+The twelve macros are taken off the tree before it is built, since the
+builder would give them a tree of their own clocked well ahead of the
+registers. Each one then gets a BUFx12f beside its clock pins, fed from the
+net above the leaf buffer of the nearest flip-flop that shared its clock.
+
+cfg_clk's tree is much smaller than core_clk's, so its registers would be
+clocked about 140 ps early, and every path between the two clocks would need
+hold cells. BUFx4 balance buffers are put between cfg_clk's root buffer and
+its multiplexer, which delays the functional clock only, until cfg_clk is
+within half a buffer of 10 ps ahead of core_clk at the placement estimate.
+The 10 ps allow for the route, which adds about 16 ps at SS on the balance
+buffers' side.
+
+Hold is repaired at FF with a 10 ps margin, using the kit's HB delay cells,
+which are barred everywhere else. Most of the hold cells sit on the test
+modes' paths. In shift and capture every input port counts from the register
+nearest the mean scan_clk arrival, which in the build examined was a test port
+register on scan_clk's direct tree, so these port paths get no credit for a
+shared clock path. On the final layout the mean arrivals of core_clk and
+cfg_clk at their registers lie within 5 ps of each other at every corner
+(see the run record of the third route).
+
 Resets
 ~~~~~~
 
@@ -819,7 +852,7 @@ One flat level
 ~~~~~~~~~~~~~~
 
 The block is signed off as one flat level named ``sae``. At 82,000 cells after
-synthesis and about 97,000 after layout it still fits one router run and one
+synthesis and about 94,000 after layout it still fits one router run and one
 sign-off run, so a hardened partition would buy nothing. There is then no
 hierarchy, so no budget is split between levels, and the IR limit applies whole
 to this level. Sign-off times the flat netlist itself with the final

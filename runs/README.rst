@@ -118,3 +118,12 @@ the placed standard-cell and macro area.
      - 0
      - 0
      - 14,928 (sign-off cell area, macros out)
+   * - `Third route <hold-cells.rst>`_, delay cells for hold, cfg_clk balance target
+     - 4eef4f6
+     - GDS, whole sign-off (SIGNOFF PASS), own checks
+     - +64.4 (sign-off, SS)
+     - 0
+     - +7.5 (sign-off, FF)
+     - 0
+     - 0
+     - 14,677 (sign-off cell area, macros out)

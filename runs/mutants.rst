@@ -39,8 +39,8 @@ or an argument that no port or model shows it. The RTL was not changed.
      - ``spill`` is set only by ``close_full``, which sets ``window_valid``
        on the same edge, and reset clears both, so whenever ``spill`` is 1,
        ``window_valid`` is 1 and the term does not change ``idle``.
-     - equivalent, by argument, and proved equivalent by sign-off's mutants
-       check in the second sign-off run (commit d24bffb)
+     - equivalent, by argument; proved equivalent by sign-off's mutants
+       check in the run of commit d24bffb, undecided in the run of 4eef4f6
    * - ``sae_bank.v:329``, tag chip enable stuck at 1
      - The write enable is unchanged, so only extra reads are added. Tag read
        data is used at H for a granted update and at step 2 of a bank
@@ -78,7 +78,9 @@ or an argument that no port or model shows it. The RTL was not changed.
 
 The three equivalence arguments are reasoning only. In the second sign-off
 run (commit d24bffb) the mutants check itself proved the first of them, the
-``spill`` term of ``idle``, and caught 18 of the other 20 control mutants; for the
-two of ``sae_bank.v`` no proof has been run. Because every macro is faulty in test=bist_fault, that run does
+``spill`` term of ``idle``, and caught 18 of the other 20 control mutants. In
+the run of commit 4eef4f6, on the same RTL and bench, the same mutant
+survived with no proof, so that proof is not counted on. For the two of
+``sae_bank.v`` no proof has been run. Because every macro is faulty in test=bist_fault, that run does
 not show which BIST_FAIL bit belongs to which macro. The unit bench of the
 control units checks that mapping one macro at a time.

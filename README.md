@@ -5,47 +5,47 @@ streams of index and FP32 value pairs into accumulator lines. Pairs arrive on a
 256-bit AXI4-Stream port, equal indices within a window are summed, and each
 update is added into a line held by one of four banks, or leaves as an update
 record for the NIC's memory agent. It is one flat level in ASAP7 at 800 MHz,
-about 96,000 cells after layout and 12 SRAM macros, on an L-shaped outline of
+about 94,000 cells after layout and 12 SRAM macros, on an L-shaped outline of
 234 x 175.5 um whose northeast quarter belongs to the NIC's descriptor cache.
 
 ![Routed layout](doc/images/layout.png)
 
-The picture is the routed block of commit d24bffb (`make final-image`, drawn
+The picture is the routed block of commit 4eef4f6 (`make final-image`, drawn
 by `flow/image.tcl`): the L with the descriptor cache's notch to the
 northeast, ingress pins on the west edge, the memory port's pins along the
 south edge, and the bank macros above them. `doc/images/grid.png` shows its
 supply grid from the same build.
 
-**Status: signed off.** `make signoff` on a clean checkout of commit d24bffb
+**Status: signed off.** `make signoff` on a clean checkout of commit 4eef4f6
 ended with `SIGNOFF PASS sae` (28 checks passed; levels, faults, record,
 frozen, antenna and rebuilt not applicable) and every own check passed.
 `signoff/pending` is empty. The RTL is frozen.
 
 ## Targets
 
-Figures come from `make signoff` on a clean checkout of commit d24bffb (run
-record `runs/second-signoff.rst`), which rebuilt the block to GDS and ran the
+Figures come from `make signoff` on a clean checkout of commit 4eef4f6 (run
+record `runs/hold-cells.rst`), which rebuilt the block to GDS and ran the
 whole sign-off command and the project's own checks.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at 800 MHz, SS, 5% OCV, every mode | slack >= 0 | +65.9 ps in func and bist; +4.64 ns in shift and capture | sign-off slack |
-| Hold at FF, TT and SS, every mode | slack >= 0 | +8.2 ps (FF) | sign-off slack |
+| Setup at 800 MHz, SS, 5% OCV, every mode | slack >= 0 | +64.4 ps in func and bist; +4.64 ns in shift and capture | sign-off slack |
+| Hold at FF, TT and SS, every mode | slack >= 0 | +7.5 ps (FF) | sign-off slack |
 | Updates per cycle, sustained workload | >= 2.5 | 2.788 | sign-off bench |
 | Beats per cycle, one packet (header and 16 data beats) into an idle block | 1.0 | 1.000 | sign-off bench |
-| Static IR drop at the workload's power (88.6 mW) | <= 2.4% a rail | 1.30% VDD, 1.67% VSS | sign-off ir |
+| Static IR drop at the workload's power (88.5 mW) | <= 2.4% a rail | 1.30% VDD, 1.67% VSS | sign-off ir |
 | Static IR drop at 1.25 x the workload's power | <= 3% a rail | 1.63% VDD, 2.09% VSS (the figures above x 1.25) | sign-off ir |
-| SLVT share of logic cells | <= 35% | 0.6% (593 of 96,078) | own check |
+| SLVT share of logic cells | <= 35% | 0.6% (545 of 94,064) | own check |
 | Utilization at the start of placement | 53% +/- 3 | 52.6% of the L, 53.7% of its core | own check |
 | Scan chains | 16, lengths within one | 16 chains of 1,298 or 1,299 flip-flops, shifted on the final netlist | own check |
-| Clock slew at every tree pin, TT, every mode | <= 60 ps | 47.7 ps | own check |
-| Clock skew at the port registers, every corner | core_clk 62.5 ps | 5.5 ps at SS | sign-off clocks |
+| Clock slew at every tree pin, TT, every mode | <= 60 ps | 47.5 ps | own check |
+| Clock skew at the port registers, every corner | core_clk 62.5 ps | 5.4 ps at SS | sign-off clocks |
 | BIST on every macro, final netlist | pass | pass, from the test port and from CTRL | own check, sign-off gatesim |
 | Control outputs after reset, four-state netlist simulation | none unknown | none unknown | own check |
 | Router violations, antenna violations | 0 | 0, 0 | sign-off routing; the router's antenna check |
 | DRC, LVS | clean | 0 violations on the deck's sampled windows; 0 opens and 0 shorts | sign-off drc, lvs |
 | Testbench coverage, lines and branches | >= 90% | 96.9%, 96.6% | sign-off coverage |
-| Mutants caught, all / control | >= 85% / 70% | 100% (30 of 30) / 90% (18 of 20) | sign-off mutants |
+| Mutants caught, all / control | >= 85% / 70% | 100% (30 of 30) / 85% (17 of 20) | sign-off mutants |
 
 ## Outline
 
@@ -60,7 +60,7 @@ an RTL change needs a reason from a report, a review or a failing test
 | Area of the L | 30,800 um2 (30,139 um2 inside the 1.08 um core margin) |
 | Utilization at the start of placement | 52.6% of the L, 53.7% of its core (16,194 um2 of cells, taps and macros) |
 | Sort window | 4 pairs |
-| Cells | 82,319 after synthesis; 96,078 logic cells in the final layout, 8,410 of them hold buffers |
+| Cells | 82,319 after synthesis; 94,064 logic cells in the final layout, 6,411 of them hold cells |
 | Flip-flops | 20,772 on the scan chains, with 2 lockup latches |
 | Macros | 8 x fakeregfile_128x64, 4 x fakeram_32x46 |
 | Signal layers | M1 to M7; M8 and M9 carry power only |
@@ -111,21 +111,20 @@ What was checked and what was not, and the weaknesses that are known:
 - The hand-off drop report at 1.25 times power (`make ir-report`) uses the
   platform's resistances and reads 2.02% on VDD and 2.29% on VSS, above the
   sign-off figures scaled by 1.25 (1.63% and 2.09%). Both are under 3%.
-- 8,410 hold buffers, 9% of the logic cells, mostly close hold in the test
-  modes. About 900 paths from the input ports missed by up to 51 ps before
-  repair, because in test modes the port budgets count from a register on
-  scan_clk's own tree, which shares only its root with the core tree, and
-  the scan paths took one buffer each for the 10 ps repair margin. The
-  constraint is kept; see `runs/second-signoff.rst`.
-- After routing, cfg_clk reaches its registers 29 ps after core_clk at SS
-  (18 ps at TT), against 12.7 ps at the tree stage's estimate. The paths
-  between the two clocks meet setup and hold with it.
+- 6,411 hold cells, 7% of the logic cells, mostly close hold in the test
+  modes. In the d24bffb build, about 900 paths from the input ports missed by
+  up to 51 ps before repair, because in test modes the port budgets count from
+  a register on scan_clk's own tree, which shares only its root with the core
+  tree, and the scan paths took one cell each for the 10 ps repair margin.
+  The constraint is kept. Delay cells in place of buffers took the count from
+  8,410 to 6,411 (`runs/second-signoff.rst`, `runs/hold-cells.rst`).
 - The clock slew limit of 60 ps is judged at TT. At SS the worst tree pin is
   66 ps. The constraints set no clock-path transition limit.
-- Two control mutants survive (a bank's tag chip enable held at 1, and
-  `op_rows` taken as `operating`). The mutants record argues both to be
-  equivalent, which no proof has confirmed. A third, once argued equivalent,
-  was proved so by the command.
+- Three control mutants survive (the `spill` term of the window's `idle`,
+  a bank's tag chip enable held at 1, and `op_rows` taken as `operating`).
+  The mutants record argues all three to be equivalent. The sign-off run of
+  d24bffb proved the first one, the run of 4eef4f6 did not decide it, and no
+  proof covers the other two.
 - Variable-start part-select writes in the RTL were rewritten as loops over
   constant slots, because the mutant check's simulator read the flattened
   form's partly out-of-range selects from the wrong bits. The logic is the
