@@ -38,7 +38,7 @@ CHECK_PLACED := openroad -no_splash -exit scripts/check_placed.tcl
 
 .PHONY: all synth floorplan scan taps grid global_place scan_chains place clock_tree \
     global_route detail_route eco final views gds handoff ci-flow early model test \
-    sources scan-crossings ir ir-report image final-image check-placed test-floorplan-cases signoff own-checks clean-flow FORCE
+    sources scan-crossings ir ir-report image final-image check-placed test-floorplan-cases signoff own-checks proofs clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: handoff
@@ -257,8 +257,14 @@ model:
 
 SIGNOFF_JOBS ?= 8
 
+# mutant equivalence proofs and the properties that they rest on, with the
+# bad inputs that must not be proved (tests/formal/mutants.csv)
+proofs:
+	$(PYTHON_EXE) tests/formal/prove.py --build $(BUILD)/formal --jobs 8
+
 test:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(TOP).ci
+	$(MAKE) proofs
 	$(MAKE) ci-flow
 	$(MAKE) test-floorplan-cases
 	$(MAKE) early
