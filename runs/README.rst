@@ -127,3 +127,12 @@ the placed standard-cell and macro area.
      - 0
      - 0
      - 14,677 (sign-off cell area, macros out)
+   * - `Repeat of the sign-off run <repeat-signoff.rst>`_, clean checkout
+     - e2c7196
+     - GDS, whole sign-off (SIGNOFF PASS), own checks
+     - +64.4 (sign-off, SS)
+     - 0
+     - +7.5 (sign-off, FF)
+     - 0
+     - 0
+     - 14,677 (same figures as 4eef4f6)

@@ -39,20 +39,23 @@ or an argument that no port or model shows it. The RTL was not changed.
      - ``spill`` is set only by ``close_full``, which sets ``window_valid``
        on the same edge, and reset clears both, so whenever ``spill`` is 1,
        ``window_valid`` is 1 and the term does not change ``idle``.
-     - equivalent, by argument; proved equivalent by sign-off's mutants
-       check in the run of commit d24bffb, undecided in the run of 4eef4f6
+     - equivalent, proved (``make proofs``, window_spill_in_idle); also
+       proved by sign-off's mutants check in the runs of d24bffb and
+       e2c7196, undecided in the run of 4eef4f6
    * - ``sae_bank.v:329``, tag chip enable stuck at 1
      - The write enable is unchanged, so only extra reads are added. Tag read
        data is used at H for a granted update and at step 2 of a bank
        operation, and chip enable was already high in both read cycles. A
        read never changes the stored tags.
-     - equivalent, by argument
+     - equivalent, proved (``make proofs``, bank_tag_chip_enable)
    * - ``sae_bank.v:288``, ``op_rows`` equal to ``operating``
      - Steps 4 and 5 gain reads of rows 0 and 1 and, for a fill, rewrites of
        those rows with the same fill buffer data, which stays until the
        operation ends. The extra read data comes after the eviction capture
        window, and the next update reads at its own G stage.
-     - equivalent, by argument
+     - equivalent, proved under the fill rows held by the memory port,
+       which is proved too (``make proofs``, bank_op_rows,
+       memport_fill_rows_held, bank_sequence)
 
 .. list-table:: Sign-off runs of the bench
    :header-rows: 1
@@ -76,11 +79,97 @@ or an argument that no port or model shows it. The RTL was not changed.
      - not reported
      - 24 of 24
 
-The three equivalence arguments are reasoning only. In the second sign-off
-run (commit d24bffb) the mutants check itself proved the first of them, the
-``spill`` term of ``idle``, and caught 18 of the other 20 control mutants. In
-the run of commit 4eef4f6, on the same RTL and bench, the same mutant
-survived with no proof, so that proof is not counted on. For the two of
-``sae_bank.v`` no proof has been run. Because every macro is faulty in test=bist_fault, that run does
+Proofs of the three survivors
+-----------------------------
+
+``make proofs`` (``tests/formal``, part of ``make test``) model-checks each
+survivor against its unit. A miter holds the unit and its mutant with
+shared inputs; the first cycle holds reset, and both copies leave it in one
+common state (registers with a reset at their reset values, the others and
+the macros at any common value). From then on every output that a consumer
+reads is compared, data buses while their valid is high. The bank's three
+macros are modelled by one tracked row each, chosen freely, whose words in
+the two copies must stay equal; other rows return free values, equal in
+both copies when both read the same row on the same edge. Since the tracked
+row is any row, this covers the first row whose contents would differ.
+
+.. list-table:: Run of ``make proofs`` at commit 04a2988, 8 threads, 9 minutes
+   :header-rows: 1
+
+   * - Row
+     - Expected
+     - Method
+     - Outcome
+   * - window_spill_in_idle (``sae_window.v:143``)
+     - equivalent
+     - property-directed reachability
+     - proved, 13 s
+   * - bank_tag_chip_enable (``sae_bank.v:329``)
+     - equivalent
+     - k-induction, depth 4, with the invariants of
+       ``invariants/bank_tag_chip_enable.inv``
+     - proved, 36 s
+   * - bank_op_rows (``sae_bank.v:288``)
+     - equivalent, with the fill rows held
+     - k-induction, depth 4, ``invariants/bank_op_rows.inv``
+     - proved, 60 s
+   * - memport_fill_rows_held
+     - holds: a fill's rows stay fixed while the bank runs it
+     - property-directed reachability, banks replaced by their sequence
+     - proved, 539 s
+   * - bank_sequence
+     - holds: six busy cycles after a start, rows 0, 1, 2, 3, 0, 1, never
+       ready while busy
+     - property-directed reachability
+     - proved, 1 s
+   * - window_descriptor_bit, bank_tag_write_now (mutants that the bench
+       catches)
+     - counterexample
+     - property-directed reachability
+     - counterexamples at steps 3 and 7
+   * - bank_op_rows_rows_free (the fill rows left free)
+     - counterexample
+     - property-directed reachability
+     - counterexample at step 7
+   * - bank_op_rows_short_invariants (the tag mutant's invariants only)
+     - no proof
+     - k-induction
+     - induction step fails (undecided)
+   * - memport_fill_ready_when_full, bank_sequence_short (a fill beat taken
+       while the buffer is full; a sequence of five steps)
+     - counterexample
+     - property-directed reachability
+     - counterexamples at steps 43 and 7
+
+The invariants are asserted, so a wrong one fails the proof; the row with
+too few of them shows that they don't make a proof pass by themselves. The
+first attempt, with registers starting from independent states and the tag
+walk modelled by its 35-cycle count, ran past 3,000 s on bank_op_rows with
+no answer; property-directed reachability proved bank_tag_chip_enable in
+1,354 s once both copies shared their start state.
+
+What the proofs assume, and what stands behind each assumption:
+
+- The bank's interface rules: no grant while it withholds, and an
+  operation starts only when it is ready. The bank's own assertions check
+  both in every bench run; they are not proved of the arbiter and the
+  memory port.
+- The tag walk comes only while the bank is idle, with no grant, operation
+  or BIST start, and BIST takes the macros over only after seven cycles of
+  ``bist_active`` (the controller waits eight), with no operation starting
+  meanwhile. These are read from the memory port's and the BIST
+  controller's RTL, and not proved.
+- A fill's rows stay fixed while the bank runs the fill: proved of the
+  memory port (memport_fill_rows_held), with the banks replaced by the
+  sequence that bank_sequence proves of the bank.
+- Behaviour in the first reset cycle, from a power-up state, is not
+  compared: both copies are taken to leave it in one common state.
+
+With these proofs the three survivors are equivalent mutants, and sign-off's
+control figure of 85% (17 of 20) counts them as missed. In the whole
+sign-off run of commit e2c7196 the check proved the ``spill`` mutant itself
+and read 90% (18 of 20).
+
+Because every macro is faulty in test=bist_fault, that run does
 not show which BIST_FAIL bit belongs to which macro. The unit bench of the
 control units checks that mapping one macro at a time.

@@ -18,8 +18,10 @@ supply grid from the same build.
 
 **Status: signed off.** `make signoff` on a clean checkout of commit 4eef4f6
 ended with `SIGNOFF PASS sae` (28 checks passed; levels, faults, record,
-frozen, antenna and rebuilt not applicable) and every own check passed.
-`signoff/pending` is empty. The RTL is frozen.
+frozen, antenna and rebuilt not applicable) and every own check passed. A
+repeat on a clean checkout of commit e2c7196 gave the same verdict and the
+same figures (`runs/repeat-signoff.rst`). `signoff/pending` is empty. The
+RTL is frozen.
 
 ## Targets
 
@@ -45,7 +47,7 @@ whole sign-off command and the project's own checks.
 | Router violations, antenna violations | 0 | 0, 0 | sign-off routing; the router's antenna check |
 | DRC, LVS | clean | 0 violations on the deck's sampled windows; 0 opens and 0 shorts | sign-off drc, lvs |
 | Testbench coverage, lines and branches | >= 90% | 96.9%, 96.6% | sign-off coverage |
-| Mutants caught, all / control | >= 85% / 70% | 100% (30 of 30) / 85% (17 of 20) | sign-off mutants |
+| Mutants caught, all / control | >= 85% / 70% | 100% (30 of 30) / 85% (17 of 20); the 3 survivors proved equivalent (`make proofs`, commit 04a2988) | sign-off mutants; own proofs |
 
 ## Outline
 
@@ -70,16 +72,17 @@ an RTL change needs a reason from a report, a review or a failing test
 The project needs the installed tool set of its machine: synthesis, place and
 route, simulation and equivalence tools (their names, versions and which one
 runs each step are in `tools/README.rst`), OpenROAD for pictures, KLayout for
-the GDS merge, the ASAP7 platform in `$FLOW_HOME`, and the sign-off
+the GDS merge, Yosys with SymbiYosys, ABC and Yices for the mutant proofs, the ASAP7 platform in `$FLOW_HOME`, and the sign-off
 command `signoff`, which is the project's sign-off. Only its `SIGNOFF PASS`
 counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI test: sign-off's lock, design, bench, coverage and mutant checks, the flow through global placement with its checks and the equivalence proof, the placed-design check and its bad inputs, and sign-off's early checks on the placed design |
+| `make test` | the CI test: sign-off's lock, design, bench, coverage and mutant checks, the mutant proofs, the flow through global placement with its checks and the equivalence proof, the placed-design check and its bad inputs, and sign-off's early checks on the placed design |
 | `make place` | synthesis, floorplan, scan flip-flops, taps, power grid, placement and scan stitching |
 | `make handoff` | clock trees, routing, ECO, fillers, and the hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF and SDC |
 | `make signoff` | everything above from a clean checkout, the whole sign-off run, the IR report at 1.25 times power and the own checks |
+| `make proofs` | model-checked proofs that the mutants which the bench leaves alive are equivalent, the properties that those proofs assume, and bad inputs that must not be proved (`tests/formal`, about 9 minutes on 8 threads) |
 | `make own-checks` | the project's own checks of the final layout and the bad inputs that each must reject |
 | `make ir-report` | the hand-off report of static drop at 1.25 times the workload's power (`build/flow/final/ir_1.25x.rpt`) |
 | `make model` | the two Murphi models of the memory port and the bank pipeline (not in CI) |
@@ -120,11 +123,16 @@ What was checked and what was not, and the weaknesses that are known:
   8,410 to 6,411 (`runs/second-signoff.rst`, `runs/hold-cells.rst`).
 - The clock slew limit of 60 ps is judged at TT. At SS the worst tree pin is
   66 ps. The constraints set no clock-path transition limit.
-- Three control mutants survive (the `spill` term of the window's `idle`,
-  a bank's tag chip enable held at 1, and `op_rows` taken as `operating`).
-  The mutants record argues all three to be equivalent. The sign-off run of
-  d24bffb proved the first one, the run of 4eef4f6 did not decide it, and no
-  proof covers the other two.
+- Three control mutants survive sign-off's mutants check (the `spill` term
+  of the window's `idle`, a bank's tag chip enable held at 1, and `op_rows`
+  taken as `operating`). `make proofs` proves all three equivalent by model
+  checking (`runs/mutants.rst`). The proofs take the first reset cycle as
+  leaving both designs in one common state, and rest on the bank's
+  interface rules, which the bank's assertions check in bench runs but no
+  proof covers, and on the tag walk and BIST timing as read from the RTL of
+  the memory port and the BIST controller. The fill buffer's part is
+  proved. Sign-off's own proof of the `spill` mutant is decided in some
+  runs and not in others (90% and 85% on control logic).
 - Variable-start part-select writes in the RTL were rewritten as loops over
   constant slots, because the mutant check's simulator read the flattened
   form's partly out-of-range selects from the wrong bits. The logic is the
