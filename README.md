@@ -73,8 +73,9 @@ The project needs the installed tool set of its machine: synthesis, place and
 route, simulation and equivalence tools (their names, versions and which one
 runs each step are in `tools/README.rst`), OpenROAD for pictures, KLayout for
 the GDS merge, Yosys with SymbiYosys, ABC and Yices for the mutant proofs,
-the ASAP7 platform in `$FLOW_HOME`, and the sign-off command `signoff`, which is the project's sign-off. Only its `SIGNOFF PASS`
-counts as signed off.
+the ASAP7 platform in `$FLOW_HOME`, and the sign-off command `signoff`,
+which is the project's sign-off. Only its `SIGNOFF PASS` counts as signed
+off.
 
 | Command | What it does |
 |---|---|
