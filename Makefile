@@ -38,7 +38,7 @@ CHECK_PLACED := openroad -no_splash -exit scripts/check_placed.tcl
 
 .PHONY: all synth floorplan scan taps grid global_place scan_chains place clock_tree \
     global_route detail_route eco final views gds handoff ci-flow early model test \
-    sources scan-crossings read-views hold-classes hold-margin ir ir-report image final-image unit-image unit-area unit-cells check-placed test-floorplan-cases signoff own-checks proofs gate-mutants unit-benches bench-random clean-flow FORCE
+    sources scan-crossings read-views hold-classes hold-margin ir ir-report image final-image unit-image unit-area unit-cells check-placed test-floorplan-cases signoff own-checks proofs gate-mutants unit-benches bench-random ci-signoff ci-benches ci-proofs ci-layout clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: handoff
@@ -314,12 +314,12 @@ own-checks: check-scan-shift check-reset-x check-bist-netlist check-reports \
 model:
 	$(MAKE) -C model/murphi BUILD=$(abspath $(BUILD))/model
 
-SIGNOFF_JOBS ?= 8
+PROOF_JOBS ?= 8
 
 # mutant equivalence proofs and the properties that they rest on, with the
 # bad inputs that must not be proved (tests/formal/mutants.csv)
 proofs:
-	$(PYTHON_EXE) tests/formal/prove.py --build $(BUILD)/formal --jobs 8
+	$(PYTHON_EXE) tests/formal/prove.py --build $(BUILD)/formal --jobs $(PROOF_JOBS)
 
 # stuck-at-1, stuck-at-0 and inverted mutants of every clock gate enable,
 # each run through the bench and an idle run with the clocks running
@@ -356,15 +356,42 @@ bench-random:
 	    done; \
 	done; exit $$failed
 
+# CI: four lines of work run side by side, each with its share of the
+# machine's threads and its own log. Every line runs to its end, and the
+# logs are printed in turn once all have ended.
+CI_LOGS := $(BUILD)/ci
+CI_LINES := ci-signoff ci-benches ci-proofs ci-layout
+
 test:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(TOP).ci
-	$(MAKE) unit-benches
-	$(MAKE) bench-random
-	$(MAKE) gate-mutants
-	$(MAKE) proofs
-	$(MAKE) ci-flow
-	$(MAKE) test-floorplan-cases
-	$(MAKE) early
+	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
+	@start=$$(date +%s); status=0; \
+	$(MAKE) --no-print-directory -k -j 4 $(CI_LINES) || status=1; \
+	for line in $(CI_LINES); do echo "==== $$line"; cat $(CI_LOGS)/$$line.log; done; \
+	echo "==== wall times"; cat $(foreach line,$(CI_LINES),$(CI_LOGS)/$(line).time); \
+	echo "test: $$(( $$(date +%s) - start )) s"; exit $$status
+
+# $(call ci_line,NAME,COMMANDS)
+define ci_line
+@start=$$(date +%s); status=0; \
+( $(2) ) > $(CI_LOGS)/$(1).log 2>&1 || status=1; \
+if [ $$status -eq 0 ]; then verdict=PASS; else verdict=FAIL; fi; \
+echo "$$verdict $(1) $$(( $$(date +%s) - start )) s" | tee $(CI_LOGS)/$(1).time; \
+exit $$status
+endef
+
+ci-signoff:
+	$(call ci_line,$@,signoff run signoff/$(TOP).toml --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants \
+	    -j 4 --out $(BUILD)/signoff/$(TOP).ci)
+
+ci-benches:
+	$(call ci_line,$@,$(MAKE) -j1 unit-benches && $(MAKE) -j1 bench-random && $(MAKE) -j1 TOOL_THREADS=3 gate-mutants)
+
+ci-proofs:
+	$(call ci_line,$@,$(MAKE) -j1 PROOF_JOBS=4 proofs)
+
+ci-layout:
+	$(call ci_line,$@,$(MAKE) -j1 TOOL_THREADS=4 ci-flow && $(MAKE) -j1 TOOL_THREADS=4 test-floorplan-cases \
+	    && $(MAKE) -j1 TOOL_THREADS=4 early)
 
 clean-flow:
 	rm -rf $(FLOW)
