@@ -38,7 +38,7 @@ CHECK_PLACED := openroad -no_splash -exit scripts/check_placed.tcl
 
 .PHONY: all synth floorplan scan taps grid global_place scan_chains place clock_tree \
     global_route detail_route eco final views gds handoff ci-flow early model test \
-    sources scan-crossings read-views hold-classes hold-margin ir ir-report image final-image unit-image unit-area unit-cells check-placed test-floorplan-cases signoff own-checks proofs gate-mutants unit-benches bench-random ci-signoff ci-benches ci-proofs ci-layout clean-flow FORCE
+    sources scan-crossings read-views cell-classes hold-classes hold-margin ir ir-report image final-image unit-image unit-area unit-cells check-placed test-floorplan-cases signoff own-checks proofs gate-mutants unit-benches bench-random ci-signoff ci-benches ci-proofs ci-layout clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: handoff
@@ -226,6 +226,10 @@ final-image: $(FLOW)/12_final.odb
 	    $(PICTURE) flow/image.tcl > $(LOGS)/grid_image.log 2>&1
 
 # hold cells by class of path, on the extracted layout and at the tree stage
+# cells of the final layout by class: logic, hold, spare, tap, decap, filler
+cell-classes: $(FLOW)/12_final.odb
+	@$(call layout,scripts/cell_classes.tcl,$(LOGS)/cell_classes.log); status=$$?; grep '^classes:' $(LOGS)/cell_classes.log; exit $$status
+
 hold-classes: $(FLOW)/11_eco.odb
 	env HOLD_STAGE=11_eco HOLD_SPEF=$(FLOW_REAL)/11_eco.spef $(call layout,scripts/hold_classes.tcl,$(LOGS)/hold_classes_11.log)
 	env HOLD_STAGE=8_clock_tree $(call layout,scripts/hold_classes.tcl,$(LOGS)/hold_classes_8.log)
