@@ -368,11 +368,13 @@ module sae_tb;
   int unsigned  reads_done = 0;
 
   // One process per channel runs every access, to keep the simulator's task inlining small.
+  // A channel takes a request as soon as it is queued, and the caller resumes as soon as the
+  // access is done. Polling for either at the falling edge races with a process that the same
+  // edge wakes, and simulators settle that race differently.
   initial begin
     csr_request_t request;
     forever begin
-      while (write_requests.size() == 0)
-        @(negedge core_clk);
+      wait (write_requests.size() != 0);
       request = write_requests.pop_front();
       write_channel(request.address, request.data, request.strobes, write_response, request.order);
       writes_done++;
@@ -382,8 +384,7 @@ module sae_tb;
   initial begin
     csr_request_t request;
     forever begin
-      while (read_requests.size() == 0)
-        @(negedge core_clk);
+      wait (read_requests.size() != 0);
       request = read_requests.pop_front();
       read_channel(request.address, read_data, read_response);
       reads_done++;
@@ -399,8 +400,7 @@ module sae_tb;
     csr_write_busy = 1;
     target = writes_done + 1;
     write_requests.push_back('{address: address, data: data, strobes: strobes, order: order});
-    while (writes_done != target)
-      @(negedge core_clk);
+    wait (writes_done == target);
     response = write_response;
     csr_write_busy = 0;
   endtask
@@ -413,8 +413,7 @@ module sae_tb;
     csr_read_busy = 1;
     target = reads_done + 1;
     read_requests.push_back('{address: address, data: 0, strobes: 0, order: 0});
-    while (reads_done != target)
-      @(negedge core_clk);
+    wait (reads_done == target);
     data = read_data;
     response = read_response;
     csr_read_busy = 0;
@@ -677,8 +676,10 @@ module sae_tb;
 
   initial begin
     forever begin
-      while (frames_requested == frames_done)
-        @(negedge scan_clk);
+      wait (frames_requested != frames_done);
+
+      // one idle scan_clk cycle before each frame
+      @(negedge scan_clk);
       frame_channel(frame_command, frame_status);
       frames_done++;
     end
@@ -687,8 +688,7 @@ module sae_tb;
   task automatic tp_frame(input logic [15:0] command, output logic [15:0] status);
     frame_command = command;
     frames_requested++;
-    while (frames_done != frames_requested)
-      @(negedge scan_clk);
+    wait (frames_done == frames_requested);
     status = frame_status;
   endtask
 

@@ -1263,7 +1263,7 @@ task automatic bist_during_fill();
     swept.delete();
     install_max = 0;
     window_reads = 0;
-    for (int delay = -3; delay <= 20; delay++) begin
+    for (int delay = -4; delay <= 20; delay++) begin
       for (int parity = 0; parity < 2; parity++) begin
         write_expect(CTRL, 32'h2);
         wait_status(BIST_DONE, 1, 3000, seen);
@@ -1279,7 +1279,8 @@ task automatic bist_during_fill();
         core_cycles(parity);
         first_before = fill_first_beats;
         fills_before = fills_taken;
-        // A write takes three cycles to be accepted, so the smallest offsets start it first.
+        // A write takes three cycles to be accepted, so the smallest offsets start it first. Delays
+        // -4 to -1 place the first beat from two cycles before the write to one cycle after it.
         if (delay >= 0) begin
           fill_requests.push_back(line);
           wait_first_fill_beat(first_before);
@@ -1289,7 +1290,7 @@ task automatic bist_during_fill();
           fork
             write_expect(CTRL, 32'h2);
             begin
-              core_cycles(3 + delay);
+              core_cycles(4 + delay);
               fill_requests.push_back(line);
               wait_first_fill_beat(first_before);
             end
