@@ -90,7 +90,8 @@ What a reset of one domain does:
   descriptor disabled. Counters, lines and the bank contents are kept.
 * **Test port reset.** The test port's shift register clears and ``tp_so`` is
   0. A BIST start that the test port had not yet handed to the core is
-  dropped. A BIST already running carries on.
+  dropped. A BIST already running carries on. A reset inside a frame is
+  described under *Test port*.
 
 The in-reset flag of each domain reaches the other two, so that no port
 accepts a transfer while the logic behind it is in reset:
@@ -597,6 +598,50 @@ frame with more or fewer than 17 edges is ignored.
      - BIST_REFUSED
    * - 11:0
      - BIST_FAIL, final whenever BIST_DONE is set in the same word
+
+Test port reset
+~~~~~~~~~~~~~~~
+
+``tp_rst_n`` may fall at any edge of a frame. The port enters reset on the
+second or third rising edge after ``tp_rst_n`` falls, and ``tp_so`` is 0 from
+the fourth rising edge on. A frame cut by the reset is dropped. It starts
+nothing, and the edges that it still has with ``tp_sel`` high after the reset
+ends are not a frame of their own. The test controller may go on clocking
+the rest of the cut frame or drop ``tp_sel`` with the reset, and the port
+behaves the same either way.
+
+The port leaves reset on the second or third rising edge after ``tp_rst_n``
+rises. ``tp_so`` stays 0 from the reset until edge 0 of the next frame, which
+is the first edge with ``tp_sel`` high that follows an edge with ``tp_sel``
+low. That frame is decoded as usual, and its status word is current, if its
+edge 0 comes on the sixth rising edge after ``tp_rst_n`` rose or later. The
+port's synchronizers need the two edges after it leaves reset to refill. A
+frame that starts earlier may report BUSY and old BIST bits, so its start
+command is ignored.
+
+A start command is carried out if its acting edge comes before the port
+enters reset. The request then reaches the core ahead of the reset, and BIST
+runs to the end. A BIST already running is not affected by the port's reset.
+For a start frame with ``tp_rst_n`` held low for the minimum of four edges:
+
+.. list-table:: Start frame cut by a test port reset
+   :header-rows: 1
+
+   * - ``tp_rst_n`` falls after edge
+     - BIST
+     - ``tp_so``
+   * - 0 to 14
+     - does not start
+     - 0 from the fourth edge after the fall until the next frame
+   * - 15, with ``tp_sel`` high at edge 16
+     - may start or not, as the acting edge 17 can meet the reset
+     - as above
+   * - 15, with ``tp_sel`` low at edge 16
+     - does not start (the frame has 16 edges)
+     - as above
+   * - 16 or later
+     - starts
+     - as above
 
 Scan and test
 -------------
