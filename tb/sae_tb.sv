@@ -896,6 +896,7 @@ module sae_tb;
   // tests
 
   `include "sae_tb_tests.svh"
+  `include "sae_tb_tport.svh"
 
   // watchdog and verdict
 
@@ -910,7 +911,12 @@ module sae_tb;
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
     start_block();
-    run_test(test_name);
+    if (test_name == "tport_reset") begin
+      $display("NOTE test %s", test_name);
+      test_tport_reset();
+    end else begin
+      run_test(test_name);
+    end
     finish_run();
   end
 
