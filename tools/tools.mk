@@ -82,3 +82,10 @@ define simulate_random_start
 poppy sim --top $(BENCH_TOP) --seed $(1) --two-state=random:$(1) --two-state-module $(TOP) --threads 1 \
     --timescale 1ns/1ps -Itb $(BENCH_CELLS) $(BENCH_MACROS) $(RTL) $(BENCH_FILES) $(2) > $(3) 2>&1
 endef
+
+# top-level bench from the testbench's own start state:
+# $(call simulate_bench,SEED,PLUSARGS,LOG)
+define simulate_bench
+poppy sim --top $(BENCH_TOP) --seed $(1) --threads 1 --timescale 1ns/1ps -Itb $(BENCH_CELLS) $(BENCH_MACROS) \
+    $(RTL) $(BENCH_FILES) $(2) > $(3) 2>&1
+endef
