@@ -38,7 +38,7 @@ CHECK_PLACED := openroad -no_splash -exit scripts/check_placed.tcl
 
 .PHONY: all synth floorplan scan taps grid global_place scan_chains place clock_tree \
     global_route detail_route eco final views gds handoff ci-flow early model test \
-    sources scan-crossings read-views hold-classes hold-margin ir ir-report image final-image unit-image unit-area unit-cells check-placed test-floorplan-cases signoff own-checks proofs gate-mutants unit-benches bench-random clean-flow FORCE
+    sources scan-crossings read-views hold-classes hold-margin ir ir-report image final-image unit-image unit-area unit-cells check-placed test-floorplan-cases signoff own-checks proofs gate-mutants unit-benches bench-random bench-four-state bench-tport-reset clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: handoff
@@ -355,6 +355,49 @@ bench-random:
 	        fi; \
 	    done; \
 	done; exit $$failed
+
+# every run of sign-off's bench list in the four-state simulator
+FOUR_STATE := $(BUILD)/bench_four_state
+
+bench-four-state:
+	@mkdir -p $(FOUR_STATE)
+	@$(PYTHON_EXE) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
+	    > $(FOUR_STATE)/runs.txt
+	@test -s $(FOUR_STATE)/runs.txt || { echo "FAIL no bench runs in design.json"; exit 1; }
+	@failed=0; \
+	while read -r plusargs; do \
+	    name=$$(echo "$$plusargs" | sed 's/+//g; s/ /,/g'); \
+	    log=$(FOUR_STATE)/$$name.log; \
+	    if $(call simulate_bench,1,$$plusargs,$$log) < /dev/null \
+	        && grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
+	        echo "PASS $$name"; \
+	    else \
+	        echo "FAIL $$name ($$log)"; failed=1; \
+	    fi; \
+	done < $(FOUR_STATE)/runs.txt; exit $$failed
+
+# test=tport_reset stays out of sign-off's bench list while the RTL misses the
+# cases that TPORT_MISSES lists. The target passes when exactly those cases
+# fail, and fails when one of them passes, another case or check fails, or the
+# run does not finish.
+TPORT_MISSES := tests/cases/tport_reset_misses.txt
+
+bench-tport-reset:
+	@mkdir -p $(FOUR_STATE)
+	@log=$(FOUR_STATE)/tport_reset.log; \
+	$(call simulate_bench,1,+test=tport_reset,$$log) < /dev/null; \
+	grep -q '^FIGURE tport_reset_cases_missed' $$log || { echo "FAIL test=tport_reset did not finish ($$log)"; exit 1; }; \
+	grep -v '^#' $(TPORT_MISSES) > $$log.listed; \
+	sed -n 's/^NOTE \(reset after .*\): failed$$/\1/p' $$log > $$log.missed; \
+	if ! cmp -s $$log.listed $$log.missed; then \
+	    echo "FAIL the failing cases differ from $(TPORT_MISSES) (< listed, > failed):"; \
+	    diff $$log.listed $$log.missed; exit 1; \
+	fi; \
+	if grep '^ERROR' $$log | grep -v -F -f $$log.listed; then \
+	    echo "FAIL errors outside the listed cases ($$log)"; exit 1; \
+	fi; \
+	grep -E '^(ERROR|FIGURE)' $$log; \
+	echo "EXPECTED MISS test=tport_reset: $$(wc -l < $$log.missed) listed cases fail, as $(TPORT_MISSES) says"
 
 test:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(TOP).ci
