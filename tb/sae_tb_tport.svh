@@ -91,9 +91,13 @@ task automatic tport_reset_case(input int cut, input bit keep_select, input int 
   int          faults = 0;
   bit          started;
   string       name;
+  string       select_name;
 
-  name = $sformatf("reset after edge %0d, %s, %0d edges low", cut,
-                   keep_select ? "tp_sel held" : "tp_sel dropped", reset_edges);
+  if (keep_select)
+    select_name = "tp_sel held";
+  else
+    select_name = "tp_sel dropped";
+  name = $sformatf("reset after edge %0d, %s, %0d edges low", cut, select_name, reset_edges);
   tport_wait_bist();
 
   tport_frame(command, cut, keep_select, reset_edges, 0, word, so_faults);
