@@ -366,28 +366,37 @@ module sae_tb;
   longint unsigned csr_write_edge = 0;
   longint unsigned csr_read_edge = 0;
   int unsigned  reads_done = 0;
+  event         write_queued;
+  event         write_finished;
+  event         read_queued;
+  event         read_finished;
 
   // One process per channel runs every access, to keep the simulator's task inlining small.
-  // A channel takes a request as soon as it is queued, and the caller resumes as soon as the
-  // access is done. Polling for either at the falling edge races with a process that the same
-  // edge wakes, and simulators settle that race differently.
+  // A channel takes a request when it is queued, and the caller resumes when the access is
+  // done, each woken by an event. Polling for either at the falling edge raced with a process
+  // that the same edge wakes, and simulators settle that race differently. Each side tests the
+  // queue or count before it waits, so an event of the same time step is never missed.
   initial begin
     csr_request_t request;
     forever begin
-      wait (write_requests.size() != 0);
+      while (write_requests.size() == 0)
+        @(write_queued);
       request = write_requests.pop_front();
       write_channel(request.address, request.data, request.strobes, write_response, request.order);
       writes_done++;
+      -> write_finished;
     end
   end
 
   initial begin
     csr_request_t request;
     forever begin
-      wait (read_requests.size() != 0);
+      while (read_requests.size() == 0)
+        @(read_queued);
       request = read_requests.pop_front();
       read_channel(request.address, read_data, read_response);
       reads_done++;
+      -> read_finished;
     end
   end
 
@@ -400,7 +409,9 @@ module sae_tb;
     csr_write_busy = 1;
     target = writes_done + 1;
     write_requests.push_back('{address: address, data: data, strobes: strobes, order: order});
-    wait (writes_done == target);
+    -> write_queued;
+    while (writes_done != target)
+      @(write_finished);
     response = write_response;
     csr_write_busy = 0;
   endtask
@@ -413,7 +424,9 @@ module sae_tb;
     csr_read_busy = 1;
     target = reads_done + 1;
     read_requests.push_back('{address: address, data: 0, strobes: 0, order: 0});
-    wait (reads_done == target);
+    -> read_queued;
+    while (reads_done != target)
+      @(read_finished);
     data = read_data;
     response = read_response;
     csr_read_busy = 0;
@@ -673,22 +686,28 @@ module sae_tb;
   logic [15:0] frame_status;
   int unsigned frames_requested = 0;
   int unsigned frames_done = 0;
+  event        frame_queued;
+  event        frame_finished;
 
   initial begin
     forever begin
-      wait (frames_requested != frames_done);
+      while (frames_requested == frames_done)
+        @(frame_queued);
 
       // one idle scan_clk cycle before each frame
       @(negedge scan_clk);
       frame_channel(frame_command, frame_status);
       frames_done++;
+      -> frame_finished;
     end
   end
 
   task automatic tp_frame(input logic [15:0] command, output logic [15:0] status);
     frame_command = command;
     frames_requested++;
-    wait (frames_done == frames_requested);
+    -> frame_queued;
+    while (frames_done != frames_requested)
+      @(frame_finished);
     status = frame_status;
   endtask
 
