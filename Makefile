@@ -403,6 +403,8 @@ test:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(TOP).ci
 	$(MAKE) unit-benches
 	$(MAKE) bench-random
+	$(MAKE) bench-four-state
+	$(MAKE) bench-tport-reset
 	$(MAKE) gate-mutants
 	$(MAKE) proofs
 	$(MAKE) ci-flow

@@ -1262,6 +1262,16 @@ keeps its side of them. The ``test`` plusarg selects the run.
    * - test=reset_sweep
      - Each reset swept over the cycles of a register access and of a test
        port frame
+   * - test=tport_reset
+     - Test port reset in each phase of a start frame, with ``tp_sel``
+       dropped with the reset or held through it, then a status frame and a
+       start frame at the earliest edge allowed. Not in sign-off's bench list
+       while the RTL fails some of its cases (``make bench-tport-reset``).
+
+Sign-off runs the testbench in a two-state simulator. ``make
+bench-four-state`` runs the same list in the project's four-state simulator,
+where an unknown value or a race between bench processes shows up
+differently, and CI runs it.
 
 The macro models take a stuck cell for the BIST runs: with
 ``+data_fault=NAME`` or ``+tag_fault=NAME``, every macro whose instance path
