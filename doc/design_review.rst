@@ -543,3 +543,48 @@ that ``make model`` runs. Testbench runs are named by their ``test`` plusarg.
        the bench of commit ec97454. Open: ``tp_so`` after a test port reset
        in mid-frame (that copy still passes test=bist_fault), and the two
        equivalent copies listed.
+       The copy without the term in the test port's enable fails
+       test=tport_reset (G24) in the case with the reset after edge 2 and
+       ``tp_sel`` dropped, so ``make bench-tport-reset`` rejects it.
+   * - G23
+     - test=bist in the four-state simulator. The bench's register channel
+       polled its request queue at the falling edge on which the test
+       queued BIST_START, and the simulator sometimes woke the channel
+       first, so the write began one cycle later than in sign-off's
+       simulator. The sweep of BIST_START over a fill then never wrote on
+       the first fill beat's own edge: two errors, ``no BIST_START written
+       0 cycles after the first beat``, at fill gaps 0 and 40. The callers'
+       wait for completion and the test port channel polled in the same
+       way. The cause is in the bench, and the RTL is not involved.
+     - medium
+     - A channel wakes on an event when a request is queued, and its
+       caller when the access is done, so the handshake no longer depends
+       on process order. The test port channel keeps its idle ``scan_clk``
+       cycle before each frame. The sweep gains one step, so offsets -1 to 2
+       each come from more than one attempt (commits 506c973 and 6a6b070).
+       Sign-off's workload run moved with the bench's cycles, and the
+       README gives its new figure. The ingress driver and the memory agent
+       take requests in the old way and are listed there.
+     - test=bist in ``make bench-four-state``, which runs every entry of
+       sign-off's bench list in the four-state simulator and fails test=bist
+       on the release's bench, and in sign-off's bench.
+   * - G24
+     - A start frame is cut by ``tp_rst_n`` falling after edge 0, 1, 2 or
+       7, and the test controller goes on clocking the frame with ``tp_sel``
+       high. The port leaves reset with ``tp_sel`` still high and takes the
+       next edge as edge 0 of a new frame. It loads the status word with
+       BUSY set, because the core-down synchronizer restarts at 1, so
+       ``tp_so`` reads 1 for one edge before the next frame. The interface
+       document (*Test port reset*) requires 0 until the next frame. The
+       rest of the cut frame has fewer than 17 edges, so it starts nothing,
+       and the next frame is decoded as usual.
+     - low
+     - None in the frozen RTL. A candidate for the next release's
+       metal-only ECO, not simulated: the frame counter leaves reset at its
+       saturated value (31) instead of 0, so the port waits for an edge
+       with ``tp_sel`` low before it takes a frame. Until then a controller
+       should drop ``tp_sel`` with ``tp_rst_n``, which the port handles as
+       specified.
+     - test=tport_reset, kept out of sign-off's bench list. ``make
+       bench-tport-reset`` passes only while exactly the four cases of
+       ``tests/cases/tport_reset_misses.txt`` fail.

@@ -153,13 +153,15 @@ the sign-off command `signoff`, which is the project's sign-off. Only its
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI test: sign-off's lock, design, bench, coverage and mutant checks, the unit benches, the top-level bench from a random start state, the clock gate mutants, the mutant proofs, the flow through global placement with its checks and the equivalence proof, the placed-design check and its bad inputs, and sign-off's early checks on the placed design |
+| `make test` | the CI test: sign-off's lock, design, bench, coverage and mutant checks, the unit benches, the top-level bench from a random start state and in the four-state simulator, the test port reset misses, the clock gate mutants, the mutant proofs, the flow through global placement with its checks and the equivalence proof, the placed-design check and its bad inputs, and sign-off's early checks on the placed design |
 | `make place` | synthesis, floorplan, scan flip-flops, taps, power grid, placement and scan stitching |
 | `make handoff` | clock trees, routing, ECO, fillers, and the hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF and SDC |
 | `make signoff` | everything above from a clean checkout, the whole sign-off run, the IR report at 1.25 times power and the own checks |
 | `make proofs` | model-checked proofs that the mutants which the bench leaves alive are equivalent, the properties that those proofs assume, and bad inputs that must not be proved (`tests/formal`, about 9 minutes on 8 threads) |
 | `make unit-benches` | the unit benches of the register block, BIST, test port and clock gate, some from a random start state, and the bad inputs that must fail: broken copies of the units and a gate model without its latch (`tests/units/ctrl`) |
 | `make bench-random` | the top-level bench's workload and reset runs with every register of the block starting from a random value, seeds 1 and 2 |
+| `make bench-four-state` | every run of sign-off's bench list in the four-state simulator |
+| `make bench-tport-reset` | test=tport_reset in the four-state simulator, which must fail exactly in the cases that `tests/cases/tport_reset_misses.txt` lists |
 | `make gate-mutants` | stuck-at, inverted and reset-dropped mutants of every clock gate enable, each through the bench and an idle run; fails on a survivor that `tests/gate_survivors.csv` does not list with its reason (5 minutes with `make TOOL_THREADS=8 gate-mutants` on commit 25f1f5a) |
 | `make own-checks` | the project's own checks of the final layout and the bad inputs that each must reject |
 | `make ir-report` | the hand-off report of static drop at 1.25 times the workload's power (`build/flow/final/ir_1.25x.rpt`) |
@@ -235,17 +237,41 @@ What was checked and what was not, and the weaknesses that are known:
   program to change it only with scan_clk held low.
 - Capture with gated register groups is not simulated by any check. Scan
   shift is checked through all sixteen chains of the final netlist.
-- `tp_so` after a test port reset in the middle of a frame is not checked.
-  A reset between frames is (test=reset_domains).
+- A test port reset inside a frame fails 4 of the 17 cases of
+  test=tport_reset (`make bench-tport-reset` on commit 6a6b070, four-state
+  simulator; sign-off's simulator fails the same four). When the test
+  controller keeps `tp_sel` high through a reset that falls after edge 0, 1,
+  2 or 7 of a frame, the port takes the rest of the cut frame as a new frame,
+  and `tp_so` reads 1 for one edge before the next frame, where the interface
+  document (*Test port reset*) requires 0. The cut frame starts nothing, and
+  the next frame is decoded as usual. A controller that drops `tp_sel` with
+  `tp_rst_n` sees no fault. The RTL is frozen, so the fix is a candidate for
+  the metal-only ECO of the next release (`doc/design_review.rst`, G24).
+  test=tport_reset stays out of sign-off's bench list, which also holds its
+  maximum of twelve runs, and the target passes only while exactly the cases
+  of `tests/cases/tport_reset_misses.txt` fail.
 - The lanes, arbiter and crossbar are not held at the inner corner, since a
   region there cost about 20 ps of setup at global route. The sort network
   is held to its region, and the half-pitch straps cover 74% of its area
   (`runs/placement-regions.rst`).
-- test=bist fails with two errors in the four-state simulator, before and
-  after clock gating, and passes in sign-off's bench. The sub-test's start
-  timing depends on the simulator. The top-level bench from a random start
-  state (`make bench-random`) does not see a BIST fail-bit gate without its
-  reset term, which the gate mutants catch through test=bist_fault.
+- test=bist failed with two errors in the four-state simulator and passed
+  in sign-off's bench, up to release 1.0. The cause was a race in the bench,
+  not in the RTL: its register channel polled for requests at the falling
+  edge on which the test queued them, so a write began a cycle early or late
+  depending on the simulator's process order (`doc/design_review.rst`,
+  G23). Since commit 6a6b070 test=bist passes in both: `make
+  bench-four-state` passes all twelve runs of sign-off's bench list, and
+  `signoff run signoff/sae.toml --only bench -j 3` passes 17 of 17 items.
+  The bench's cycles moved with the fix, so the same sign-off run now
+  measures 2.714 updates per cycle over 566 cycles in the workload run,
+  against 2.788 over 551 in release 1.0's run (limit 2.5). The four-state
+  simulator draws other random values and measures 2.783. The ingress
+  driver and the memory agent still take requests at the falling edge on
+  which a test makes them, which is the same race in principle. No run was
+  seen to differ because of them, but nothing orders them.
+- The top-level bench from a random start state (`make bench-random`) does
+  not see a BIST fail-bit gate without its reset term, which the gate
+  mutants catch through test=bist_fault.
 - The Liberty views give the reset and scan ports ordinary setup and hold
   checks, since the timing model leaves out exceptions that end inside the
   block. The three SPEF files hold the same parasitics. The abstract was
