@@ -616,7 +616,7 @@ is the first edge with ``tp_sel`` high that follows an edge with ``tp_sel``
 low. That frame is decoded as usual, and its status word is current, if its
 edge 0 comes on the sixth rising edge after ``tp_rst_n`` rose or later. The
 port's synchronizers need the two edges after it leaves reset to refill. A
-frame that starts earlier may report BUSY and old BIST bits, so its start
+frame that starts earlier may report BUSY and BIST bits of 0, so its start
 command is ignored.
 
 A start command is carried out if its acting edge comes before the port

@@ -258,8 +258,8 @@ What was checked and what was not, and the weaknesses that are known:
   in sign-off's bench, up to release 1.0. The cause was a race in the bench,
   not in the RTL: its register channel polled for requests at the falling
   edge on which the test queued them, so a write began a cycle early or late
-  depending on the simulator's process order (`doc/design_review.rst`,
-  G23). Since commit 6a6b070 test=bist passes in both: `make
+  depending on the simulator's process order (`runs/bench-race.rst`,
+  `doc/design_review.rst` G23). Since commit 6a6b070 test=bist passes in both: `make
   bench-four-state` passes all twelve runs of sign-off's bench list, and
   `signoff run signoff/sae.toml --only bench -j 3` passes 17 of 17 items.
   The bench's cycles moved with the fix, so the same sign-off run now
