@@ -73,6 +73,13 @@ Results
    * - ``make bench-random``, seeds 1 and 2
      - pass
      - pass
+   * - Coverage, lines and branches (``--only lock,design,coverage,mutants
+       -j 3``)
+     - 96.6%, 96.0% (release run)
+     - 96.6%, 95.8%
+   * - Mutants caught, all and control logic (same run)
+     - 29 of 30, 16 of 20 (release run)
+     - 29 of 30, 17 of 20
 
 The workload figure moved because the register accesses that the bench makes
 around the run now start at other cycles, and the random values drawn after
@@ -84,5 +91,7 @@ Not changed
 The ingress driver and the memory agent also take requests at the falling
 edge on which a test makes them. They were not changed, since no run was seen
 to differ because of them, and a change would move every run's cycles again.
-Coverage and mutants were run once on the new bench (see the README), not on
-every step.
+Coverage and mutants were run once, on the bench of 6a6b070. The survivors
+are the sort comparator bit, the lane tail enable, a bank's tag chip enable
+and a map descriptor gate's reset term, all known from release 1.0. Gate-level
+simulation, the unit benches and the gate mutants were not run again.
