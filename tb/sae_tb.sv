@@ -366,16 +366,25 @@ module sae_tb;
   longint unsigned csr_write_edge = 0;
   longint unsigned csr_read_edge = 0;
   int unsigned  reads_done = 0;
+  event         write_queued;
+  event         write_finished;
+  event         read_queued;
+  event         read_finished;
 
   // One process per channel runs every access, to keep the simulator's task inlining small.
+  // A channel takes a request when it is queued, and the caller resumes when the access is
+  // done, each woken by an event. Polling for either at the falling edge raced with a process
+  // that the same edge wakes, and simulators settle that race differently. Each side tests the
+  // queue or count before it waits, so an event of the same time step is never missed.
   initial begin
     csr_request_t request;
     forever begin
       while (write_requests.size() == 0)
-        @(negedge core_clk);
+        @(write_queued);
       request = write_requests.pop_front();
       write_channel(request.address, request.data, request.strobes, write_response, request.order);
       writes_done++;
+      -> write_finished;
     end
   end
 
@@ -383,10 +392,11 @@ module sae_tb;
     csr_request_t request;
     forever begin
       while (read_requests.size() == 0)
-        @(negedge core_clk);
+        @(read_queued);
       request = read_requests.pop_front();
       read_channel(request.address, read_data, read_response);
       reads_done++;
+      -> read_finished;
     end
   end
 
@@ -399,8 +409,9 @@ module sae_tb;
     csr_write_busy = 1;
     target = writes_done + 1;
     write_requests.push_back('{address: address, data: data, strobes: strobes, order: order});
+    -> write_queued;
     while (writes_done != target)
-      @(negedge core_clk);
+      @(write_finished);
     response = write_response;
     csr_write_busy = 0;
   endtask
@@ -413,8 +424,9 @@ module sae_tb;
     csr_read_busy = 1;
     target = reads_done + 1;
     read_requests.push_back('{address: address, data: 0, strobes: 0, order: 0});
+    -> read_queued;
     while (reads_done != target)
-      @(negedge core_clk);
+      @(read_finished);
     data = read_data;
     response = read_response;
     csr_read_busy = 0;
@@ -674,21 +686,28 @@ module sae_tb;
   logic [15:0] frame_status;
   int unsigned frames_requested = 0;
   int unsigned frames_done = 0;
+  event        frame_queued;
+  event        frame_finished;
 
   initial begin
     forever begin
       while (frames_requested == frames_done)
-        @(negedge scan_clk);
+        @(frame_queued);
+
+      // one idle scan_clk cycle before each frame
+      @(negedge scan_clk);
       frame_channel(frame_command, frame_status);
       frames_done++;
+      -> frame_finished;
     end
   end
 
   task automatic tp_frame(input logic [15:0] command, output logic [15:0] status);
     frame_command = command;
     frames_requested++;
+    -> frame_queued;
     while (frames_done != frames_requested)
-      @(negedge scan_clk);
+      @(frame_finished);
     status = frame_status;
   endtask
 
@@ -896,6 +915,7 @@ module sae_tb;
   // tests
 
   `include "sae_tb_tests.svh"
+  `include "sae_tb_tport.svh"
 
   // watchdog and verdict
 
@@ -910,7 +930,12 @@ module sae_tb;
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
     start_block();
-    run_test(test_name);
+    if (test_name == "tport_reset") begin
+      $display("NOTE test %s", test_name);
+      test_tport_reset();
+    end else begin
+      run_test(test_name);
+    end
     finish_run();
   end
 
