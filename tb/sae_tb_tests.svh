@@ -477,6 +477,7 @@ task automatic test_burst();
   end
   wait_rx_drained();
   settle_and_check();
+  sort_order_windows();
 endtask
 
 // misses, fills, evictions, record backpressure, fills behind hits and flush
@@ -872,6 +873,59 @@ task automatic test_forwarding();
   cancellation_windows();
   summation_sweep();
   refill_after_hit();
+endtask
+
+// Windows in which one index bit alone decides the order of two indices. For bit b, the indices
+// L and H agree above b, H has b set, and L is larger below it, so a comparator that misreads
+// bit b puts H first. Each window holds L and H in one of the 14 arrangements that use both,
+// and the first pair of each index carries 1.0 and later ones 2^-24. A wrong order then splits
+// or reorders a run, which changes the sum by one unit in the last place or adds a record.
+// Every index is used once, on a dense descriptor, so each element starts at zero.
+task automatic sort_order_windows();
+  logic [43:0] base = 44'h800_0000_0000;
+  logic [31:0] low_index;
+  logic [31:0] high_index;
+  logic [31:0] index;
+  logic [31:0] tag;
+  pair_t       pairs[4];
+  int          seen_low;
+  int          seen_high;
+
+  $display("NOTE windows in which each index bit alone decides the order");
+  if (WINDOW != 4)
+    report_error($sformatf("sort order windows are written for a window of 4, not %0d", WINDOW));
+  program_descriptor(3, base, 28'hFFF_FFFF);
+  tag = 0;
+  for (int b = 0; b < 32; b++) begin
+    push_header(3);
+    for (int arrangement = 1; arrangement < 15; arrangement++) begin
+      // The tag keeps every index apart. It sits below bit b where there is room, else above it.
+      if (b >= 10) begin
+        low_index = (tag << 1) | 32'd1;
+        high_index = (32'd1 << b) | (tag << 1);
+      end else begin
+        low_index = ((32'hC00 + tag) << (b + 1)) | ((32'd1 << b) - 32'd1);
+        high_index = ((32'hC00 + tag) << (b + 1)) | (32'd1 << b);
+      end
+      seen_low = 0;
+      seen_high = 0;
+      for (int k = 0; k < 4; k++) begin
+        if (arrangement[k]) begin
+          index = high_index;
+          seen_high++;
+        end else begin
+          index = low_index;
+          seen_low++;
+        end
+        pairs[k] = '{index: index,
+                     value: ((arrangement[k] ? seen_high : seen_low) == 1) ? 32'h3F80_0000 : 32'h3380_0000};
+      end
+      push_data(pairs, 4'hF, arrangement == 14);
+      tag++;
+    end
+  end
+  wait_rx_drained();
+  settle_and_check();
 endtask
 
 // every register, decode errors, strobes, counters and descriptor loading
@@ -1844,6 +1898,7 @@ task automatic run_test(input string test);
   case (test)
     "workload":      test_workload();
     "burst":         test_burst();
+    "sort_order":    sort_order_windows();
     "memport":       test_memport();
     "races":         test_races();
     "forwarding":    test_forwarding();
