@@ -12,10 +12,11 @@ miter (the *_miter.sv files), writes the clock gates as load enables
 (ungate.py), flattens it, lets both copies leave the
 first reset cycle in one common state (pair_states.py), and runs the model
 checker under SymbiYosys: property-directed reachability (abc pdr), or
-k-induction (smtbmc with Yices, depth 4) with the invariants of a file in
-invariants/ (invariants.py), which are proved with the rest. A proof that
-ends in neither PASS nor a counterexample from reset, or runs out of time,
-is undecided, and fails a row that expects 'equivalent' or 'differs'.
+k-induction (smtbmc with Yices, or z3 where a unit says so, depth 4) with
+the invariants of a file in invariants/ (invariants.py), which are proved
+with the rest. A proof that ends in neither PASS nor a counterexample from
+reset, or runs out of time, is undecided, and fails a row that expects
+'equivalent' or 'differs'.
 """
 import argparse
 import concurrent.futures
@@ -50,6 +51,35 @@ UNITS = {
     },
 }
 UNITS["bank_fill_held"] = dict(UNITS["bank"], parameters={"FILL_ROWS_HELD": 1})
+UNITS["window_read_valid"] = dict(UNITS["window"], parameters={"READ_WHEN_VALID": 1})
+UNITS["lane"] = {
+    "module": "sae_lane",
+    "source": "rtl/sae_lane.v",
+    "rtl": ["rtl/sae_lane.v"],
+    "miter": ["tests/formal/lane_miter.sv"],
+    "top": "lane_miter",
+    "parameters": {},
+    "overrides": [],
+}
+UNITS["lane_any_push"] = dict(UNITS["lane"], parameters={"PUSH_WHEN_SPACE": 0})
+UNITS["map"] = {
+    "module": "sae_map",
+    "source": "rtl/sae_map.v",
+    "rtl": ["rtl/sae_map.v"],
+    "miter": ["tests/formal/map_miter.sv"],
+    "top": "map_miter",
+    "parameters": {},
+    "overrides": [],
+    # The table lookups are indexed part-selects, which leave undefined bits
+    # past the table once lowered, and the AIG writer refuses them. No
+    # descriptor number reaches past the table, so those bits are set to
+    # zero, the same in both copies.
+    "lowering": "techmap\nopt -fast\nsetundef -zero\n",
+    # The line address is a 44-bit sum, so induction runs on z3 rather than
+    # Yices, which has passed false properties over wide sums.
+    "induction_engine": "smtbmc z3",
+}
+UNITS["map_any_use"] = dict(UNITS["map"], parameters={"LOADED_BEFORE_USE": 0})
 for unit in UNITS.values():
     unit["kind"] = "miter"
 # Properties of one design, on which the mutant proofs rely
@@ -146,12 +176,13 @@ def prove(row, build, timeout):
                 "invariants.v"], os.path.join(folder, "invariants.log"), folder) != 0:
             return name, "error", "the invariants could not be added (invariants.log)", time.time() - start
         model = "invariants.v"
-        options, engine = "mode prove\ndepth 4\n", "smtbmc yices"
+        options, engine = "mode prove\ndepth 4\n", unit.get("induction_engine", "smtbmc yices")
     else:
         options, engine = "mode prove\n", "abc pdr"
     with open(os.path.join(folder, "proof.sby"), "w") as handle:
         handle.write(f"[options]\n{options}\n[engines]\n{engine}\n\n[script]\n"
-                     f"read_verilog -formal -icells {model}\nprep -top {unit['top']}\n\n"
+                     f"read_verilog -formal -icells {model}\nprep -top {unit['top']}\n"
+                     f"{unit.get('lowering', '')}\n"
                      f"[files]\n{model}\n")
     try:
         run(["sby", "-f", "proof.sby"], os.path.join(folder, "proof.log"), folder, timeout)

@@ -4,11 +4,14 @@
 // Both copies take the same inputs. The first cycle holds reset, both
 // copies leave it in one common state (pair_states.py), and from then on
 // every output that a consumer reads is compared: the valid bits, descriptor and idle always, a
-// place's index and value when that place is valid. The units are read
-// with WINDOW set to the design's sort window of 4, which WINDOW here must
-// match.
+// place's index and value when that place is valid. With READ_WHEN_VALID
+// set, the pair valid bits and the descriptor are compared only while
+// window_valid is high, since the sort network loads them only then. The
+// units are read with WINDOW set to the design's sort window of 4, which
+// WINDOW here must match.
 module window_miter #(
-  parameter WINDOW = 4
+  parameter WINDOW = 4,
+  parameter READ_WHEN_VALID = 0
 ) (
   input wire         clk,
   input wire         rst_n,
@@ -58,9 +61,11 @@ module window_miter #(
   always @* begin
     if (!first && !second) begin
       assert (valid_a == valid_b);
-      assert (pair_valid_a == pair_valid_b);
-      assert (descriptor_a == descriptor_b);
       assert (idle_a == idle_b);
+      if (!READ_WHEN_VALID || valid_a) begin
+        assert (pair_valid_a == pair_valid_b);
+        assert (descriptor_a == descriptor_b);
+      end
     end
   end
 
