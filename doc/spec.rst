@@ -796,7 +796,9 @@ and finished its tag walk and its clocks run with no traffic. In that run no
 gate may pulse at all. The reset terms of the map's descriptor gates and of
 the closed window's gate are redundant at the ports (the descriptors are
 all reloaded after a core reset, and reset clears ``window_valid``), so
-their mutants are not caught.
+their mutants are not caught. ``make proofs`` proves both mutants
+equivalent at the unit's outputs, the map's on condition that every
+descriptor is loaded after a core reset before a pair names it.
 
 Resets
 ~~~~~~
@@ -1231,7 +1233,13 @@ keeps its side of them. The ``test`` plusarg selects the run.
        and IR.
    * - test=burst
      - One 16-beat packet into an idle block. Prints ``FIGURE
-       burst_beats_per_cycle``, which must reach 1.0.
+       burst_beats_per_cycle``, which must reach 1.0. Then windows of
+       repeated random 32-bit indices on a hashed descriptor, and the
+       windows of test=sort_order.
+   * - test=sort_order
+     - For each index bit, two indices that agree above it and whose order
+       that bit alone decides, in every arrangement of a window that holds
+       both, with values whose sum shows a split or reordered run
    * - test=memport
      - Misses, fills, evictions, record backpressure, a fill behind hits to
        other sets, and flush

@@ -173,3 +173,98 @@ and read 90% (18 of 20).
 Because every macro is faulty in test=bist_fault, that run does
 not show which BIST_FAIL bit belongs to which macro. The unit bench of the
 control units checks that mapping one macro at a time.
+
+Survivors of release 1.0
+------------------------
+
+The release run of sign-off (``--release``, on the build of commit b11532d)
+left five of its 50 mutants alive, 29 of 30 over all modules and 16 of 20 in
+control logic. Two of them, the window's ``spill`` term (102) and a bank's
+tag chip enable (103), are the survivors proved above. The other three got a
+test or a proof, and the RTL was not changed.
+
+**Mutant 20**, ``sae_sort.v:134``, reads bit 19 of the key at place 3 as 0
+in the first level of the network, where places 2 and 3 are compared. Key
+bit 19 is index bit 17. The order changes only when the two indices agree
+above bit 17, the one at place 3 has bit 17 set, and the one at place 2 is
+larger below it. The burst run's windows hold two random 32-bit indices,
+which agree above bit 17 in one window of 16,384, so no run reached the bit.
+
+The new run, test=sort_order, takes each index bit b in turn. Two indices L
+and H agree above b, H has b set, and L is larger below b, so a comparator
+that misreads b puts H first. They fill the 14 arrangements of a window of
+four that hold both, and the first pair of each index carries 1.0 and every
+later one 2^-24. For b = 17 the window (L, L, L, H) then leaves the network
+as (L, L, H, L) under the mutant. The run of L is split, so L gets two
+updates, 1.0 and 2^-24, and its element ends at 1.0 instead of the model's
+1 + 2^-23. Every index is used once, on a dense descriptor whose lines are
+not held, so each element starts from 0 and takes its records alone, and a
+split shows in the hit and record counters as well. test=burst runs the same
+windows after its packets, because the bench already has the twelve runs
+that sign-off's bench check allows, and sign-off's mutants check takes its
+runs from that list.
+
+The mutant was applied to a copy of the RTL (``high_entry`` key bit 19
+forced to 0 at ``network[0].element[2]``), and both runs were built with
+the bench's files on commit 35ee5dc:
+
+.. list-table:: Direct runs of mutant 20
+   :header-rows: 1
+
+   * - Run
+     - Simulator
+     - RTL
+     - Mutant 20
+   * - test=sort_order
+     - Verilator, sign-off's options
+     - BENCH PASS
+     - BENCH FAIL: 4 elements read ``3f800000`` for ``3f800001``, and
+       CNT_HITS reads 0 for ``fffffff8``
+   * - test=sort_order
+     - four-state simulator
+     - BENCH PASS
+     - BENCH FAIL, the same errors
+   * - test=burst
+     - Verilator, sign-off's options
+     - BENCH PASS
+     - BENCH FAIL
+   * - test=burst
+     - four-state simulator
+     - BENCH PASS
+     - BENCH FAIL
+
+**Mutant 99**, ``sae_lane.v:42``, takes ``count == 2'd2`` as 0 in the tail
+enable of queue 2. The tail then does not load when a full queue pops. The
+tail's value matters after that only if a push meets the full queue in the
+same cycle, and the back end never pushes a lane for a bank where it shows
+no space, so the mutant is equivalent. ``make proofs`` now proves it
+(lane_tail_load) with a miter of the lane under two rules of its
+neighbours. A lane is pushed only where ``bank_space`` is high, which is
+combinational in ``sae_back`` (``lane_fits`` and ``grp_ready`` gate every
+push) and is not proved. A queue is popped only while it holds an update,
+which the arbiter asserts on its head lane, and the four-state simulator
+checks that assertion in the bench runs of ``make bench-random``. Without
+the first rule the same mutant gives a counterexample
+(lane_tail_load_any_push).
+
+**Mutant 104**, ``sae_map.v:60``, leaves the reset term out of the gate of
+descriptor 8, so that descriptor's enable and hashed bits keep their old
+values through a core reset. After every core reset the register block
+reloads all sixteen descriptors while ``rx_tready`` is low, so the old
+values are never used. ``make proofs`` proves the map unit and the mutant
+equal (map_descriptor_reset) while each descriptor is loaded after a reset
+before any group names it, and the same for the clock gate mutant that
+drops the term from all sixteen gates (map_gate_reset_dropped). Both are
+k-inductions whose invariants say that a descriptor's entry is equal in the
+two copies once it has been loaded. The line address is a 44-bit sum, so
+these two run on z3 and not on Yices. Without the reload rule the mutant
+gives a counterexample (map_descriptor_reset_any_use). The reload rule is
+read from the register block and the specification, and is not proved.
+
+The closed window's gate in ``sae_window`` had the same kind of survivor in
+``make gate-mutants``. It is proved with the window's miter, which now
+compares the pair valid bits and the descriptor only while
+``window_valid`` is high, since the sort network loads them only then
+(window_gate_reset_dropped). The miter that compares them in every cycle
+gives a counterexample (window_gate_reset_compared_always).
+``tests/gate_survivors.csv`` names the two proofs.

@@ -211,25 +211,28 @@ What was checked and what was not, and the weaknesses that are known:
   the constraints (worst 56.5 ps at SS). Sign-off's electrical check passes,
   but its report names a data pin as its worst slew item and does not show
   the clock-path limit, so that limit is judged by the own check alone.
-- Five mutants survive sign-off's mutants check in the release run (29 of 30
-  and 16 of 20 caught). A comparator bit of the sort network has no test
-  that reaches it: the burst run's windows of random 32-bit indices compare
-  every key bit but never make that bit decide an order that changes a
-  result. The lane tail enable's `count == 2'd2` stuck at 0 and the reset
-  term of a map descriptor gate are argued equivalent (no push meets a full
-  lane queue, and a core reset reloads every descriptor), not proved. The
-  window's `spill` term and a bank's tag chip enable are proved equivalent
-  by `make proofs` (`runs/mutants.rst`). The proofs take the first reset
-  cycle as leaving both designs in one common state, and rest on the bank's
-  interface rules, which the bank's assertions check in bench runs but no
-  proof covers, and on the tag walk and BIST timing as read from the RTL.
-  Sign-off's own proof of the `spill` mutant is decided in some runs and not
-  in others.
+- Five mutants survived sign-off's mutants check in the release run (29 of
+  30 and 16 of 20 caught). Since then a new bench run, test=sort_order,
+  which test=burst also runs, catches the sort network's comparator bit, and
+  `signoff run signoff/sae.toml --only lock,design,bench,coverage,mutants`
+  on commit COMMIT reads 100% (30 of 30) and 85% (17 of 20). Its three
+  survivors are the lane tail enable's `count == 2'd2` stuck at 0, a bank's
+  tag chip enable and the reset term of a map descriptor gate. That run
+  proved the window's `spill` mutant itself and caught the mutant drawn in
+  its place. `make proofs` proves all four equivalent (`runs/mutants.rst`).
+  The proofs take the first reset cycle as leaving both designs in one
+  common state, and rest on rules of the neighbouring units that no proof
+  covers: the bank's interface rules and the arbiter's pop rule, which
+  assertions check in bench runs, the back end's push rule, which is
+  combinational in `sae_back`, the tag walk and BIST timing as read from the
+  RTL, and the register block's reload of every descriptor after a core
+  reset. Sign-off's own proof of the `spill` mutant is decided in some runs
+  and not in others. The sort windows make each index bit decide an order,
+  but the key's position and invalid bits have no such test.
 - Two clock gate mutants survive `make gate-mutants` and are listed in
   `tests/gate_survivors.csv`: the reset terms of the map's descriptor gates
-  and of the closed window's gate. They are argued equivalent (a core reset
-  reloads every descriptor, and `window_valid` clears on the ungated clock),
-  not proved.
+  and of the closed window's gate. `make proofs` proves both equivalent at
+  the unit's outputs, the map's under the register block's reload rule.
 - `scan_en` is held by case analysis in every mode, so its change between
   shift and capture is not timed. The specification requires the test
   program to change it only with scan_clk held low.
