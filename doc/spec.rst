@@ -1172,6 +1172,185 @@ with the worst points at the tag macros of banks 2 and 3 (see the run record
 of the second sign-off). Bank 3's corner of the strip, 74 um from a VSS bump,
 stays the weakest region on VSS.
 
+Spare cells
+-----------
+
+The routed block carries spare cells, so that a late logic fix can be made
+in the metal layers alone, without new base layers. They stand in small
+clusters spread over the placed logic. Each cluster holds the common ECO
+gates in small drive strengths, two scan flip-flops and two tie cells, and
+every other cluster also holds a clock gate. All are LVT cells of the kinds
+that the design already uses.
+
+.. list-table:: Cells of one cluster
+   :header-rows: 1
+
+   * - Type
+     - Cell
+     - Count
+     - Area (um2)
+   * - ``nand2``
+     - NAND2x1
+     - 2
+     - 0.175
+   * - ``nor2``
+     - NOR2x1
+     - 2
+     - 0.175
+   * - ``and2``
+     - AND2x2
+     - 1
+     - 0.087
+   * - ``or2``
+     - OR2x2
+     - 1
+     - 0.087
+   * - ``aoi21``
+     - AOI21x1
+     - 1
+     - 0.117
+   * - ``oai21``
+     - OAI21x1
+     - 1
+     - 0.117
+   * - ``ao22``
+     - AO22x1
+     - 1
+     - 0.131
+   * - ``xor2``
+     - XOR2x2
+     - 1
+     - 0.160
+   * - ``inv``
+     - INVx1
+     - 2
+     - 0.087
+   * - ``buf``
+     - BUFx2
+     - 2
+     - 0.146
+   * - ``sdfh``
+     - SDFHx1
+     - 2
+     - 0.729
+   * - ``tielo``
+     - TIELOx1
+     - 2
+     - 0.087
+   * - Every cluster
+     -
+     - 18
+     - 2.100
+   * - ``icg``, every other cluster
+     - ICGx1
+     - 1
+     - 0.262
+
+The library has no two-input multiplexer, so the AO22 with a spare inverter
+serves as one, as it does in the clock multiplexers. XOR2x2 is the smaller of
+the two XOR cells that the design may use, since the xp sizes are barred.
+A spare is named ``spare_<cluster>_<type>_<n>`` (for example
+``spare_12_nand2_1``), so that an ECO script finds the nearest free spare of
+a type by its name.
+
+Reach
+~~~~~
+
+A spare is only of use where the detour to it fits in the path that the fix
+lands on. We give an ECO gate and its detour 5% of the 1,250 ps cycle at SS,
+62.5 ps, about the worst setup slack of the release layout (+57.3 ps in func),
+so that a fix on any path with that slack still closes. The gate is a NAND2x1
+at 3 fF and a 10 to 20 ps input slew, 25 ps in the kit's SS Liberty. The
+driver of the net and the spare are x1 cells, which add 5.1 ps for each fF at
+SS, and the wire is the flow's signal estimate, 32.3 ohm and 0.173 fF for
+each um. A spare at Manhattan distance d from the logic puts 2d of wire into
+the path, d out to the spare and d back.
+
+.. list-table:: ECO detour at SS for a spare at distance d (um)
+   :header-rows: 1
+
+   * - Item
+     - Delay (ps)
+     - At d = 20 um
+   * - Spare gate
+     - 25
+     - 25.0
+   * - Driver and spare charging d of wire each, 2 x 5.1 x 0.173 x d
+     - 1.77 d
+     - 35.4
+   * - Wire RC of the two halves, 2 x 0.5 x 32.3 x 0.173 x d\ :sup:`2` / 1000
+     - 0.0056 d\ :sup:`2`
+     - 2.2
+   * - Total
+     -
+     - 62.6
+
+The reach is therefore 20 um: every placed logic cell must lie within 20 um,
+in Manhattan distance, of the centre of a cluster (the mean of its cells'
+centres).
+
+Placement of the clusters
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clusters stand on a diagonal lattice, the points (i, j) with i + j even of
+a grid that divides the core in steps of at most 14.5 um. On our core that is
+16 by 12 steps of 14.49 by 14.45 um, which also puts the notch's inner corner
+on a grid point. The cells nearer to one site than to any other form a
+diamond around it, and no point of the core lies farther than half the sum of
+the two steps, 14.47 um, from its site. That leaves 5.5 um of the reach for
+the cluster's own width and for legalization. A square grid with the same
+reach would need twice the sites, because a Manhattan circle is a diamond.
+
+Every site whose diamond holds placed logic gets a cluster, however few cells
+that logic is, because those cells would otherwise lie up to twice the site
+spacing from the next cluster. The cluster stands on the site, kept inside the core, unless
+the site lies on a macro or within 3.35 um of one (the halo and half a
+cluster), and then at the centroid of the diamond's logic. The L's core less
+the macros is 27,620 um2, and a diamond covers 2 x 14.49 x 14.45 = 419 um2, so
+the block needs at least 66 clusters, and the sites along the edges add
+more. The placed-design check holds the block to that floor, to the full
+mix in every cluster, to a clock gate in every other one, and to the reach.
+
+.. list-table:: Spare cells of the release netlist
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Clusters
+     - 77, 39 of them with a clock gate
+   * - Spare cells
+     - 1,425
+   * - Area
+     - 171.9 um2 (77 x 2.100 + 39 x 0.262), 1.5% of the logic cells' area at
+       the start of placement
+   * - Utilization of the L's core at the start of placement
+     - 46.9% without spares, 47.4% with them
+
+The figures come from the build in the run record of spare cells. The step
+runs in the detailed placement stage, after repair and before legalization,
+so that the legalizer places the spares with everything else. They are then
+fixed, and marked so that no later repair sizes, buffers or removes them or
+their tie nets. Every stage sets the marks again when it loads the design.
+
+Ties, clocks and scan
+~~~~~~~~~~~~~~~~~~~~~
+
+Every input of a spare is tied low, and its outputs are left open. The first
+tie cell of a cluster holds the 28 inputs of its gates, and the second the
+inputs of its flip-flops and clock gate (11 with a clock gate, 8 without).
+The clock pins are on that tie net too, not on a clock net, so the clock tree
+builder never sees them and the timer finds no clocked path through a spare.
+An ECO that puts a spare flip-flop or clock gate to use moves its clock pin
+from the tie net to the nearest leaf net of the tree.
+
+The spare flip-flops stay off the scan chains, with SI and SE tied low. On a
+chain they would add shift cycles that test nothing while they are unused,
+and every ECO that used one would change the chain that the tester's
+patterns were made for. Off the chains, the sixteen chains keep their 1,298
+or 1,299 flip-flops and the scan DEF stays as released. A spare flip-flop
+that an ECO puts to use is unscanned unless that ECO also links it into a
+chain and the patterns follow.
+
 Test
 ----
 
