@@ -115,7 +115,7 @@ $(FLOW)/scan_chains.inputs: FORCE flow/scan_chains.tcl flow/scan_stitch.tcl $(FL
 $(FLOW)/6_scan_chains.odb: $(FLOW)/scan_chains.inputs
 	$(call layout,flow/scan_chains.tcl,$(LOGS)/6_scan_chains.log)
 
-$(FLOW)/detail_place.inputs: FORCE flow/detail_place.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(FLOW)/6_scan_chains.odb
+$(FLOW)/detail_place.inputs: FORCE flow/detail_place.tcl flow/spare_cells.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(FLOW)/6_scan_chains.odb
 	$(stamp)
 $(FLOW)/7_detail_place.odb: $(FLOW)/detail_place.inputs
 	$(call layout,flow/detail_place.tcl,$(LOGS)/7_detail_place.log)

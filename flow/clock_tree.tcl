@@ -143,6 +143,9 @@ set clock_drivers {}
 set clock_gates {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
+    if {[string match spare_* [$inst getName]]} {
+        continue
+    }
     if {[string match $clock_gate_cells $master]} {
         lappend clock_gates $inst
         buffer_clock_output $inst GCLK
@@ -186,7 +189,8 @@ proc mean_register_arrival {clock} {
     set sum 0.0
     set count 0
     foreach pin [get_pins -hierarchical */CLK] {
-        if {![string match *DF* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        set cell [get_cells -of_objects $pin]
+        if {![string match *DF* [get_property $cell ref_name]] || [string match spare_* [get_name $cell]]} {
             continue
         }
         if {[get_name [get_property $pin clocks]] ne $clock} {

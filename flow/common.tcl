@@ -37,6 +37,27 @@ proc load_stage {previous {constraints 1} {corners 0}} {
     set_layer_rc -layer M8 -resistance $::m8_resistance
     set_layer_rc -layer M9 -resistance $::m9_resistance
     set_dont_use $::dont_use
+    keep_spares
+}
+
+# Spare cells and their tie nets are never sized, buffered or removed. The
+# marks are kept in the database, and set again at every stage start in case
+# a stage lost them.
+proc keep_spares {} {
+    set cells 0
+    set marked 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match spare_* [$inst getName]]} {
+            incr cells
+            incr marked [$inst isDoNotTouch]
+        }
+    }
+    if {$cells == 0} {
+        return
+    }
+    set_dont_touch [get_cells spare_*]
+    set_dont_touch [get_nets spare_*]
+    puts "spare cells: $cells kept, $marked of them marked in the database as read"
 }
 
 # After the tree, the functional constraints are read again as mode func,

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 load_stage 6_scan_chains
+set block [ord::get_db_block]
 
 # Every port that switches gets a buffer of its own, and the scan ports
 # join them now that the chains reach them.
@@ -10,7 +11,17 @@ buffer_ports
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+
+# Spare clusters join the placement before it is legalized, and are fixed
+# where they land so that later legalization leaves them in place.
+source [file join [file dirname [info script]] spare_cells.tcl]
 detailed_placement
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+    }
+}
+keep_spares
 check_placement
 
 estimate_parasitics -placement

@@ -64,10 +64,11 @@ proc clock_tree {net} {
     return none
 }
 
+# Spare flops keep their scan inputs tied and stay off the chains.
 proc scan_flops {block} {
     set flops {}
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] findMTerm SI] ne "NULL"} {
+        if {[[$inst getMaster] findMTerm SI] ne "NULL" && ![string match spare_* [$inst getName]]} {
             lappend flops $inst
         }
     }

@@ -186,3 +186,30 @@ set frozen_die_height 175.5
 set utilization_target [setting UTILIZATION_TARGET 53.0]
 set utilization_tolerance 3.0
 set utilization_max [setting UTILIZATION_MAX [expr {$utilization_target + $utilization_tolerance}]]
+
+# spare cells
+# Clusters for metal-only changes stand on a diagonal lattice over a grid
+# that divides the core in steps of at most spare_pitch, so that no logic
+# cell lies farther than spare_reach from a cluster in Manhattan distance.
+# Each entry of spare_cells is a type, its cell and its count in every
+# cluster, and every other cluster also holds spare_gate_cells.
+set spare_reach 20.0
+set spare_pitch 14.5
+set spare_min_clusters 66
+set spare_cluster_width 2.7
+set spare_cells {
+    nand2 NAND2x1_ASAP7_75t_L 2
+    nor2 NOR2x1_ASAP7_75t_L 2
+    and2 AND2x2_ASAP7_75t_L 1
+    or2 OR2x2_ASAP7_75t_L 1
+    aoi21 AOI21x1_ASAP7_75t_L 1
+    oai21 OAI21x1_ASAP7_75t_L 1
+    ao22 AO22x1_ASAP7_75t_L 1
+    xor2 XOR2x2_ASAP7_75t_L 1
+    inv INVx1_ASAP7_75t_L 2
+    buf BUFx2_ASAP7_75t_L 2
+    sdfh SDFHx1_ASAP7_75t_L 2
+}
+set spare_gate_cells {icg ICGx1_ASAP7_75t_L 1}
+set spare_tie_cell TIELOx1_ASAP7_75t_L
+set spare_tie_count 2

@@ -106,7 +106,9 @@ def command_trace(arguments):
             print(f"FAIL {error}")
             failures += 1
 
-    flops_in_netlist = sum(1 for cell, _pins in instances.values() if PATH_CELLS[2][0].match(cell))
+    # Spare flip-flops are tied off and stay off the chains.
+    flops_in_netlist = sum(1 for name, (cell, _pins) in instances.items()
+                           if PATH_CELLS[2][0].match(cell) and not name.startswith("spare_"))
     flops_in_chains = sum(kind == "flop" for members, _parity in traced.values() for kind, _name in members)
     latches = sum(kind == "latch" for members, _parity in traced.values() for kind, _name in members)
     if len(traced) == CHAINS and flops_in_chains != flops_in_netlist:
