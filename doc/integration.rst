@@ -333,6 +333,23 @@ interface document, sections *Test port* and *BIST*. BIST runs March C- on
 all twelve macros at ``core_clk`` in at most 2,600 cycles, so ``core_clk``
 must run while it does.
 
+Spare cells
+-----------
+
+The block holds spare cells for a later fix in the metal layers alone: 77
+clusters spread over the logic, each with small NAND, NOR, AND, OR, AOI21,
+OAI21, AO22 and XOR gates, inverters, buffers, two scan flip-flops and two
+tie cells, and every other one with a clock gate (specification, section
+*Spare cells*). They are in the netlist and the layout as built, and every
+placed logic cell lies within 20 um of a cluster. Their inputs are tied low,
+their clock pins included, and their outputs are open, so they take no part
+in timing, and the spare flip-flops are on no scan chain and not in the scan
+DEF. An ECO script finds the nearest free spare of a type by name, as
+``spare_<cluster>_<type>_<n>`` (for example ``spare_*_nand2_*`` with its
+inputs still on a ``spare_*_low_*`` net), and connects it by new wiring and
+vias alone. The chip must keep them in its netlist and must not let its own
+tools remove, size or buffer them.
+
 Memory agent
 ------------
 
