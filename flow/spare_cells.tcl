@@ -40,6 +40,9 @@ proc spare_site {x y} {
 }
 
 # logic by site
+# For each site we keep the bounds of its logic in the rotated coordinates
+# x + y and x - y, in which a Manhattan distance is the larger of the two
+# differences, and the cells' centres.
 set logic {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -47,21 +50,28 @@ foreach inst [$block getInsts] {
         continue
     }
     set box [$inst getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
-    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set sum [expr {$x + $y}]
+    set difference [expr {$x - $y}]
     set site [spare_site $x $y]
     if {[dict exists $logic $site]} {
-        lassign [dict get $logic $site] sum_area sum_x sum_y
+        lassign [dict get $logic $site] sum_min sum_max difference_min difference_max centres
+        set sum_min [expr {min($sum_min, $sum)}]
+        set sum_max [expr {max($sum_max, $sum)}]
+        set difference_min [expr {min($difference_min, $difference)}]
+        set difference_max [expr {max($difference_max, $difference)}]
     } else {
-        lassign {0.0 0.0 0.0} sum_area sum_x sum_y
+        lassign [list $sum $sum $difference $difference {}] sum_min sum_max difference_min difference_max centres
     }
-    dict set logic $site [list [expr {$sum_area + $area}] [expr {$sum_x + $area * $x}] [expr {$sum_y + $area * $y}]]
+    lappend centres [list $x $y]
+    dict set logic $site [list $sum_min $sum_max $difference_min $difference_max $centres]
 }
 
-# macros and their halos, which hold no cluster
+# macros with their halos, and the notch, which hold no cluster
+set half_width [expr {round($spare_cluster_width * $dbu / 2.0)}]
 set keep_outs {}
-set halo [expr {round(($macro_halo + $spare_cluster_width / 2.0) * $dbu)}]
+set halo [expr {round($macro_halo * $dbu) + $half_width}]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         set box [$inst getBBox]
@@ -69,34 +79,49 @@ foreach inst [$block getInsts] {
             [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
     }
 }
+set die [$block getDieArea]
+lappend keep_outs [list [expr {round($notch_x * $dbu) - $half_width}] [expr {round($notch_y * $dbu) - $half_width}] \
+    [$die xMax] [$die yMax]]
 
 # clusters
 # Every site whose region holds placed logic gets a cluster, however little
 # logic that is, since its cells would otherwise lie up to twice the site
-# spacing from the next cluster. The cluster stands on the site, kept inside
-# the core, unless the site lies on a macro or its halo, and then at the
-# centroid of the region's logic. Sites are taken row by row from the south,
-# and clusters are numbered in that order.
-set half_width [expr {round($spare_cluster_width * $dbu / 2.0)}]
+# spacing from the next cluster. The cluster stands at the point nearest, in
+# the worst case, to all of the region's logic: the middle of its bounds in
+# the rotated coordinates, never farther from any of its cells than the site
+# itself. Where that point lies on a macro or its halo, the cluster goes to
+# the region's logic cell nearest to it. Sites are taken row by row from the
+# south, and clusters are numbered in that order.
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set cluster_width [expr {round($spare_cluster_width * $dbu)}]
 set tie_master [$db findMaster $spare_tie_cell]
 set clusters 0
+set moved 0
 foreach site [lsort -integer -index 1 [lsort -integer -index 0 [dict keys $logic]]] {
-    lassign [dict get $logic $site] area sum_x sum_y
-    lassign $site i j
-    set center_x [expr {round($origin_x + $i * $step_x)}]
-    set center_y [expr {round($origin_y + $j * $step_y)}]
-    set center_x [expr {min(max($center_x, [$core xMin] + $half_width), [$core xMax] - $half_width)}]
-    set center_y [expr {min(max($center_y, [$core yMin] + $half_width), [$core yMax] - $half_width)}]
+    lassign [dict get $logic $site] sum_min sum_max difference_min difference_max centres
+    set sum [expr {($sum_min + $sum_max) / 2.0}]
+    set difference [expr {($difference_min + $difference_max) / 2.0}]
+    set center_x [expr {round(($sum + $difference) / 2.0)}]
+    set center_y [expr {round(($sum - $difference) / 2.0)}]
     foreach box $keep_outs {
         lassign $box x0 y0 x1 y1
         if {$center_x > $x0 && $center_x < $x1 && $center_y > $y0 && $center_y < $y1} {
-            set center_x [expr {round($sum_x / $area)}]
-            set center_y [expr {round($sum_y / $area)}]
+            set nearest ""
+            foreach centre $centres {
+                lassign $centre x y
+                set distance [expr {abs($x - $center_x) + abs($y - $center_y)}]
+                if {$nearest eq "" || $distance < $nearest} {
+                    set nearest $distance
+                    set best $centre
+                }
+            }
+            lassign $best center_x center_y
+            incr moved
             break
         }
     }
+    set center_x [expr {min(max($center_x, [$core xMin] + $half_width), [$core xMax] - $half_width)}]
+    set center_y [expr {min(max($center_y, [$core yMin] + $half_width), [$core yMax] - $half_width)}]
 
     set cells $spare_cells
     if {$clusters % 2 == 0} {
@@ -156,4 +181,4 @@ foreach site [lsort -integer -index 1 [lsort -integer -index 0 [dict keys $logic
     }
     incr clusters
 }
-puts "spare cells: $clusters clusters"
+puts "spare cells: $clusters clusters, $moved of them moved off a macro onto the nearest logic"
