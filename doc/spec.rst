@@ -1303,28 +1303,33 @@ reach would need twice the sites, because a Manhattan circle is a diamond.
 
 Every site whose diamond holds placed logic gets a cluster, however few cells
 that logic is, because those cells would otherwise lie up to twice the site
-spacing from the next cluster. The cluster stands on the site, kept inside the core, unless
-the site lies on a macro or within 3.35 um of one (the halo and half a
-cluster), and then at the centroid of the diamond's logic. The L's core less
-the macros is 27,620 um2, and a diamond covers 2 x 14.49 x 14.45 = 419 um2, so
+spacing from the next cluster. The cluster stands at the point whose largest
+distance to the diamond's logic is least. In the coordinates x + y and x - y
+a Manhattan distance is the larger of the two differences, so that point is
+the middle of the logic's bounds in those coordinates, and it is never
+farther from any of those cells than the site itself. Where it falls on a
+macro, within 3.35 um of one (the halo and half a cluster) or in the notch,
+the cluster goes to the diamond's logic cell nearest to it instead.
+
+The L's core less the macros is 27,620 um2, and a diamond covers 2 x 14.49 x 14.45 = 419 um2, so
 the block needs at least 66 clusters, and the sites along the edges add
 more. The placed-design check holds the block to that floor, to the full
 mix in every cluster, to a clock gate in every other one, and to the reach.
 
-.. list-table:: Spare cells of the release netlist
+.. list-table:: Spare cells of the release netlist with this step
    :header-rows: 1
 
    * - Item
      - Value
    * - Clusters
-     - 77, 39 of them with a clock gate
+     - 81, 41 of them with a clock gate
    * - Spare cells
-     - 1,425
+     - 1,499
    * - Area
-     - 171.9 um2 (77 x 2.100 + 39 x 0.262), 1.5% of the logic cells' area at
-       the start of placement
+     - 180.8 um2 (81 x 2.100 + 41 x 0.262), 1.6% of the 11,485 um2 of logic
+       cells at the start of placement
    * - Utilization of the L's core at the start of placement
-     - 46.9% without spares, 47.4% with them
+     - 46.9% without spares, 47.5% with them
 
 The figures come from the build in the run record of spare cells. The step
 runs in the detailed placement stage, after repair and before legalization,
