@@ -39,10 +39,27 @@ proc spare_site {x y} {
     return $second
 }
 
-# logic by site
-# For each site we keep the bounds of its logic in the rotated coordinates
-# x + y and x - y, in which a Manhattan distance is the larger of the two
-# differences, and the cells' centres.
+# logic and rows by site
+# For each site we keep the bounds, in the rotated coordinates x + y and
+# x - y, of its placed logic and of its rows sampled every 1.08 um, since
+# later stages place their buffers on rows that may be empty now. In those
+# coordinates a Manhattan distance is the larger of the two differences.
+proc add_point {site x y} {
+    set sum [expr {$x + $y}]
+    set difference [expr {$x - $y}]
+    if {[dict exists $::logic $site]} {
+        lassign [dict get $::logic $site] sum_min sum_max difference_min difference_max points
+        set sum_min [expr {min($sum_min, $sum)}]
+        set sum_max [expr {max($sum_max, $sum)}]
+        set difference_min [expr {min($difference_min, $difference)}]
+        set difference_max [expr {max($difference_max, $difference)}]
+    } else {
+        lassign [list $sum $sum $difference $difference {}] sum_min sum_max difference_min difference_max points
+    }
+    lappend points [list $x $y]
+    dict set ::logic $site [list $sum_min $sum_max $difference_min $difference_max $points]
+}
+
 set logic {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -52,20 +69,18 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set sum [expr {$x + $y}]
-    set difference [expr {$x - $y}]
-    set site [spare_site $x $y]
-    if {[dict exists $logic $site]} {
-        lassign [dict get $logic $site] sum_min sum_max difference_min difference_max centres
-        set sum_min [expr {min($sum_min, $sum)}]
-        set sum_max [expr {max($sum_max, $sum)}]
-        set difference_min [expr {min($difference_min, $difference)}]
-        set difference_max [expr {max($difference_max, $difference)}]
-    } else {
-        lassign [list $sum $sum $difference $difference {}] sum_min sum_max difference_min difference_max centres
+    add_point [spare_site $x $y] $x $y
+}
+set sample [expr {round(1.08 * $dbu)}]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {([$box yMin] - [$core yMin]) % $sample != 0} {
+        continue
     }
-    lappend centres [list $x $y]
-    dict set logic $site [list $sum_min $sum_max $difference_min $difference_max $centres]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    for {set x [expr {[$box xMin] + $sample / 2}]} {$x < [$box xMax]} {incr x $sample} {
+        add_point [spare_site $x $y] $x $y
+    }
 }
 
 # macros with their halos, and the notch, which hold no cluster
@@ -84,21 +99,21 @@ lappend keep_outs [list [expr {round($notch_x * $dbu) - $half_width}] [expr {rou
     [$die xMax] [$die yMax]]
 
 # clusters
-# Every site whose region holds placed logic gets a cluster, however little
-# logic that is, since its cells would otherwise lie up to twice the site
+# Every site whose region holds placed logic or rows gets a cluster, however
+# little that is, since its cells would otherwise lie up to twice the site
 # spacing from the next cluster. The cluster stands at the point nearest, in
-# the worst case, to all of the region's logic: the middle of its bounds in
-# the rotated coordinates, never farther from any of its cells than the site
-# itself. Where that point lies on a macro or its halo, the cluster goes to
-# the region's logic cell nearest to it. Sites are taken row by row from the
-# south, and clusters are numbered in that order.
+# the worst case, to all of the region's logic and rows: the middle of their
+# bounds in the rotated coordinates, never farther from any of them than the
+# site itself. Where that point lies on a macro, its halo or the notch, the
+# cluster goes to the region's cell or row point nearest to it. Sites are
+# taken row by row from the south, and clusters are numbered in that order.
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set cluster_width [expr {round($spare_cluster_width * $dbu)}]
 set tie_master [$db findMaster $spare_tie_cell]
 set clusters 0
 set moved 0
 foreach site [lsort -integer -index 1 [lsort -integer -index 0 [dict keys $logic]]] {
-    lassign [dict get $logic $site] sum_min sum_max difference_min difference_max centres
+    lassign [dict get $logic $site] sum_min sum_max difference_min difference_max points
     set sum [expr {($sum_min + $sum_max) / 2.0}]
     set difference [expr {($difference_min + $difference_max) / 2.0}]
     set center_x [expr {round(($sum + $difference) / 2.0)}]
@@ -107,12 +122,12 @@ foreach site [lsort -integer -index 1 [lsort -integer -index 0 [dict keys $logic
         lassign $box x0 y0 x1 y1
         if {$center_x > $x0 && $center_x < $x1 && $center_y > $y0 && $center_y < $y1} {
             set nearest ""
-            foreach centre $centres {
-                lassign $centre x y
+            foreach point $points {
+                lassign $point x y
                 set distance [expr {abs($x - $center_x) + abs($y - $center_y)}]
                 if {$nearest eq "" || $distance < $nearest} {
                     set nearest $distance
-                    set best $centre
+                    set best $point
                 }
             }
             lassign $best center_x center_y
@@ -181,4 +196,4 @@ foreach site [lsort -integer -index 1 [lsort -integer -index 0 [dict keys $logic
     }
     incr clusters
 }
-puts "spare cells: $clusters clusters, $moved of them moved off a macro onto the nearest logic"
+puts "spare cells: $clusters clusters, $moved of them moved off a macro or the notch"
