@@ -156,7 +156,7 @@ eco: $(FLOW)/11_eco.odb
 
 # finishing and hand-off views
 FINAL := $(FLOW)/final
-$(FLOW)/final.inputs: FORCE flow/final.tcl $(FLOW_COMMON) $(FLOW)/11_eco.odb
+$(FLOW)/final.inputs: FORCE flow/final.tcl flow/decap.tcl scripts/units.tcl $(FLOW_COMMON) $(FLOW)/11_eco.odb
 	$(stamp)
 $(FLOW)/12_final.odb: $(FLOW)/final.inputs
 	$(call layout,flow/final.tcl,$(LOGS)/12_final.log)

@@ -8,6 +8,50 @@ set top $::env(DESIGN_TOP)
 set final $build/final
 file mkdir $final
 
+# decaps
+# Decaps take the free sites ahead of the fillers, each bin at the weight
+# of its region. A gap gets decaps over its weight's share of its sites,
+# largest cell first, and what a gap cannot take is carried to the next gap
+# of the same bin. The fillers close what is left.
+source [file join [file dirname [info script]] .. scripts units.tcl]
+source [file join [file dirname [info script]] decap.tcl]
+
+set bin [um $decap_bin]
+set regions [decap_bin_regions $block [assign_units $block] $bin]
+set decap_masters {}
+foreach name $decap_cells {
+    set master [[ord::get_db] findMaster $name]
+    lappend decap_masters [list $master [expr {[$master getWidth] / [[$master getSite] getWidth]}]]
+}
+
+set carry {}
+set count 0
+foreach gap [decap_gaps $block $bin] {
+    lassign $gap x y orient sites column row
+    set region rest
+    if {[dict exists $regions "$column $row"]} {
+        set region [dict get $regions "$column $row"]
+    }
+    set target [expr {[dict get $decap_weights $region] * $sites}]
+    if {[dict exists $carry "$column $row"]} {
+        set target [expr {$target + [dict get $carry "$column $row"]}]
+    }
+    set room [expr {min($sites, int($target))}]
+    set used 0
+    foreach entry $decap_masters {
+        lassign $entry master width
+        while {$room - $used >= $width} {
+            set inst [odb::dbInst_create $block $master DECAP_[incr count]]
+            $inst setOrient $orient
+            $inst setLocation [expr {$x + $used * [[$master getSite] getWidth]}] $y
+            $inst setPlacementStatus FIRM
+            incr used $width
+        }
+    }
+    dict set carry "$column $row" [expr {min($target - $used, [lindex $decap_masters 0 1])}]
+}
+puts "decaps: $count placed"
+
 filler_placement $fill_cells
 global_connect
 check_placement
@@ -16,8 +60,8 @@ save_stage 12_final
 file copy -force $build/12_final.def $final/$top.def
 file copy -force $build/12_final.odb $final/$top.odb
 
-# Fillers and taps have no logic and stay out of the netlist.
-write_verilog -remove_cells [concat $fill_cells [list $tap_cell]] $final/$top.v
+# Fillers, decaps and taps have no logic and stay out of the netlist.
+write_verilog -remove_cells [concat $fill_cells $decap_cells [list $tap_cell]] $final/$top.v
 file copy -force $build/reports/scan_chains.txt $final/${top}_scan_chains.txt
 
 # abstract

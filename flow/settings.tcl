@@ -175,6 +175,15 @@ set signal_route_layers M2-M7
 # Each threshold flavour has its own implant, so each gets its own fillers.
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
+# decaps
+# LVT only, largest first: SLVT gives 1% more capacitance for 35% more
+# leakage. Each region's weight is the share of its free sites that takes
+# decaps. The workload's charge per area asks for more than a full fill
+# holds in every region, so each weight is 1.
+set decap_bin 5.4
+set decap_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L}
+set decap_weights {sort 1.0 banks 1.0 rest 1.0}
+
 # placed design check
 # The outline was sized for 53% +/- 3 at the start of placement and fixed at
 # the RTL freeze (52.6% then). Clock gating later took out the recirculating
