@@ -38,7 +38,7 @@ CHECK_PLACED := openroad -no_splash -exit scripts/check_placed.tcl
 
 .PHONY: all synth floorplan scan taps grid global_place scan_chains place clock_tree \
     global_route detail_route eco final views gds handoff ci-flow early model test \
-    sources scan-crossings read-views hold-classes hold-margin ir ir-report image final-image unit-image unit-area unit-cells check-placed test-floorplan-cases signoff own-checks proofs gate-mutants unit-benches bench-random clean-flow FORCE
+    sources scan-crossings read-views hold-classes hold-margin ir ir-report decap-cells decap-regions image final-image unit-image unit-area unit-cells check-placed test-floorplan-cases signoff own-checks proofs gate-mutants unit-benches bench-random clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: handoff
@@ -212,6 +212,21 @@ ir-report: $(FLOW)/12_final.odb $(FLOW)/VDD.vsrc flow/ir_final.tcl
 	env IR_POWER_REPORT=$(BUILD)/signoff/$(TOP)/power/instances.tsv IR_REPORT=$(FINAL)/ir_1.25x.rpt \
 	    $(call layout,flow/ir_final.tcl,$(LOGS)/ir_final.log) || { tail -5 $(LOGS)/ir_final.log; exit 1; }
 	@grep -E 'worst drop|^Power' $(FINAL)/ir_1.25x.rpt
+
+# capacitance and leakage of the decap cells and of idle logic cells, in
+# ngspice on the kit's netlists and models, outside CI
+decap-cells:
+	env FLOW_HOME=$(FLOW_HOME) tclsh spice/decap_cells.tcl $(BUILD)/decap_cells
+
+# workload power, free sites and decaps by region of the final layout, from
+# the instance powers of sign-off's power check
+DECAP_POWER ?= $(BUILD)/signoff/$(TOP)/power/instances.tsv
+decap-regions: $(FLOW)/12_final.odb scripts/decap_regions.tcl flow/decap.tcl decap-cells
+	env DECAP_DEF=$(FINAL)/$(TOP).def DECAP_POWER=$(DECAP_POWER) \
+	    DECAP_CELLS=$(BUILD)/decap_cells/decap_cells.txt \
+	    openroad -no_splash -exit scripts/decap_regions.tcl > $(LOGS)/decap_regions.log 2>&1 \
+	    || { tail -5 $(LOGS)/decap_regions.log; exit 1; }
+	@sed -n '/^# generated/,$$p' $(LOGS)/decap_regions.log
 
 # layout picture of the placed design
 image: $(FLOW)/7_detail_place.odb
