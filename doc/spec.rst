@@ -1172,6 +1172,239 @@ with the worst points at the tag macros of banks 2 and 3 (see the run record
 of the second sign-off). Bank 3's corner of the strip, 74 um from a VSS bump,
 stays the weakest region on VSS.
 
+Decoupling capacitance
+~~~~~~~~~~~~~~~~~~~~~~
+
+The logic draws most of a cycle's charge just after the clock edge, faster
+than the bumps can deliver it, so that charge comes from the capacitance
+between VDD and VSS near the cells. Two parts of the block provide it: the
+decap cells that the finishing stage places in the free sites, and the logic
+that does not switch in that cycle.
+
+The charge per cycle is Q = P / (V f) at f = 800 MHz, with the workload's
+power from the power check of the release 1.0 sign-off run. We give it at
+the nominal 0.7 V and at the slow corner's 0.63 V, where the same power
+draws more charge. We size for the logic and the clock tree. The macros are
+given separately, because their power rests on the placeholder tables of
+their Liberty views and the estimates of 1.5 mW and 0.4 mW that sign-off
+adds, and because their own decoupling lies inside them, where the
+abstracts say nothing about it.
+
+.. list-table:: Charge per cycle at the workload's power
+   :header-rows: 1
+
+   * - Load
+     - Power (mW)
+     - Q at 0.7 V (pC)
+     - Q at 0.63 V (pC)
+   * - Logic and clock tree (2.79 clock, 3.16 sequential, 1.74
+       combinational)
+     - 7.69
+     - 13.7
+     - 15.2
+   * - Macros (44.65 from their Liberty views, 13.6 added)
+     - 58.25
+     - 104.0
+     - 115.6
+
+The droop budget is 5% of the supply, 35 mV at 0.7 V and 31.5 mV at
+0.63 V, for the charge of one cycle. The slow corner times the cells at
+0.63 V, 10% under nominal, so every loss between the chip's supply and the
+cells must fit in that 10%. On the release build the static drop at the
+workload's power is 1.22% on VDD and 1.55% on VSS, 2.8% together. The 5%
+for the cycle's droop leaves 2.2% for the chip's regulation and package,
+which the chip must confirm. The capacitance that the budget asks for is
+C = Q / dV, taking the whole charge of a cycle from local capacitance. That
+is a bound, because the bumps deliver part of the charge within the cycle,
+but we have no package model to say how much.
+
+.. list-table:: Capacitance for a 5% droop
+   :header-rows: 1
+
+   * - Load
+     - At 0.7 V
+     - At 0.63 V
+   * - Logic and clock tree
+     - 392 pF
+     - 484 pF
+   * - Macros
+     - 2.97 nF
+     - 3.67 nF
+
+The kit's Liberty has no entry for its decap cells. We searched every NLDM
+file of the platform (each group, threshold flavour and corner) and found
+no DECAP, FILLER or TAPCELL cell, so no timing or power view gives a decap
+a capacitance or a leakage, and sign-off's power check counts none. The
+kit's transistor netlists and BSIM-CMG models do allow a derivation. ``make
+decap-cells`` runs ``spice/decap_cells.tcl``, which takes the cells from
+the kit's netlists and puts each one on a supply of its own in the deck
+``spice/decap_cells.sp``. The imaginary part of the supply current at
+800 MHz gives the capacitance, and the operating point gives the leakage.
+The figures below are from ``spice/decap_cells.txt``, which that run wrote.
+A decap cell is a cross-coupled NMOS and PMOS pair whose gates hold the
+charge. DECAPx2b, whose two extra devices are diode-connected, is not
+used. Note that ngspice ignores four parameters of the model cards that the
+compiled model does not know (version, coremod, capmod and nseg). The cards
+set capmod to 0, which is the model's default.
+
+.. list-table:: Decap cells (typical: TT, 0.7 V, 25 C; slow: SS, 0.63 V, 100 C)
+   :header-rows: 1
+
+   * - Cell
+     - Width (um)
+     - LVT, typical (fF)
+     - LVT, slow (fF)
+     - SLVT, typical (fF)
+     - LVT leakage, typical (pA)
+     - SLVT leakage, typical (pA)
+   * - DECAPx1
+     - 0.216
+     - 0.402
+     - 0.331
+     - 0.406
+     - 3.3
+     - 4.3
+   * - DECAPx2
+     - 0.324
+     - 0.803
+     - 0.661
+     - 0.813
+     - 6.6
+     - 8.6
+   * - DECAPx4
+     - 0.540
+     - 1.607
+     - 1.322
+     - 1.625
+     - 12.8
+     - 17.2
+   * - DECAPx6
+     - 0.756
+     - 2.410
+     - 1.984
+     - 2.438
+     - 19.2
+     - 26.0
+   * - DECAPx10
+     - 1.188
+     - 4.017
+     - 3.306
+     - 4.063
+     - 31.9
+     - 43.1
+
+DECAPx10 gives 12.5 fF/um2 and DECAPx1 6.9 fF/um2, so the stage places the
+largest cell that fits. We use the LVT flavour. SLVT gives 1% more
+capacitance for 35% more leakage, and the flops and the clock tree are LVT
+as well. The leakage is small either way. The 61,749 LVT decaps of the
+build below leak 1.1 nA at typical, under 1 nW.
+
+The logic that does not switch adds its own capacitance. The same deck
+gives 8.1 fF/um2 for an idle INVx2 and 5.4 fF/um2 for an idle NAND2x1 at
+the typical corner (6.8 and 4.5 at the slow one). Over the 12,591 um2 of
+logic cells that is 68 to 102 pF at typical. The part that switches in a
+cycle, P / (V^2 f) = 19.6 pF, must be taken off, which leaves about 50 to
+80 pF. This is an estimate. Flip-flops, 60% of the cell area, were not
+simulated, because their stored state needs a clocked run.
+
+The stage fills each 5.4 um bin at the weight of its region. A bin's region
+is the one that holds the largest share of its cell area: the sort network,
+the banks (their pipelines and macros), or the rest. The table gives each
+region's logic and clock power per area in the release 1.0 workload
+(``make decap-regions`` on the release layout with sign-off's instance
+powers), the capacitance per area that a 5% droop asks for at typical, and
+what the region holds with every free site filled, counting the logic's
+own capacitance at the NAND2x1's 5.4 fF/um2.
+
+.. list-table:: Regions of the release layout
+   :header-rows: 1
+
+   * - Region
+     - Area (um2)
+     - Free sites (um2)
+     - Logic and clock (mW)
+     - Density (mW/mm2)
+     - Needed (fF/um2)
+     - Held when full (fF/um2)
+     - Weight
+   * - Sort network
+     - 991
+     - 584
+     - 0.25
+     - 250
+     - 12.8
+     - 8.8
+     - 1.0
+   * - Banks
+     - 8,882
+     - 1,860
+     - 2.96
+     - 333
+     - 17.0
+     - 3.8
+     - 1.0
+   * - Rest
+     - 20,734
+     - 10,655
+     - 4.48
+     - 216
+     - 11.0
+     - 8.1
+     - 1.0
+
+The banks' logic is the densest, and their macros add 44.65 mW in the same
+bins. The sort network's bins are not denser than the rest in this
+workload, although the network switches at every level. Every region asks
+for more than it can hold, so every weight is 1.0, and every free site that
+a decap fits takes one. The weights stay in the flow's settings, so that a
+region can be filled partly once it asks for less.
+
+The decaps go in after routing, in the finishing stage, ahead of the
+fillers. Their M1 obstructions lie inside free sites, where the router has
+no M1 wire, and the router's check on the final database finds 0
+violations with them, as without them (see the run record of the decap
+fill). Moving one decap onto a logic cell
+gives 8 violations (6 shorts and 2 spacing), so that check does see them.
+Placing them before routing would take the sites that hold repair and the
+ECO stage place their cells in. Like fillers and taps, decaps have no logic
+and stay out of the netlist.
+
+.. list-table:: Decaps placed on the release database (see the run record of the decap fill)
+   :header-rows: 1
+
+   * - Region
+     - Decaps
+     - Area (um2)
+     - Typical (pF)
+     - Slow (pF)
+   * - Sort network
+     - 2,644
+     - 547
+     - 6.5
+     - 5.3
+   * - Banks
+     - 10,171
+     - 1,632
+     - 18.4
+     - 15.1
+   * - Rest
+     - 48,934
+     - 9,920
+     - 117.0
+     - 96.3
+   * - Total
+     - 61,749
+     - 12,099
+     - 141.9
+     - 116.7
+
+With the logic's own 50 to 80 pF, the block holds about 190 to 220 pF at
+typical against the 392 pF that the bound asks for, about half. Taken whole
+from local capacitance, a cycle's charge would then droop the supply by
+about 60 to 70 mV (9 to 10%), so the 5% budget holds only if the chip's
+bumps and package deliver about half of the charge within the cycle. That
+is not shown, and it is listed as an open item.
+
 Test
 ----
 
