@@ -254,3 +254,12 @@ What was checked and what was not, and the weaknesses that are known:
   constant slots, because the mutant check's simulator read the flattened
   form's partly out-of-range selects from the wrong bits. The logic is the
   same, and was shown equal module by module.
+- The finishing stage fills every free site that a decap fits with LVT
+  decap cells, 141.9 pF at TT from the kit's transistor netlists in ngspice,
+  since the kit's Liberty has no decap cells. With the idle logic's own 50
+  to 80 pF, an estimate, that is about half of the 392 pF that a 5% droop
+  asks for when a whole cycle's charge of the workload's logic and clock
+  comes from local capacitance. Whether the chip's bumps and package deliver
+  the rest within the cycle is not shown, since there is no package model,
+  and dynamic drop is not analysed. Sign-off's LVS extracts no devices, so
+  the decaps' transistors are not compared (`runs/decap.rst`).
