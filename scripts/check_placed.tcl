@@ -383,123 +383,129 @@ if {!$stitched} {
 # Every cluster holds the whole mix, every input of a spare is on its
 # cluster's tie net, and every placed logic cell lies within the reach of a
 # cluster's centre (the mean of its cells' centres) in Manhattan distance.
-set spare_mix {}
-foreach {type master count} $spare_cells {
-    dict set spare_mix $type [list $master $count]
-}
-set gate_mix {}
-foreach {type master count} $spare_gate_cells {
-    dict set gate_mix $type [list $master $count]
-}
-dict set spare_mix tielo [list $spare_tie_cell $spare_tie_count]
+# Spares join the design in detailed placement, so a global placement has
+# none to check.
+if {[setting CHECK_SPARES $legalized]} {
+    set spare_mix {}
+    foreach {type master count} $spare_cells {
+        dict set spare_mix $type [list $master $count]
+    }
+    set gate_mix {}
+    foreach {type master count} $spare_gate_cells {
+        dict set gate_mix $type [list $master $count]
+    }
+    dict set spare_mix tielo [list $spare_tie_cell $spare_tie_count]
 
-set clusters {}
-set spare_counts {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![string match spare_* $name]} {
-        continue
-    }
-    set master [[$inst getMaster] getName]
-    if {![regexp {^spare_([0-9]+)_([a-z0-9]+)_[0-9]+$} $name -> cluster type]} {
-        fault "spare $name is not named spare_<cluster>_<type>_<n>"
-        continue
-    }
-    set wanted [expr {[dict exists $spare_mix $type] ? [lindex [dict get $spare_mix $type] 0]
-        : [dict exists $gate_mix $type] ? [lindex [dict get $gate_mix $type] 0] : ""}]
-    if {$master ne $wanted} {
-        fault "spare $name is a $master, not a spare $type" "spare of the wrong cell"
-    }
-    dict incr spare_counts $type
-    set box [$inst getBBox]
-    dict lappend clusters $cluster [list $type [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isInputSignal]} {
+    set clusters {}
+    set spare_counts {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![string match spare_* $name]} {
             continue
         }
-        set net [$iterm getNet]
-        set tied 0
-        if {$net ne "NULL"} {
-            foreach pin [$net getITerms] {
-                if {[$pin isOutputSignal] && [[[$pin getInst] getMaster] getName] eq $spare_tie_cell} {
-                    set tied 1
+        set master [[$inst getMaster] getName]
+        if {![regexp {^spare_([0-9]+)_([a-z0-9]+)_[0-9]+$} $name -> cluster type]} {
+            fault "spare $name is not named spare_<cluster>_<type>_<n>"
+            continue
+        }
+        set wanted [expr {[dict exists $spare_mix $type] ? [lindex [dict get $spare_mix $type] 0]
+            : [dict exists $gate_mix $type] ? [lindex [dict get $gate_mix $type] 0] : ""}]
+        if {$master ne $wanted} {
+            fault "spare $name is a $master, not a spare $type" "spare of the wrong cell"
+        }
+        dict incr spare_counts $type
+        set box [$inst getBBox]
+        dict lappend clusters $cluster [list $type [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set net [$iterm getNet]
+            set tied 0
+            if {$net ne "NULL"} {
+                foreach pin [$net getITerms] {
+                    if {[$pin isOutputSignal] && [[[$pin getInst] getMaster] getName] eq $spare_tie_cell} {
+                        set tied 1
+                    }
                 }
             }
-        }
-        if {!$tied} {
-            fault "spare $name has [[$iterm getMTerm] getName] not tied low" "spare input not tied"
-        }
-    }
-}
-
-set gated 0
-set centres {}
-dict for {cluster members} $clusters {
-    set types {}
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach member $members {
-        lassign $member type x y
-        dict incr types $type
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-    }
-    lappend centres [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
-    set mix $spare_mix
-    if {[dict exists $types [lindex [dict keys $gate_mix] 0]]} {
-        set mix [dict merge $mix $gate_mix]
-        incr gated
-    }
-    dict for {type entry} $mix {
-        set count [expr {[dict exists $types $type] ? [dict get $types $type] : 0}]
-        if {$count != [lindex $entry 1]} {
-            fault "spare cluster $cluster holds $count of [lindex $entry 1] $type" "spare cluster incomplete"
-        }
-    }
-}
-set cluster_count [dict size $clusters]
-set summary {}
-foreach type [lsort [dict keys $spare_counts]] {
-    lappend summary "$type [dict get $spare_counts $type]"
-}
-puts "spare cells: $cluster_count clusters, $gated with clock gates; [join $summary {, }]"
-if {$cluster_count < $spare_min_clusters} {
-    fault "spare cells form $cluster_count clusters, fewer than $spare_min_clusters"
-}
-if {$gated < $cluster_count / 2} {
-    fault "only $gated of $cluster_count spare clusters hold a clock gate"
-}
-
-set farthest 0.0
-set farthest_cell ""
-if {$cluster_count} {
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {[$master isBlock] || ![$inst isPlaced] || [string match spare_* [$inst getName]]
-                || [$master getName] eq $tap_cell || [$master getName] in $fill_cells} {
-            continue
-        }
-        set box [$inst getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
-        set nearest ""
-        foreach centre $centres {
-            set distance [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
-            if {$nearest eq "" || $distance < $nearest} {
-                set nearest $distance
+            if {!$tied} {
+                fault "spare $name has [[$iterm getMTerm] getName] not tied low" "spare input not tied"
             }
         }
-        if {$nearest > $farthest} {
-            set farthest $nearest
-            set farthest_cell [$inst getName]
+    }
+
+    set gated 0
+    set centres {}
+    dict for {cluster members} $clusters {
+        set types {}
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach member $members {
+            lassign $member type x y
+            dict incr types $type
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        lappend centres [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+        set mix $spare_mix
+        if {[dict exists $types [lindex [dict keys $gate_mix] 0]]} {
+            set mix [dict merge $mix $gate_mix]
+            incr gated
+        }
+        dict for {type entry} $mix {
+            set count [expr {[dict exists $types $type] ? [dict get $types $type] : 0}]
+            if {$count != [lindex $entry 1]} {
+                fault "spare cluster $cluster holds $count of [lindex $entry 1] $type" "spare cluster incomplete"
+            }
         }
     }
-    set farthest [expr {$farthest / $units}]
-    puts [format "spare cells: farthest logic cell %.1f um from a cluster (%s), reach %.1f um" $farthest $farthest_cell $spare_reach]
-    if {$farthest > $spare_reach} {
-        fault [format "logic cell %s lies %.1f um from the nearest spare cluster, beyond %.1f um" \
-            $farthest_cell $farthest $spare_reach]
+    set cluster_count [dict size $clusters]
+    set summary {}
+    foreach type [lsort [dict keys $spare_counts]] {
+        lappend summary "$type [dict get $spare_counts $type]"
     }
+    puts "spare cells: $cluster_count clusters, $gated with clock gates; [join $summary {, }]"
+    if {$cluster_count < $spare_min_clusters} {
+        fault "spare cells form $cluster_count clusters, fewer than $spare_min_clusters"
+    }
+    if {$gated < $cluster_count / 2} {
+        fault "only $gated of $cluster_count spare clusters hold a clock gate"
+    }
+
+    set farthest 0.0
+    set farthest_cell ""
+    if {$cluster_count} {
+        foreach inst [$block getInsts] {
+            set master [$inst getMaster]
+            if {[$master isBlock] || ![$inst isPlaced] || [string match spare_* [$inst getName]]
+                    || [$master getName] eq $tap_cell || [$master getName] in $fill_cells} {
+                continue
+            }
+            set box [$inst getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+            set nearest ""
+            foreach centre $centres {
+                set distance [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
+                if {$nearest eq "" || $distance < $nearest} {
+                    set nearest $distance
+                }
+            }
+            if {$nearest > $farthest} {
+                set farthest $nearest
+                set farthest_cell [$inst getName]
+            }
+        }
+        set farthest [expr {$farthest / $units}]
+        puts [format "spare cells: farthest logic cell %.1f um from a cluster (%s), reach %.1f um" $farthest $farthest_cell $spare_reach]
+        if {$farthest > $spare_reach} {
+            fault [format "logic cell %s lies %.1f um from the nearest spare cluster, beyond %.1f um" \
+                $farthest_cell $farthest $spare_reach]
+        }
+    }
+} else {
+    puts "spare cells: not checked before detailed placement, which inserts them"
 }
 
 if {[llength $faults]} {
