@@ -18,7 +18,8 @@ set resolution [expr {[$die dx] / double($units_per_um) / [setting IMAGE_WIDTH 6
 
 # The viewer has eight highlight colours: green, yellow, cyan, magenta, red,
 # dark green, purple and blue, in this order of units. Banks, registers and
-# test logic stay grey.
+# test logic stay grey. Spare cells are selected, which draws them in the
+# selection colour, since every highlight colour is taken.
 set image_groups {sort ingress combine queue map lanes hub memport}
 
 proc draw {units groups resolution path} {
@@ -31,6 +32,7 @@ proc draw {units groups resolution path} {
             gui::highlight_inst [$inst getName] $group
         }
     }
+    select -type Inst -name spare_* -highlight -1
     save_image -resolution $resolution $path
 }
 
