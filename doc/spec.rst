@@ -1536,37 +1536,43 @@ the two steps, 14.47 um, from its site. That leaves 5.5 um of the reach for
 the cluster's own width and for legalization. A square grid with the same
 reach would need twice the sites, because a Manhattan circle is a diamond.
 
-Every site whose diamond holds placed logic gets a cluster, however few cells
-that logic is, because those cells would otherwise lie up to twice the site
-spacing from the next cluster. The cluster stands at the point whose largest
-distance to the diamond's logic is least. In the coordinates x + y and x - y
+Every site whose diamond holds placed logic or rows gets a cluster, however
+few cells that logic is, because those cells would otherwise lie up to twice
+the site spacing from the next cluster. Rows count even where they are empty
+at this step, since the clock tree and the repairs of later stages place
+their buffers there. The cluster stands at the point whose largest distance
+to the diamond's logic and rows is least. In the coordinates x + y and x - y
 a Manhattan distance is the larger of the two differences, so that point is
 the middle of the logic's bounds in those coordinates, and it is never
 farther from any of those cells than the site itself. Where it falls on a
 macro, within 3.35 um of one (the halo and half a cluster) or in the notch,
-the cluster goes to the diamond's logic cell nearest to it instead.
+the cluster goes to the diamond's logic cell or row point nearest to it
+instead.
 
 The L's core less the macros is 27,620 um2, and a diamond covers 2 x 14.49 x 14.45 = 419 um2, so
 the block needs at least 66 clusters, and the sites along the edges add
 more. The placed-design check holds the block to that floor, to the full
 mix in every cluster, to a clock gate in every other one, and to the reach.
 
-.. list-table:: Spare cells of the release netlist with this step
+.. list-table:: Spare cells of release 1.1
    :header-rows: 1
 
    * - Item
      - Value
    * - Clusters
-     - 81, 41 of them with a clock gate
+     - 89, 45 of them with a clock gate
    * - Spare cells
-     - 1,499
+     - 1,647
    * - Area
-     - 180.8 um2 (81 x 2.100 + 41 x 0.262), 1.6% of the 11,485 um2 of logic
-       cells at the start of placement
+     - 198.7 um2 (89 x 2.100 + 45 x 0.262), 1.7% of the 11,608 um2 of logic
+       cells at the start of placement and 1.6% of the 12,528 um2 of logic
+       and hold cells in the final layout
+   * - Farthest placed logic cell from a cluster
+     - 16.1 um, against the reach of 20 um
    * - Utilization of the L's core at the start of placement
      - 46.9% without spares, 47.5% with them
 
-The figures come from the build in the run record of spare cells. The step
+The figures come from the release build (run record of release 1.1). The step
 runs in the detailed placement stage, after repair and before legalization,
 so that the legalizer places the spares with everything else. They are then
 fixed, and marked so that no later repair sizes, buffers or removes them or
