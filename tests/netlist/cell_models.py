@@ -199,13 +199,13 @@ def model(cell):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--netlist", action="append", required=True)
     parser.add_argument("--lib", action="append", required=True)
     parser.add_argument("--external", action="append", default=[], help="cells modelled elsewhere (macros)")
     parser.add_argument("--output", required=True)
     arguments = parser.parse_args()
 
-    wanted = used_cells(arguments.netlist) - set(arguments.external)
+    wanted = set().union(*(used_cells(netlist) for netlist in arguments.netlist)) - set(arguments.external)
     cells = {}
     for path in arguments.lib:
         read_liberty(path, wanted, cells)

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Copies of a netlist with one scan fault, for the bad-input cases of the scan shift check."""
+"""Copies of a netlist with one fault, for the bad-input cases of the netlist checks."""
 
 import argparse
 import re
@@ -33,22 +33,30 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--output", required=True)
-    parser.add_argument("edit", choices=["tie_scan_enable", "swap_scan_inputs"])
-    parser.add_argument("places", nargs="+", type=int, help="chain and position of each flop")
+    parser.add_argument("edit", choices=["tie_scan_enable", "swap_scan_inputs", "tie_pin"])
+    parser.add_argument("places", nargs="+",
+                        help="chain and position of each flop, or for tie_pin an instance, its pin and 0 or 1")
     arguments = parser.parse_args()
 
     instances, drivers = scan_chains.read_netlist(arguments.netlist)
     with open(arguments.netlist) as source:
         statements = source.read().split(";")
 
-    if arguments.edit == "tie_scan_enable":
-        chain, position = arguments.places
+    if arguments.edit == "tie_pin":
+        instance, pin, value = arguments.places
+        if value not in ("0", "1"):
+            raise ValueError(f"tie_pin value {value} is neither 0 nor 1")
+        net = set_pin(statements, instance, pin, "1'b" + value)
+        print(f"{pin} of {instance} tied to {value}, cut from {net}")
+    elif arguments.edit == "tie_scan_enable":
+        chain, position = map(int, arguments.places)
         flop = flop_at(instances, drivers, chain, position)
         set_pin(statements, flop, "SE", "1'b0")
         print(f"scan enable of {flop} (chain {chain}, position {position}) tied low")
     else:
-        first = flop_at(instances, drivers, *arguments.places[0:2])
-        second = flop_at(instances, drivers, *arguments.places[2:4])
+        places = list(map(int, arguments.places))
+        first = flop_at(instances, drivers, *places[0:2])
+        second = flop_at(instances, drivers, *places[2:4])
         first_input = set_pin(statements, first, "SI", "1'b0")
         second_input = set_pin(statements, second, "SI", first_input)
         set_pin(statements, first, "SI", second_input)

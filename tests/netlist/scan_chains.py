@@ -56,6 +56,12 @@ def read_netlist(path):
 
 def trace(instances, drivers, chain):
     """Flops and latches of one chain in shift order, and its inversion parity."""
+    members, parity = trace_parities(instances, drivers, chain)
+    return [(kind, name) for kind, name, _parity in members], parity
+
+
+def trace_parities(instances, drivers, chain):
+    """As trace, with each member's parity from its output to the scan output."""
     net = f"scan_out[{chain}]"
     members = []
     inversions = 0
@@ -75,7 +81,7 @@ def trace(instances, drivers, chain):
         else:
             raise ValueError(f"chain {chain} passes through {cell} {name}")
         if kind in ("flop", "latch"):
-            members.append((kind, name))
+            members.append((kind, name, inversions % 2))
         inversions += inverts
         if input_pin not in pins:
             raise ValueError(f"chain {chain}: {cell} {name} has no {input_pin} connection")
