@@ -327,7 +327,7 @@ signoff: handoff
 
 # The project's own checks of the final netlist and database, and the bad
 # inputs that each must reject
-own-checks: check-scan-shift check-reset-x check-bist-netlist check-reports \
+own-checks: check-scan-shift check-capture check-reset-x check-bist-netlist check-reports \
     test-netlist-cases test-report-cases
 
 model:

@@ -1,4 +1,5 @@
-# Simulations of the final netlist: scan shift, outputs after reset and BIST
+# Simulations of the final netlist: scan shift, capture, outputs after reset
+# and BIST
 
 NETLIST_SIMS := $(BUILD)/netlist_sims
 NETLIST_MODELS := $(NETLIST_SIMS)/cells.v
@@ -6,13 +7,16 @@ NETLIST_BENCH := tests/netlist/netlist_tb.sv
 NETLIST_MACROS := $(sort $(wildcard rtl/macros/*.v))
 NETLIST_CASES := $(sort $(wildcard tests/cases/netlist/*.case))
 SCAN_REPORT := $(FLOW)/reports/scan_chains.txt
+CAPTURE_BENCH := tests/netlist/capture_tb.sv
+CAPTURE_REFERENCE := $(FLOW)/synth/synth.v
 
-.PHONY: check-scan-shift check-reset-x check-bist-netlist test-netlist-cases
+.PHONY: check-scan-shift check-capture check-reset-x check-bist-netlist test-netlist-cases
 
-# cell models from the Liberty functions of the cells that the netlist uses
-$(NETLIST_MODELS): $(FLOW)/12_final.odb tests/netlist/cell_models.py
+# cell models from the Liberty functions of the cells that the final and
+# the synthesized netlists use
+$(NETLIST_MODELS): $(FLOW)/12_final.odb $(CAPTURE_REFERENCE) tests/netlist/cell_models.py
 	@mkdir -p $(dir $@)
-	$(PYTHON_EXE) tests/netlist/cell_models.py --netlist $(FINAL)/$(TOP).v \
+	$(PYTHON_EXE) tests/netlist/cell_models.py --netlist $(FINAL)/$(TOP).v --netlist $(CAPTURE_REFERENCE) \
 	    $(foreach lib,$(CELL_LIBS_SS),--lib $(lib)) \
 	    $(foreach macro,$(notdir $(basename $(NETLIST_MACROS))),--external $(macro)) --output $@
 
@@ -41,6 +45,32 @@ $(PYTHON_EXE) tests/netlist/scan_chains.py compare --expected $(2)/expected.txt 
 $(call netlist_verdict,$(3),scan shift through all sixteen chains of $(1),$(1))
 endef
 
+# Every chain is loaded, captured once with scan_en low and unloaded. The
+# synthesized netlist, loaded by flop name with the same values, captures on
+# the same edge, and the two are compared flop by flop.
+define netlist_check_capture
+mkdir -p $(2) && rm -f $(2)/load.mem $(2)/values.mem $(2)/capture_access.sv $(2)/reference.v $(2)/layout.json \
+    $(2)/batches $(2)/simulation*.log; status=0; \
+$(PYTHON_EXE) tests/netlist/capture.py prepare --netlist $(1) --reference $(CAPTURE_REFERENCE) --report $(SCAN_REPORT) \
+    $(foreach lib,$(CELL_LIBS_SS),--lib $(lib)) --folder $(2) > $(3) 2>&1 || status=1; \
+printf '%s\n' $(abspath $(NETLIST_MODELS) $(NETLIST_MACROS) $(2)/capture_access.sv $(2)/reference.v $(1) $(CAPTURE_BENCH)) \
+    > $(2)/files.f; \
+[ -s $(2)/batches ] || status=1; \
+for batch in $$(cat $(2)/batches); do \
+    log=$(2)/simulation_$${batch%:*}.log; \
+    $(call simulate_netlist,$(2)/files.f,capture_tb,$(2),$$log,\
+        +load=$(abspath $(2)/load.mem) +values=$(abspath $(2)/values.mem) +first=$${batch%:*} +last=$${batch#*:} $(4),$(5)) \
+        || status=1; \
+    grep -vE '^(UNLOAD|ENABLES|REFERENCE) ' $$log >> $(3); \
+    grep -q '^RESULT test=capture errors=0$$' $$log || status=1; \
+    cat $$log >> $(2)/simulation.log; \
+done; \
+$(PYTHON_EXE) tests/netlist/capture.py compare --layout $(2)/layout.json --log $(2)/simulation.log >> $(3) 2>&1 \
+    || status=1; \
+grep -hE '^NOTE (spare cells|gate enables)' $(3); \
+$(call netlist_verdict,$(3),scan capture of $(1) against the synthesized netlist,$(1))
+endef
+
 define netlist_check_reset
 $(call netlist_files,$(1),$(2)); status=0; \
 $(call simulate_netlist,$(2)/files.f,netlist_tb,$(2),$(3),+test=reset $(4),$(5)) || status=1; \
@@ -57,6 +87,9 @@ endef
 
 check-scan-shift: $(NETLIST_MODELS)
 	@$(call netlist_check_scan_shift,$(FINAL)/$(TOP).v,$(NETLIST_SIMS)/scan_shift,$(FINAL)/scan_shift_sim.log)
+
+check-capture: $(NETLIST_MODELS)
+	@$(call netlist_check_capture,$(FINAL)/$(TOP).v,$(NETLIST_SIMS)/capture,$(FINAL)/capture_sim.log)
 
 check-reset-x: $(NETLIST_MODELS)
 	@$(call netlist_check_reset,$(FINAL)/$(TOP).v,$(NETLIST_SIMS)/reset,$(FINAL)/reset_sim.log)
@@ -78,7 +111,7 @@ $(NETLIST_SIMS)/cases/%.result: CASE_EXPECT = $(call case_field,expect,$<)
 $(NETLIST_SIMS)/cases/%.result: CASE_NETLIST = $(if $(CASE_EDIT),$(CASE_FOLDER)/$(TOP).v,$(FINAL)/$(TOP).v)
 
 $(NETLIST_SIMS)/cases/%.result: tests/cases/netlist/%.case $(NETLIST_MODELS) FORCE
-	$(if $(filter scan_shift reset bist,$(CASE_CHECK)),,$(error case $<: no known check))
+	$(if $(filter scan_shift capture reset bist,$(CASE_CHECK)),,$(error case $<: no known check))
 	@rm -f $@ && mkdir -p $(CASE_FOLDER)
 	@$(if $(CASE_EDIT),$(PYTHON_EXE) -B tests/netlist/netlist_edit.py --netlist $(FINAL)/$(TOP).v \
 	    --output $(CASE_NETLIST) $(CASE_EDIT) > $(CASE_FOLDER)/edit.log 2>&1 \
