@@ -98,8 +98,9 @@ check-bist-netlist: $(NETLIST_MODELS)
 	@$(call netlist_check_bist,$(FINAL)/$(TOP).v,$(NETLIST_SIMS)/bist,$(FINAL)/bist_sim.log)
 
 # Each case breaks one input of a check in one way: a netlist copy with a
-# scan fault (edit), a reset left out (plusargs) or a stuck memory cell
-# (macros). The check must fail with the line that the case expects.
+# scan or clock gate fault (edit), a reset left out (plusargs) or a stuck
+# memory cell (macros). The check must fail with the line that the case
+# expects.
 case_field = $(shell sed -n 's/^# $(1): //p' $(2))
 
 NETLIST_CASE_RESULTS := $(patsubst tests/cases/netlist/%.case,$(NETLIST_SIMS)/cases/%.result,$(NETLIST_CASES))
