@@ -419,13 +419,17 @@ that ``make model`` runs. Testbench runs are named by their ``test`` plusarg.
      - Shift is no problem: every gate's test enable is ``scan_en``, so all
        gates are open. In capture a gated flip-flop loads only when its
        functional enable, computed from the scanned-in state, is high, which
-       is the usual behaviour that pattern generation models. Nothing in the
-       project runs capture, so it is listed as not checked. The committed
-       list of scan output crossings still names registers from before
-       gating, until ``make scan-crossings`` regenerates it.
-     - Own check: scan shift through all sixteen chains of the final
-       netlist, with gate models made from the Liberty state table. Capture:
-       not covered.
+       is the usual behaviour that pattern generation models. Capture was
+       first listed as not checked. It is now simulated on the final netlist
+       against the synthesized netlist, with loads that open and close every
+       gate. The committed list of scan output crossings still names
+       registers from before gating, until ``make scan-crossings``
+       regenerates it.
+     - Own checks: scan shift through all sixteen chains of the final
+       netlist, with gate models made from the Liberty state table, and
+       ``make check-capture`` (specification, section *Capture
+       simulation*), which rejects a cut functional enable and a cut test
+       enable.
    * - G16
      - The unit benches of BIST and the test port list neither
        ``sae_clock_gate`` nor a gate model, so at commit 95a2c65 both fail

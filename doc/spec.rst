@@ -1623,6 +1623,54 @@ so the chip test controller can start BIST and read its result in functional
 mode as well. Its frame and status word are in the interface document,
 section *Test port*.
 
+Capture simulation
+~~~~~~~~~~~~~~~~~~
+
+Shift alone says nothing about the gated groups, because the test enable
+opens every gate while ``scan_en`` is high. ``make check-capture`` therefore
+simulates capture on the final netlist in the four-state simulator. With
+``test_mode`` high and core_clk and cfg_clk held low, it loads every chain
+through ``scan_in``, drops ``scan_en`` with scan_clk low for a whole period,
+gives one scan_clk pulse, raises ``scan_en`` and unloads the chains while the
+next pattern loads.
+
+The synthesized netlist is the reference. It has no scan flip-flops, since
+they are swapped in after the floorplan, so it is loaded by name: each of its
+flip-flops is given the value that the chains put into the flip-flop of the
+same name. It sees the same port values and the same capture edge, on a
+clock of its own that is held low during shift. The load leaves unknown
+words in the final netlist's macros, because it clocks them with whatever the
+chains hold, so before each capture the macros of both netlists are given the
+same random rows and read data. Every unloaded bit, corrected for the
+inverters between its flip-flop and the scan output, must equal the
+reference's flip-flop. An unknown bit in the final netlist fails, and an
+unknown bit in the reference is counted and not compared.
+
+The patterns are three random loads (flip-flops and data inputs at 1 with
+rates of 50%, 90% and 10%), then built loads and a reset load. A built load
+sets the flip-flops and inputs in the enable cones of the gates that no
+earlier load opened (or closed), with values found by a backtrace through the
+reference's cells and kept only where random values elsewhere do not change
+the outcome. The reset load holds the three reset ports low at the capture
+edge, which opens every gate whose enable has a reset term, since test mode
+bypasses the reset synchronizers. Each gate's enable is read at its pin just
+before the capture edge in both netlists. The two must agree, and every gate
+must be open in one load and closed in another, or the check fails.
+
+The spare cells (``spare_*``) are placed after synthesis and stay off the
+chains. The check requires that every one of their inputs is tied low through
+a spare tie cell and that no other cell reads their outputs, and it leaves
+their flip-flops and clock gates out of the comparison with a count in its
+log. Two copies of the final netlist must be rejected: one with the functional
+enable of the ingress beat gate tied low, and one with the test enable of
+bank 2's word gate tied low (``tests/cases/netlist``).
+
+The simulation is zero-delay, so it checks the logic of capture, not its
+timing, which sign-off's capture mode covers. There is one capture edge per
+load, so a path through two gated stages is exercised only one stage at a
+time. Macro contents come from the testbench rather than from the functional
+logic.
+
 Verification and sign-off
 -------------------------
 
@@ -1726,6 +1774,9 @@ and LVS. Short project scripts cover the targets that it does not measure.
        chains)
      - CI
    * - Scan shift simulation through every chain of the final netlist
+     - ``make signoff``
+   * - Scan capture simulation of the final netlist against the synthesized
+       netlist, with every clock gate opened and closed
      - ``make signoff``
    * - Short four-state simulation in which no control output is unknown
        after reset

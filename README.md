@@ -163,7 +163,7 @@ the sign-off command `signoff`, which is the project's sign-off. Only its
 | `make bench-four-state` | every run of sign-off's bench list in the four-state simulator |
 | `make bench-tport-reset` | test=tport_reset in the four-state simulator, which must fail exactly in the cases that `tests/cases/tport_reset_misses.txt` lists |
 | `make gate-mutants` | stuck-at, inverted and reset-dropped mutants of every clock gate enable, each through the bench and an idle run; fails on a survivor that `tests/gate_survivors.csv` does not list with its reason (5 minutes with `make TOOL_THREADS=8 gate-mutants` on commit 25f1f5a) |
-| `make own-checks` | the project's own checks of the final layout and the bad inputs that each must reject |
+| `make own-checks` | the project's own checks of the final layout and the bad inputs that each must reject: scan shift through every chain, scan capture against the synthesized netlist with every clock gate opened and closed (`make check-capture`), control outputs known after reset and BIST in simulations of the final netlist, and the SLVT share, utilization and clock slew of the final layout |
 | `make ir-report` | the hand-off report of static drop at 1.25 times the workload's power (`build/flow/final/ir_1.25x.rpt`) |
 | `make read-views` | the hand-off views read back with a one-instance test top, as a record (`runs/handoff-views.rst`) |
 | `make hold-classes`, `make hold-margin` | hold cells by class of path, and the change in hold slack from placement estimates to extracted wires |
@@ -238,8 +238,16 @@ What was checked and what was not, and the weaknesses that are known:
 - `scan_en` is held by case analysis in every mode, so its change between
   shift and capture is not timed. The specification requires the test
   program to change it only with scan_clk held low.
-- Capture with gated register groups is not simulated by any check. Scan
-  shift is checked through all sixteen chains of the final netlist.
+- Capture with gated register groups, open in release 1.0, is closed by
+  `make check-capture`. On the final netlist of commit 1c049b2 every one of
+  the 20,772 chain flip-flops captured as in the synthesized netlist in each
+  of 21 loads, and each of the 173 clock gates was open in one load and
+  closed in another (`runs/capture.rst`). The 178 spare flip-flops and 45
+  spare clock gates are left out. What remains: the simulation is zero-delay
+  with one capture edge per load, 45 gates were opened by one load only, the
+  macros' contents are set by the testbench, and the reference is the
+  synthesized netlist, not the RTL. Scan shift is checked through all
+  sixteen chains of the final netlist.
 - A test port reset inside a frame fails 4 of the 17 cases of
   test=tport_reset (`make bench-tport-reset` on commit 6a6b070, four-state
   simulator; sign-off's simulator fails the same four). When the test
