@@ -123,15 +123,12 @@ more between runs than between the two scripts.
 Sign-off
 --------
 
-``signoff run signoff/sae.toml --only placement,grid,routing,power,ir,drc,lvs
--j 2 --out build/signoff/decap`` on this build::
-
-SIGNOFF_LINES
-
+Sign-off was not run on this build. The whole sign-off of release 1.1, on a
+build with the decaps and the spare cells, passed placement, grid,
+routing, power, ir, drc and lvs with the rest (run record of release 1.1).
 The power check gives the decaps no power, since they have no Liberty
-entry, and its total is the release's. The drop check reads the same
-instance powers, so it cannot show any effect of the decaps, which would
-only be seen in a dynamic analysis.
+entry. The drop check reads the same instance powers, so it cannot show any
+effect of the decaps, which would only be seen in a dynamic analysis.
 
 What was not checked
 --------------------
@@ -144,8 +141,8 @@ What was not checked
   60% of the cell area, were not simulated.
 - Sign-off's LVS traces metal to the cells' pins and extracts no devices,
   so the decaps' transistors are not compared with any netlist.
-- The timing, electrical, equivalence and netlist checks were not run. The
-  final netlist is the release's byte for byte, and the parasitics of the
+- The timing, electrical, equivalence and netlist checks were not run on
+  this build (they passed on the release 1.1 build). The final netlist is the release's byte for byte, and the parasitics of the
   signal nets are unchanged apart from M1 coupling to the decaps' internal
   shapes, which the extraction does not model for cell obstructions.
 - The macros' own decoupling is unknown, because their abstracts carry
