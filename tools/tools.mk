@@ -11,8 +11,14 @@ env DESIGN_TOP=$(TOP) SYNTH_OUT=$(1) SYNTH_RTL="$(RTL)" SYNTH_SDC=$(FLOW_SDC) \
 endef
 
 # layout: $(call layout,SCRIPT,LOG)
+# The ECO stage's hold repair pads only the ends that miss its margin. The
+# layout tool pads ends that meet it as well unless told otherwise, which
+# took 1,584 delay cells for four failing ends on the first build with spare
+# cells.
+ECO_HOLD_OPTIONS := -hold_missed_only
+
 define layout
-laypnr -threads $(TOOL_THREADS) -no_splash -exit $(1) > $(2) 2>&1
+env ECO_HOLD_OPTIONS="$(ECO_HOLD_OPTIONS)" laypnr -threads $(TOOL_THREADS) -no_splash -exit $(1) > $(2) 2>&1
 endef
 
 # A constraint that names nothing shows as one of these warnings when the
