@@ -40,11 +40,11 @@ if {[sta::worst_slack -max] < $setup_margin} {
 }
 # The tree stage left hold only the margin that covers most endpoints'
 # change to extracted wires, and the rest is repaired here. Only the ends
-# that miss the margin are padded, since by default the repair also pads
-# ends that meet it, and took 1,584 delay cells for four such ends.
+# that miss the margin may be padded, so that the routed design changes
+# little, and ECO_HOLD_OPTIONS carries what the tool needs for that.
 if {[sta::worst_slack -min] < $eco_hold_margin} {
     unset_dont_use $hold_cells
-    repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
+    repair_timing -hold -hold_margin $eco_hold_margin {*}[setting ECO_HOLD_OPTIONS ""]
     set_dont_use $hold_cells
 }
 detailed_placement
