@@ -8,11 +8,9 @@ its ports and registers is given in *Sparse accumulate engine: interface*
 (the interface document). These notes give what the chip must provide around
 the block and what it may rely on.
 
-The insertion delays and the drop figures below come from the release build
-(a clean checkout of commit b11532d, ``make signoff``, then ``make
-read-views``). Other figures come from the build of commit 96403fb, before
-the core domain was clock gated (``make TOOL_THREADS=4 final``, then ``make
--j 2 TOOL_THREADS=2 handoff read-views``), unless a run record is named. The
+The figures below come from the build of release 1.1 (a clean checkout of
+commit f071033, ``make signoff``, then ``make read-views``), unless a run
+record is named. The
 SRAM macros are the kit's abstract-only memories, whose timing views are
 typical only and whose power is a placeholder, so every timing figure that
 passes through a macro and every power and drop figure is an estimate.
@@ -77,18 +75,19 @@ that the chip may add at the pins:
      - ``core_clk`` to ``cfg_clk``
      - ``cfg_clk`` to ``core_clk``
    * - SS
-     - 76.8 ps
-     - 71.9 ps
+     - 43.8 ps
+     - 104.9 ps
    * - TT
-     - 55.1 ps
-     - 36.9 ps
+     - 23.4 ps
+     - 70.4 ps
    * - FF
-     - 41.1 ps
-     - 19.1 ps
+     - 13.0 ps
+     - 49.7 ps
 
-At FF, ``cfg_clk`` may thus arrive at most 41 ps after ``core_clk``, and
-``core_clk`` at most 19 ps after ``cfg_clk``. The setup margins of these paths
-are over 460 ps at SS.
+At FF, ``cfg_clk`` may thus arrive at most 13 ps after ``core_clk``, and
+``core_clk`` at most 49 ps after ``cfg_clk``. The setup margins of these paths
+are over 320 ps at SS. The tightest of them ends at the register block's read data
+(``u_csr.read_data[14]``), launched from a ``core_clk`` register.
 
 The chip balances its own tree to the block's registers, so each clock must
 reach the block's pin earlier than the chip's flip-flops by the block's
@@ -104,23 +103,23 @@ propagated clocks. At a 20 ps input transition and a rising edge they are:
      - TT
      - FF
    * - ``core_clk``
-     - 344 to 413
-     - 259 to 308
-     - 210 to 248
+     - 393 to 458
+     - 290 to 339
+     - 231 to 271
    * - ``cfg_clk``
-     - 356 to 388
-     - 263 to 286
-     - 209 to 227
+     - 428 to 450
+     - 316 to 332
+     - 250 to 263
    * - ``scan_clk`` (test port)
-     - 376 to 390
-     - 279 to 290
-     - 222 to 232
+     - 421 to 443
+     - 309 to 324
+     - 244 to 254
 
 The spread includes the block's 5% OCV derate. In the test modes scan_clk
 passes through the clock multiplexers to every flip-flop, and its latency at
-the registers was 287 to 401 ps at SS and 169 to 240 ps at FF on the build
-of 96403fb (final netlist, shift mode, with the input driven by a BUFx4),
-before the core domain had its clock gates.
+the registers and macros is 384 to 499 ps at SS and 222 to 294 ps at FF
+(final netlist, shift mode, with the input driven by a BUFx4). The latest
+pins are the data macros' read clocks.
 
 Resets
 ------
@@ -295,12 +294,12 @@ carry it as a combinational arc.
 The Liberty views hold the block's port timing in functional mode at SS, TT
 and FF, with the chip's drivers left out. Read with a test top whose
 flip-flops are balanced to the block's registers, they give setup slacks of
-634 ps at ``rx_tvalid`` and 725 ps at ``mem_fill_valid``, and 868 ps at the
+692 ps at ``rx_tvalid`` and 825 ps at ``mem_fill_valid``, and 832 ps at the
 chip's flip-flop behind ``mem_upd_valid``, at SS with no uncertainty. With the
 chip's flip-flops unbalanced, on the same clock edge as the block's pins,
-every input into the block misses hold, by up to 194 ps at SS and 124 ps at
-FF, so the balance above is needed (see the run record of the hand-off
-views).
+every input into the block misses hold, by up to 312 ps at SS and 195 ps at
+FF (at ``csr_awvalid``), so the balance above is needed (see the run record
+of the hand-off views).
 
 Test
 ----
@@ -336,7 +335,7 @@ must run while it does.
 Spare cells
 -----------
 
-The block holds spare cells for a later fix in the metal layers alone: 77
+The block holds spare cells for a later fix in the metal layers alone: 89
 clusters spread over the logic, each with small NAND, NOR, AND, OR, AOI21,
 OAI21, AO22 and XOR gates, inverters, buffers, two scan flip-flops and two
 tie cells, and every other one with a clock gate (specification, section

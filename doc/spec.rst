@@ -1298,8 +1298,8 @@ set capmod to 0, which is the model's default.
 DECAPx10 gives 12.5 fF/um2 and DECAPx1 6.9 fF/um2, so the stage places the
 largest cell that fits. We use the LVT flavour. SLVT gives 1% more
 capacitance for 35% more leakage, and the flops and the clock tree are LVT
-as well. The leakage is small either way. The 61,749 LVT decaps of the
-build below leak 1.1 nA at typical, under 1 nW.
+as well. The leakage is small either way. The 62,062 LVT decaps of
+release 1.1 leak 1.1 nA at typical, under 1 nW.
 
 The logic that does not switch adds its own capacitance. The same deck
 gives 8.1 fF/um2 for an idle INVx2 and 5.4 fF/um2 for an idle NAND2x1 at
@@ -1371,7 +1371,7 @@ Placing them before routing would take the sites that hold repair and the
 ECO stage place their cells in. Like fillers and taps, decaps have no logic
 and stay out of the netlist.
 
-.. list-table:: Decaps placed on the release database (see the run record of the decap fill)
+.. list-table:: Decaps of release 1.1 (``make decap-regions`` on the release build)
    :header-rows: 1
 
    * - Region
@@ -1380,25 +1380,25 @@ and stay out of the netlist.
      - Typical (pF)
      - Slow (pF)
    * - Sort network
-     - 2,644
-     - 547
-     - 6.5
-     - 5.3
+     - 2,773
+     - 571
+     - 6.7
+     - 5.6
    * - Banks
-     - 10,171
-     - 1,632
-     - 18.4
-     - 15.1
+     - 10,644
+     - 1,651
+     - 18.5
+     - 15.2
    * - Rest
-     - 48,934
-     - 9,920
-     - 117.0
-     - 96.3
+     - 48,645
+     - 9,727
+     - 114.4
+     - 94.2
    * - Total
-     - 61,749
-     - 12,099
-     - 141.9
-     - 116.7
+     - 62,062
+     - 11,949
+     - 139.6
+     - 115.0
 
 With the logic's own 50 to 80 pF, the block holds about 190 to 220 pF at
 typical against the 392 pF that the bound asks for, about half. Taken whole
