@@ -235,3 +235,48 @@ the placed standard-cell and macro area.
      - 0
      - 0
      - 12,591 (sign-off cell area, macros out)
+   * - `Decap fill <decap.rst>`_, finishing stage only
+     - 5d01606
+     - GDS, router's check; sign-off not run
+     - n/a (netlist of release 1.0)
+     - n/a
+     - n/a
+     - 0
+     - 0 (router's check)
+     - 12,591 (decaps out)
+   * - `Release 1.1 <release-1.1.rst>`_, first build with spares and decaps
+     - 1c049b2
+     - GDS; ECO stage padded 1,584 hold cells; an ``--only`` sign-off run stopped after seven checks passed
+     - +32.1 (layout tool, before ECO)
+     - 0
+     - +0.2 (layout tool, before ECO)
+     - 0
+     - n/a
+     - 12,818 (logic, hold and spare)
+   * - `Release 1.0 <release-1.0.rst>`_ rebuilt, ``signoff run --only slack,power``
+     - b11532d
+     - GDS, slack and power
+     - +57.3 (sign-off, SS)
+     - 0
+     - +3.2 (sign-off, FF)
+     - 0
+     - n/a
+     - 12,591
+   * - `Release 1.1 <release-1.1.rst>`_, ``signoff run --record``
+     - 75a5e3e
+     - GDS, whole sign-off (SIGNOFF PASS)
+     - +45.4 (sign-off, SS)
+     - 0
+     - +2.2 (sign-off, FF)
+     - 0
+     - 0
+     - 12,727 (sign-off cell area, macros out)
+   * - `Release 1.1 <release-1.1.rst>`_, clean checkout, ``make signoff SIGNOFF_RECORD=--release``
+     - f071033
+     - GDS, whole sign-off with the release bars and the record compared (SIGNOFF PASS), IR report, own checks but one report case (fixed in 22dfc19)
+     - +45.4 (sign-off, SS)
+     - 0
+     - +2.2 (sign-off, FF)
+     - 0
+     - 0
+     - 12,727 (sign-off cell area, macros out)

@@ -11,38 +11,58 @@ descriptor cache.
 
 ![Routed layout](doc/images/layout.png)
 
-The picture is the routed block of release 1.0 (commit b11532d, `make
+The picture is the routed block of release 1.1 (commit f071033, `make
 final-image`, drawn by `flow/image.tcl`): the L with the descriptor cache's
 notch to the northeast, ingress pins on the west edge, the memory port's pins
 along the south edge, and the bank macros above them. `doc/images/grid.png`
-shows its supply grid and `doc/images/units.png` its placed cells coloured by
-unit, from the same build.
+shows its supply grid, and `doc/images/units.png` its placed cells coloured
+by unit, from the same build. In that picture the 89 spare clusters are the
+small yellow marks (the viewer's selection colour) spread over the block,
+apart from the yellow strip of the ingress and window along the west edge.
 
-**Status: signed off, release 1.0.** `make signoff` on a clean checkout of
-commit b11532d ended with `SIGNOFF PASS sae` (28 checks passed; frozen,
-antenna, rebuilt, levels, faults and record not applicable) and every own
-check passed (`runs/release-1.0.rst`). A second run on the same build with the
-release bars (`signoff run signoff/sae.toml --release`), which compares the
-figures with that run's record, also ended with `SIGNOFF PASS sae`.
-`signoff/pending` is empty. The core domain is clock gated since this release,
-an RTL change after the freeze whose reason is the requirement of full scan
-with clock gating (`runs/clock-gating.rst`); the outline stays as frozen.
+**Status: signed off, release 1.1 (commit 22dfc19).** `make signoff
+SIGNOFF_RECORD=--release` on a clean checkout of commit f071033, with an
+empty build folder, rebuilt the block to GDS, ran the whole sign-off command
+with the release bars, comparing its figures with `runs/signoff.csv`, and
+ended with `SIGNOFF PASS sae` (29 checks passed). Every own check passed, the
+new ones included, but one bad input of the report checks: the case that
+swaps cells to SLVT stopped on the spare cells' dont_touch mark instead of
+showing the fault. Commit 22dfc19 changes only that case, and `make
+test-report-cases` from it on the same build rejected all 11 cases as they
+must be (`runs/release-1.1.rst`).
+The record in `runs/signoff.csv` was written by `signoff run
+signoff/sae.toml -j 4 --record` on a build of the same design whose final
+layout is the same file, and that run also ended with `SIGNOFF PASS sae`.
+`signoff/pending` is empty.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 hands the block over to chip integration. Its design files are
-those of commit b11532d, and the commits after it add only the run's record,
-its pictures and documents. The figures of the targets table come from `make
-signoff` on a clean checkout of b11532d, which ended with `SIGNOFF PASS sae`,
-and `signoff run signoff/sae.toml --release` on the same build, with the
-record that the first run wrote, ended with `SIGNOFF PASS sae` as well (run
-record `runs/release-1.0.rst`).
+Release 1.1 is release 1.0 with spare cells and decap cells in the base
+layers and with the test items that 1.0 left open worked off. The RTL, the
+constraints, the outline, the pins, the macros, the clock settings and the
+power grid are those of release 1.0.
 
-The release holds the RTL and its testbench, the reference model and the
-Murphi models, the constraints of the four modes, the synthesis, floorplan,
-scan, grid, placement, clock tree, routing and ECO scripts, the sign-off
-configuration, the documents and the run records. The hand-off views are
-built from a clean checkout and are not committed:
+- Spare cells for a metal-only change: 89 clusters of small gates,
+  inverters, buffers, two scan flip-flops and two tie cells each, and a
+  clock gate in every other one, 1,647 cells and 198.7 um2 (1.6% of the
+  logic and hold cell area). They stand where the logic is, and every placed
+  logic cell lies within 16.1 um of a cluster against the 20 um that an ECO
+  can afford at SS (specification, section *Spare cells*). Their inputs are
+  tied low, they are off the scan chains, and no stage sizes, buffers or
+  removes them. The netlist holds them, the LEF abstract is written from the
+  layout that holds them, and the scan DEF leaves them out.
+- Decaps: the finishing stage fills the free sites with the kit's LVT decap
+  cells ahead of the fillers, 62,062 cells, 11,949 um2 and 139.6 pF at TT
+  (specification, section *Decoupling capacitance*).
+- The ECO stage now pads only the hold ends that miss its margin. With the
+  spares in place, its default padding had added 1,584 delay cells for four
+  ends.
+- Test: a bench run that catches the sort network's comparator bit, proofs
+  of the lane tail and map reset survivors, the bench race behind test=bist
+  fixed, test=tport_reset with its listed misses, and a capture simulation
+  of the final netlist (`make check-capture`).
+
+The hand-off views are built from a clean checkout and are not committed:
 
 ```
 make TOOL_THREADS=4 handoff
@@ -52,23 +72,25 @@ make TOOL_THREADS=4 ir-report check-bist-netlist read-views
 
 `make handoff` writes the GDS, the LEF abstract, the Liberty views at SS, TT
 and FF, the netlist with its scan DEF and chain order, the SPEF of each
-corner and the SDC of each mode into `build/flow/final`. The IR report at
-1.25 times power needs the instance powers of sign-off's power check, which
-the second line gives (10 minutes) and `make signoff` gives with the whole
-run. `make check-bist-netlist` runs BIST on the final netlist, and `make
-read-views` reads the views back with a test top. What the chip must
-provide and may rely on is in `doc/integration.rst`, and how the views were
-read back is in `runs/handoff-views.rst`.
+corner and the SDC of each mode into `build/flow/final`. The layout is the
+same at any thread count only if that count is kept, and the release build
+ran with the default of 8. The IR report at 1.25 times power needs the
+instance powers of sign-off's power check, which the second line gives and
+`make signoff` gives with the whole run. `make check-bist-netlist` runs
+BIST on the final netlist, and `make read-views` reads the views back with a
+test top. What the chip must provide and may rely on, the spare cells
+included, is in `doc/integration.rst`, and how the views were read back is
+in `runs/handoff-views.rst`.
 
 The hand-off figure for static drop is the IR report at 1.25 times the
-workload's power (`make ir-report`): 1.93% on VDD and 2.14% on VSS on
-the release build, against the limit of 3%. Sign-off checks the drop at the
+workload's power (`make ir-report`): 1.93% on VDD and 2.14% on VSS on the
+release build, against the limit of 3%. Sign-off checks the drop at the
 workload's power against 2.4%, and its figures scaled by 1.25 read lower,
-1.52% and 1.93%. Both are given the same instance powers and feed
-points. Sign-off's analysis runs in OpenROAD with the kit's resistances, and
-the flow's report runs in the layout tool, whose solver read 25% higher on
-VDD and 10% higher on VSS on the same grid, and higher still with sign-off's
-M8 and M9 resistances (`runs/handoff-views.rst`). The chip should budget
+1.52% and 1.93%. Both are given the same instance powers and feed points.
+Sign-off's analysis runs in OpenROAD with the kit's resistances, and the
+flow's report runs in the layout tool, whose solver read 25% higher on VDD
+and 10% higher on VSS on the same grid, and higher still with sign-off's M8
+and M9 resistances (`runs/handoff-views.rst`). The chip should budget
 against the hand-off figure.
 
 Closed at release: every target in the table below, with sign-off's verdict
@@ -89,36 +111,50 @@ placeholder power tables (a fixed energy per clock edge and 128.9 uW of
 leakage for a data macro). Sign-off's power report gives each data macro
 4.4 mW and each tag macro 2.3 mW from them in the workload, and adds the
 specification's 1.5 mW and 0.4 mW on top, so the macros count 58.3 mW of
-the workload's 65.9 mW.
+the workload's 65.6 mW. The decaps have no Liberty entry, so the power and
+drop checks give them nothing.
+
+## Release history
+
+| Release | Commit | What it is | Record |
+|---|---|---|---|
+| 1.1 | 22dfc19 (signed off on f071033) | release 1.0 with spare cells, decaps, the ECO stage's hold padding limited to failing ends, and the open test items of 1.0 worked off | `runs/release-1.1.rst` |
+| 1.0 | b11532d | first hand-off: the clock-gated block, signed off with `make signoff` and a second run with the release bars | `runs/release-1.0.rst` |
+
+Release 1.0 stays buildable from its commit: `git checkout b11532d` and
+`make signoff` rebuild it. A rebuild of b11532d on this machine gave the
+release's cell counts and its sign-off setup, hold and power figures exactly
+(`runs/release-1.1.rst`).
 
 ## Targets
 
-Figures come from `make signoff` on a clean checkout of commit b11532d (run
-record `runs/release-1.0.rst`), which rebuilt the block to GDS and ran the
-whole sign-off command and the project's own checks. Figures marked with an
-asterisk rest on the SRAMs' typical-only, powerless abstracts and are
-estimates.
+Figures come from `make signoff SIGNOFF_RECORD=--release` on a clean
+checkout of commit f071033 (run record `runs/release-1.1.rst`), which
+rebuilt the block to GDS and ran the whole sign-off command with the release
+bars and the project's own checks. Figures marked with an asterisk rest on
+the SRAMs' typical-only, powerless abstracts and are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at 800 MHz, SS, 5% OCV, every mode | slack >= 0 | +57.3 ps in func and bist; +4.59 ns in shift and capture | sign-off slack |
-| Hold at FF, TT and SS, every mode | slack >= 0 | +3.2 ps (FF) | sign-off slack |
-| Updates per cycle, sustained workload | >= 2.5 | 2.788 | sign-off bench |
+| Setup at 800 MHz, SS, 5% OCV, every mode | slack >= 0 | +45.4 ps in func and bist; +3.46 ns in shift and capture | sign-off slack |
+| Hold at FF, TT and SS, every mode | slack >= 0 | +2.2 ps (FF, func, shift and capture); +6.0 ps in bist | sign-off slack |
+| Updates per cycle, sustained workload | >= 2.5 | 2.714 | sign-off bench |
 | Beats per cycle, one packet (header and 16 data beats) into an idle block | 1.0 | 1.000 | sign-off bench |
-| Static IR drop at the workload's power (65.9 mW) | <= 2.4% a rail | 1.22% VDD, 1.55% VSS * | sign-off ir |
+| Static IR drop at the workload's power (65.6 mW) | <= 2.4% a rail | 1.22% VDD, 1.54% VSS * | sign-off ir |
 | Static IR drop at 1.25 x the workload's power | <= 3% a rail | 1.93% VDD, 2.14% VSS * (hand-off report; sign-off's figures x 1.25 read 1.52% and 1.93%) | own report |
-| SLVT share of logic cells | <= 35% | 1.0% (712 of 70,004) | own check |
+| SLVT share of logic cells | <= 35% | 1.9% (1,380 of 70,978) | own check |
 | Outline | fixed at the RTL freeze, 234 x 175.5 um (41,060 to 41,070 um2) | 41,067 um2 | sign-off goals; placed-design check |
-| Utilization at the start of placement | 53% +/- 3 at the freeze; since then the frozen outline, and at most 56% | 52.6% of the L at the freeze (5fd6760); 45.9% of the L, 46.9% of its core with clock gates | own check |
-| Scan chains | 16, lengths within one | 16 chains of 1,298 or 1,299 flip-flops, shifted on the final netlist | own check |
-| Clock slew at every tree pin, every corner and mode | <= 60 ps (the constraints' clock-path limit) | 56.5 ps at SS | own check |
-| Clock skew at the port registers, every corner | core_clk 62.5 ps | 14.4 ps at SS | sign-off clocks |
+| Utilization at the start of placement | 53% +/- 3 at the freeze; since then the frozen outline, and at most 56% | 52.6% of the L at the freeze (5fd6760); 45.9% of the L and 46.9% of its core with clock gates, 46.5% and 47.5% with the spares added | own check |
+| Spare cells | a cluster within the ECO reach (20 um) of every placed logic cell; 1 to 3% of cell area | 89 clusters, 1,647 cells, farthest logic cell 16.1 um; 1.6% of the logic and hold cell area | placed-design check |
+| Scan chains | 16, lengths within one | 16 chains of 1,298 or 1,299 flip-flops, shifted on the final netlist; capture simulated with every clock gate opened and closed | own checks |
+| Clock slew at every tree pin, every corner and mode | <= 60 ps (the constraints' clock-path limit) | 54.9 ps at SS | own check |
+| Clock skew at the port registers, every corner | core_clk 62.5 ps | 10.0 ps at SS | sign-off clocks |
 | BIST on every macro, final netlist | pass | pass, from the test port and from CTRL * | own check, sign-off gatesim |
 | Control outputs after reset, four-state netlist simulation | none unknown | none unknown | own check |
 | Router violations, antenna violations | 0 | 0, 0 | sign-off routing; the router's antenna check |
 | DRC, LVS | clean | 0 violations on the deck's sampled windows; 0 opens and 0 shorts | sign-off drc, lvs |
-| Testbench coverage, lines and branches | >= 90% | 96.6%, 96.0% | sign-off coverage |
-| Mutants caught, all / control | >= 85% / 70% | 96.7% (29 of 30) / 80% (16 of 20) | sign-off mutants; own proofs and arguments |
+| Testbench coverage, lines and branches | >= 90% | 96.6%, 95.8% | sign-off coverage |
+| Mutants caught, all / control | >= 85% / 70% | 100% (30 of 30) / 80% (16 of 20) | sign-off mutants; own proofs |
 
 ## Outline
 
@@ -134,10 +170,10 @@ outline.
 | Box | 234 x 175.5 um |
 | Notch (descriptor cache) | x > 117 um and y > 87.75 um |
 | Area of the L | 30,800 um2 (30,139 um2 inside the 1.08 um core margin) |
-| Utilization at the start of placement | 52.6% of the L at the freeze (5fd6760); 45.9% of the L and 46.9% of its core with clock gates (b11532d) |
+| Utilization at the start of placement | 52.6% of the L at the freeze (5fd6760); 45.9% of the L and 46.9% of its core with clock gates (b11532d and f071033), 46.5% and 47.5% with the spare cells added |
 | Sort window | 4 pairs |
-| Cells | 82,319 after synthesis at the freeze, 59,549 with clock gates; 70,000 logic cells in the final layout, 4,921 of them hold cells |
-| Flip-flops | 20,772 on the scan chains, with 2 lockup latches; 19,324 (93.0%) behind one of 173 clock gates |
+| Cells | 82,319 after synthesis at the freeze, 59,549 with clock gates; 70,978 cells in the final layout of release 1.1: 64,956 logic, 4,375 hold and 1,647 spare cells, with 62,062 decaps, 47,251 fillers and 4,222 taps besides |
+| Flip-flops | 20,772 on the scan chains, with 2 lockup latches; 19,324 (93.0%) behind one of 173 clock gates; 178 spare flip-flops off the chains |
 | Macros | 8 x fakeregfile_128x64, 4 x fakeram_32x46 |
 | Signal layers | M1 to M7; M8 and M9 carry power only |
 
@@ -153,7 +189,7 @@ the sign-off command `signoff`, which is the project's sign-off. Only its
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI test: sign-off's lock, design, bench, coverage and mutant checks, the unit benches, the top-level bench from a random start state and in the four-state simulator, the test port reset misses, the clock gate mutants, the mutant proofs, the flow through global placement with its checks and the equivalence proof, the placed-design check and its bad inputs, and sign-off's early checks on the placed design |
+| `make test` | the CI test: sign-off's lock, design, bench, coverage and mutant checks, the unit benches, the top-level bench from a random start state and in the four-state simulator, the test port reset misses, the clock gate mutants, the mutant proofs, the flow through global placement with its checks and the equivalence proof, the placed-design check and its bad inputs, and sign-off's early checks on the placed design, in five lines side by side with their logs and wall times in `build/ci` (21 minutes on a clean clone, `runs/release-1.1.rst`) |
 | `make place` | synthesis, floorplan, scan flip-flops, taps, power grid, placement and scan stitching |
 | `make handoff` | clock trees, routing, ECO, fillers, and the hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF and SDC |
 | `make signoff` | everything above from a clean checkout, the whole sign-off run, the IR report at 1.25 times power and the own checks |
@@ -168,6 +204,8 @@ the sign-off command `signoff`, which is the project's sign-off. Only its
 | `make read-views` | the hand-off views read back with a one-instance test top, as a record (`runs/handoff-views.rst`) |
 | `make hold-classes`, `make hold-margin` | hold cells by class of path, and the change in hold slack from placement estimates to extracted wires |
 | `make unit-image`, `make unit-area`, `make unit-cells` | the placed block coloured by unit, each unit's area in its planned region, and cells by unit after synthesis |
+| `make cell-classes` | the final layout's cells by class: logic, hold, spare, tap, decap, filler and macro |
+| `make decap-cells`, `make decap-regions` | the decap cells' capacitance and leakage from the kit's transistor netlists (ngspice), and the workload's power, free sites and decaps by region of the final layout |
 | `make model` | the two Murphi models of the memory port and the bank pipeline (not in CI) |
 | `make image`, `make final-image` | the placed and routed layout pictures |
 
@@ -198,30 +236,29 @@ What was checked and what was not, and the weaknesses that are known:
 - The hand-off drop report at 1.25 times power (`make ir-report`) reads
   above sign-off's figures scaled by 1.25 (see *Release 1.0*). Both are
   under 3%.
-- 4,921 hold cells, 7.0% of the logic cells, on the release build (`make
-  hold-classes`): 1,211 on scan hops, 1,586 on port paths, 861 at macro
-  inputs and 1,263 register to register. The port paths, mostly in the test
+- 4,375 hold cells, 6.2% of the logic cells, on the release build (`make
+  hold-classes`): 1,143 on scan hops, 1,328 on port paths, 779 at macro
+  inputs and 1,125 register to register. The port paths, mostly in the test
   modes, count from the register nearest the mean scan_clk arrival, which
   shares only its root with the core tree, and that constraint is kept.
-  The worst hold at FF is +3.2 ps, at a data macro's read address from a
-  gated grant register, with the 8 ps hold uncertainty already taken. The
+  The worst hold at FF is +2.2 ps, at a data macro's write address from a
+  bank's key register, with the 8 ps hold uncertainty already taken. The
   repair margins are 3 ps at the tree stage and 5 ps in the ECO stage, from
   the measured change to extracted wires (`runs/hold-repair.rst`,
-  `runs/release-1.0.rst`).
+  `runs/release-1.0.rst`, `runs/release-1.1.rst`).
 - Every mode's constraints limit clock-path slew to 60 ps, and the own check
   judges every tree pin at SS, TT and FF against the limit that it reads from
-  the constraints (worst 56.5 ps at SS). Sign-off's electrical check passes,
+  the constraints (worst 54.9 ps at SS). Sign-off's electrical check passes,
   but its report names a data pin as its worst slew item and does not show
   the clock-path limit, so that limit is judged by the own check alone.
-- Five mutants survived sign-off's mutants check in the release run (29 of
-  30 and 16 of 20 caught). Since then a new bench run, test=sort_order,
-  which test=burst also runs, catches the sort network's comparator bit, and
-  `signoff run signoff/sae.toml --only lock,design,bench,coverage,mutants`
-  on commit COMMIT reads 100% (30 of 30) and 85% (17 of 20). Its three
-  survivors are the lane tail enable's `count == 2'd2` stuck at 0, a bank's
-  tag chip enable and the reset term of a map descriptor gate. That run
-  proved the window's `spill` mutant itself and caught the mutant drawn in
-  its place. `make proofs` proves all four equivalent (`runs/mutants.rst`).
+- Five mutants survived sign-off's mutants check in release 1.0's run (29
+  of 30 and 16 of 20 caught). A new bench run, test=sort_order, which
+  test=burst also runs, now catches the sort network's comparator bit, and
+  the release 1.1 run reads 100% (30 of 30) and 80% (16 of 20). Its four
+  survivors are the lane tail enable's `count == 2'd2` stuck at 0, the
+  window's `spill` term, a bank's tag chip enable and the reset term of a
+  map descriptor gate. `make proofs` proves all four equivalent
+  (`runs/mutants.rst`).
   The proofs take the first reset cycle as leaving both designs in one
   common state, and rest on rules of the neighbouring units that no proof
   covers: the bank's interface rules and the arbiter's pop rule, which
@@ -239,9 +276,9 @@ What was checked and what was not, and the weaknesses that are known:
   shift and capture is not timed. The specification requires the test
   program to change it only with scan_clk held low.
 - Capture with gated register groups, open in release 1.0, is closed by
-  `make check-capture`. On the final netlist of commit 1c049b2 every one of
-  the 20,772 chain flip-flops captured as in the synthesized netlist in each
-  of 21 loads, and each of the 173 clock gates was open in one load and
+  `make check-capture`. On the final netlist of commit 1c049b2, and again in
+  the release run, every one of the 20,772 chain flip-flops captured as in
+  the synthesized netlist in each of 21 loads, and each of the 173 clock gates was open in one load and
   closed in another (`runs/capture.rst`). The 178 spare flip-flops and 45
   spare clock gates are left out. What remains: the simulation is zero-delay
   with one capture edge per load, 45 gates were opened by one load only, the
@@ -261,6 +298,14 @@ What was checked and what was not, and the weaknesses that are known:
   test=tport_reset stays out of sign-off's bench list, which also holds its
   maximum of twelve runs, and the target passes only while exactly the cases
   of `tests/cases/tport_reset_misses.txt` fail.
+- No ECO has used the spare cells yet. The placed-design check holds their
+  mix, ties and reach, and `doc/integration.rst` says how a fix finds them,
+  but the reach of 20 um rests on the specification's wire estimate at SS,
+  not on a routed fix.
+- The hold margin of the paths from `core_clk` to `cfg_clk` at FF is 13.0 ps
+  on the release build (41.1 ps on the build of 96403fb), so the chip must
+  deliver the two clocks to the block's pins in phase within that margin
+  (`doc/integration.rst`).
 - The lanes, arbiter and crossbar are not held at the inner corner, since a
   region there cost about 20 ps of setup at global route. The sort network
   is held to its region, and the half-pitch straps cover 74% of its area
@@ -292,7 +337,7 @@ What was checked and what was not, and the weaknesses that are known:
   form's partly out-of-range selects from the wrong bits. The logic is the
   same, and was shown equal module by module.
 - The finishing stage fills every free site that a decap fits with LVT
-  decap cells, 141.9 pF at TT from the kit's transistor netlists in ngspice,
+  decap cells, 139.6 pF at TT from the kit's transistor netlists in ngspice,
   since the kit's Liberty has no decap cells. With the idle logic's own 50
   to 80 pF, an estimate, that is about half of the 392 pF that a 5% droop
   asks for when a whole cycle's charge of the workload's logic and clock
