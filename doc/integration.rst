@@ -8,9 +8,10 @@ its ports and registers is given in *Sparse accumulate engine: interface*
 (the interface document). These notes give what the chip must provide around
 the block and what it may rely on.
 
-The figures below come from the build of release 1.1 (a clean checkout of
-commit f071033, ``make signoff``, then ``make read-views``), unless a run
-record is named. The
+The figures below come from the layout of release 1.1, unless a run record
+is named. They were read with ``make read-views`` on a build of commit
+75a5e3e, whose final DEF is the same file as that of the release run on a
+clean checkout of commit f071033. The
 SRAM macros are the kit's abstract-only memories, whose timing views are
 typical only and whose power is a placeholder, so every timing figure that
 passes through a macro and every power and drop figure is an estimate.
