@@ -11,7 +11,7 @@ flow/grid.tcl`` is empty).
 Two runs signed it off. ``signoff run signoff/sae.toml -j 4 --record`` on
 a build of commit 75a5e3e wrote the record (``runs/signoff.csv``) and ended
 with ``SIGNOFF PASS sae: 28 passed`` after 6,515 s. Commit
-f071033, adds that record, the capture check and documents to the same
+f071033 adds that record, the capture check and documents to the same
 design, and moves the ECO stage's hold repair option into the tool
 settings. ``make signoff SIGNOFF_RECORD=--release`` on a clean checkout of it,
 with an empty build folder, rebuilt the block to GDS, ran the whole sign-off
