@@ -463,3 +463,4 @@ clean-flow:
 
 include tests/netlist/netlist.mk
 include scripts/reports/reports.mk
+include eco/eco.mk
