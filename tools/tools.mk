@@ -17,8 +17,11 @@ endef
 # cells.
 ECO_HOLD_OPTIONS := -hold_missed_only
 
+# The metal-only change keeps its nets to its layers through a hook.
+ECO_ROUTE_HOOK := tools/eco_route.tcl
+
 define layout
-env ECO_HOLD_OPTIONS="$(ECO_HOLD_OPTIONS)" laypnr -threads $(TOOL_THREADS) -no_splash -exit $(1) > $(2) 2>&1
+env ECO_HOLD_OPTIONS="$(ECO_HOLD_OPTIONS)" ECO_ROUTE_HOOK="$(ECO_ROUTE_HOOK)" laypnr -threads $(TOOL_THREADS) -no_splash -exit $(1) > $(2) 2>&1
 endef
 
 # A constraint that names nothing shows as one of these warnings when the
