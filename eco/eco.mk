@@ -11,20 +11,21 @@ ECO_COPY_BUILD := $(ECO_BUILD_ABS)/build
 ECO_FLOW := $(ECO_BUILD)/build/flow
 ECO_FLOW_ABS := $(ECO_COPY_BUILD)/flow
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_SOURCES := Makefile design.json eco rtl tb model tests tools scripts flow constraints signoff spice
+ECO_SOURCES := Makefile design.json rtl tb model tests tools scripts flow constraints signoff spice
 ECO_MAKE = $(MAKE) --no-print-directory -C $(ECO_SRC) BUILD=$(ECO_COPY_BUILD) TOOL_THREADS=$(TOOL_THREADS)
 
-.PHONY: eco-src eco-synth eco-bench-tport-reset eco-bench-four-state eco-unit-benches eco-bench-random
+.PHONY: eco-src eco-synth eco-layout eco-handoff eco-layers eco-check-placed eco-ir-report eco-own-checks eco-checks eco-bench-tport-reset eco-bench-four-state eco-unit-benches eco-bench-random
 
 # patched copy
 $(ECO_BUILD)/src.inputs: FORCE $(ECO_PATCHES)
 	@mkdir -p $(@D)
-	@{ find $(ECO_SOURCES) -type f ! -name '*.pyc' | LC_ALL=C sort | xargs sha256sum; sha256sum $(ECO_PATCHES); } > $@.new
+	@{ find $(ECO_SOURCES) -type f ! -name '*.pyc' | LC_ALL=C sort | xargs sha256sum; sha256sum eco/eco.mk $(ECO_PATCHES); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(ECO_SRC)/design.json: $(ECO_BUILD)/src.inputs
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
 	cp -a $(ECO_SOURCES) $(ECO_SRC)/
+	mkdir -p $(ECO_SRC)/eco && cp eco/eco.mk $(ECO_SRC)/eco/
 	find $(ECO_SRC) -name __pycache__ -prune -exec rm -rf {} +
 	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
 
@@ -46,3 +47,59 @@ eco-unit-benches: eco-src
 	$(ECO_MAKE) unit-benches
 eco-bench-random: eco-src
 	$(ECO_MAKE) bench-random
+
+# ECO stage on a copy of the routed database of release 1.1, with the
+# reports of the frozen build that the copy's checks read
+ECO_STAGE_INPUTS := eco/metal1.tcl eco/abstract.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(FLOW)/12_final.odb
+
+$(ECO_FLOW)/eco.inputs: FORCE $(ECO_STAGE_INPUTS)
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_FLOW)/12_final.odb: $(ECO_FLOW)/eco.inputs
+	@mkdir -p $(ECO_FLOW)/logs $(ECO_FLOW)/reports $(ECO_FLOW)/final
+	cp $(FLOW)/12_final.odb $(ECO_FLOW)/12_base.odb
+	cp $(FLOW)/4_grid.odb $(FLOW)/4_grid.def $(FLOW)/VDD.vsrc $(FLOW)/VSS.vsrc $(ECO_FLOW)/
+	cp $(FLOW)/reports/scan_chains.txt $(ECO_FLOW)/reports/
+	env FLOW_BUILD=$(ECO_FLOW_ABS) $(call layout,eco/metal1.tcl,$(ECO_FLOW)/logs/eco1.log) \
+	    || { tail -30 $(ECO_FLOW)/logs/eco1.log; exit 1; }
+	@grep '^eco:' $(ECO_FLOW)/logs/eco1.log
+
+eco-layout: $(ECO_FLOW)/12_final.odb
+
+# hand-off views of the changed layout, made by the copy's frozen scripts
+# from the changed database, which they must not rebuild
+ECO_KEEP = -o $(ECO_FLOW_ABS)/12_final.odb -o $(ECO_FLOW_ABS)/4_grid.odb -o $(ECO_FLOW_ABS)/VDD.vsrc
+eco-handoff: eco-src eco-synth eco-layout
+	$(ECO_MAKE) $(ECO_KEEP) gds views final-image
+	cmp $(FINAL)/$(TOP).lef $(ECO_FLOW)/final/$(TOP).lef && echo "eco: abstract equal to release 1.1's"
+
+# Layers whose shapes changed, from the GDS of release 1.1 and of the
+# change; it fails if the cells or their places differ
+ECO_LYT := $(PLATFORM_DIR)/KLayout/asap7.lyt
+$(ECO_FLOW)/reports/eco1_layers.txt: $(FINAL)/$(TOP).gds $(ECO_FLOW)/final/$(TOP).gds eco/compare_layers.py
+	$(PYTHON_EXE) eco/compare_layers.py --before $(FINAL)/$(TOP).gds --after $(ECO_FLOW)/final/$(TOP).gds \
+	    --lyt $(ECO_LYT) --top $(TOP) --output $@.part && mv $@.part $@
+
+eco-layers: $(ECO_FLOW)/reports/eco1_layers.txt
+	@grep -E '^(placed cells|changed layers)' $<
+
+# placed-design check of the changed layout: spares used and free, and the
+# reach of the clusters that still hold free cells
+eco-check-placed: $(ECO_FLOW)/12_final.odb
+	env CHECK_DEF=$(ECO_FLOW)/final/$(TOP).def SCAN_STITCHED=1 $(CHECK_PLACED)
+
+# static drop at 1.25 times the power of the change's sign-off run
+eco-ir-report: $(ECO_FLOW)/12_final.odb flow/ir_final.tcl
+	env FLOW_BUILD=$(ECO_FLOW_ABS) IR_POWER_REPORT=$(BUILD)/signoff/$(ECO_NAME)/power/instances.tsv \
+	    IR_REPORT=$(ECO_FLOW)/final/ir_1.25x.rpt \
+	    $(call layout,flow/ir_final.tcl,$(ECO_FLOW)/logs/ir_final.log) || { tail -5 $(ECO_FLOW)/logs/ir_final.log; exit 1; }
+	@grep -E 'worst drop|^Power' $(ECO_FLOW)/final/ir_1.25x.rpt
+
+# the project's own checks of the changed netlist and database, with the
+# copy's scripts, against the synthesis of the patched RTL
+eco-own-checks: eco-src
+	$(ECO_MAKE) $(ECO_KEEP) -k own-checks
+
+eco-checks: eco-layers eco-check-placed eco-own-checks
