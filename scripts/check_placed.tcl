@@ -41,8 +41,8 @@ set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    # Fillers only fill the gaps that the placement left.
-    if {[$master getName] in $fill_cells} {
+    # Fillers and decaps only fill the gaps that the placement left.
+    if {[$master getName] in $fill_cells || [$master getName] in $decap_cells} {
         continue
     }
     set area [expr {[$master getWidth] * [$master getHeight] / double($units) / $units}]
@@ -398,6 +398,8 @@ if {[setting CHECK_SPARES $legalized]} {
 
     set clusters {}
     set spare_counts {}
+    set spare_used {}
+    set spare_free {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {![string match spare_* $name]} {
@@ -414,13 +416,19 @@ if {[setting CHECK_SPARES $legalized]} {
             fault "spare $name is a $master, not a spare $type" "spare of the wrong cell"
         }
         dict incr spare_counts $type
-        set box [$inst getBBox]
-        dict lappend clusters $cluster [list $type [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+
+        # A spare that an ECO has connected drives logic; a free one has
+        # every input on a tie cell and its output open.
+        set used 0
+        set untied {}
         foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {[$iterm isOutputSignal] && $type ne "tielo" && $net ne "NULL" && [llength [$net getITerms]] > 1} {
+                set used 1
+            }
             if {![$iterm isInputSignal]} {
                 continue
             }
-            set net [$iterm getNet]
             set tied 0
             if {$net ne "NULL"} {
                 foreach pin [$net getITerms] {
@@ -430,9 +438,18 @@ if {[setting CHECK_SPARES $legalized]} {
                 }
             }
             if {!$tied} {
-                fault "spare $name has [[$iterm getMTerm] getName] not tied low" "spare input not tied"
+                lappend untied [[$iterm getMTerm] getName]
             }
         }
+        if {$used} {
+            dict incr spare_used $type
+        } elseif {[llength $untied]} {
+            fault "spare $name has [join $untied {, }] not tied low" "spare input not tied"
+        } else {
+            dict incr spare_free $type
+        }
+        set box [$inst getBBox]
+        dict lappend clusters $cluster [list $type [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}] $used]
     }
 
     set gated 0
@@ -441,13 +458,20 @@ if {[setting CHECK_SPARES $legalized]} {
         set types {}
         set sum_x 0.0
         set sum_y 0.0
+        set free 0
         foreach member $members {
-            lassign $member type x y
+            lassign $member type x y used
             dict incr types $type
             set sum_x [expr {$sum_x + $x}]
             set sum_y [expr {$sum_y + $y}]
+            if {!$used && $type ne "tielo"} {
+                incr free
+            }
         }
-        lappend centres [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+        # Only a cluster with a free gate or flop left counts for the reach.
+        if {$free} {
+            lappend centres [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+        }
         set mix $spare_mix
         if {[dict exists $types [lindex [dict keys $gate_mix] 0]]} {
             set mix [dict merge $mix $gate_mix]
@@ -466,6 +490,17 @@ if {[setting CHECK_SPARES $legalized]} {
         lappend summary "$type [dict get $spare_counts $type]"
     }
     puts "spare cells: $cluster_count clusters, $gated with clock gates; [join $summary {, }]"
+    set summary {}
+    foreach type [lsort [dict keys $spare_counts]] {
+        if {$type eq "tielo"} {
+            continue
+        }
+        set used [expr {[dict exists $spare_used $type] ? [dict get $spare_used $type] : 0}]
+        set free [expr {[dict exists $spare_free $type] ? [dict get $spare_free $type] : 0}]
+        lappend summary "$type $used used, $free free"
+    }
+    puts "spare cells: [join $summary {; }]"
+    puts "spare cells: [llength $centres] of $cluster_count clusters hold free cells"
     if {$cluster_count < $spare_min_clusters} {
         fault "spare cells form $cluster_count clusters, fewer than $spare_min_clusters"
     }
@@ -475,11 +510,15 @@ if {[setting CHECK_SPARES $legalized]} {
 
     set farthest 0.0
     set farthest_cell ""
-    if {$cluster_count} {
+    if {$cluster_count && ![llength $centres]} {
+        fault "no spare cluster holds a free cell"
+    }
+    if {[llength $centres]} {
         foreach inst [$block getInsts] {
             set master [$inst getMaster]
             if {[$master isBlock] || ![$inst isPlaced] || [string match spare_* [$inst getName]]
-                    || [$master getName] eq $tap_cell || [$master getName] in $fill_cells} {
+                    || [$master getName] eq $tap_cell || [$master getName] in $fill_cells
+                    || [$master getName] in $decap_cells} {
                 continue
             }
             set box [$inst getBBox]
@@ -498,9 +537,9 @@ if {[setting CHECK_SPARES $legalized]} {
             }
         }
         set farthest [expr {$farthest / $units}]
-        puts [format "spare cells: farthest logic cell %.1f um from a cluster (%s), reach %.1f um" $farthest $farthest_cell $spare_reach]
+        puts [format "spare cells: farthest logic cell %.1f um from a cluster with free cells (%s), reach %.1f um" $farthest $farthest_cell $spare_reach]
         if {$farthest > $spare_reach} {
-            fault [format "logic cell %s lies %.1f um from the nearest spare cluster, beyond %.1f um" \
+            fault [format "logic cell %s lies %.1f um from the nearest spare cluster with free cells, beyond %.1f um" \
                 $farthest_cell $farthest $spare_reach]
         }
     }
