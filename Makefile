@@ -38,7 +38,7 @@ CHECK_PLACED := openroad -no_splash -exit scripts/check_placed.tcl
 
 .PHONY: all synth floorplan scan taps grid global_place scan_chains place clock_tree \
     global_route detail_route eco final views gds handoff ci-flow early model test \
-    sources scan-crossings read-views cell-classes hold-classes hold-margin ir ir-report decap-cells decap-regions image final-image unit-image unit-area unit-cells check-placed test-floorplan-cases signoff own-checks proofs gate-mutants unit-benches bench-random ci-signoff ci-benches ci-proofs ci-layout ci-four-state bench-four-state bench-tport-reset clean-flow FORCE
+    sources scan-crossings read-views cell-classes hold-classes hold-margin ir ir-report decap-cells decap-regions image final-image unit-image unit-area unit-cells check-placed test-floorplan-cases signoff own-checks proofs gate-mutants unit-benches bench-random ci-signoff ci-benches ci-proofs ci-layout ci-eco ci-four-state bench-four-state bench-tport-reset clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: handoff
@@ -313,16 +313,26 @@ ci-flow: $(FLOW)/5_global_place.odb $(FLOW)/5_global_place.v
 early: $(FLOW)/7_detail_place.odb
 	signoff run signoff/$(TOP).toml --early $(FLOW)/7_detail_place.def --out $(BUILD)/signoff/$(TOP).early
 
-# Whole sign-off on the final layout, then the project's own checks of the
-# final netlist and database. Four jobs keep a run of about 100,000 cells
-# within 36 GB. The own checks run whatever the verdict, and make fails if
-# either fails.
+# Whole sign-off of release 1.1's layout and of metal-only change 1 on it,
+# side by side, then the project's own checks of both final netlists and
+# databases. Four jobs keep a run of about 100,000 cells within 36 GB, so
+# the two runs share that. The own checks run whatever the verdicts, and
+# make fails if any check fails.
 SIGNOFF_RECORD ?=
-signoff: handoff
+SIGNOFF_JOBS ?= 2
+signoff: handoff eco-handoff
+	@mkdir -p $(BUILD)/signoff
 	status=0; \
-	signoff run signoff/$(TOP).toml -j 4 $(SIGNOFF_RECORD) --out $(BUILD)/signoff/$(TOP) || status=1; \
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/$(TOP) \
+	    > $(BUILD)/signoff/$(TOP).log 2>&1 & block=$$!; \
+	signoff run signoff/$(ECO_NAME).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/$(ECO_NAME) \
+	    > $(BUILD)/signoff/$(ECO_NAME).log 2>&1 & change=$$!; \
+	wait $$block || status=1; wait $$change || status=1; \
+	cat $(BUILD)/signoff/$(TOP).log $(BUILD)/signoff/$(ECO_NAME).log; \
 	$(MAKE) ir-report || status=1; \
+	$(MAKE) eco-ir-report || status=1; \
 	$(MAKE) -k own-checks || status=1; \
+	$(MAKE) -k eco-checks || status=1; \
 	exit $$status
 
 # The project's own checks of the final netlist and database, and the bad
@@ -422,12 +432,12 @@ bench-tport-reset:
 # machine's threads and its own log. Every line runs to its end, and the
 # logs are printed in turn once all have ended.
 CI_LOGS := $(BUILD)/ci
-CI_LINES := ci-signoff ci-benches ci-four-state ci-proofs ci-layout
+CI_LINES := ci-signoff ci-benches ci-four-state ci-proofs ci-layout ci-eco
 
 test:
 	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
 	@start=$$(date +%s); status=0; \
-	$(MAKE) --no-print-directory -k -j 5 $(CI_LINES) || status=1; \
+	$(MAKE) --no-print-directory -k -j 6 $(CI_LINES) || status=1; \
 	for line in $(CI_LINES); do echo "==== $$line"; cat $(CI_LOGS)/$$line.log; done; \
 	echo "==== wall times"; cat $(foreach line,$(CI_LINES),$(CI_LOGS)/$(line).time); \
 	echo "test: $$(( $$(date +%s) - start )) s"; exit $$status
@@ -453,6 +463,10 @@ ci-four-state:
 
 ci-proofs:
 	$(call ci_line,$@,$(MAKE) -j1 PROOF_JOBS=4 proofs)
+
+ci-eco:
+	$(call ci_line,$@,$(MAKE) -j1 eco-src && signoff run signoff/$(ECO_NAME).toml --only lock$(comma)design$(comma)bench \
+	    -j 2 --out $(BUILD)/signoff/$(ECO_NAME).ci && $(MAKE) -j1 eco-bench-tport-reset)
 
 ci-layout:
 	$(call ci_line,$@,$(MAKE) -j1 TOOL_THREADS=4 ci-flow && $(MAKE) -j1 TOOL_THREADS=4 test-floorplan-cases \
