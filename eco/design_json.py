@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Write the design description of the patched copy for sign-off, which runs
 from the project's root: every path of the copy's design.json is given from
-the root."""
+the root. The specification is the project's own, which the change keeps."""
 
 import argparse
 import json
@@ -25,9 +25,8 @@ design["inc"] = [rooted(path) for path in design["inc"]]
 bench = design["bench"]
 for key in ("files", "inc", "data"):
     bench[key] = [rooted(path) for path in bench[key]]
-for key in ("spec", "model"):
-    if design.get(key):
-        design[key] = rooted(design[key])
+if design.get("model"):
+    design["model"] = rooted(design["model"])
 design["flow"]["sdc"] = [rooted(path) for path in design["flow"]["sdc"]]
 
 with open(args.output, "w") as handle:
