@@ -424,7 +424,8 @@ new one. Between those edges either value may be returned.
    * - 0x000
      - ID
      - RO
-     - 0x5AE00100
+     - bits 31:16 BLOCK (0x5AE0), bits 15:8 MAP_VERSION (0x01), bits 3:0
+       METAL_REVISION; see *Identification*
    * - 0x004
      - CTRL
      - WO, core
@@ -505,6 +506,29 @@ IDLE is set when no packet is open, no pair is in flight, no record waits, no
 bank operation, flush or BIST runs and the fill buffer is empty. STATUS can be
 read at any time. While the core is in reset it reads 0x80 (CLEARING alone).
 A write to a read-only register answers OKAY and has no effect.
+
+Identification
+~~~~~~~~~~~~~~
+
+ID tells software which block it talks to, which register map it has and
+which metal revision of the layout was made. Bits 7:4 read 0. METAL_REVISION
+counts the metal-only changes made after the base masks: a part whose base
+layers and metal are those of a release reads 0, and each metal-only change
+sets the field to its own number, so that software can tell parts with
+changed metal apart from their base release.
+
+.. list-table:: ID by release
+   :header-rows: 1
+
+   * - Release
+     - Layout
+     - ID
+   * - 1.0, 1.1
+     - base layers and metal as released
+     - 0x5AE00100
+   * - 1.2
+     - release 1.1's base layers with metal-only change 1
+     - 0x5AE00101
 
 Descriptors
 ~~~~~~~~~~~
