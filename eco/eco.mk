@@ -14,7 +14,7 @@ ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_SOURCES := Makefile design.json rtl tb model tests tools scripts flow constraints signoff spice
 ECO_MAKE = $(MAKE) --no-print-directory -C $(ECO_SRC) BUILD=$(ECO_COPY_BUILD) TOOL_THREADS=$(TOOL_THREADS)
 
-.PHONY: eco-src eco-synth eco-layout eco-handoff eco-layers eco-check-placed eco-ir-report eco-own-checks eco-checks eco-bench-tport-reset eco-bench-four-state eco-unit-benches eco-bench-random
+.PHONY: eco-src eco-synth eco-layout eco-views eco-handoff eco-layers eco-check-placed eco-ir-report eco-own-checks eco-checks eco-bench-tport-reset eco-bench-four-state eco-unit-benches eco-bench-random
 
 # patched copy
 $(ECO_BUILD)/src.inputs: FORCE $(ECO_PATCHES)
@@ -68,12 +68,32 @@ $(ECO_FLOW)/12_final.odb: $(ECO_FLOW)/eco.inputs
 
 eco-layout: $(ECO_FLOW)/12_final.odb
 
-# hand-off views of the changed layout, made by the copy's frozen scripts
-# from the changed database, which they must not rebuild
-ECO_KEEP = -o $(ECO_FLOW_ABS)/12_final.odb -o $(ECO_FLOW_ABS)/4_grid.odb -o $(ECO_FLOW_ABS)/VDD.vsrc
-eco-handoff: eco-src eco-synth eco-layout
-	$(ECO_MAKE) $(ECO_KEEP) gds views final-image
-	cmp $(FINAL)/$(TOP).lef $(ECO_FLOW)/final/$(TOP).lef && echo "eco: abstract equal to release 1.1's"
+# hand-off views of the changed layout, by the frozen flow's view scripts
+# on the changed database, each in a session of its own
+ECO_FINAL := $(ECO_FLOW)/final
+ECO_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(ECO_FINAL)/$(TOP)_$(corner).lib) \
+    $(foreach mode,$(VIEW_MODES),$(ECO_FINAL)/$(TOP)_$(mode).sdc) $(ECO_FINAL)/$(TOP)_scan.def
+
+$(ECO_FINAL)/$(TOP)_%.lib: $(ECO_FLOW)/12_final.odb flow/views.tcl $(CONSTRAINTS)
+	env FLOW_BUILD=$(ECO_FLOW_ABS) VIEW_CORNER=$* $(call layout,flow/views.tcl,$(ECO_FLOW)/logs/views_$*.log)
+
+$(ECO_FINAL)/$(TOP)_%.sdc: $(ECO_FLOW)/12_final.odb flow/views.tcl $(CONSTRAINTS)
+	env FLOW_BUILD=$(ECO_FLOW_ABS) VIEW_MODE=$* $(call layout,flow/views.tcl,$(ECO_FLOW)/logs/views_$*.log)
+
+$(ECO_FINAL)/$(TOP)_scan.def: $(ECO_FLOW)/12_final.odb scripts/scan_def.tcl
+	env FLOW_BUILD=$(ECO_FLOW_ABS) SCAN_DEF=$@ $(call layout,scripts/scan_def.tcl,$(ECO_FLOW)/logs/scan_def.log)
+
+$(ECO_FINAL)/$(TOP).gds: $(ECO_FLOW)/12_final.odb scripts/merge_gds.py
+	env MERGE_DEF=$(ECO_FINAL)/$(TOP).def MERGE_GDS=$@ MERGE_ALLOW_EMPTY='fake.*' \
+	    $(PYTHON_EXE) scripts/merge_gds.py > $(ECO_FLOW)/logs/merge_gds.log 2>&1 || { tail -20 $(ECO_FLOW)/logs/merge_gds.log; exit 1; }
+
+$(ECO_FLOW)/reports/final.png: $(ECO_FLOW)/12_final.odb flow/image.tcl
+	env IMAGE_DEF=$(ECO_FINAL)/$(TOP).def IMAGE_PNG=$@ IMAGE_WIDTH=800 \
+	    $(PICTURE) flow/image.tcl > $(ECO_FLOW)/logs/final_image.log 2>&1
+
+eco-views: $(ECO_VIEWS)
+eco-handoff: eco-src eco-synth $(ECO_FINAL)/$(TOP).gds $(ECO_VIEWS) $(ECO_FLOW)/reports/final.png
+	cmp $(FINAL)/$(TOP).lef $(ECO_FINAL)/$(TOP).lef && echo "eco: abstract equal to release 1.1's"
 
 # Layers whose shapes changed, from the GDS of release 1.1 and of the
 # change; it fails if the cells or their places differ
@@ -99,7 +119,11 @@ eco-ir-report: $(ECO_FLOW)/12_final.odb flow/ir_final.tcl
 
 # the project's own checks of the changed netlist and database, with the
 # copy's scripts, against the synthesis of the patched RTL
-eco-own-checks: eco-src
+# The copy's make must not rebuild the changed database, so it is told to
+# take it as old; the cell models that depend on it are made anew.
+ECO_KEEP = -o $(ECO_FLOW_ABS)/12_final.odb -o $(ECO_FLOW_ABS)/4_grid.odb
+eco-own-checks: eco-src $(ECO_FLOW)/12_final.odb
+	rm -f $(ECO_COPY_BUILD)/netlist_sims/cells.v
 	$(ECO_MAKE) $(ECO_KEEP) -k own-checks
 
 eco-checks: eco-layers eco-check-placed eco-own-checks
