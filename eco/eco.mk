@@ -14,7 +14,7 @@ ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_SOURCES := Makefile design.json rtl tb model tests tools scripts flow constraints signoff spice
 ECO_MAKE = $(MAKE) --no-print-directory -C $(ECO_SRC) BUILD=$(ECO_COPY_BUILD) TOOL_THREADS=$(TOOL_THREADS)
 
-.PHONY: eco-src eco-synth eco-layout eco-views eco-handoff eco-layers eco-check-placed eco-ir-report eco-own-checks eco-checks eco-bench-tport-reset eco-bench-four-state eco-unit-benches eco-bench-random
+.PHONY: eco-src eco-synth eco-layout eco-views eco-timing eco-handoff eco-layers eco-check-placed eco-ir-report eco-own-checks eco-checks eco-bench-tport-reset eco-bench-four-state eco-unit-benches eco-bench-random
 
 # patched copy
 $(ECO_BUILD)/src.inputs: FORCE $(ECO_PATCHES)
@@ -127,3 +127,24 @@ eco-own-checks: eco-src $(ECO_FLOW)/12_final.odb
 	$(ECO_MAKE) $(ECO_KEEP) -k own-checks
 
 eco-checks: eco-layers eco-check-placed eco-own-checks
+
+# worst setup and hold in every mode and corner on extracted wires, for
+# release 1.1 and for the change, each in a session of its own (ps)
+TIMING_RUNS := $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(mode)_$(corner)))
+ECO_TIMING := $(ECO_FLOW)/reports/timing
+
+$(ECO_TIMING)/base_%.log: $(FLOW)/12_final.odb eco/timing.tcl $(CONSTRAINTS)
+	@mkdir -p $(@D)
+	env TIMING_MODE=$(firstword $(subst _, ,$*)) TIMING_CORNER=$(lastword $(subst _, ,$*)) \
+	    $(call layout,eco/timing.tcl,$@.part) && mv $@.part $@
+
+$(ECO_TIMING)/eco1_%.log: $(ECO_FLOW)/12_final.odb eco/timing.tcl $(CONSTRAINTS)
+	@mkdir -p $(@D)
+	env FLOW_BUILD=$(ECO_FLOW_ABS) TIMING_MODE=$(firstword $(subst _, ,$*)) TIMING_CORNER=$(lastword $(subst _, ,$*)) \
+	    $(call layout,eco/timing.tcl,$@.part) && mv $@.part $@
+
+eco-timing: $(foreach run,$(TIMING_RUNS),$(ECO_TIMING)/base_$(run).log $(ECO_TIMING)/eco1_$(run).log)
+	@for run in $(TIMING_RUNS); do \
+	    printf '%s\t%s\t%s\n' $$run "$$(sed -n 's/^timing: [a-z]* [a-z]* //p' $(ECO_TIMING)/base_$$run.log)" \
+	        "$$(sed -n 's/^timing: [a-z]* [a-z]* //p' $(ECO_TIMING)/eco1_$$run.log)"; \
+	done | tee $(ECO_FLOW)/reports/eco1_timing_table.txt
