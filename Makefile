@@ -408,16 +408,17 @@ bench-four-state:
 # test=tport_reset stays out of sign-off's bench list while the RTL misses the
 # cases that TPORT_MISSES lists. The target passes when exactly those cases
 # fail, and fails when one of them passes, another case or check fails, or the
-# run does not finish.
-TPORT_MISSES := tests/cases/tport_reset_misses.txt
+# run does not finish. TPORT_TEST names another test of the same kind.
+TPORT_TEST ?= tport_reset
+TPORT_MISSES ?= tests/cases/$(TPORT_TEST)_misses.txt
 
 bench-tport-reset:
 	@mkdir -p $(FOUR_STATE)
-	@log=$(FOUR_STATE)/tport_reset.log; \
-	$(call simulate_bench,1,+test=tport_reset,$$log) < /dev/null; \
-	grep -q '^FIGURE tport_reset_cases_missed' $$log || { echo "FAIL test=tport_reset did not finish ($$log)"; exit 1; }; \
+	@log=$(FOUR_STATE)/$(TPORT_TEST).log; \
+	$(call simulate_bench,1,+test=$(TPORT_TEST),$$log) < /dev/null; \
+	grep -q '^FIGURE $(TPORT_TEST)_cases_missed' $$log || { echo "FAIL test=$(TPORT_TEST) did not finish ($$log)"; exit 1; }; \
 	grep -v '^#' $(TPORT_MISSES) > $$log.listed; \
-	sed -n 's/^NOTE \(reset after .*\): failed$$/\1/p' $$log > $$log.missed; \
+	sed -n 's/^NOTE \(.*\): failed$$/\1/p' $$log > $$log.missed; \
 	if ! cmp -s $$log.listed $$log.missed; then \
 	    echo "FAIL the failing cases differ from $(TPORT_MISSES) (< listed, > failed):"; \
 	    diff $$log.listed $$log.missed; exit 1; \
@@ -426,7 +427,11 @@ bench-tport-reset:
 	    echo "FAIL errors outside the listed cases ($$log)"; exit 1; \
 	fi; \
 	grep -E '^(ERROR|FIGURE)' $$log; \
-	echo "EXPECTED MISS test=tport_reset: $$(wc -l < $$log.missed) listed cases fail, as $(TPORT_MISSES) says"
+	if [ -s $$log.missed ]; then \
+	    echo "EXPECTED MISS test=$(TPORT_TEST): $$(wc -l < $$log.missed) listed cases fail, as $(TPORT_MISSES) says"; \
+	else \
+	    echo "PASS test=$(TPORT_TEST): every case met, and $(TPORT_MISSES) lists none"; \
+	fi
 
 # CI: five lines of work run side by side, each with its share of the
 # machine's threads and its own log. Every line runs to its end, and the

@@ -14,7 +14,7 @@ ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_SOURCES := Makefile design.json rtl tb model tests tools scripts flow constraints signoff spice
 ECO_MAKE = $(MAKE) --no-print-directory -C $(ECO_SRC) BUILD=$(ECO_COPY_BUILD) TOOL_THREADS=$(TOOL_THREADS)
 
-.PHONY: eco-src eco-synth eco-layout eco-views eco-timing eco-handoff eco-layers eco-check-placed eco-ir-report eco-own-checks eco-checks eco-bench-tport-reset eco-bench-four-state eco-unit-benches eco-bench-random
+.PHONY: eco-src eco-synth eco-bench-tport-review eco-layout eco-views eco-timing eco-read-views eco-handoff eco-layers eco-check-placed eco-ir-report eco-own-checks eco-checks eco-bench-tport-reset eco-bench-four-state eco-unit-benches eco-bench-random
 
 # patched copy
 $(ECO_BUILD)/src.inputs: FORCE $(ECO_PATCHES)
@@ -22,12 +22,16 @@ $(ECO_BUILD)/src.inputs: FORCE $(ECO_PATCHES)
 	@{ find $(ECO_SOURCES) -type f ! -name '*.pyc' | LC_ALL=C sort | xargs sha256sum; sha256sum eco/eco.mk $(ECO_PATCHES); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# The copy is made beside the old one and then takes its place, so that a
+# run that reads the old one never finds it half made.
 $(ECO_SRC)/design.json: $(ECO_BUILD)/src.inputs
-	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	cp -a $(ECO_SOURCES) $(ECO_SRC)/
-	mkdir -p $(ECO_SRC)/eco && cp eco/eco.mk $(ECO_SRC)/eco/
-	find $(ECO_SRC) -name __pycache__ -prune -exec rm -rf {} +
-	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
+	rm -rf $(ECO_SRC).new $(ECO_SRC).old && mkdir -p $(ECO_SRC).new
+	cp -a $(ECO_SOURCES) $(ECO_SRC).new/
+	mkdir -p $(ECO_SRC).new/eco && cp eco/eco.mk $(ECO_SRC).new/eco/
+	find $(ECO_SRC).new -name __pycache__ -prune -exec rm -rf {} +
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC).new < $$patch || exit 1; done
+	if [ -d $(ECO_SRC) ]; then mv $(ECO_SRC) $(ECO_SRC).old; fi
+	mv $(ECO_SRC).new $(ECO_SRC) && rm -rf $(ECO_SRC).old
 
 $(ECO_BUILD)/design.json: $(ECO_SRC)/design.json eco/design_json.py
 	$(PYTHON_EXE) eco/design_json.py --copy $(ECO_SRC) --output $@
@@ -148,3 +152,16 @@ eco-timing: $(foreach run,$(TIMING_RUNS),$(ECO_TIMING)/base_$(run).log $(ECO_TIM
 	    printf '%s\t%s\t%s\n' $$run "$$(sed -n 's/^timing: [a-z]* [a-z]* //p' $(ECO_TIMING)/base_$$run.log)" \
 	        "$$(sed -n 's/^timing: [a-z]* [a-z]* //p' $(ECO_TIMING)/eco1_$$run.log)"; \
 	done | tee $(ECO_FLOW)/reports/eco1_timing_table.txt
+
+# the change's views read back as the chip would read them, as for release 1.1
+$(ECO_FINAL)/read_views/%.log: $(ECO_VIEWS) tests/views/read_views.tcl tests/views/view_top.v
+	@mkdir -p $(@D)
+	env FLOW_BUILD=$(ECO_FLOW_ABS) VIEW_CORNER=$(lastword $(subst _, ,$*)) VIEW_MODE=$(filter-out abstract,$(firstword $(subst _, ,$*))) \
+	    $(call layout,tests/views/read_views.tcl,$@.part) && mv $@.part $@
+
+eco-read-views: $(foreach read,$(VIEW_READS),$(ECO_FINAL)/read_views/$(read).log)
+	@grep -h '^views:' $^
+
+# the review's cases of the change, with their listed misses
+eco-bench-tport-review: eco-src
+	$(ECO_MAKE) bench-tport-reset TPORT_TEST=tport_review

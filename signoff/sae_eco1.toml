@@ -11,8 +11,8 @@ gds = "build/eco/build/flow/final/sae.gds"
 [frozen]
 start = "build/flow/final/sae.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["M5", "M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8"]
-reason = "a metal-only change: the spares of release 1.1 are connected on the lower metal layers, and the base layers, pins, outline, clock trees and upper layers stay as released"
+layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8"]
+reason = "a metal-only change: the spares of release 1.1 are wired on M1 to M3, nets that gain a pin lose their M4 segments, and the base layers, pins, outline, clock trees and the layers from V4 up stay as released"
 
 [[goal]]
 figure = "bench_tport_reset_cases_missed"

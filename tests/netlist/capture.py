@@ -287,18 +287,47 @@ def flop_names(instances):
 
 
 def spare_cells(instances, drivers, reference_instances):
-    """Spare instances of the netlist, and the ways in which they are not plain spares.
+    """Spare instances of the netlist, those that a metal-only change put to
+    use, and the ways in which the others are not plain spares.
 
-    A spare must be absent from the synthesized netlist, and each of its
-    inputs must be tied low through a spare tie cell. Its outputs may drive
-    only other spares, so that no logic of the design reads it.
+    A spare must be absent from the synthesized netlist. One whose output
+    logic of the design reads has been put to use: it must be a gate, and it
+    is compared as part of the cones that read it. Every other spare must
+    have each input tied low through a spare tie cell, and its outputs may
+    drive only other spares.
     """
     spares = {name for name in instances if name.startswith(SPARE_PREFIX)}
+    outputs = {net: name for name in spares for pin, net in instances[name][1].items()
+               if pin in scan_chains.OUTPUT_PINS and net}
+    read = set()
+    for name, (cell, pins) in instances.items():
+        if name in spares:
+            continue
+        for pin, net in pins.items():
+            if net in outputs and pin not in scan_chains.OUTPUT_PINS:
+                read.add(outputs[net])
+    used = set(read)
+    # A spare that feeds a used one is in use too.
+    grown = True
+    while grown:
+        grown = False
+        for name in spares - used:
+            for pin, net in instances[name][1].items():
+                if pin in scan_chains.OUTPUT_PINS and net and any(
+                        net == other_net and other_pin not in scan_chains.OUTPUT_PINS
+                        for other in used for other_pin, other_net in instances[other][1].items()):
+                    used.add(name)
+                    grown = True
+                    break
     faults = []
     for name in sorted(spares):
         cell, pins = instances[name]
         if name in reference_instances:
             faults.append(f"spare {name} is also an instance of the synthesized netlist")
+        if name in used:
+            if scan_chains.PATH_CELLS[2][0].match(cell) or CLOCK_GATE.match(cell):
+                faults.append(f"spare {name} ({cell}) is in use, but only spare gates can be compared")
+            continue
         for pin, net in sorted(pins.items()):
             if pin in scan_chains.OUTPUT_PINS:
                 continue
@@ -306,15 +335,7 @@ def spare_cells(instances, drivers, reference_instances):
             if driver is None or not driver[0].startswith(SPARE_PREFIX) \
                     or not SPARE_TIE.match(instances[driver[0]][0]):
                 faults.append(f"spare {name} ({cell}) input {pin} is on {net or 'no net'}, not a spare tie")
-    outputs = {net for name in spares for pin, net in instances[name][1].items()
-               if pin in scan_chains.OUTPUT_PINS and net}
-    for name, (cell, pins) in sorted(instances.items()):
-        if name in spares:
-            continue
-        for pin, net in pins.items():
-            if net in outputs and pin not in scan_chains.OUTPUT_PINS:
-                faults.append(f"{name} ({cell}) input {pin} reads spare net {net}")
-    return spares, faults
+    return spares, used, faults
 
 
 def escaped(name):
@@ -350,7 +371,9 @@ def command_prepare(arguments):
             failures += 1
 
     # spare cells, placed after synthesis and left out of the comparison
-    spares, spare_faults = spare_cells(instances, drivers, reference_instances)
+    spares, used_spares, spare_faults = spare_cells(instances, drivers, reference_instances)
+    print(f"NOTE spare cells in use: {len(used_spares)}, compared within the cones that read them")
+    spares -= used_spares
     for fault in spare_faults[:10]:
         print(f"FAIL {fault}")
     if spare_faults:
