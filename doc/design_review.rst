@@ -8,6 +8,13 @@ came from a second reading of the plan and are settled in the interface
 document. The table keeps the result. A later change to the architecture is
 reviewed in the same way and adds its rows here.
 
+Rows G25 to G32 come from a reading of metal-only change 1 against the
+interface document. Their cases run in test=tport_reset with the review's
+tests (``eco/tests_review.patch``) on the patched copy, with ``make
+eco-bench-tport-reset``. The same patch alone on a copy of the frozen sources,
+run there with ``make bench-tport-reset``, tells a fault of the change from an
+old one.
+
 The bank pipeline model and the memory port model are the two Murphi models
 that ``make model`` runs. Testbench runs are named by their ``test`` plusarg.
 
@@ -583,12 +590,175 @@ that ``make model`` runs. Testbench runs are named by their ``test`` plusarg.
        rest of the cut frame has fewer than 17 edges, so it starts nothing,
        and the next frame is decoded as usual.
      - low
-     - None in the frozen RTL. A candidate for the next release's
-       metal-only ECO, not simulated: the frame counter leaves reset at its
-       saturated value (31) instead of 0, so the port waits for an edge
-       with ``tp_sel`` low before it takes a frame. Until then a controller
-       should drop ``tp_sel`` with ``tp_rst_n``, which the port handles as
-       specified.
-     - test=tport_reset, kept out of sign-off's bench list. ``make
-       bench-tport-reset`` passes only while exactly the four cases of
-       ``tests/cases/tport_reset_misses.txt`` fail.
+     - Metal-only change 1. In reset the frame counter follows ``tp_sel``
+       (``edge_count <= tp_sel ? 5'd31 : 5'd0`` in ``sae_tport``), so after
+       a reset edge with ``tp_sel`` high the port leaves reset with the
+       counter saturated and waits for an edge with ``tp_sel`` low before
+       it takes edge 0. The frozen RTL keeps the fault, so a controller of
+       base-layer parts should drop ``tp_sel`` with ``tp_rst_n``, which the
+       port handles as specified.
+     - test=tport_reset on the patched copy (``make
+       eco-bench-tport-reset``), where the four cases pass, as do those of
+       G25 and G26 but the two of G27 (commit 2c3cdb9). On the frozen RTL
+       ``make bench-tport-reset`` still passes only while exactly the four
+       cases of ``tests/cases/tport_reset_misses.txt`` fail.
+   * - G25
+     - The cut of G24 at the other edges of a start frame, for longer
+       resets and in test mode. With ``tp_sel`` held, a cut after edge 3,
+       4, 5, 6, 8 or 9 at the minimum reset, or after edge 0 with
+       ``tp_rst_n`` low for 5, 6 or 8 edges, leaves edges of the frame after
+       the port leaves reset. So does a cut after edge 2 or 9 with
+       ``test_mode`` high, where the port's reset acts directly. The frozen
+       RTL fails all eleven: ``tp_so`` reads 1 for one edge, and after the
+       cut at edge 9 also on the edge before the next frame. A cut after
+       edge 10 or later, or a reset that covers the rest of the frame,
+       leaves no edge and passes on both.
+     - low
+     - Metal-only change 1, as for G24. The patched copy passes every case
+       of the sweep.
+     - test=tport_reset, cases ``reset after edge N, tp_sel held, 4 edges
+       low`` for N = 0 to 15 and ``tp_sel dropped`` for N = 0 to 18,
+       ``reset after edge 0`` and ``9, tp_sel held`` with 5, 6, 8 and 30
+       edges low, ``reset after edge 15, tp_sel held, 12 edges low``,
+       ``reset after edge 16, tp_sel dropped, 12 edges low``, and ``reset
+       after edge N in test mode`` for edge 2 with ``tp_sel`` held and
+       dropped and edge 9 held (commit 2c3cdb9).
+   * - G26
+     - ``tp_rst_n`` falls between frames, and a start frame's edge 0 comes
+       before the port enters reset, while it is in reset, or on the first
+       or second edge after ``tp_rst_n`` rises. Such a frame overlaps the
+       port's reset whichever edge the synchronizer takes, so it is a cut
+       frame, starts nothing, and ``tp_so`` stays 0 to its end. The frozen
+       RTL fails 12 of these cases (reset 4 or 12 edges long, and after
+       ``tp_sel`` toggling at every edge of the reset): it takes the first
+       edge with ``tp_sel`` high after the reset as edge 0 and shows BUSY.
+       With ``tp_sel`` unknown over the reset, the patched counter leaves
+       reset unknown and clears on the first edge with ``tp_sel`` low,
+       where the frozen counter clears in reset.
+     - low
+     - Metal-only change 1, as for G24. The patched copy passes every case
+       but the two of G27. Frames from the third and fourth edge after the
+       rise report BUSY and start nothing on both, and a frame from the
+       sixth edge is decoded as usual.
+     - test=tport_reset, cases ``reset after a frame, next frame from edge
+       N after tp_rst_n fell`` and ``rose``, with 4 and 12 edges low, with
+       ``tp_sel toggling`` (frames from the second and sixth edge after the
+       rise) and with ``tp_sel unknown`` (commit 2c3cdb9).
+   * - G27
+     - ``tp_rst_n`` is low for 4 or 12 edges between frames, and a start
+       frame's edge 0 comes on the fifth edge after it rose. The port left
+       reset on the second edge and its synchronizers refilled on the third
+       and fourth, so the status word is current and BIST starts. The
+       interface document (*Test port reset*) says that a frame that starts
+       before the sixth edge may report BUSY and BIST bits of 0, so its
+       start command is ignored, and a testbench that reads it so predicts
+       no BIST. Had the port left reset on the third edge, the same frame
+       would report BUSY and start nothing. The frozen RTL behaves the same.
+     - low
+     - None in the RTL. The document should say that a start frame from
+       the fifth edge after the rise may be decoded as usual and start
+       BIST, or report BUSY and start nothing. The test expects the
+       document's present words until then.
+     - test=tport_reset, cases ``reset after a frame, next frame from edge
+       5 after tp_rst_n rose, 4 edges low`` and ``12 edges low``, which fail
+       on the patched copy and on the frozen RTL (commit 2c3cdb9).
+   * - G28
+     - A start frame is followed at once by a status frame whose edge 0
+       comes three edges after the acting edge. The word reads C000:
+       BIST_BUSY is set, so the core has taken the start, and BUSY is set
+       as well, because ``busy`` in ``sae_tport`` also holds while the
+       start handshake returns to zero. In simulation a word loaded up to
+       the fifth edge after the acting edge has BUSY set. The interface
+       document (*Test port*, status word) gives BUSY for a core in reset
+       or clearing its tags and for a start not yet taken by the core, so
+       a second start in that window is ignored where the document does
+       not say so. The frozen RTL behaves the same.
+     - low
+     - None in the RTL. The document's BUSY row should add the return of
+       the start handshake and give its length in edges, with the spread
+       of the synchronizers on both sides.
+     - test=tport_reset, case ``status frame at once after a start frame``,
+       which fails on the patched copy and on the frozen RTL (commit
+       2c3cdb9).
+   * - G29
+     - ``tp_rst_n`` falls after edge 14 of a start frame with ``tp_sel``
+       held, so close to edge 15 that the synchronizer takes it on its
+       third edge. At the port this is a fall after edge 15 taken on the
+       second edge: the port's reset falls on the acting edge 17, as the
+       start request rises, and both cross into core_clk through their own
+       two-stage synchronizers. BIST takes the start only if the request
+       arrives before the in-reset flag (``tp_in_reset`` in ``sae_bist``).
+       The interface document's table says that a fall after edge 0 to 14
+       does not start BIST, but this one may, as the row for edge 15
+       allows.
+     - low
+     - None in the RTL. The table should give a fall after edge 14 with
+       ``tp_sel`` high at edges 15 and 16 as "may start or not".
+     - Not covered, found by reasoning. The zero-delay simulation takes
+       every fall on the second edge. test=tport_reset runs the same timing
+       at the port as ``reset after edge 15, tp_sel held`` with 4 and 12
+       edges low, which accepts either outcome. There both flags arrive on
+       the same core_clk edge and BIST did not start.
+   * - G30
+     - A core reset alone falls after edge 2 of a start frame, for 16
+       cycles, so the core has left reset and walked its tags before the
+       acting edge, or for 200 cycles over the acting edge. A core reset
+       between frames is followed at once by a start frame loaded during
+       the tag walk. A register reset alone of 8 cycles falls after edge 2
+       of a start frame, or just before one.
+     - none
+     - No problem, and change 1 does not touch these paths. After the short
+       core reset the frame is decoded with the status word loaded before
+       it, and BIST starts. Over the long one the port drops the start, the
+       core reset clears BIST_DONE, and the next frames read 0000 and start
+       BIST. The frame during the walk reads BUSY and starts nothing. The
+       port does not see the register reset.
+     - test=tport_reset, cases ``core reset after edge 2 of a start frame``
+       with 16 and 200 cycles low, ``core reset between frames, start frame
+       during the tag walk``, ``register reset after edge 2 of a start
+       frame, 8 cycles low`` and ``register reset between frames, start
+       frame at once, 8 cycles low``, passing on the patched copy and on the
+       frozen RTL (commit 2c3cdb9). Copies of the patched RTL made for the
+       review and not kept fail them: one whose port keeps its request in a
+       core reset, one that clears the frame on a core reset, one without
+       the core in BUSY, and one with the register reset in the port's
+       reset.
+   * - G31
+     - Change 1 makes the ID read 0x5AE00101, with the metal revision 1 in
+       bits 3:0. The interface document's register map still gives
+       0x5AE00100 and no fields, so a testbench written from it fails at
+       0x000 and at the aliases 0x001 to 0x003. The benches hold the map's
+       value too: on the patched copy sign-off's bench fails test=registers,
+       reset_domains, reset_all and reset_sweep on it, and ``make
+       eco-unit-benches`` fails the seven runs of ``tb_csr`` and
+       ``tb_top_smoke``.
+     - medium
+     - None in the RTL, whose value is the intended one. The register map
+       should give the ID's fields: block code 0x5AE0 in bits 31:16,
+       register map version 1 in bits 15:8, zeros in bits 7:4 and the metal
+       revision in bits 3:0 (0 in the base layers, 1 after metal-only
+       change 1). The benches then expect the revision of the layers that
+       they run on.
+     - test=tport_reset, case ``ID at 0x000 to 0x003 against the register
+       map``, which expects the map's value, fails on the patched copy and
+       passes on the frozen RTL. The cases ``ID aliases at 0x000 to 0x003
+       and one bit above``, ``ID read offered during a register reset, 12
+       cycles low`` and ``ID read from the first cycle after a register
+       reset, 12 cycles low`` pass on both: the aliases read alike, 0x040,
+       0x080, 0x200, 0x400 and 0x800 answer DECERR, and a read offered in
+       or just after the reset waits for its end and reads as before it.
+       Copies of the RTL whose read decode ignores address bit 11, or whose
+       ``csr_arready`` ignores the register reset, fail them (commit
+       2c3cdb9).
+   * - G32
+     - Scan shift and capture through the changed counter. In shift the
+       scan flip-flops of ``edge_count`` take their chain input, so the
+       change is not in the shift path. In capture ``test_mode`` bypasses
+       the port's reset synchronizer, and while ``tp_rst_n`` is low the five
+       flip-flops now capture ``tp_sel`` instead of 0.
+     - none
+     - No problem by reading. A capture reference for change 1 must come
+       from its own netlists, not from those of the release.
+     - Not simulated here, since the RTL has no chains. The scan shift
+       simulation and the capture check on change 1's netlists cover it
+       and were not run in this review. The cut frame in test mode is G25.
