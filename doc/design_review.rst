@@ -9,11 +9,12 @@ document. The table keeps the result. A later change to the architecture is
 reviewed in the same way and adds its rows here.
 
 Rows G25 to G32 come from a reading of metal-only change 1 against the
-interface document. Their cases run in test=tport_reset with the review's
-tests (``eco/tests_review.patch``) on the patched copy, with ``make
-eco-bench-tport-reset``. The same patch alone on a copy of the frozen sources,
-run there with ``make bench-tport-reset``, tells a fault of the change from an
-old one.
+interface document. Their cases run in test=tport_review, which the review's
+tests (``eco/tests_review.patch``) add to the patched copy's bench, with
+``make eco-bench-tport-review``. The cases that the RTL and the document
+disagree on stay in as listed misses (``tests/cases/tport_review_misses.txt``
+in the patch). The same cases on a copy of the frozen sources tell a fault of
+the change from an old one.
 
 The bank pipeline model and the memory port model are the two Murphi models
 that ``make model`` runs. Testbench runs are named by their ``test`` plusarg.
@@ -598,8 +599,8 @@ that ``make model`` runs. Testbench runs are named by their ``test`` plusarg.
        base-layer parts should drop ``tp_sel`` with ``tp_rst_n``, which the
        port handles as specified.
      - test=tport_reset on the patched copy (``make
-       eco-bench-tport-reset``), where the four cases pass, as do those of
-       G25 and G26 but the two of G27 (commit 2c3cdb9). On the frozen RTL
+       eco-bench-tport-reset``), where all 17 cases pass and no miss is
+       listed, also in sign-off's bench of change 1. On the frozen RTL
        ``make bench-tport-reset`` still passes only while exactly the four
        cases of ``tests/cases/tport_reset_misses.txt`` fail.
    * - G25
@@ -616,13 +617,13 @@ that ``make model`` runs. Testbench runs are named by their ``test`` plusarg.
      - low
      - Metal-only change 1, as for G24. The patched copy passes every case
        of the sweep.
-     - test=tport_reset, cases ``reset after edge N, tp_sel held, 4 edges
+     - test=tport_review, cases ``reset after edge N, tp_sel held, 4 edges
        low`` for N = 0 to 15 and ``tp_sel dropped`` for N = 0 to 18,
        ``reset after edge 0`` and ``9, tp_sel held`` with 5, 6, 8 and 30
        edges low, ``reset after edge 15, tp_sel held, 12 edges low``,
        ``reset after edge 16, tp_sel dropped, 12 edges low``, and ``reset
        after edge N in test mode`` for edge 2 with ``tp_sel`` held and
-       dropped and edge 9 held (commit 2c3cdb9).
+       dropped and edge 9 held.
    * - G26
      - ``tp_rst_n`` falls between frames, and a start frame's edge 0 comes
        before the port enters reset, while it is in reset, or on the first
@@ -640,10 +641,10 @@ that ``make model`` runs. Testbench runs are named by their ``test`` plusarg.
        but the two of G27. Frames from the third and fourth edge after the
        rise report BUSY and start nothing on both, and a frame from the
        sixth edge is decoded as usual.
-     - test=tport_reset, cases ``reset after a frame, next frame from edge
+     - test=tport_review, cases ``reset after a frame, next frame from edge
        N after tp_rst_n fell`` and ``rose``, with 4 and 12 edges low, with
        ``tp_sel toggling`` (frames from the second and sixth edge after the
-       rise) and with ``tp_sel unknown`` (commit 2c3cdb9).
+       rise) and with ``tp_sel unknown``.
    * - G27
      - ``tp_rst_n`` is low for 4 or 12 edges between frames, and a start
        frame's edge 0 comes on the fifth edge after it rose. The port left
@@ -655,13 +656,13 @@ that ``make model`` runs. Testbench runs are named by their ``test`` plusarg.
        no BIST. Had the port left reset on the third edge, the same frame
        would report BUSY and start nothing. The frozen RTL behaves the same.
      - low
-     - None in the RTL. The document should say that a start frame from
-       the fifth edge after the rise may be decoded as usual and start
-       BIST, or report BUSY and start nothing. The test expects the
-       document's present words until then.
-     - test=tport_reset, cases ``reset after a frame, next frame from edge
+     - Open. The document should say that a start frame from the fifth
+       edge after the rise may be decoded as usual and start BIST, or
+       report BUSY and start nothing. Release 1.2 keeps the *Test port
+       reset* section as it is, so the two cases stay listed misses.
+     - test=tport_review, cases ``reset after a frame, next frame from edge
        5 after tp_rst_n rose, 4 edges low`` and ``12 edges low``, which fail
-       on the patched copy and on the frozen RTL (commit 2c3cdb9).
+       on the patched copy and on the frozen RTL.
    * - G28
      - A start frame is followed at once by a status frame whose edge 0
        comes three edges after the acting edge. The word reads C000:
@@ -674,12 +675,11 @@ that ``make model`` runs. Testbench runs are named by their ``test`` plusarg.
        a second start in that window is ignored where the document does
        not say so. The frozen RTL behaves the same.
      - low
-     - None in the RTL. The document's BUSY row should add the return of
-       the start handshake and give its length in edges, with the spread
-       of the synchronizers on both sides.
-     - test=tport_reset, case ``status frame at once after a start frame``,
-       which fails on the patched copy and on the frozen RTL (commit
-       2c3cdb9).
+     - Open. The document's BUSY row should add the return of the start
+       handshake and give its length in edges, with the spread of the
+       synchronizers on both sides. The case stays a listed miss.
+     - test=tport_review, case ``status frame at once after a start frame``,
+       which fails on the patched copy and on the frozen RTL.
    * - G29
      - ``tp_rst_n`` falls after edge 14 of a start frame with ``tp_sel``
        held, so close to edge 15 that the synchronizer takes it on its
@@ -713,12 +713,12 @@ that ``make model`` runs. Testbench runs are named by their ``test`` plusarg.
        core reset clears BIST_DONE, and the next frames read 0000 and start
        BIST. The frame during the walk reads BUSY and starts nothing. The
        port does not see the register reset.
-     - test=tport_reset, cases ``core reset after edge 2 of a start frame``
+     - test=tport_review, cases ``core reset after edge 2 of a start frame``
        with 16 and 200 cycles low, ``core reset between frames, start frame
        during the tag walk``, ``register reset after edge 2 of a start
        frame, 8 cycles low`` and ``register reset between frames, start
        frame at once, 8 cycles low``, passing on the patched copy and on the
-       frozen RTL (commit 2c3cdb9). Copies of the patched RTL made for the
+       frozen RTL. Copies of the patched RTL made for the
        review and not kept fail them: one whose port keeps its request in a
        core reset, one that clears the frame on a core reset, one without
        the core in BUSY, and one with the register reset in the port's
@@ -733,23 +733,23 @@ that ``make model`` runs. Testbench runs are named by their ``test`` plusarg.
        eco-unit-benches`` fails the seven runs of ``tb_csr`` and
        ``tb_top_smoke``.
      - medium
-     - None in the RTL, whose value is the intended one. The register map
-       should give the ID's fields: block code 0x5AE0 in bits 31:16,
-       register map version 1 in bits 15:8, zeros in bits 7:4 and the metal
-       revision in bits 3:0 (0 in the base layers, 1 after metal-only
-       change 1). The benches then expect the revision of the layers that
-       they run on.
-     - test=tport_reset, case ``ID at 0x000 to 0x003 against the register
-       map``, which expects the map's value, fails on the patched copy and
-       passes on the frozen RTL. The cases ``ID aliases at 0x000 to 0x003
+     - Fixed in the document. The register map gives the ID's fields
+       (interface document, *Identification*): block code 0x5AE0 in bits
+       31:16, register map version 1 in bits 15:8, zeros in bits 7:4 and
+       the metal revision in bits 3:0, 0 in the base layers and 1 after
+       metal-only change 1. The change's bench patch (``eco/bench.patch``)
+       makes the benches expect 0x5AE00101, and they pass on the patched
+       copy.
+     - test=tport_review, case ``ID at 0x000 to 0x003 against the register
+       map``, which expects the map's value for change 1 and passes on the
+       patched copy. The cases ``ID aliases at 0x000 to 0x003
        and one bit above``, ``ID read offered during a register reset, 12
        cycles low`` and ``ID read from the first cycle after a register
        reset, 12 cycles low`` pass on both: the aliases read alike, 0x040,
        0x080, 0x200, 0x400 and 0x800 answer DECERR, and a read offered in
        or just after the reset waits for its end and reads as before it.
        Copies of the RTL whose read decode ignores address bit 11, or whose
-       ``csr_arready`` ignores the register reset, fail them (commit
-       2c3cdb9).
+       ``csr_arready`` ignores the register reset, fail them.
    * - G32
      - Scan shift and capture through the changed counter. In shift the
        scan flip-flops of ``edge_count`` take their chain input, so the
