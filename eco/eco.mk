@@ -14,7 +14,7 @@ ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_SOURCES := Makefile design.json rtl tb model tests tools scripts flow constraints signoff spice
 ECO_MAKE = $(MAKE) --no-print-directory -C $(ECO_SRC) BUILD=$(ECO_COPY_BUILD) TOOL_THREADS=$(TOOL_THREADS)
 
-.PHONY: eco-src eco-synth eco-bench-tport-review eco-layout eco-views eco-timing eco-read-views eco-handoff eco-layers eco-check-placed eco-ir-report eco-own-checks eco-checks eco-bench-tport-reset eco-bench-four-state eco-unit-benches eco-bench-random
+.PHONY: eco-src eco-synth eco-cell-classes eco-bench-tport-review eco-layout eco-views eco-timing eco-read-views eco-handoff eco-layers eco-check-placed eco-ir-report eco-own-checks eco-checks eco-bench-tport-reset eco-bench-four-state eco-unit-benches eco-bench-random
 
 # patched copy
 $(ECO_BUILD)/src.inputs: FORCE $(ECO_PATCHES)
@@ -100,11 +100,12 @@ eco-handoff: eco-src eco-synth $(ECO_FINAL)/$(TOP).gds $(ECO_VIEWS) $(ECO_FLOW)/
 	cmp $(FINAL)/$(TOP).lef $(ECO_FINAL)/$(TOP).lef && echo "eco: abstract equal to release 1.1's"
 
 # Layers whose shapes changed, from the GDS of release 1.1 and of the
-# change; it fails if the cells or their places differ
+# change, with a picture of the shapes that differ; it fails if the cells
+# or their places differ
 ECO_LYT := $(PLATFORM_DIR)/KLayout/asap7.lyt
 $(ECO_FLOW)/reports/eco1_layers.txt: $(FINAL)/$(TOP).gds $(ECO_FLOW)/final/$(TOP).gds eco/compare_layers.py
 	$(PYTHON_EXE) eco/compare_layers.py --before $(FINAL)/$(TOP).gds --after $(ECO_FLOW)/final/$(TOP).gds \
-	    --lyt $(ECO_LYT) --top $(TOP) --output $@.part && mv $@.part $@
+	    --lyt $(ECO_LYT) --top $(TOP) --output $@.part --picture $(ECO_FLOW)/reports/eco1_changes.png && mv $@.part $@
 
 eco-layers: $(ECO_FLOW)/reports/eco1_layers.txt
 	@grep -E '^(placed cells|changed layers)' $<
@@ -165,3 +166,8 @@ eco-read-views: $(foreach read,$(VIEW_READS),$(ECO_FINAL)/read_views/$(read).log
 # the review's cases of the change, with their listed misses
 eco-bench-tport-review: eco-src
 	$(ECO_MAKE) bench-tport-reset TPORT_TEST=tport_review
+
+# cells of the changed layout by class, as for release 1.1
+eco-cell-classes: $(ECO_FLOW)/12_final.odb
+	@env FLOW_BUILD=$(ECO_FLOW_ABS) $(call layout,scripts/cell_classes.tcl,$(ECO_FLOW)/logs/cell_classes.log); status=$$?; \
+	grep '^classes:' $(ECO_FLOW)/logs/cell_classes.log; exit $$status
