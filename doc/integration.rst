@@ -350,6 +350,42 @@ inputs still on a ``spare_*_low_*`` net), and connects it by new wiring and
 vias alone. The chip must keep them in its netlist and must not let its own
 tools remove, size or buffer them.
 
+Metal-only change 1 (release 1.2)
+---------------------------------
+
+Release 1.2 is release 1.1's base layers with new metal. Metal-only change 1
+puts 18 spare gates of the clusters near the test port and the register
+block to use, and a part made with it differs from a release 1.1 part in
+three ways that the chip can see.
+
+- The ID register reads 0x5AE00101, with 1 in its METAL_REVISION field
+  (interface document, *Identification*). Parts of releases 1.0 and 1.1 read
+  0x5AE00100, so software tells them apart by that field.
+- The test port meets the interface document's *Test port reset* when the
+  test controller keeps ``tp_sel`` high through a reset of the port: the
+  rest of a frame cut by the reset is not taken as a frame, and ``tp_so``
+  stays 0 until the next frame. On 1.0 and 1.1 parts a controller should
+  drop ``tp_sel`` with ``tp_rst_n``, which they handle as specified
+  (design review, G24).
+- The masks of M1, V1, M2, V2, M3, V3 and M4 change. The base layers (the
+  same cells in the same places, decaps and fillers included) and every
+  layer from V4 up are those of release 1.1, as a layer-by-layer comparison
+  of the two GDS files shows (``make eco-layers``). The new nets run on M2
+  and M3, and nets that gained a load lose their M4 segments when they are
+  routed anew.
+
+The pins, the outline and the LEF abstract are unchanged, and the abstract
+written from the changed layout is the same file as release 1.1's. The
+Liberty views, the SPEF files and the SDC of each mode are written again
+from the changed layout (``make eco-handoff``, into
+``build/eco/build/flow/final``). Read back with the test top, they give the
+same port timing as release 1.1's, and clock insertion delays that differ by
+0.06 ps at most, from the coupling of the new wires. The three clocks must
+be delivered as for release 1.1 (section *Clocks*).
+
+Of the spare cells, 1,629 stay free, and every placed logic cell still lies
+within 16.1 um of a cluster that holds free cells.
+
 Memory agent
 ------------
 
