@@ -472,7 +472,8 @@ ci-proofs:
 ci-eco:
 	$(call ci_line,$@,$(MAKE) -j1 eco-src && signoff run signoff/$(ECO_NAME).toml --only lock$(comma)design$(comma)bench \
 	    -j 2 --out $(BUILD)/signoff/$(ECO_NAME).ci && $(MAKE) -j1 eco-bench-four-state \
-	    && $(MAKE) -j1 eco-bench-tport-reset && $(MAKE) -j1 eco-bench-tport-review)
+	    && $(MAKE) -j1 eco-bench-tport-reset && $(MAKE) -j1 eco-bench-tport-review \
+	    && $(MAKE) -j1 TOOL_THREADS=3 eco-gate-mutants)
 
 ci-layout:
 	$(call ci_line,$@,$(MAKE) -j1 TOOL_THREADS=4 ci-flow && $(MAKE) -j1 TOOL_THREADS=4 test-floorplan-cases \

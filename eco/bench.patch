@@ -83,6 +83,52 @@ test=reset_domains. Applied with patch -p1 to a copy of the frozen sources.
      default:         report_error($sformatf("unknown test %s", test));
    endcase
  endtask
+--- a/tb/sae_tb_tport.svh
++++ b/tb/sae_tb_tport.svh
+@@ -144,6 +144,31 @@
+   $display("NOTE %s: %s", name, faults > 0 ? "failed" : "passed");
+ endtask
+ 
++// A frame of fewer than 17 edges is ignored, also when its edge 0 comes while the port leaves
++// reset, on the second or third edge after tp_rst_n rises. tp_sel stays low through the reset,
++// edge 0 comes on edge start after the rise, and tp_si is 1 on every edge, so that a frame counted
++// from any of its edges ends with a start command.
++task automatic tport_short_frame_after_reset(input int edges, input int start);
++  logic [31:0] status;
++
++  tport_wait_bist();
++  tp_sel = 0;
++  tp_si = 0;
++  pulse_tp_reset(4);
++  repeat (start - 1) @(negedge scan_clk);
++  tp_sel = 1;
++  tp_si = 1;
++  repeat (edges) @(negedge scan_clk);
++  tp_sel = 0;
++  tp_si = 0;
++  repeat (4) @(negedge scan_clk);
++
++  read_status(status);
++  if (status[BIST_BUSY] !== 1'b0 || status[BIST_DONE] !== 1'b1)
++    report_error($sformatf("frame of %0d edges from edge %0d after tp_rst_n rose: STATUS %h", edges,
++                           start, status));
++endtask
++
+ task automatic test_tport_reset();
+   longint unsigned seen;
+ 
+@@ -177,6 +202,11 @@
+   tport_reset_case(7, 0, 12, 16'h0000, 0);
+   tport_reset_case(7, 1, 12, 16'h0000, 0);
+ 
++  $display("NOTE frames of 1 to 16 edges right after a test port reset");
++  for (int start = 1; start <= 5; start++)
++    for (int edges = 1; edges <= 16; edges++)
++      tport_short_frame_after_reset(edges, start);
++
+   $display("FIGURE tport_reset_cases_missed %0d", tport_missed_cases);
+   $display("NOTE %0d of %0d reset cases met the interface rules", tport_cases - tport_missed_cases,
+            tport_cases);
 --- a/tests/cases/tport_reset_misses.txt
 +++ b/tests/cases/tport_reset_misses.txt
 @@ -1,6 +1,2 @@

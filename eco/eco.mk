@@ -14,7 +14,7 @@ ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_SOURCES := Makefile design.json rtl tb model tests tools scripts flow constraints signoff spice
 ECO_MAKE = $(MAKE) --no-print-directory -C $(ECO_SRC) BUILD=$(ECO_COPY_BUILD) TOOL_THREADS=$(TOOL_THREADS)
 
-.PHONY: eco-src eco-synth eco-cell-classes eco-bench-tport-review eco-layout eco-views eco-timing eco-read-views eco-handoff eco-layers eco-check-placed eco-ir-report eco-own-checks eco-checks eco-bench-tport-reset eco-bench-four-state eco-unit-benches eco-bench-random
+.PHONY: eco-src eco-synth eco-gate-mutants eco-cell-classes eco-bench-tport-review eco-layout eco-views eco-timing eco-read-views eco-handoff eco-layers eco-check-placed eco-ir-report eco-own-checks eco-checks eco-bench-tport-reset eco-bench-four-state eco-unit-benches eco-bench-random
 
 # patched copy
 $(ECO_BUILD)/src.inputs: FORCE $(ECO_PATCHES)
@@ -171,3 +171,7 @@ eco-bench-tport-review: eco-src
 eco-cell-classes: $(ECO_FLOW)/12_final.odb
 	@env FLOW_BUILD=$(ECO_FLOW_ABS) $(call layout,scripts/cell_classes.tcl,$(ECO_FLOW)/logs/cell_classes.log); status=$$?; \
 	grep '^classes:' $(ECO_FLOW)/logs/cell_classes.log; exit $$status
+
+# clock gate enable mutants, run through the patched bench
+eco-gate-mutants: eco-src
+	$(ECO_MAKE) gate-mutants

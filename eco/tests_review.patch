@@ -201,7 +201,8 @@ misses. Applied with patch -p1 to the patched copy, after the other patches.
 +  tport_check_after(name, 16'h0001, usual, faults);
 +  tport_case_done(name, faults);
 +endtask
-+
+ 
+-  // status frame with edge 0 on the sixth edge after tp_rst_n rose
 +// test_mode changes while core_clk, cfg_clk and scan_clk are all low, so that no clock tree takes
 +// an extra edge at the switch.
 +task automatic tport_set_test_mode(input bit value);
@@ -210,8 +211,7 @@ misses. Applied with patch -p1 to the patched copy, after the other patches.
 +  while (cfg_clk !== 1'b0 || scan_clk !== 1'b0);
 +  test_mode = value;
 +endtask
- 
--  // status frame with edge 0 on the sixth edge after tp_rst_n rose
++
 +// The cut frame with test_mode high, which bypasses the reset synchronizers. Every flip-flop then
 +// runs on scan_clk, so no register access is made until test_mode is low again, and the status
 +// frame alone tells whether BIST started.
@@ -515,8 +515,8 @@ misses. Applied with patch -p1 to the patched copy, after the other patches.
 +  tport_case_done(name, faults);
  endtask
  
- task automatic test_tport_reset();
-@@ -181,3 +597,66 @@
+ // A frame of fewer than 17 edges is ignored, also when its edge 0 comes while the port leaves
+@@ -211,3 +627,66 @@
    $display("NOTE %0d of %0d reset cases met the interface rules", tport_cases - tport_missed_cases,
             tport_cases);
  endtask
