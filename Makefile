@@ -314,12 +314,14 @@ early: $(FLOW)/7_detail_place.odb
 	signoff run signoff/$(TOP).toml --early $(FLOW)/7_detail_place.def --out $(BUILD)/signoff/$(TOP).early
 
 # Whole sign-off of release 1.1's layout and of metal-only change 1 on it,
-# side by side, then the project's own checks of both final netlists and
-# databases. Four jobs keep a run of about 100,000 cells within 36 GB, so
-# the two runs share that. The own checks run whatever the verdicts, and
-# make fails if any check fails.
+# side by side, with the project's own checks of both final netlists and
+# databases running beside them. Three jobs each keep the two runs within
+# the machine's 47 GB. The IR reports need the power checks' instance powers,
+# so they come last. Every check runs whatever the others give, and make
+# fails if any fails.
 SIGNOFF_RECORD ?=
-SIGNOFF_JOBS ?= 2
+SIGNOFF_JOBS ?= 3
+OWN_CHECK_THREADS ?= 2
 signoff: handoff eco-handoff
 	@mkdir -p $(BUILD)/signoff
 	status=0; \
@@ -327,12 +329,13 @@ signoff: handoff eco-handoff
 	    > $(BUILD)/signoff/$(TOP).log 2>&1 & block=$$!; \
 	signoff run signoff/$(ECO_NAME).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/$(ECO_NAME) \
 	    > $(BUILD)/signoff/$(ECO_NAME).log 2>&1 & change=$$!; \
+	$(MAKE) -k TOOL_THREADS=$(OWN_CHECK_THREADS) own-checks > $(BUILD)/signoff/own-checks.log 2>&1 & own=$$!; \
+	$(MAKE) -k TOOL_THREADS=$(OWN_CHECK_THREADS) eco-checks > $(BUILD)/signoff/eco-checks.log 2>&1 & eco=$$!; \
+	wait $$own || status=1; wait $$eco || status=1; \
 	wait $$block || status=1; wait $$change || status=1; \
-	cat $(BUILD)/signoff/$(TOP).log $(BUILD)/signoff/$(ECO_NAME).log; \
+	for log in $(TOP) $(ECO_NAME) own-checks eco-checks; do echo "==== $$log"; cat $(BUILD)/signoff/$$log.log; done; \
 	$(MAKE) ir-report || status=1; \
 	$(MAKE) eco-ir-report || status=1; \
-	$(MAKE) -k own-checks || status=1; \
-	$(MAKE) -k eco-checks || status=1; \
 	exit $$status
 
 # The project's own checks of the final netlist and database, and the bad
