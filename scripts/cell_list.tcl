@@ -12,8 +12,9 @@ read_def $::env(CELLS_DEF)
 set block [ord::get_db_block]
 set units_per_um [expr {double([$block getDbUnitsPerMicron])}]
 
-# Units are traced only where asked, since the walk takes a while on a
-# routed block.
+# Units are traced only where asked. On the global placement DEF the walk
+# had not finished after 30 minutes, and from the scan chains on it takes
+# seconds.
 set with_units [setting CELLS_UNITS 0]
 set units {}
 if {$with_units} {
