@@ -487,9 +487,80 @@ their real wires.
 
 Most of the hold cells sit on port paths in shift and capture. There every
 input port counts from the register nearest the mean scan_clk arrival, so
-these port paths get no credit for a shared clock path. On the final layout the mean arrivals of core_clk and cfg_clk at their
-registers lie within 5 ps of each other at every corner (see the run record
-of the third route).
+these port paths get no credit for a shared clock path. On the layout of the
+third route the mean arrivals of core_clk and cfg_clk at their registers lay
+within 5 ps of each other at every corner (see the run record of the third
+route). On release 1.1 cfg_clk's mean arrival is 20 ps later at SS and 13 ps
+later at FF (run record *Release 1.1 review*).
+
+Phase between core_clk and cfg_clk
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chip divides cfg_clk from core_clk, and each rising edge of cfg_clk is
+meant to reach the block's pin together with a rising edge of core_clk. The
+block is designed to accept a phase error of 15 ps either way at its pins, at
+every corner: a cfg_clk edge may arrive up to 15 ps before or after its
+core_clk edge.
+
+A phase error moves every cfg_clk register against every core_clk register by
+the same time. With cfg_clk late by 10 ps, the paths from core_clk to cfg_clk
+lose 10 ps of hold slack and gain 10 ps of setup slack, and the paths from
+cfg_clk to core_clk do the opposite. Early cfg_clk swaps the roles. So the
+error allowed in each direction is the smaller of two slacks, which on the
+final layouts of the two releases are (run record *Release 1.1 review*):
+
+.. list-table:: Worst slack between core_clk and cfg_clk in func mode (ps)
+   :header-rows: 1
+
+   * - Check
+     - Bounds cfg_clk
+     - 1.0 SS
+     - 1.0 FF
+     - 1.1 SS
+     - 1.1 FF
+   * - Hold, core_clk to cfg_clk
+     - late
+     - 43.4
+     - 21.4
+     - 43.4
+     - 12.9
+   * - Setup, cfg_clk to core_clk
+     - late
+     - 346.8
+     - 733.9
+     - 326.7
+     - 716.7
+   * - Hold, cfg_clk to core_clk
+     - early
+     - 76.6
+     - 26.0
+     - 104.5
+     - 49.5
+   * - Setup, core_clk to cfg_clk
+     - early
+     - 664.6
+     - 904.3
+     - 680.6
+     - 907.4
+
+The slacks already contain the 8 ps hold uncertainty and the setup
+uncertainties of 35 and 75 ps, and the phase error comes on top of them.
+Setup leaves over 300 ps in both directions, so hold at FF sets the limit.
+The two hold slacks at FF add up to the window that the shortest crossing
+paths leave for the error: 47.4 ps on release 1.0 and 62.4 ps on release 1.1.
+Their data paths take 60 to 85 ps at FF (for example ``core_down`` to
+``core_down_cfg``). Where the window sits is decided by the balance buffers
+of cfg_clk, which stop within half a BUFx4 of their target, and half a BUFx4
+is 7.4 ps at FF. With the trees balanced as intended, the narrower window
+leaves 47.4 / 2 - 7.4 = 16.3 ps either way, and we take 15 ps.
+
+On the final layout, every path between the two clocks must therefore keep
+at least 15 ps of slack, setup and hold, at SS and FF in both directions. Release 1.0
+does (21.4 and 26.0 ps). Release 1.1 and its metal-only change 1, which
+keeps the base layers' clock trees, accept cfg_clk at most 12.9 ps late and
+49.5 ps early, so they miss the late side by 2.1 ps at FF. For them the chip must keep to the integration notes'
+limits. The constraints do not yet hold the crossing paths to 15 ps, and the
+run record gives the change for the next base-layer release.
 
 Clock gating
 ~~~~~~~~~~~~
