@@ -15,3 +15,20 @@ sae,setup_slack_ns,0.045402
 sae,synth_cells,59549
 sae,timed_endpoints,173555
 sae,wire_length_um,586847
+sae_eco1,bench_burst_beats_per_cycle,1
+sae_eco1,bench_cycles,566
+sae_eco1,bench_tport_reset_cases_missed,0
+sae_eco1,bench_updates_per_cycle,2.714
+sae_eco1,cell_area_um2,12726.6
+sae_eco1,core_area_um2,40184
+sae_eco1,die_area_um2,41067
+sae_eco1,excepted_endpoints,212
+sae_eco1,exceptions,20
+sae_eco1,hold_slack_ns,0.002236
+sae_eco1,max_delays_ns,11.25
+sae_eco1,period_ns,1.25
+sae_eco1,power_mw,65.5728
+sae_eco1,setup_slack_ns,0.045402
+sae_eco1,synth_cells,59581
+sae_eco1,timed_endpoints,173555
+sae_eco1,wire_length_um,587769
