@@ -383,8 +383,9 @@ same port timing as release 1.1's, and clock insertion delays that differ by
 0.06 ps at most, from the coupling of the new wires. The three clocks must
 be delivered as for release 1.1 (section *Clocks*).
 
-Of the spare cells, 1,629 stay free, and every placed logic cell still lies
-within 16.1 um of a cluster that holds free cells.
+Of the spare cells, 1,451 gates, flip-flops and clock gates stay free, and
+every placed logic cell still lies within 16.1 um of a cluster that holds
+free cells.
 
 Memory agent
 ------------

@@ -280,3 +280,12 @@ the placed standard-cell and macro area.
      - 0
      - 0
      - 12,727 (sign-off cell area, macros out)
+   * - `Metal-only change 1 <eco1.rst>`_, ``signoff run signoff/sae_eco1.toml --record``
+     - ECO stage of 45baf5b on the 1.1 database
+     - ECO, GDS, whole sign-off of the change (SIGNOFF PASS), own checks
+     - +45.4 (sign-off, SS)
+     - 0
+     - +2.2 (sign-off, FF)
+     - 0
+     - 0
+     - 12,727 (sign-off cell area, macros out)

@@ -19,21 +19,62 @@ shows its supply grid, and `doc/images/units.png` its placed cells coloured
 by unit, from the same build. In that picture the 89 spare clusters are the
 small yellow marks (the viewer's selection colour) spread over the block,
 apart from the yellow strip of the ingress and window along the west edge.
+Release 1.2 has the same cells in the same places, and
+`doc/images/eco1_changes.png` shows the wiring that its metal-only change
+alters (`make eco-layers`, drawn by `eco/compare_layers.py`).
 
-**Status: signed off, release 1.1 (commit 22dfc19).** `make signoff
-SIGNOFF_RECORD=--release` on a clean checkout of commit f071033, with an
-empty build folder, rebuilt the block to GDS, ran the whole sign-off command
-with the release bars, comparing its figures with `runs/signoff.csv`, and
-ended with `SIGNOFF PASS sae` (29 checks passed). Every own check passed, the
-new ones included, but one bad input of the report checks: the case that
-swaps cells to SLVT stopped on the spare cells' dont_touch mark instead of
-showing the fault. Commit 22dfc19 changes only that case, and `make
-test-report-cases` from it on the same build rejected all 11 cases as they
-must be (`runs/release-1.1.rst`).
-The record in `runs/signoff.csv` was written by `signoff run
-signoff/sae.toml -j 4 --record` on a build of the same design whose final
-layout is the same file, and that run also ended with `SIGNOFF PASS sae`.
+**Status: release 1.2, metal-only change 1 on release 1.1's base layers
+(commit c1cd5c7). Not yet signed off: the release run, `make signoff
+SIGNOFF_RECORD=--release` on a clean checkout of c1cd5c7, has not ended.**
+
+The change's sign-off configuration (`signoff/sae_eco1.toml`) passed a whole
+run with `--record` (`SIGNOFF PASS sae_eco1`, 29 checks, the frozen check
+and the change's goals among them), which wrote its rows of
+`runs/signoff.csv`, and every own check passed on the changed layout
+(`runs/eco1.rst`). Release 1.1 itself stays signed off as it was.
 `signoff/pending` is empty.
+
+## Release 1.2
+
+Release 1.2 is release 1.1's base layers with new metal. The frozen RTL,
+constraints, flow scripts and bench are those of release 1.1, and `make`
+still rebuilds its database. Metal-only change 1 is a script on that routed
+database (`eco/metal1.tcl`), with its RTL and test changes as patches in
+`eco/` that make applies to a copy under the build folder.
+
+- The test port fault of release 1.1 is fixed: with `tp_sel` held high
+  through a test port reset, the port no longer takes the rest of the cut
+  frame as a frame, and test=tport_reset meets all 17 cases (design review,
+  G24). In RTL the frame counter leaves reset saturated when `tp_sel` is
+  high.
+- The ID register reads 0x5AE00101: its new METAL_REVISION field (bits
+  3:0) is 0 in the base layers as released and 1 after this change
+  (interface document, *Identification*).
+- 18 spare gates in use (7 NAND2, 4 NOR2, 6 OR2 and 1 AND2), 922.7 um of
+  wire, no cell added, removed, moved or resized. The masks of M1, V1, M2,
+  V2, M3, V3 and M4 change, and the base layers and every layer from V4 up
+  are release 1.1's.
+- A reading of the change against the interface document added rows G25 to
+  G32 to the design review, with their cases in test=tport_review. Three
+  cases fail on the change and on release 1.1 alike, where the document and
+  the RTL disagree, and stay listed misses (G27, G28).
+- The review of release 1.1's figures traced the SLVT rise and the worst
+  setup path's loss to the tree stage's repair, and the smaller cross-clock
+  hold margin to the cfg_clk tree's balance buffers
+  (`runs/release-1.1-review.rst`). The specification now gives the phase
+  error between `core_clk` and `cfg_clk` that the block accepts, 15 ps either
+  way, which the base layers of 1.1 and 1.2 miss on the late side by 2.1 ps.
+
+```
+make TOOL_THREADS=4 handoff eco-handoff
+make eco-checks eco-timing eco-read-views
+```
+
+`make eco-handoff` synthesizes the patched RTL, applies the change to a copy
+of release 1.1's final database and writes the change's views into
+`build/eco/build/flow/final`: GDS, the same LEF abstract as release 1.1's,
+Liberty at SS, TT and FF, netlist with its scan DEF, SPEF and each mode's
+SDC. What the change means for the chip is in `doc/integration.rst`.
 
 ## Release 1.1
 
@@ -118,25 +159,28 @@ drop checks give them nothing.
 
 | Release | Commit | What it is | Record |
 |---|---|---|---|
+| 1.2 | c1cd5c7 | release 1.1's base layers with metal-only change 1: the test port reset fault fixed and the metal revision in the ID register | `runs/eco1.rst` |
 | 1.1 | 22dfc19 (signed off on f071033) | release 1.0 with spare cells, decaps, the ECO stage's hold padding limited to failing ends, and the open test items of 1.0 worked off | `runs/release-1.1.rst` |
 | 1.0 | b11532d | first hand-off: the clock-gated block, signed off with `make signoff` and a second run with the release bars | `runs/release-1.0.rst` |
 
-Release 1.0 stays buildable from its commit: `git checkout b11532d` and
-`make signoff` rebuild it. A rebuild of b11532d on this machine gave the
+Releases 1.0 and 1.1 stay buildable from their commits: `git checkout
+b11532d` or `22dfc19` and `make signoff` rebuild them, and release 1.2's
+`make signoff` rebuilds release 1.1 on the way. A rebuild of b11532d on this machine gave the
 release's cell counts and its sign-off setup, hold and power figures exactly
 (`runs/release-1.1.rst`).
 
 ## Targets
 
-Figures come from `make signoff SIGNOFF_RECORD=--release` on a clean
-checkout of commit f071033 (run record `runs/release-1.1.rst`), which
-rebuilt the block to GDS and ran the whole sign-off command with the release
-bars and the project's own checks. Figures marked with an asterisk rest on
-the SRAMs' typical-only, powerless abstracts and are estimates.
+Figures are release 1.2's, from the change's record run (`signoff run
+signoff/sae_eco1.toml -j 4 --record`) and the own checks on its layout
+(`runs/eco1.rst`). Release 1.1's release run gave the same figures but
+where a row says otherwise (`runs/release-1.1.rst`). Figures marked with an
+asterisk rest on the SRAMs' typical-only, powerless abstracts and are
+estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at 800 MHz, SS, 5% OCV, every mode | slack >= 0 | +45.4 ps in func and bist; +3.46 ns in shift and capture | sign-off slack |
+| Setup at 800 MHz, SS, 5% OCV, every mode | slack >= 0 | +45.4 ps in func and bist; +3.45 ns in shift and capture (3.46 ns in 1.1) | sign-off slack |
 | Hold at FF, TT and SS, every mode | slack >= 0 | +2.2 ps (FF, func, shift and capture); +6.0 ps in bist | sign-off slack |
 | Updates per cycle, sustained workload | >= 2.5 | 2.714 | sign-off bench |
 | Beats per cycle, one packet (header and 16 data beats) into an idle block | 1.0 | 1.000 | sign-off bench |
@@ -145,7 +189,7 @@ the SRAMs' typical-only, powerless abstracts and are estimates.
 | SLVT share of logic cells | <= 35% | 1.9% (1,380 of 70,978) | own check |
 | Outline | fixed at the RTL freeze, 234 x 175.5 um (41,060 to 41,070 um2) | 41,067 um2 | sign-off goals; placed-design check |
 | Utilization at the start of placement | 53% +/- 3 at the freeze; since then the frozen outline, and at most 56% | 52.6% of the L at the freeze (5fd6760); 45.9% of the L and 46.9% of its core with clock gates, 46.5% and 47.5% with the spares added | own check |
-| Spare cells | a cluster within the ECO reach (20 um) of every placed logic cell; 1 to 3% of cell area | 89 clusters, 1,647 cells, farthest logic cell 16.1 um; 1.6% of the logic and hold cell area | placed-design check |
+| Spare cells | a cluster within the ECO reach (20 um) of every placed logic cell; 1 to 3% of cell area | 89 clusters, 1,647 cells, 1.6% of the logic and hold cell area; 18 in use after change 1, and the farthest logic cell 16.1 um from a cluster with free cells | placed-design check |
 | Scan chains | 16, lengths within one | 16 chains of 1,298 or 1,299 flip-flops, shifted on the final netlist; capture simulated with every clock gate opened and closed | own checks |
 | Clock slew at every tree pin, every corner and mode | <= 60 ps (the constraints' clock-path limit) | 54.9 ps at SS | own check |
 | Clock skew at the port registers, every corner | core_clk 62.5 ps | 10.0 ps at SS | sign-off clocks |
@@ -153,7 +197,9 @@ the SRAMs' typical-only, powerless abstracts and are estimates.
 | Control outputs after reset, four-state netlist simulation | none unknown | none unknown | own check |
 | Router violations, antenna violations | 0 | 0, 0 | sign-off routing; the router's antenna check |
 | DRC, LVS | clean | 0 violations on the deck's sampled windows; 0 opens and 0 shorts | sign-off drc, lvs |
-| Testbench coverage, lines and branches | >= 90% | 96.6%, 95.8% | sign-off coverage |
+| Testbench coverage, lines and branches | >= 90% | 96.6%, 96.0% (95.8% in 1.1) | sign-off coverage |
+| Test port reset cases, test=tport_reset | none missed (change 1's goal) | 0 of 17 missed (4 in 1.1, listed) | sign-off bench and goals |
+| Cells added, removed, moved or resized by change 1 | 0 (change 1's goals) | 0, 0, 0 and 0; 51 nets rerouted; M1 to M4 and V1 to V3 changed | sign-off frozen and goals; layer comparison |
 | Mutants caught, all / control | >= 85% / 70% | 100% (30 of 30) / 80% (16 of 20) | sign-off mutants; own proofs |
 
 ## Outline
@@ -189,15 +235,19 @@ the sign-off command `signoff`, which is the project's sign-off. Only its
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI test: sign-off's lock, design, bench, coverage and mutant checks, the unit benches, the top-level bench from a random start state and in the four-state simulator, the test port reset misses, the clock gate mutants, the mutant proofs, the flow through global placement with its checks and the equivalence proof, the placed-design check and its bad inputs, and sign-off's early checks on the placed design, in five lines side by side with their logs and wall times in `build/ci` (21 minutes on a clean clone, `runs/release-1.1.rst`) |
+| `make test` | the CI test: sign-off's lock, design, bench, coverage and mutant checks, the unit benches, the top-level bench from a random start state and in the four-state simulator, the test port reset misses, the clock gate mutants, the mutant proofs, the flow through global placement with its checks and the equivalence proof, the placed-design check and its bad inputs, sign-off's early checks on the placed design, and for metal-only change 1 sign-off's lock, design and bench on the patched copy with its four-state runs, its test port cases and its clock gate mutants, in six lines side by side with their logs and wall times in `build/ci` (26 minutes on a clean clone of f701d34 while a sign-off run shared the machine, the proofs the longest line) |
 | `make place` | synthesis, floorplan, scan flip-flops, taps, power grid, placement and scan stitching |
 | `make handoff` | clock trees, routing, ECO, fillers, and the hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF and SDC |
-| `make signoff` | everything above from a clean checkout, the whole sign-off run, the IR report at 1.25 times power and the own checks |
+| `make signoff` | everything above from a clean checkout, release 1.1's layout and metal-only change 1 on it, both sign-off runs side by side with the own checks of both layouts, and the IR report of each at 1.25 times power |
 | `make proofs` | model-checked proofs that the mutants which the bench leaves alive are equivalent, the properties that those proofs assume, and bad inputs that must not be proved (`tests/formal`, about 9 minutes on 8 threads) |
 | `make unit-benches` | the unit benches of the register block, BIST, test port and clock gate, some from a random start state, and the bad inputs that must fail: broken copies of the units and a gate model without its latch (`tests/units/ctrl`) |
 | `make bench-random` | the top-level bench's workload and reset runs with every register of the block starting from a random value, seeds 1 and 2 |
 | `make bench-four-state` | every run of sign-off's bench list in the four-state simulator |
 | `make bench-tport-reset` | test=tport_reset in the four-state simulator, which must fail exactly in the cases that `tests/cases/tport_reset_misses.txt` lists |
+| `make eco-handoff` | metal-only change 1: the patched copy of the sources (`make eco-src`), its synthesis, the ECO stage on a copy of release 1.1's final database (`make eco-layout`) and the change's views |
+| `make eco-checks` | the layer comparison of the 1.1 and 1.2 GDS files and its picture (`make eco-layers`), the placed-design check with the spares in use and free, and the own checks of the changed layout |
+| `make eco-timing`, `make eco-read-views`, `make eco-cell-classes`, `make eco-ir-report` | worst setup and hold of both layouts in every mode at SS, TT and FF, the change's views read back, its cells by class and its IR report |
+| `make eco-bench-tport-reset`, `make eco-bench-tport-review`, `make eco-bench-four-state`, `make eco-unit-benches`, `make eco-bench-random`, `make eco-gate-mutants` | the patched copy's benches: test=tport_reset with no listed miss, the review's cases with their three listed misses, sign-off's bench list in the four-state simulator, the unit benches, the random-start runs and the clock gate mutants |
 | `make gate-mutants` | stuck-at, inverted and reset-dropped mutants of every clock gate enable, each through the bench and an idle run; fails on a survivor that `tests/gate_survivors.csv` does not list with its reason (5 minutes with `make TOOL_THREADS=8 gate-mutants` on commit 25f1f5a) |
 | `make own-checks` | the project's own checks of the final layout and the bad inputs that each must reject: scan shift through every chain, scan capture against the synthesized netlist with every clock gate opened and closed (`make check-capture`), control outputs known after reset and BIST in simulations of the final netlist, and the SLVT share, utilization and clock slew of the final layout |
 | `make ir-report` | the hand-off report of static drop at 1.25 times the workload's power (`build/flow/final/ir_1.25x.rpt`) |
@@ -285,27 +335,40 @@ What was checked and what was not, and the weaknesses that are known:
   macros' contents are set by the testbench, and the reference is the
   synthesized netlist, not the RTL. Scan shift is checked through all
   sixteen chains of the final netlist.
-- A test port reset inside a frame fails 4 of the 17 cases of
-  test=tport_reset (`make bench-tport-reset` on commit 6a6b070, four-state
-  simulator; sign-off's simulator fails the same four). When the test
-  controller keeps `tp_sel` high through a reset that falls after edge 0, 1,
-  2 or 7 of a frame, the port takes the rest of the cut frame as a new frame,
-  and `tp_so` reads 1 for one edge before the next frame, where the interface
-  document (*Test port reset*) requires 0. The cut frame starts nothing, and
-  the next frame is decoded as usual. A controller that drops `tp_sel` with
-  `tp_rst_n` sees no fault. The RTL is frozen, so the fix is a candidate for
-  the metal-only ECO of the next release (`doc/design_review.rst`, G24).
-  test=tport_reset stays out of sign-off's bench list, which also holds its
-  maximum of twelve runs, and the target passes only while exactly the cases
-  of `tests/cases/tport_reset_misses.txt` fail.
-- No ECO has used the spare cells yet. The placed-design check holds their
-  mix, ties and reach, and `doc/integration.rst` says how a fix finds them,
-  but the reach of 20 um rests on the specification's wire estimate at SS,
-  not on a routed fix.
-- The hold margin of the paths from `core_clk` to `cfg_clk` at FF is 13.0 ps
-  on the release build (41.1 ps on the build of 96403fb), so the chip must
-  deliver the two clocks to the block's pins in phase within that margin
-  (`doc/integration.rst`).
+- The test port reset fault of release 1.1 (4 of the 17 cases of
+  test=tport_reset, design review G24) stays in its base layers and RTL:
+  `make bench-tport-reset` on the frozen sources still fails exactly the
+  cases of `tests/cases/tport_reset_misses.txt`, and a controller of 1.0 and
+  1.1 parts should drop `tp_sel` with `tp_rst_n`. Metal-only change 1 fixes
+  it, and its test=tport_reset misses none.
+- Three cases of the review's test=tport_review fail on change 1 and on
+  release 1.1 alike, and stay listed misses (`make
+  eco-bench-tport-review`). A start frame whose edge 0 comes on the fifth
+  edge after `tp_rst_n` rose can start BIST, where the interface document
+  (*Test port reset*) says its start is ignored (G27), and BUSY stays set
+  for up to five edges after a start has been taken (G28). A reset that
+  falls after edge 14 may act like one after edge 15 when the synchronizer
+  takes it late, which the document's table does not allow for (G29); no
+  zero-delay simulation can show it. The *Test port reset* section was kept
+  as it is in this release, so these wait for a revision of the document or
+  of the RTL.
+- Metal-only change 1 used 18 spares. The stage takes the nearest free
+  spare of each type to a point near its loads, not by the nets it makes,
+  so the counter's new term runs 97 um to OR gates in five clusters (every
+  cluster holds one OR gate). It has nanoseconds to spare on scan_clk. The
+  router routes anew every net that gains a pin, so M4 changed where three
+  such nets had run, and the change costs seven masks.
+- The specification now gives the phase error between the `core_clk` and
+  `cfg_clk` pins that the block accepts: 15 ps either way at every corner
+  (section *Phase between core_clk and cfg_clk*). The base layers of
+  release 1.1, and so release 1.2, accept cfg_clk only 12.9 ps late at FF
+  (49.5 ps early), because the tree stage's last balance step put two more
+  buffers on cfg_clk than in 1.0, which accepted 21.4 ps. The chip must hold
+  the two clocks within that margin. This is open for the next base-layer
+  release, whose fix is a hold uncertainty of 23 ps on the paths between
+  the two clocks, so that hold repair pads them whichever way the balance
+  lands (`runs/release-1.1-review.rst`). The 41.1 ps once quoted for release
+  1.0 was the build of 96403fb, before clock gating.
 - The lanes, arbiter and crossbar are not held at the inner corner, since a
   region there cost about 20 ps of setup at global route. The sort network
   is held to its region, and the half-pitch straps cover 74% of its area
