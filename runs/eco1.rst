@@ -345,6 +345,15 @@ report checks rejected. The placed-design check reports the spares in use
 and free by type. The views read back with the test top as release 1.1's
 do (``make eco-read-views``).
 
+The placed-design check on the changed layout (``make eco-check-placed``)::
+
+   spare cells: 89 clusters, 45 with clock gates; and2 89, ao22 89, aoi21 89, buf 178, icg 45, inv 178, nand2 178, nor2 178, oai21 89, or2 89, sdfh 178, tielo 178, xor2 89
+   spare cells: and2 1 used, 88 free; ao22 0 used, 89 free; aoi21 0 used, 89 free; buf 0 used, 178 free; icg 0 used, 45 free; inv 0 used, 178 free; nand2 7 used, 171 free; nor2 4 used, 174 free; oai21 0 used, 89 free; or2 6 used, 83 free; sdfh 0 used, 178 free; xor2 0 used, 89 free
+   spare cells: 89 of 89 clusters hold free cells
+   spare cells: farthest logic cell 16.1 um from a cluster with free cells (_083908_), reach 20.0 um
+   placed design check: PASS
+
+
 The patched copy's benches pass in the four-state simulator
 (``make eco-bench-four-state``, ``eco-unit-benches``, ``eco-bench-random``),
 test=tport_reset meets all 17 cases (``make eco-bench-tport-reset``,
