@@ -757,8 +757,11 @@ that ``make model`` runs. Testbench runs are named by their ``test`` plusarg.
        the port's reset synchronizer, and while ``tp_rst_n`` is low the five
        flip-flops now capture ``tp_sel`` instead of 0.
      - none
-     - No problem by reading. A capture reference for change 1 must come
-       from its own netlists, not from those of the release.
-     - Not simulated here, since the RTL has no chains. The scan shift
-       simulation and the capture check on change 1's netlists cover it
-       and were not run in this review. The cut frame in test mode is G25.
+     - No problem. The capture check of change 1 takes the synthesis of
+       the patched RTL as its reference, not release 1.1's netlist.
+     - The RTL has no chains, so the review read it only. On change 1's
+       final netlist the scan shift simulation through all sixteen chains
+       and the capture check against the synthesis of the patched RTL pass
+       (``make eco-own-checks``, ``runs/eco1.rst``); the capture check
+       compares the five counter flops with the spare gates that feed them.
+       The cut frame in test mode is G25.
