@@ -37,9 +37,9 @@ becomes 0x5AE00101, with bits 3:0 the metal revision (interface document,
 *Identification*).
 
 In gates, the ECO stage (``eco/metal1.tcl``, ``make eco-layout``) finds the
-logic by register name and by the driver of a net. The new term of the
-counter is ``tp_sel`` and not ``rst_n``, the AND of a copy of ``tp_sel`` and
-a copy of the port's reset complement, ORed into the D input of each of
+logic by register name and by the driver of a net. The counter's new term,
+``tp_sel`` while the port is in reset, is an AND of a copy of ``tp_sel``
+and a copy of the port's reset complement, ORed into the D input of each of
 the five counter flops. Bit 0 of the read data is ORed with an ID read: a
 read pending, outside a register reset, with word address 0, decoded from
 the ten address flops' inverted outputs by NAND and NOR gates. Of the
@@ -150,9 +150,11 @@ each type by its ``spare_*`` name.
 No cell was added, removed, moved or resized, and the decaps and fillers are
 those of release 1.1 (sign-off's frozen check). 33 nets were routed anew:
 the 18 new nets, the five counter and one read-data D nets that lost their
-flop pin, and the tie nets of the spares' clusters. The 14 nets that only
-gained a load keep their drivers. The stage added 922.7 um of wire on
-47 nets. The longest new net is the counter term's, 97 um to five OR gates
+flop pin, and the tie nets of the nine clusters. The other 14 nets only
+gained a load, and the stage keeps their wires, but the router then routes
+them anew as well. Sign-off's frozen check counts 51 nets rerouted: these
+47 and four neighbours that the router moved. The stage added 922.7 um of
+wire on the 47 nets. The longest new net is the counter term's, 97 um to five OR gates
 in five clusters, since every cluster holds one OR gate. Nothing needed
 delay or drive, so no spare buffer or inverter was used.
 
