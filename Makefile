@@ -46,10 +46,14 @@ all: handoff
 # Each stage reruns only when the content of its inputs changes. The
 # stamp's recipe always runs, but rewrites the stamp only when the hashes of
 # the inputs (and the outline) differ from the last run.
+# Two makes may judge the same stamp at once (make signoff runs the own
+# checks of both layouts side by side), so each writes its own temporary
+# file and renames it.
 define stamp
 @mkdir -p $(dir $@) $(LOGS)
-@{ sha256sum $(filter-out FORCE,$^); echo "outline $(DIE_WIDTH) $(DIE_HEIGHT) parameters $(PARAMETERS)"; } > $@.new
-@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+@new=$@.new.$$$$; \
+{ sha256sum $(filter-out FORCE,$^); echo "outline $(DIE_WIDTH) $(DIE_HEIGHT) parameters $(PARAMETERS)"; } > $$new; \
+if cmp -s $$new $@; then rm $$new; else mv -f $$new $@; fi
 endef
 
 # synthesis

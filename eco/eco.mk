@@ -19,8 +19,9 @@ ECO_MAKE = $(MAKE) --no-print-directory -C $(ECO_SRC) BUILD=$(ECO_COPY_BUILD) TO
 # patched copy
 $(ECO_BUILD)/src.inputs: FORCE $(ECO_PATCHES)
 	@mkdir -p $(@D)
-	@{ find $(ECO_SOURCES) -type f ! -name '*.pyc' | LC_ALL=C sort | xargs sha256sum; sha256sum eco/eco.mk $(ECO_PATCHES); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; \
+	{ find $(ECO_SOURCES) -type f ! -name '*.pyc' | LC_ALL=C sort | xargs sha256sum; sha256sum eco/eco.mk $(ECO_PATCHES); } > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv -f $$new $@; fi
 
 # The copy is made beside the old one and then takes its place, so that a
 # run that reads the old one never finds it half made.
@@ -58,8 +59,8 @@ ECO_STAGE_INPUTS := eco/metal1.tcl eco/abstract.tcl $(FLOW_COMMON) $(CONSTRAINTS
 
 $(ECO_FLOW)/eco.inputs: FORCE $(ECO_STAGE_INPUTS)
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; sha256sum $(filter-out FORCE,$^) > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv -f $$new $@; fi
 
 $(ECO_FLOW)/12_final.odb: $(ECO_FLOW)/eco.inputs
 	@mkdir -p $(ECO_FLOW)/logs $(ECO_FLOW)/reports $(ECO_FLOW)/final
