@@ -235,7 +235,7 @@ the sign-off command `signoff`, which is the project's sign-off. Only its
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI test: sign-off's lock, design, bench, coverage and mutant checks, the unit benches, the top-level bench from a random start state and in the four-state simulator, the test port reset misses, the clock gate mutants, the mutant proofs, the flow through global placement with its checks and the equivalence proof, the placed-design check and its bad inputs, sign-off's early checks on the placed design, and for metal-only change 1 sign-off's lock, design and bench on the patched copy with its four-state runs, its test port cases and its clock gate mutants, in six lines side by side with their logs and wall times in `build/ci` (26 minutes on a clean clone of f701d34 while a sign-off run shared the machine, the proofs the longest line) |
+| `make test` | the CI test: sign-off's lock, design, bench, coverage and mutant checks, the unit benches, the top-level bench from a random start state and in the four-state simulator, the test port reset misses, the clock gate mutants, the mutant proofs, the flow through global placement with its checks and the equivalence proof, the placed-design check and its bad inputs, sign-off's early checks on the placed design, and for metal-only change 1 sign-off's lock, design and bench on the patched copy with its four-state runs, its test port cases and its clock gate mutants, in six lines side by side with their logs and wall times in `build/ci` (31 minutes on a clean clone of a4fab55 at the lowest priority while two sign-off runs held most of the machine, the proofs the longest line; 21 minutes for the five lines of release 1.1) |
 | `make place` | synthesis, floorplan, scan flip-flops, taps, power grid, placement and scan stitching |
 | `make handoff` | clock trees, routing, ECO, fillers, and the hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF and SDC |
 | `make signoff` | everything above from a clean checkout, release 1.1's layout and metal-only change 1 on it, both sign-off runs side by side with the own checks of both layouts, and the IR report of each at 1.25 times power |
