@@ -367,6 +367,55 @@ sources are the same files), and the clock gate mutants through the patched
 bench catch 110 of 112, the two survivors being those already listed.
 
 
+Release run
+-----------
+
+``make signoff SIGNOFF_RECORD=--release`` runs on a clean checkout of
+commit c1cd5c7, with an empty build folder. It rebuilt release 1.1 from the
+frozen scripts (final DEF sha256 7384e8f2..., the release's) and applied the
+change (final DEF 07a032c2..., the record run's), and it runs both sign-off
+configurations side by side at three jobs each, with the own checks of both
+layouts beside them. When this record was written the run had not ended:
+the timing audits of the exceptions check were still running in both
+configurations, and every check that had ended had passed. The change's
+checks so far::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 90 s
+   PASS  size         2 of 2 items passed, 95 s
+   PASS  structure    7 of 7 items passed, 105 s
+   PASS  grid         7 of 7 items passed, 121 s
+   PASS  design       14 of 14 items passed, 273 s
+   PASS  frozen       15 of 15 items passed, 362 s
+   PASS  lvs          7 of 7 items passed, 580 s
+   PASS  equiv        6 of 6 items passed, 1253 s
+   PASS  crossings    10 of 10 items passed, 1263 s
+   PASS  rtl          6 of 6 items passed, 1624 s
+   PASS  macros       11 of 11 items passed, 2192 s
+   PASS  parasitics   3 of 3 items passed, 3770 s
+   PASS  electrical   25 of 25 items passed, 3772 s
+   PASS  slack        72 of 72 items passed, 3777 s
+   PASS  corners      17 of 17 items passed, 3777 s
+   PASS  bench        17 of 17 items passed, 3864 s
+   PASS  routing      6 of 6 items passed, 3963 s
+   PASS  power        5 of 5 items passed, 4132 s
+   PASS  coverage     3 of 3 items passed, 4238 s
+   PASS  ir           2 of 2 items passed, 4509 s
+   PASS  gatesim      24 of 24 items passed, 6264 s
+   PASS  drc          3 of 3 items passed, 7556 s
+   PASS  mutants      2 of 2 items passed, 8112 s
+
+Release 1.1's configuration had passed the same checks. Every own check of
+the changed layout passed in the run, and so did its layer comparison and
+placed-design check. The own checks of release 1.1's layout stopped at
+their start, because the two makes that ran the own checks side by side
+judged the same stamp at once (``mv: cannot stat
+'build/flow/synth.inputs.new'``). ``make -k own-checks`` on the same build,
+with no stage run again, then passed every check and rejected every bad
+input. Commit a4fab55 gives each make its own temporary stamp file.
+
 What was not done
 -----------------
 

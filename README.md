@@ -25,7 +25,10 @@ alters (`make eco-layers`, drawn by `eco/compare_layers.py`).
 
 **Status: release 1.2, metal-only change 1 on release 1.1's base layers
 (commit c1cd5c7). Not yet signed off: the release run, `make signoff
-SIGNOFF_RECORD=--release` on a clean checkout of c1cd5c7, has not ended.**
+SIGNOFF_RECORD=--release` on a clean checkout of c1cd5c7, had not ended
+when this was written.** Every check of both configurations that had ended
+in it had passed, and so had every own check of both layouts
+(`runs/eco1.rst`, *Release run*).
 
 The change's sign-off configuration (`signoff/sae_eco1.toml`) passed a whole
 run with `--record` (`SIGNOFF PASS sae_eco1`, 29 checks, the frozen check
