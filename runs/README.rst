@@ -289,3 +289,12 @@ the placed standard-cell and macro area.
      - 0
      - 0
      - 12,727 (sign-off cell area, macros out)
+   * - `Metal-only change 1 <eco1.rst>`_, clean checkout, ``make signoff SIGNOFF_RECORD=--release``
+     - c1cd5c7
+     - release 1.1 rebuilt, the change applied, both sign-off configurations with the release bars and records compared (SIGNOFF PASS sae_eco1 and sae), own checks of both but the race at the start of 1.1's (fixed in a4fab55, passed when run again)
+     - +45.4 (sign-off, SS)
+     - 0
+     - +2.2 (sign-off, FF)
+     - 0
+     - 0
+     - 12,727 (sign-off cell area, macros out)

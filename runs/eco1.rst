@@ -370,15 +370,13 @@ bench catch 110 of 112, the two survivors being those already listed.
 Release run
 -----------
 
-``make signoff SIGNOFF_RECORD=--release`` runs on a clean checkout of
-commit c1cd5c7, with an empty build folder. It rebuilt release 1.1 from the
-frozen scripts (final DEF sha256 7384e8f2..., the release's) and applied the
-change (final DEF 07a032c2..., the record run's), and it runs both sign-off
-configurations side by side at three jobs each, with the own checks of both
-layouts beside them. When this record was written the run had not ended:
-the timing audits of the exceptions check were still running in both
-configurations, and every check that had ended had passed. The change's
-checks so far::
+``make signoff SIGNOFF_RECORD=--release`` on a clean checkout of commit
+c1cd5c7, with an empty build folder, took 200 minutes. It rebuilt release
+1.1 from the frozen scripts (final DEF sha256 7384e8f2..., the release's),
+applied the change (final DEF 07a032c2..., the record run's), and ran both
+sign-off configurations side by side at three jobs each, with the own
+checks of both layouts beside them and the IR reports last. The change's
+verdict, with the release bars and its record compared::
 
    PASS  lock         2 of 2 items passed, 0 s
    N/A   rebuilt      no [[rebuilt]] view is listed
@@ -406,15 +404,35 @@ checks so far::
    PASS  gatesim      24 of 24 items passed, 6264 s
    PASS  drc          3 of 3 items passed, 7556 s
    PASS  mutants      2 of 2 items passed, 8112 s
+   PASS  exceptions   3 of 3 items passed, 11329 s
+   PASS  constrained  33 of 33 items passed, 11331 s
+   PASS  clocks       32 of 32 items passed, 11331 s
+   PASS  sdc          40 of 40 items passed, 11333 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        9 of 9 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS sae_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-Release 1.1's configuration had passed the same checks. Every own check of
-the changed layout passed in the run, and so did its layer comparison and
-placed-design check. The own checks of release 1.1's layout stopped at
-their start, because the two makes that ran the own checks side by side
-judged the same stamp at once (``mv: cannot stat
-'build/flow/synth.inputs.new'``). ``make -k own-checks`` on the same build,
-with no stage run again, then passed every check and rejected every bad
-input. Commit a4fab55 gives each make its own temporary stamp file.
+Release 1.1's configuration on the same build ended with ``SIGNOFF PASS sae: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``, its record compared item by item (18 of 18).
+Every own check of the changed layout passed in the run, and so did its
+layer comparison (the seven layers above) and its placed-design check. The
+IR reports at 1.25 times the workload's power read 1.93% on VDD and 2.14%
+on VSS for both layouts, as for release 1.1.
+
+make ended with an error for one reason. The own checks of release 1.1's
+layout stopped at their start, because the two makes that ran the own
+checks side by side judged the same stamp at once::
+
+   mv: cannot stat 'build/flow/synth.inputs.new': No such file or directory
+   make[1]: *** [Makefile:57: build/flow/synth.inputs] Error 1
+
+``make -k own-checks`` on the same build, with no stage run again, then
+passed every check and rejected every bad input. Commit a4fab55 gives each
+make its own temporary stamp file and changes nothing else that the run
+used, so release 1.2 is commit a4fab55, whose design and flow are those of
+c1cd5c7. CI passed on a clean clone of a4fab55 in 1,880 s, at the lowest
+priority beside this run.
 
 What was not done
 -----------------

@@ -23,19 +23,20 @@ Release 1.2 has the same cells in the same places, and
 `doc/images/eco1_changes.png` shows the wiring that its metal-only change
 alters (`make eco-layers`, drawn by `eco/compare_layers.py`).
 
-**Status: release 1.2, metal-only change 1 on release 1.1's base layers
-(commit c1cd5c7). Not yet signed off: the release run, `make signoff
-SIGNOFF_RECORD=--release` on a clean checkout of c1cd5c7, had not ended
-when this was written.** Every check of both configurations that had ended
-in it had passed, and so had every own check of both layouts
-(`runs/eco1.rst`, *Release run*).
-
-The change's sign-off configuration (`signoff/sae_eco1.toml`) passed a whole
-run with `--record` (`SIGNOFF PASS sae_eco1`, 29 checks, the frozen check
-and the change's goals among them), which wrote its rows of
-`runs/signoff.csv`, and every own check passed on the changed layout
-(`runs/eco1.rst`). Release 1.1 itself stays signed off as it was.
-`signoff/pending` is empty.
+**Status: signed off, release 1.2 (commit a4fab55), metal-only change 1 on
+release 1.1's base layers.** `make signoff SIGNOFF_RECORD=--release` on a
+clean checkout of commit c1cd5c7, with an empty build folder, rebuilt
+release 1.1 from the frozen scripts, applied the change, and ran both
+sign-off configurations with the release bars, each comparing its figures
+with `runs/signoff.csv`. It ended with `SIGNOFF PASS sae_eco1` (30 checks
+passed, the frozen check and the change's goals among them) and `SIGNOFF
+PASS sae` (29). Every own check of the changed layout passed in that run.
+The own checks of release 1.1's layout stopped at their start on a race
+between two makes, and passed when run again on the same build. Commit
+a4fab55 fixes that race and changes nothing else that the run used
+(`runs/eco1.rst`). The change's record in `runs/signoff.csv` comes from
+`signoff run signoff/sae_eco1.toml -j 4 --record`, which also ended with
+`SIGNOFF PASS sae_eco1`. `signoff/pending` is empty.
 
 ## Release 1.2
 
@@ -162,7 +163,7 @@ drop checks give them nothing.
 
 | Release | Commit | What it is | Record |
 |---|---|---|---|
-| 1.2 | c1cd5c7 | release 1.1's base layers with metal-only change 1: the test port reset fault fixed and the metal revision in the ID register | `runs/eco1.rst` |
+| 1.2 | a4fab55 (signed off on c1cd5c7) | release 1.1's base layers with metal-only change 1: the test port reset fault fixed and the metal revision in the ID register | `runs/eco1.rst` |
 | 1.1 | 22dfc19 (signed off on f071033) | release 1.0 with spare cells, decaps, the ECO stage's hold padding limited to failing ends, and the open test items of 1.0 worked off | `runs/release-1.1.rst` |
 | 1.0 | b11532d | first hand-off: the clock-gated block, signed off with `make signoff` and a second run with the release bars | `runs/release-1.0.rst` |
 
@@ -175,8 +176,8 @@ release's cell counts and its sign-off setup, hold and power figures exactly
 ## Targets
 
 Figures are release 1.2's, from the change's record run (`signoff run
-signoff/sae_eco1.toml -j 4 --record`) and the own checks on its layout
-(`runs/eco1.rst`). Release 1.1's release run gave the same figures but
+signoff/sae_eco1.toml -j 4 --record`) and the own checks on its layout,
+which the release run on c1cd5c7 gave again (`runs/eco1.rst`). Release 1.1's release run gave the same figures but
 where a row says otherwise (`runs/release-1.1.rst`). Figures marked with an
 asterisk rest on the SRAMs' typical-only, powerless abstracts and are
 estimates.
