@@ -18,6 +18,21 @@ if {$sae_test_clocking} {
     set_clock_uncertainty -setup 35 [get_clocks core_clk]
     set_clock_uncertainty -setup 75 [get_clocks {cfg_clk scan_clk}]
     set_clock_uncertainty -hold 8 [get_clocks {core_clk cfg_clk scan_clk}]
+
+    # Phase error between the core_clk and cfg_clk pins: the chip holds it
+    # within 15 ps either way at every corner (specification, Phase between
+    # core_clk and cfg_clk). It adds to the uncertainty of every path
+    # between the two clocks, in both directions, for hold and for setup,
+    # so that hold repair pads those paths whichever way the tree stage's
+    # balance lands. The phase check of the final layout reads these paths
+    # with sae_phase_error set to 0 and gives the phase error accepted.
+    if {![info exists sae_phase_error]} {
+        set sae_phase_error 15
+    }
+    set_clock_uncertainty -from [get_clocks core_clk] -to [get_clocks cfg_clk] -setup [expr {75 + $sae_phase_error}]
+    set_clock_uncertainty -from [get_clocks cfg_clk] -to [get_clocks core_clk] -setup [expr {35 + $sae_phase_error}]
+    set_clock_uncertainty -from [get_clocks core_clk] -to [get_clocks cfg_clk] -hold [expr {8 + $sae_phase_error}]
+    set_clock_uncertainty -from [get_clocks cfg_clk] -to [get_clocks core_clk] -hold [expr {8 + $sae_phase_error}]
 }
 
 # Clock-path slew, in ps

@@ -68,7 +68,10 @@ module sae_csr (
   input  wire         ev_drop_framing
 );
 
-  localparam [31:0] ID_VALUE = 32'h5AE00100;
+  // ID: block code 0x5AE0 in bits 31:16, register map version 1 in bits
+  // 15:8, the base-layer revision in bits 7:4 and the metal revision in
+  // bits 3:0 (interface document, Identification).
+  localparam [31:0] ID_VALUE = 32'h5AE00110;
 
   localparam [1:0] RESP_OKAY = 2'b00;
   localparam [1:0] RESP_SLVERR = 2'b10;

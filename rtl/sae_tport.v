@@ -69,9 +69,14 @@ module sae_tport (
   reg  [15:0] shift;
   reg         busy_at_load;
 
+  // In reset the counter follows tp_sel: 0 after an edge with tp_sel low,
+  // so that the next edge with tp_sel high is edge 0 of a frame, and its
+  // saturated value after an edge with tp_sel high, so that the rest of a
+  // frame cut by the reset waits for an edge with tp_sel low and is not
+  // taken as a frame of its own.
   always @(posedge clk) begin
     if (!rst_n) begin
-      edge_count <= 5'd0;
+      edge_count <= tp_sel ? 5'd31 : 5'd0;
     end else if (tp_sel) begin
       if (edge_count != 5'd31) begin
         edge_count <= edge_count + 5'd1;
