@@ -1,11 +1,13 @@
 # Checks of make signoff on the layout's reports: SLVT share, utilization of
-# the L, and the clock trees. Included by the Makefile.
+# the L, the clock trees and the phase error between core_clk and cfg_clk.
+# Included by the Makefile.
 
 REPORT_SCRIPTS := scripts/reports
 CLOCK_MODES := func shift capture bist
 CLOCK_CORNERS := slow fast typical
+PHASE_MODES := func bist
 
-.PHONY: check-reports check-slvt check-utilization check-clock-tree test-report-cases
+.PHONY: check-reports check-slvt check-utilization check-clock-tree check-phase phase-table test-report-cases
 
 # $(call report_check,SCRIPT,LOG,ENVIRONMENT) runs one check and prints its
 # judged figures (PASS, FAIL), the figures that have no bound (INFO) and its
@@ -21,7 +23,7 @@ grep -E '^[a-zA-Z].*: (PASS|FAIL)( \([0-9]+\))?$$' $(2); \
 test $$status -eq 0
 endef
 
-check-reports: check-slvt check-utilization check-clock-tree
+check-reports: check-slvt check-utilization check-clock-tree check-phase
 
 check-slvt: $(FLOW)/12_final.odb
 	@mkdir -p $(LOGS)
@@ -46,6 +48,29 @@ check-clock-tree: $(FLOW)/12_final.odb
 	    done; \
 	done; \
 	exit $$failed
+
+# phase error accepted, in every mode where both clocks run and at every
+# corner, each in a session of its own
+check-phase: $(FLOW)/12_final.odb
+	@mkdir -p $(LOGS)
+	@failed=0; \
+	for mode in $(PHASE_MODES); do \
+	    for corner in $(CLOCK_CORNERS); do \
+	        $(call report_check,$(REPORT_SCRIPTS)/phase.tcl,$(LOGS)/phase_$${mode}_$${corner}.log,PHASE_MODE=$$mode PHASE_CORNER=$$corner) \
+	            || failed=1; \
+	    done; \
+	done; \
+	exit $$failed
+
+# the table of the specification, from the check's reports
+phase-table: check-phase
+	@printf '%-8s %-8s %10s %10s\n' Mode Corner "Late (ps)" "Early (ps)"
+	@for mode in $(PHASE_MODES); do \
+	    for corner in $(CLOCK_CORNERS); do \
+	        sed -n 's/^TABLE \([a-z]*\) \([a-z]*\) late \([-0-9.]*\) early \([-0-9.]*\)$$/\1 \2 \3 \4/p' $(FLOW)/reports/phase_$${mode}_$${corner}.rpt \
+	            | awk '{printf "%-8s %-8s %10s %10s\n", $$1, $$2, $$3, $$4}'; \
+	    done; \
+	done
 
 # Each case is a bad input that its check must reject with the fault named
 # in the case. A case names its check, may set the environment (a tightened
