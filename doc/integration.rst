@@ -232,9 +232,13 @@ The block's static drop is counted from the bump pads. Its limit is 3% of the
 and sign-off checks the equivalent 2.4% at the workload's power. The
 hand-off figure is the drop report at 1.25 times power (``make ir-report``):
 13.5 mV (1.93%) on VDD and 15.0 mV (2.14%) on VSS on the release build.
-Sign-off reads lower on the same layout, 1.22% and 1.55% at the workload's
-power, or 1.52% and 1.93% scaled by 1.25 (see the run record of the hand-off
-views for why the two differ). The drop in the package, the bumps and the
+Sign-off reads lower on the same layout, 1.22% and 1.54% at the workload's
+power, or 1.52% and 1.93% scaled by 1.25. Both analyses are given the same
+instance powers and feed points. Sign-off's runs in OpenROAD with the kit's
+resistances, and the hand-off report runs in the layout tool, whose solver
+read 25% higher on VDD and 10% higher on VSS on the same grid, and higher
+still with sign-off's M8 and M9 resistances (run record of the hand-off
+views). The chip should budget against the hand-off figure. The drop in the package, the bumps and the
 chip's own distribution up to the pads comes on top of the block's, so the
 chip's share of its total static budget is that total less the block's 3%
 limit. At 1.25 times the workload's power the block draws 82.4 mW, 118 mA
@@ -404,7 +408,20 @@ Hand-off views
 --------------
 
 ``make handoff`` builds every view from a clean checkout into
-``build/flow/final``. None of them is committed.
+``build/flow/final``. None of them is committed. The views, the drop report
+and the netlist checks of a release are made with::
+
+   make TOOL_THREADS=4 handoff
+   signoff run signoff/sae.toml --only power -j 2 --out build/signoff/sae
+   make TOOL_THREADS=4 ir-report check-bist-netlist read-views
+
+The layout is the same at any thread count only if that count is kept, and
+the release builds ran with the default of 8. The drop report at 1.25 times
+power needs the instance powers of sign-off's power check, which the second
+line gives and ``make signoff`` gives with the whole run. ``make
+check-bist-netlist`` runs BIST on the final netlist, and ``make read-views``
+reads the views back with a test top, as the run record of the hand-off
+views describes.
 
 .. list-table::
    :header-rows: 1
@@ -440,3 +457,7 @@ Hand-off views
        ``sae_bist.sdc``
      - Each mode's constraints as signed off, written by the timer from the
        final layout, with each port budget's reference register resolved
+
+The abstract was read back with the test top but never placed and routed in
+a chip, and no chip-level DRC ran against it. No scan insertion tool read the
+scan DEF, which was checked as text against the stitching report.

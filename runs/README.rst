@@ -298,3 +298,19 @@ the placed standard-cell and macro area.
      - 0
      - 0
      - 12,727 (sign-off cell area, macros out)
+
+Other records
+-------------
+
+These records have no row in the table, because they made no new layout:
+
+- `Hand-off views <handoff-views.rst>`_, the views read back with a test top
+  and the drop report at 1.25 times power
+- `BIST start race in the bench <bench-race.rst>`_
+- `Capture simulation of the final netlist <capture.rst>`_
+- `Surviving mutants <mutants.rst>`_ and their proofs
+- `Release 1.1 review <release-1.1-review.rst>`_: SLVT cells, the worst setup
+  path and the phase of cfg_clk
+
+The limits that these records and the runs above leave open are gathered in
+*Sparse accumulate engine: known limitations*.

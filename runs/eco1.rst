@@ -432,7 +432,81 @@ passed every check and rejected every bad input. Commit a4fab55 gives each
 make its own temporary stamp file and changes nothing else that the run
 used, so release 1.2 is commit a4fab55, whose design and flow are those of
 c1cd5c7. CI passed on a clean clone of a4fab55 in 1,880 s, at the lowest
-priority beside this run.
+priority beside this run. Its six lines ran side by side, with their logs
+and wall times in ``build/ci``, while two sign-off runs held most of the
+machine, and the proofs were the longest line. Beside the five lines of
+release 1.1, the sixth ran sign-off's lock, design and bench checks on the
+patched copy, with its four-state runs, its test port cases and its clock
+gate mutants. At release, ``signoff/pending`` was empty.
+
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1's base layers with new metal. Its frozen RTL,
+constraints, flow scripts and bench are those of release 1.1, so ``make`` at
+its commit still rebuilds release 1.1's database. The change is a script on
+that routed database (``eco/metal1.tcl``), and its RTL and test changes are
+patches in ``eco/`` that make applies to a copy under the build folder. The
+ID register's METAL_REVISION field (bits 3:0) reads 0 in the base layers as
+released and 1 after the change. What the change means for the chip is in
+the integration notes, section *Metal-only change 1 (release 1.2)*.
+
+Two reviews also went into the release. A reading of the change against the
+interface document added rows G25 to G32 to the design review, with their
+cases in test=tport_review, and three of those cases stay listed misses
+(G27, G28). The review of release 1.1's figures traced the SLVT rise and the
+worst setup path's loss to the tree stage's repair, and the smaller
+cross-clock hold margin to the balance buffers of cfg_clk (run record
+*Release 1.1 review*). The specification now gives the phase error between
+``core_clk`` and ``cfg_clk`` that the block accepts, 15 ps either way, which
+the base layers of 1.1 and 1.2 miss on the late side by 2.1 ps.
+
+The change's views are built from a clean checkout of commit a4fab55, and
+none is committed::
+
+   make TOOL_THREADS=4 handoff eco-handoff
+   make eco-checks eco-timing eco-read-views
+
+``make eco-handoff`` synthesizes the patched RTL, applies the change to a
+copy of release 1.1's final database and writes the change's views into
+``build/eco/build/flow/final``: the GDS, the same LEF abstract as release
+1.1's, Liberty at SS, TT and FF, the netlist with its scan DEF, the SPEF and
+each mode's SDC. The change's make targets at that commit are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - What it does
+   * - ``make eco-handoff``
+     - the patched copy of the sources (``make eco-src``), its synthesis,
+       the ECO stage on a copy of release 1.1's final database (``make
+       eco-layout``) and the change's views
+   * - ``make eco-checks``
+     - the layer comparison of the 1.1 and 1.2 GDS files and its picture
+       (``make eco-layers``), the placed-design check with the spares in use
+       and free, and the own checks of the changed layout
+   * - ``make eco-timing``, ``eco-read-views``, ``eco-cell-classes``,
+       ``eco-ir-report``
+     - worst setup and hold of both layouts in every mode at SS, TT and FF,
+       the change's views read back, its cells by class and its IR report
+   * - ``make eco-bench-tport-reset``, ``eco-bench-tport-review``,
+       ``eco-bench-four-state``, ``eco-unit-benches``,
+       ``eco-bench-random``, ``eco-gate-mutants``
+     - the patched copy's benches: test=tport_reset with no listed miss,
+       the review's cases with their three listed misses, sign-off's bench
+       list in the four-state simulator, the unit benches, the random-start
+       runs and the clock gate mutants
+   * - ``make signoff``
+     - release 1.1's layout from a clean checkout and the change on it, both
+       sign-off runs side by side with the own checks of both layouts, and
+       the IR report of each at 1.25 times power
+
+The picture of the wiring that the change alters is drawn by
+``eco/compare_layers.py`` (``make eco-layers``).
+
+.. image:: ../doc/images/eco1_changes.png
+   :width: 400
 
 What was not done
 -----------------

@@ -394,8 +394,8 @@ Not run or open
 - The workload's power and both drop figures rest on the SRAMs'
   placeholder power and the specification's estimates, and every path into
   or out of a macro on their typical-only views: estimates.
-- Five mutants survive sign-off's check (README, known items); the sort
-  network's comparator bit has no test.
+- Five mutants survive sign-off's check (known limitations, section
+  *Surviving mutants*); the sort network's comparator bit has no test.
 - ``scan_en`` is held by case analysis in every mode, so its change between
   shift and capture is not timed. Capture with gated groups is not
   simulated.

@@ -89,8 +89,8 @@ and the logs show all 1,647 kept at each stage. The tree builder leaves
 their clock pins alone, since those are tied low with the other inputs.
 
 The finishing stage now fills the free sites with LVT decaps ahead of the
-fillers (specification, section *Decoupling capacitance*), so the fillers
-fell from 460,309 to 47,251 cells.
+fillers (specification, section *Decoupling capacitance*), 62,062 cells of
+139.6 pF at TT, so the fillers fell from 460,309 to 47,251 cells.
 
 The spares move the logic that the legalizer shifts aside for them, and the
 trees and repairs of later stages follow that placement. The first build
@@ -237,6 +237,13 @@ machine the release run's own flow took 522 s.
 Spare cells
 -----------
 
+The 1,647 spare cells take 198.7 um2, 1.6% of the logic and hold cell area.
+Their inputs are tied low, they are off the scan chains, and no stage sizes,
+buffers or removes them. The netlist holds them, the LEF abstract is written
+from the layout that holds them, and the scan DEF leaves them out. Every
+placed logic cell lies within 16.1 um of a cluster, against the 20 um that an
+ECO can afford at SS (specification, section *Spare cells*).
+
 The placed-design check (``make check-placed``) on the release build::
 
    spare cells: 89 clusters, 45 with clock gates; and2 89, ao22 89, aoi21 89, buf 178, icg 45, inv 178, nand2 178, nor2 178, oai21 89, or2 89, sdfh 178, tielo 178, xor2 89
@@ -281,6 +288,37 @@ Against release 1.0 (1,211, 1,586, 861 and 1,263) every class fell, the
 port paths most. The tree
 stage's repair found 1,904 ends under its margin, against 2,205 on the
 rebuilt 1.0.
+
+Test items of release 1.0
+-------------------------
+
+The test items that release 1.0 left open were worked off on the same
+design:
+
+- A new bench run, test=sort_order, catches the sort network's comparator
+  bit, and proofs cover the lane tail and map reset survivors (run record
+  *Surviving mutants*).
+- The bench race behind test=bist is fixed (run record *BIST start race in
+  the bench*).
+- test=tport_reset runs with its listed misses (``make bench-tport-reset``,
+  design review G24).
+- Capture on the final netlist is simulated with every clock gate opened
+  and closed (``make check-capture``, run record *Capture simulation of the
+  final netlist*).
+
+Pictures
+--------
+
+``doc/images/layout.png`` is the routed block of this release (commit
+f071033, ``make final-image``, drawn by ``flow/image.tcl``). It shows the L
+with the descriptor cache's notch to the northeast, the ingress pins on the
+west edge, the memory port's pins along the south edge and the bank macros
+above them. ``doc/images/grid.png`` shows its supply grid and
+``doc/images/units.png`` its placed cells coloured by unit, from the same
+build. In the unit picture the 89 spare clusters are the small yellow marks
+(the viewer's selection colour) spread over the block, apart from the yellow
+strip of the ingress and window along the west edge. Release 1.2 has the
+same cells in the same places.
 
 Continuous integration
 ----------------------

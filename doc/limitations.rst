@@ -1,0 +1,247 @@
+Sparse accumulate engine: known limitations
+===========================================
+
+Release 1.2 of the engine passed sign-off and every one of the project's own
+checks (run record *Metal-only change 1*). Some of its figures still rest on
+estimates, some checks could not be run in full, and a few faults are known.
+Each is given below with the run or record that shows it. Where a figure is
+quoted, it is release 1.2's unless a release is named.
+
+SRAM estimates
+--------------
+
+The SRAMs are the kit's abstract-only memories. Their timing views are
+typical only and sign-off derates them by 10%. Every figure that rests on
+them is an estimate: the workload's power, both drop figures, the slack of
+every path into or out of a macro, and BIST on the final netlist, which runs
+on the project's behavioural models of the macros. In DRC and LVS the macros
+are black boxes.
+
+The macros' Liberty views carry placeholder power tables, a fixed energy per
+clock edge and 128.9 uW of leakage for a data macro. From them, sign-off's
+power report gives each data macro 4.4 mW and each tag macro 2.3 mW in the
+workload, and it adds the specification's 1.5 mW and 0.4 mW on top. The
+macros therefore count 58.3 mW of the workload's 65.6 mW. The decaps have no
+Liberty entry, so the power and drop checks give them nothing.
+
+DRC, LVS and antennas
+---------------------
+
+Sign-off's DRC deck ran on the die's sampled windows only, as the command
+samples them, and found no violation there. ASAP7 has no LVS deck, so LVS
+traced the metal to the cells' pins without extracting devices. The kit has
+no antenna rules, so the router's own antenna check (0 violations) is the
+only one.
+
+Static drop
+-----------
+
+The hand-off report at 1.25 times the workload's power (``make ir-report``)
+reads 1.93% on VDD and 2.14% on VSS. Sign-off's figures at the workload's
+power, scaled by 1.25, read lower, 1.52% and 1.93%. Both analyses get the
+same instance powers and feed points, and both are under the 3% limit. The
+difference lies in the two tools' solvers (run record *Hand-off views*,
+section *IR drop report at 1.25 times power*), and the integration notes
+give the hand-off report as the figure to budget against.
+
+Hold cells
+----------
+
+The release build holds 4,375 hold cells, 6.2% of the logic cells (``make
+hold-classes``): 1,143 on scan hops, 1,328 on port paths, 779 at macro inputs
+and 1,125 register to register. The port paths, mostly in the test modes,
+count from the register nearest the mean scan_clk arrival, which shares only
+its root with the core tree, and we keep that constraint. The worst hold at
+FF is +2.2 ps, at a data macro's write address from a bank's key register,
+with the 8 ps hold uncertainty already taken. The repair margins are 3 ps at
+the tree stage and 5 ps in the ECO stage, from the measured change to
+extracted wires (run records *Hold repair at its causes*, *Release 1.0* and
+*Release 1.1*).
+
+Clock-path slew
+---------------
+
+Every mode's constraints limit clock-path slew to 60 ps. The own clock-tree
+check judges every tree pin at SS, TT and FF against the limit that it reads
+from the constraints, and the worst is 54.9 ps at SS. Sign-off's electrical
+check passes, but its report names a data pin as its worst slew item and
+does not show the clock-path limit, so that limit is judged by the own check
+alone (run record *Clock slew at the slow corner*).
+
+Surviving mutants
+-----------------
+
+Five mutants survived sign-off's mutant check in release 1.0's run, which
+caught 29 of 30 in all and 16 of 20 control mutants. A new bench run,
+test=sort_order, which test=burst also runs, now catches the sort network's
+comparator bit, and the runs of releases 1.1 and 1.2 read 100% (30 of 30) and
+80% (16 of 20). The four survivors are the lane tail enable's ``count ==
+2'd2`` stuck at 0, the window's ``spill`` term, a bank's tag chip enable and
+the reset term of a map descriptor gate. ``make proofs`` proves all four
+equivalent (run record *Surviving mutants*).
+
+The proofs take the first reset cycle as leaving both designs in one common
+state. They rest on rules of the neighbouring units that no proof covers:
+the bank's interface rules and the arbiter's pop rule, which assertions check
+in bench runs, the back end's push rule, which is combinational in
+``sae_back``, the tag walk and BIST timing as read from the RTL, and the
+register block's reload of every descriptor after a core reset. Sign-off's
+own proof of the ``spill`` mutant is decided in some runs and not in others.
+The sort windows make each index bit decide an order, but the key's position
+and invalid bits have no such test.
+
+Clock gate mutants
+------------------
+
+Two clock gate mutants survive ``make gate-mutants`` and are listed with
+their reason in ``tests/gate_survivors.csv``: the reset terms of the map's
+descriptor gates and of the closed window's gate. ``make proofs`` proves both
+equivalent at the unit's outputs, the map's under the register block's
+reload rule (run record *Surviving mutants*).
+
+The top-level bench from a random start state (``make bench-random``) does
+not see a BIST fail-bit gate without its reset term. The gate mutants catch
+that one through test=bist_fault.
+
+Scan enable timing
+------------------
+
+``scan_en`` is held by case analysis in every mode, so its change between
+shift and capture is not timed. The specification (section *Enable timing
+at the gate*) requires the test program to change it only with scan_clk held
+low.
+
+Capture simulation
+------------------
+
+``make check-capture`` closed the gap that release 1.0 left for capture
+with gated register groups. On the final netlist of commit 1c049b2, and
+again in the release runs, every one of the 20,772 chain flip-flops captured
+as in the synthesized netlist in each of 21 loads, and each of the 173 clock
+gates was open in one load and closed in another (run record *Capture
+simulation of the final netlist*). The 178 spare flip-flops and 45 spare
+clock gates are left out. The simulation is zero-delay with one capture edge
+per load, 45 gates were opened by one load only, the macros' contents are
+set by the testbench, and the reference is the synthesized netlist, not the
+RTL. Scan shift is checked through all sixteen chains of the final netlist.
+
+Test port reset in release 1.0 and 1.1 parts
+--------------------------------------------
+
+The base layers of releases 1.0 and 1.1, which release 1.2 keeps, miss 4 of
+the 17 cases of test=tport_reset (design review, G24). At release 1.2's
+commit, ``make bench-tport-reset`` on the frozen sources still fails exactly
+the cases of ``tests/cases/tport_reset_misses.txt``. A test controller of
+1.0 and 1.1 parts should therefore drop ``tp_sel`` together with
+``tp_rst_n``. Metal-only change 1 fixes the fault in release 1.2, whose
+test=tport_reset misses none, and the base RTL for release 1.3 takes the same
+counter fix.
+
+Test port review misses
+-----------------------
+
+Three cases of the review's test=tport_review fail on change 1 and on
+release 1.1 alike, and stay listed misses (``make eco-bench-tport-review``
+at release 1.2's commit). A start frame whose edge 0 comes on the fifth edge
+after ``tp_rst_n`` rose can start BIST, where the interface document
+(section *Test port reset*) says that its start is ignored (design review,
+G27). BUSY stays set for up to five edges after a start has been taken
+(G28). A reset that falls after edge 14 may act like one after edge 15 when
+the synchronizer takes it late, which the document's table does not allow
+for (G29), and no zero-delay simulation can show it. Release 1.2 keeps the
+*Test port reset* section as it is, so these wait for a revision of the
+document or of the RTL.
+
+Spare choice of change 1
+------------------------
+
+Metal-only change 1 used 18 spares. The stage takes the nearest free spare of
+each type to a point near its loads, not by the nets that it makes, so the
+counter's new term runs 97 um to OR gates in five clusters, since every
+cluster holds one OR gate. That net has nanoseconds to spare on scan_clk. The
+router routes anew every net that gains a pin, so M4 changed where three
+such nets had run, and the change costs seven masks (run record *Metal-only
+change 1*, section *Layers*).
+
+Phase between core_clk and cfg_clk
+----------------------------------
+
+The specification gives the phase error between the ``core_clk`` and
+``cfg_clk`` pins that the block accepts as 15 ps either way at every corner
+(section *Phase between core_clk and cfg_clk*). The base layers of release
+1.1, and so release 1.2, accept cfg_clk only 12.9 ps late at FF (49.5 ps
+early). The tree stage's last balance step put two more buffers on cfg_clk
+than in release 1.0, which accepted 21.4 ps (run record *Release 1.1
+review*). The 41.1 ps once quoted for release 1.0 was the build of commit
+96403fb, before clock gating. The chip must hold the two clocks within the
+margin of the integration notes (section *Clocks*).
+
+For release 1.3 the constraints carry the 15 ps as an inter-clock
+uncertainty on the paths between the two clocks, in both directions, for
+setup and for hold, so that hold repair pads those paths whichever way the
+balance lands. The own check ``make check-phase`` reads the phase error
+that the final layout accepts in func and bist mode at SS, TT and FF. Added
+at commit 4eeef3f, it fails on release 1.2's layout at FF with 13.0 ps late.
+Release 1.3 has no layout yet, so the fix is untried.
+
+Placement at the inner corner
+-----------------------------
+
+The lanes, arbiter and crossbar are not held at the inner corner of the L,
+since a region there cost about 20 ps of setup at global route. The sort
+network is held to its region, and the half-pitch straps cover 74% of its
+area (run record *Placement held to the plan*).
+
+Bench races
+-----------
+
+Up to release 1.0, test=bist failed with two errors in the four-state
+simulator and passed in sign-off's bench. The cause was a race in the bench,
+not in the RTL. Its register channel polled for requests at the falling edge
+on which the test queued them, so a write began a cycle early or late
+depending on the simulator's process order (run record *BIST start race in
+the bench*, design review G23). Since commit 6a6b070 test=bist passes in
+both. ``make bench-four-state`` passes all twelve runs of sign-off's bench
+list, and ``signoff run signoff/sae.toml --only bench -j 3`` passes 17 of 17
+items.
+
+The bench's cycles moved with the fix, so the same sign-off run now measures
+2.714 updates per cycle over 566 cycles in the workload run, against 2.788
+over 551 in release 1.0's run (limit 2.5). The four-state simulator draws
+other random values and measures 2.783. The ingress driver and the memory
+agent still take requests at the falling edge on which a test makes them,
+which is the same race in principle. No run was seen to differ because of
+them, but nothing orders them.
+
+Hand-off views
+--------------
+
+The Liberty views give the reset and scan ports ordinary setup and hold
+checks, since the timing model leaves out the exceptions that end inside the
+block, so the chip must treat those ports as asynchronous. The three SPEF
+files hold the same parasitics, because the kit has one set of extraction
+rules. The abstract was read back but never placed and routed in a chip, and
+no scan tool read the scan DEF (run record *Hand-off views*, section *Not
+checked*).
+
+Slot writes in the RTL
+----------------------
+
+Variable-start part-select writes in the RTL were rewritten as loops over
+constant slots (commit 8ad9542), because the mutant check's simulator read
+the flattened form's partly out-of-range selects from the wrong bits. The
+logic is the same, and was shown equal module by module.
+
+Decoupling and dynamic drop
+---------------------------
+
+The finishing stage fills every free site that a decap fits with LVT decap
+cells, 139.6 pF at TT from the kit's transistor netlists in ngspice, since
+the kit's Liberty has no decap cells. With the idle logic's own 50 to 80 pF,
+an estimate, that is about half of the 392 pF that a 5% droop asks for when
+a whole cycle's charge of the workload's logic and clock comes from local
+capacitance (specification, section *Decoupling capacitance*). Whether the
+chip's bumps and package deliver the rest within the cycle is not shown,
+since there is no package model, and dynamic drop is not analysed.
+Sign-off's LVS extracts no devices, so the decaps' transistors are not
+compared (run record *Decap fill*).
