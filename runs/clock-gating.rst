@@ -264,6 +264,8 @@ Checks
      - 110 of 112 caught; the two reset-term mutants left are those of the
        map's descriptor gates and the closed window's gate, which no port
        shows (below)
+   * - ``make TOOL_THREADS=8 gate-mutants`` (25f1f5a)
+     - 5 minutes of wall time; its count was not recorded
    * - ``python3 tests/formal/prove.py --jobs 4`` (``make proofs`` at four
        jobs, 6c07522)
      - 11 of 11 as expected: the three equivalence proofs and the two
