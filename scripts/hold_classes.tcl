@@ -118,8 +118,10 @@ foreach entry $hold_instances {
 }
 
 # A data endpoint counts as a port path when its worst hold path, over all
-# modes, starts at an input port.
+# modes, starts at an input port, and as a crossing when that path runs
+# between core_clk and cfg_clk.
 set from_port {}
+set between_clocks {}
 set patterns [lmap name [dict keys $data_pins] {string map {\[ \\[ \] \\] * \\* ? \\?} $name}]
 set pins [get_pins -quiet $patterns]
 if {[llength $pins] != [dict size $data_pins]} {
@@ -133,16 +135,22 @@ if {[llength $pins]} {
         if {[llength [get_ports -quiet [string map {\[ \\[ \] \\]} $start]]]} {
             dict set from_port $end 1
         }
+        set launch [get_name [get_property $path startpoint_clock]]
+        set capture [get_name [get_property $path endpoint_clock]]
+        if {$launch ne $capture && $launch in {core_clk cfg_clk} && $capture in {core_clk cfg_clk}} {
+            dict set between_clocks $end 1
+        }
     }
 }
 
 # A cell that reaches endpoints of several classes counts once, in the first
 # class of this order.
-set classes {scan port macro functional none}
+set classes {scan port macro crossing functional none}
 set names {
     scan "scan hops"
     port "port paths"
     macro "macro inputs"
+    crossing "core_clk and cfg_clk"
     functional "register to register"
     none "no endpoint found"
 }
@@ -151,6 +159,7 @@ foreach class $classes {
     dict set class_area $class 0.0
 }
 set mixed 0
+set unit_count {}
 foreach entry $hold_instances {
     lassign $entry inst cell_area
     set kinds {}
@@ -161,7 +170,14 @@ foreach entry $hold_instances {
             macro {lappend kinds macro}
             scan {lappend kinds scan}
             data {
-                lappend kinds [expr {[dict exists $from_port [pin_name $object]] ? "port" : "functional"}]
+                set name [pin_name $object]
+                if {[dict exists $from_port $name]} {
+                    lappend kinds port
+                } elseif {[dict exists $between_clocks $name]} {
+                    lappend kinds crossing
+                } else {
+                    lappend kinds functional
+                }
             }
         }
     }
@@ -174,6 +190,17 @@ foreach entry $hold_instances {
         if {$candidate in $kinds} {
             set class $candidate
             break
+        }
+    }
+    if {$class eq "functional"} {
+        foreach end [dict get $cell_ends [$inst getName]] {
+            lassign $end kind object
+            if {$kind eq "data"} {
+                set unit [join [lrange [split [pin_name $object] .] 0 end-1] .]
+                regsub -all {\[[0-9]+\]} $unit {} unit
+                dict incr unit_count $unit
+                break
+            }
         }
     }
     dict incr count $class
@@ -190,5 +217,9 @@ foreach channel [list stdout $report] {
         puts $channel [format "%-22s %7d %9.1f" [dict get $names $class] [dict get $count $class] [dict get $class_area $class]]
     }
     puts $channel "cells reaching endpoints of more than one class: $mixed"
+    puts $channel "register to register, by the unit of the first data endpoint:"
+    foreach {unit cells} [lsort -stride 2 -index 1 -integer -decreasing $unit_count] {
+        puts $channel [format "  %-40s %6d" $unit $cells]
+    }
 }
 close $report
