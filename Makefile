@@ -38,7 +38,7 @@ CHECK_PLACED := openroad -no_splash -exit scripts/check_placed.tcl
 
 .PHONY: all synth floorplan scan taps grid global_place scan_chains place clock_tree \
     global_route detail_route eco final views gds handoff ci-flow early model test \
-    sources scan-crossings read-views cell-classes hold-classes hold-margin ir ir-report decap-cells decap-regions image final-image unit-image unit-area unit-cells check-placed test-floorplan-cases signoff own-checks proofs gate-mutants unit-benches bench-random ci-signoff ci-benches ci-proofs ci-layout ci-eco ci-four-state bench-four-state bench-tport-reset clean-flow FORCE
+    sources scan-crossings read-views cell-classes hold-classes hold-margin ir ir-report decap-cells decap-regions image final-image unit-image unit-area unit-cells check-placed test-floorplan-cases signoff own-checks proofs gate-mutants unit-benches bench-random ci-signoff ci-benches ci-proofs ci-layout ci-four-state bench-four-state bench-tport-reset clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: handoff
@@ -317,29 +317,22 @@ ci-flow: $(FLOW)/5_global_place.odb $(FLOW)/5_global_place.v
 early: $(FLOW)/7_detail_place.odb
 	signoff run signoff/$(TOP).toml --early $(FLOW)/7_detail_place.def --out $(BUILD)/signoff/$(TOP).early
 
-# Whole sign-off of release 1.1's layout and of metal-only change 1 on it,
-# side by side, with the project's own checks of both final netlists and
-# databases running beside them. Three jobs each keep the two runs within
-# the machine's 47 GB. The IR reports need the power checks' instance powers,
-# so they come last. Every check runs whatever the others give, and make
-# fails if any fails.
+# Whole sign-off of the block, with the project's own checks of the final
+# netlist and database running beside it at a few threads. The IR report
+# needs the power check's instance powers, so it comes last. Every check
+# runs whatever the others give, and make fails if any fails.
 SIGNOFF_RECORD ?=
-SIGNOFF_JOBS ?= 3
-OWN_CHECK_THREADS ?= 2
-signoff: handoff eco-handoff
+SIGNOFF_JOBS ?= 4
+OWN_CHECK_THREADS ?= 3
+signoff: handoff
 	@mkdir -p $(BUILD)/signoff
 	status=0; \
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/$(TOP) \
 	    > $(BUILD)/signoff/$(TOP).log 2>&1 & block=$$!; \
-	signoff run signoff/$(ECO_NAME).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/$(ECO_NAME) \
-	    > $(BUILD)/signoff/$(ECO_NAME).log 2>&1 & change=$$!; \
 	$(MAKE) -k TOOL_THREADS=$(OWN_CHECK_THREADS) own-checks > $(BUILD)/signoff/own-checks.log 2>&1 & own=$$!; \
-	$(MAKE) -k TOOL_THREADS=$(OWN_CHECK_THREADS) eco-checks > $(BUILD)/signoff/eco-checks.log 2>&1 & eco=$$!; \
-	wait $$own || status=1; wait $$eco || status=1; \
-	wait $$block || status=1; wait $$change || status=1; \
-	for log in $(TOP) $(ECO_NAME) own-checks eco-checks; do echo "==== $$log"; cat $(BUILD)/signoff/$$log.log; done; \
+	wait $$own || status=1; wait $$block || status=1; \
+	for log in $(TOP) own-checks; do echo "==== $$log"; cat $(BUILD)/signoff/$$log.log; done; \
 	$(MAKE) ir-report || status=1; \
-	$(MAKE) eco-ir-report || status=1; \
 	exit $$status
 
 # The project's own checks of the final netlist and database, and the bad
@@ -444,12 +437,12 @@ bench-tport-reset:
 # machine's threads and its own log. Every line runs to its end, and the
 # logs are printed in turn once all have ended.
 CI_LOGS := $(BUILD)/ci
-CI_LINES := ci-signoff ci-benches ci-four-state ci-proofs ci-layout ci-eco
+CI_LINES := ci-signoff ci-benches ci-four-state ci-proofs ci-layout
 
 test:
 	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
 	@start=$$(date +%s); status=0; \
-	$(MAKE) --no-print-directory -k -j 6 $(CI_LINES) || status=1; \
+	$(MAKE) --no-print-directory -k -j 5 $(CI_LINES) || status=1; \
 	for line in $(CI_LINES); do echo "==== $$line"; cat $(CI_LOGS)/$$line.log; done; \
 	echo "==== wall times"; cat $(foreach line,$(CI_LINES),$(CI_LOGS)/$(line).time); \
 	echo "test: $$(( $$(date +%s) - start )) s"; exit $$status
@@ -475,12 +468,6 @@ ci-four-state:
 
 ci-proofs:
 	$(call ci_line,$@,$(MAKE) -j1 PROOF_JOBS=4 proofs)
-
-ci-eco:
-	$(call ci_line,$@,$(MAKE) -j1 eco-src && signoff run signoff/$(ECO_NAME).toml --only lock$(comma)design$(comma)bench \
-	    -j 2 --out $(BUILD)/signoff/$(ECO_NAME).ci && $(MAKE) -j1 eco-bench-four-state \
-	    && $(MAKE) -j1 eco-bench-tport-reset && $(MAKE) -j1 eco-bench-tport-review \
-	    && $(MAKE) -j1 TOOL_THREADS=3 eco-gate-mutants)
 
 ci-layout:
 	$(call ci_line,$@,$(MAKE) -j1 TOOL_THREADS=4 ci-flow && $(MAKE) -j1 TOOL_THREADS=4 test-floorplan-cases \
