@@ -17,7 +17,7 @@ endef
 # cells.
 ECO_HOLD_OPTIONS := -hold_missed_only
 
-# The metal-only change keeps its nets to its layers through a hook.
+# A metal-only change keeps its nets to its layers through a hook.
 ECO_ROUTE_HOOK := tools/eco_route.tcl
 
 define layout
