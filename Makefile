@@ -471,7 +471,7 @@ ci-proofs:
 
 ci-layout:
 	$(call ci_line,$@,$(MAKE) -j1 TOOL_THREADS=4 ci-flow && $(MAKE) -j1 TOOL_THREADS=4 test-floorplan-cases \
-	    && $(MAKE) -j1 TOOL_THREADS=4 early)
+	    && $(MAKE) -j1 TOOL_THREADS=4 early && $(MAKE) -j1 -k TOOL_THREADS=4 test-eco-stages)
 
 clean-flow:
 	rm -rf $(FLOW)

@@ -1,7 +1,7 @@
 # Stages that a metal-only change on a routed release reuses, with their
 # bad inputs. Included by the Makefile.
 
-.PHONY: test-spares test-route-hook compare-layers test-compare-layers timing-table test-timing-table
+.PHONY: test-spares test-route-hook compare-layers test-compare-layers timing-table test-timing-table test-eco-stages
 
 ECO_TESTS := $(BUILD)/eco_tests
 
@@ -141,3 +141,6 @@ test-timing-table: eco/timing.tcl
 	        echo "FAIL timing case $$case: refused without '$$expected'"; tail -3 $$log; failed=1; \
 	    fi; \
 	done; exit $$failed
+
+# the bad inputs of every stage above, on the placed database
+test-eco-stages: test-spares test-route-hook test-compare-layers test-timing-table
