@@ -8,10 +8,10 @@ its ports and registers is given in *Sparse accumulate engine: interface*
 (the interface document). These notes give what the chip must provide around
 the block and what it may rely on.
 
-The figures below come from the layout of release 1.1, unless a run record
-is named. They were read with ``make read-views`` on a build of commit
-75a5e3e, whose final DEF is the same file as that of the release run on a
-clean checkout of commit f071033. The
+The figures below come from the layout of release 1.3, unless a run record
+or another release is named. They were read with ``make read-views`` on the
+build whose final DEF the release run of 1.3 rebuilt as the same file
+(run record *Release 1.3*). The
 SRAM macros are the kit's abstract-only memories, whose timing views are
 typical only and whose power is a placeholder, so every timing figure that
 passes through a macro and every power and drop figure is an estimate.
@@ -61,34 +61,34 @@ Clocks
        flip-flop in scan test.
 
 Paths between ``core_clk`` and ``cfg_clk`` are timed as one synchronous pair,
-not synchronized. The block balances its two trees to each other, and on the
-final layout their mean arrivals at the registers lie within 5 ps of each
-other at every corner (see the run record of the third route). The chip must
-therefore deliver the two clocks to the block's pins in phase. The hold
-margins of the paths between them, read from the final netlist in functional
-mode with the block's 8 ps hold uncertainty already taken, bound the skew
-that the chip may add at the pins:
+not synchronized, so the chip must deliver the two clocks to the block's pins
+in phase. From release 1.3 the block's constraints allow a phase error of
+15 ps either way between the two pins at every corner (specification, *Phase
+between core_clk and cfg_clk*), and hold repair pads the paths between the
+two clocks for it. The final layout accepts more than that, read with the
+phase error taken out of the constraints:
 
-.. list-table:: Hold margin of paths between core_clk and cfg_clk
+.. list-table:: Phase error between the core_clk and cfg_clk pins that release 1.3 accepts
    :header-rows: 1
 
    * - Corner
-     - ``core_clk`` to ``cfg_clk``
-     - ``cfg_clk`` to ``core_clk``
+     - ``cfg_clk`` late
+     - ``cfg_clk`` early
    * - SS
-     - 43.8 ps
-     - 104.9 ps
+     - 73.0 ps
+     - 119.8 ps
    * - TT
-     - 23.4 ps
-     - 70.4 ps
+     - 50.1 ps
+     - 78.1 ps
    * - FF
-     - 13.0 ps
-     - 49.7 ps
+     - 38.2 ps
+     - 51.9 ps
 
-At FF, ``cfg_clk`` may thus arrive at most 13 ps after ``core_clk``, and
-``core_clk`` at most 49 ps after ``cfg_clk``. The setup margins of these paths
-are over 320 ps at SS. The tightest of them ends at the register block's read data
-(``u_csr.read_data[14]``), launched from a ``core_clk`` register.
+The figures hold in func and in bist. The chip should budget 15 ps, which
+``make signoff`` holds every layout to. Parts of releases 1.1 and 1.2 accept
+``cfg_clk`` only 12.9 ps late and 49.5 ps early at FF, and parts of release
+1.0 21.4 ps and 26.0 ps, so a chip that takes those parts must keep within
+their figures.
 
 The chip balances its own tree to the block's registers, so each clock must
 reach the block's pin earlier than the chip's flip-flops by the block's
@@ -104,23 +104,23 @@ propagated clocks. At a 20 ps input transition and a rising edge they are:
      - TT
      - FF
    * - ``core_clk``
-     - 393 to 458
-     - 290 to 339
-     - 231 to 271
+     - 399 to 457
+     - 299 to 343
+     - 241 to 278
    * - ``cfg_clk``
-     - 428 to 450
-     - 316 to 332
-     - 250 to 263
+     - 405 to 430
+     - 300 to 317
+     - 237 to 251
    * - ``scan_clk`` (test port)
-     - 421 to 443
-     - 309 to 324
-     - 244 to 254
+     - 438 to 453
+     - 323 to 333
+     - 256 to 263
 
 The spread includes the block's 5% OCV derate. In the test modes scan_clk
 passes through the clock multiplexers to every flip-flop, and its latency at
-the registers and macros is 384 to 499 ps at SS and 222 to 294 ps at FF
-(final netlist, shift mode, with the input driven by a BUFx4). The latest
-pins are the data macros' read clocks.
+the registers and macros, midway between early and late arrival, is 427 to
+465 ps at SS and 251 to 282 ps at FF (the own clock tree check, shift mode).
+The latest pins are the macros' clocks.
 
 Resets
 ------
@@ -337,19 +337,29 @@ interface document, sections *Test port* and *BIST*. BIST runs March C- on
 all twelve macros at ``core_clk`` in at most 2,600 cycles, so ``core_clk``
 must run while it does.
 
+A test program should keep clear of the edges that the port's synchronizers
+leave open by one edge: a first frame after a test port reset should start
+on the sixth rising edge after ``tp_rst_n`` rose or later, a status word
+read within five edges of a start's acting edge may still show BUSY, and a
+reset that falls after edge 14 or 15 of a start frame may or may not let
+BIST start (interface document, *Test port reset*). Parts of release 1.3,
+and of 1.2, handle ``tp_sel`` held high through a test port reset as the
+document says. On 1.0 and 1.1 parts the controller should drop ``tp_sel``
+with ``tp_rst_n``.
+
 Spare cells
 -----------
 
-The block holds spare cells for a later fix in the metal layers alone: 89
-clusters spread over the logic, each with small NAND, NOR, AND, OR, AOI21,
+The block holds spare cells for a later fix in the metal layers alone: 91
+clusters in release 1.3 (89 in 1.1 and 1.2) spread over the logic, each with small NAND, NOR, AND, OR, AOI21,
 OAI21, AO22 and XOR gates, inverters, buffers, two scan flip-flops and two
 tie cells, and every other one with a clock gate (specification, section
-*Spare cells*). They are in the netlist and the layout as built, and every
-placed logic cell lies within 20 um of a cluster. Their inputs are tied low,
+*Spare cells*). They are in the netlist and the layout as built, every one is free in
+release 1.3, and every placed logic cell lies within 16.6 um of a cluster. Their inputs are tied low,
 their clock pins included, and their outputs are open, so they take no part
 in timing, and the spare flip-flops are on no scan chain and not in the scan
-DEF. An ECO script finds the nearest free spare of a type by name, as
-``spare_<cluster>_<type>_<n>`` (for example ``spare_*_nand2_*`` with its
+DEF. The flow's spare library (``eco/spares.tcl``) finds the nearest free spare
+of a type by name, as ``spare_<cluster>_<type>_<n>`` (for example ``spare_*_nand2_*`` with its
 inputs still on a ``spare_*_low_*`` net), and connects it by new wiring and
 vias alone. The chip must keep them in its netlist and must not let its own
 tools remove, size or buffer them.
@@ -374,15 +384,15 @@ three ways that the chip can see.
 - The masks of M1, V1, M2, V2, M3, V3 and M4 change. The base layers (the
   same cells in the same places, decaps and fillers included) and every
   layer from V4 up are those of release 1.1, as a layer-by-layer comparison
-  of the two GDS files shows (``make eco-layers``). The new nets run on M2
+  of the two GDS files shows (``make compare-layers``). The new nets run on M2
   and M3, and nets that gained a load lose their M4 segments when they are
   routed anew.
 
 The pins, the outline and the LEF abstract are unchanged, and the abstract
 written from the changed layout is the same file as release 1.1's. The
 Liberty views, the SPEF files and the SDC of each mode are written again
-from the changed layout (``make eco-handoff``, into
-``build/eco/build/flow/final``). Read back with the test top, they give the
+from the changed layout (``make eco-handoff`` at the release's commit,
+into ``build/eco/build/flow/final``). Read back with the test top, they give the
 same port timing as release 1.1's, and clock insertion delays that differ by
 0.06 ps at most, from the coupling of the new wires. The three clocks must
 be delivered as for release 1.1 (section *Clocks*).
@@ -390,6 +400,29 @@ be delivered as for release 1.1 (section *Clocks*).
 Of the spare cells, 1,451 gates, flip-flops and clock gates stay free, and
 every placed logic cell still lies within 16.1 um of a cluster that holds
 free cells.
+
+Release 1.3
+-----------
+
+Release 1.3 is a new set of base layers, built from the same outline, pins,
+macro places and power grid as releases 1.0 to 1.2. A part of release 1.3
+differs from a release 1.2 part in these ways that the chip can see.
+
+- The ID register reads 0x5AE00110. Its new BASE_REVISION field (bits 7:4)
+  is 1, and METAL_REVISION (bits 3:0) is back at 0 (interface document,
+  *Identification*, which gives the value of every release).
+- The test port's handling of a reset with ``tp_sel`` held high, which
+  release 1.2 had in metal only, is in the RTL and in every part of 1.3.
+- The block accepts a phase error of at least 15 ps either way between the
+  ``core_clk`` and ``cfg_clk`` pins at every corner (section *Clocks*),
+  where 1.1 and 1.2 accept 12.9 ps late at FF.
+- Every mask changes. The cells were placed and routed anew, so the GDS,
+  the netlist with its scan DEF and chain order, the Liberty views, the
+  SPEF files and the SDC of each mode are all new. The LEF abstract is the
+  same file as that of releases 1.1 and 1.2, byte for byte.
+
+Every spare cell is free again, and a next metal-only change on release 1.3
+starts from its own final database.
 
 Memory agent
 ------------

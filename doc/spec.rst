@@ -555,12 +555,65 @@ is 7.4 ps at FF. With the trees balanced as intended, the narrower window
 leaves 47.4 / 2 - 7.4 = 16.3 ps either way, and we take 15 ps.
 
 On the final layout, every path between the two clocks must therefore keep
-at least 15 ps of slack, setup and hold, at SS and FF in both directions. Release 1.0
-does (21.4 and 26.0 ps). Release 1.1 and its metal-only change 1, which
-keeps the base layers' clock trees, accept cfg_clk at most 12.9 ps late and
-49.5 ps early, so they miss the late side by 2.1 ps at FF. For them the chip must keep to the integration notes'
-limits. The constraints do not yet hold the crossing paths to 15 ps, and the
-run record gives the change for the next base-layer release.
+at least 15 ps of slack, setup and hold, at every corner in both directions.
+Release 1.0 does (21.4 and 26.0 ps). Release 1.1 and its metal-only change 1,
+which keeps the base layers' clock trees, accept cfg_clk at most 12.9 ps late
+and 49.5 ps early, so they miss the late side by 2.1 ps at FF. For them the
+chip must keep to the integration notes' limits.
+
+From release 1.3 the constraints carry the phase error. The clock
+definitions add 15 ps to the uncertainty of every path between core_clk and
+cfg_clk, in both directions, for hold and for setup, in func and bist, the
+two modes where both clocks run. Those paths are timed with 23 ps of hold
+uncertainty, and with 50 ps of setup uncertainty into core_clk and 90 ps
+into cfg_clk, while every other path keeps 8 ps, 35 ps and 75 ps. Hold
+repair then pads the shortest crossing paths by the phase error, wherever
+the tree stage's balance buffers leave the two trees.
+
+The own check ``make check-phase`` reads the final layout with the phase
+error set to 0, takes the smaller of the two slacks that bound each side,
+and confirms it by shifting cfg_clk at its pin by that amount, where the
+worst slack must come out at zero. ``make signoff`` fails when either side
+is under 15 ps in any mode and corner. Release 1.3 accepts:
+
+.. list-table:: Phase error accepted by release 1.3, in ps (check-phase on the release build)
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - cfg_clk late
+     - cfg_clk early
+   * - func
+     - SS
+     - 73.0
+     - 119.8
+   * - func
+     - TT
+     - 50.1
+     - 78.1
+   * - func
+     - FF
+     - 38.2
+     - 51.9
+   * - bist
+     - SS
+     - 73.0
+     - 119.8
+   * - bist
+     - TT
+     - 50.1
+     - 78.1
+   * - bist
+     - FF
+     - 38.2
+     - 51.9
+
+Hold at FF still binds both sides. Late cfg_clk is bounded by the hold of
+``u_csr.acknowledge`` into ``u_csr.write_response[1]`` and early cfg_clk by
+a descriptor's size or base bit into the core's load register. Setup leaves
+over 350 ps either way. The two modes give the same figures, because bist
+mode differs from func only at the macros' ports, which no crossing path
+reaches.
 
 Clock gating
 ~~~~~~~~~~~~
