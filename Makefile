@@ -38,7 +38,7 @@ CHECK_PLACED := openroad -no_splash -exit scripts/check_placed.tcl
 
 .PHONY: all synth floorplan scan taps grid global_place scan_chains place clock_tree \
     global_route detail_route eco final views gds handoff ci-flow early model test \
-    sources scan-crossings read-views cell-classes hold-classes hold-margin ir ir-report decap-cells decap-regions image final-image unit-image unit-area unit-cells check-placed test-floorplan-cases signoff own-checks proofs gate-mutants unit-benches bench-random ci-signoff ci-benches ci-proofs ci-layout ci-eco ci-four-state bench-four-state bench-tport-reset clean-flow FORCE
+    sources scan-crossings read-views cell-classes hold-classes hold-margin ir ir-report decap-cells decap-regions image final-image unit-image unit-area unit-cells check-placed test-floorplan-cases signoff own-checks proofs gate-mutants unit-benches bench-random ci-signoff ci-benches ci-proofs ci-layout ci-eco ci-four-state bench-four-state bench-tport-reset bench-tport-review clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: handoff
@@ -412,10 +412,10 @@ bench-four-state:
 	    fi; \
 	done < $(FOUR_STATE)/runs.txt; exit $$failed
 
-# test=tport_reset stays out of sign-off's bench list while the RTL misses the
-# cases that TPORT_MISSES lists. The target passes when exactly those cases
-# fail, and fails when one of them passes, another case or check fails, or the
-# run does not finish. TPORT_TEST names another test of the same kind.
+# test=tport_reset in the four-state simulator. The target passes when exactly
+# the cases that TPORT_MISSES lists fail, and fails when one of them passes,
+# another case or check fails, or the run does not finish. TPORT_TEST names
+# another test of the same kind.
 TPORT_TEST ?= tport_reset
 TPORT_MISSES ?= tests/cases/$(TPORT_TEST)_misses.txt
 
@@ -439,6 +439,9 @@ bench-tport-reset:
 	else \
 	    echo "PASS test=$(TPORT_TEST): every case met, and $(TPORT_MISSES) lists none"; \
 	fi
+
+bench-tport-review:
+	@$(MAKE) --no-print-directory bench-tport-reset TPORT_TEST=tport_review
 
 # CI: five lines of work run side by side, each with its share of the
 # machine's threads and its own log. Every line runs to its end, and the
@@ -471,7 +474,7 @@ ci-benches:
 	$(call ci_line,$@,$(MAKE) -j1 unit-benches && $(MAKE) -j1 bench-random && $(MAKE) -j1 TOOL_THREADS=3 gate-mutants)
 
 ci-four-state:
-	$(call ci_line,$@,$(MAKE) -j1 bench-four-state && $(MAKE) -j1 bench-tport-reset)
+	$(call ci_line,$@,$(MAKE) -j1 bench-four-state && $(MAKE) -j1 bench-tport-reset && $(MAKE) -j1 bench-tport-review)
 
 ci-proofs:
 	$(call ci_line,$@,$(MAKE) -j1 PROOF_JOBS=4 proofs)

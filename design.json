@@ -83,7 +83,7 @@
       "+test=bist",
       "+test=bist_fault +data_fault=u_data_b +tag_fault=u_tag_b",
       "+test=reset_core",
-      "+test=reset_domains",
+      "+test=reset_domains +then=tport_reset",
       "+test=reset_all",
       "+test=reset_sweep"
     ],

@@ -424,8 +424,8 @@ new one. Between those edges either value may be returned.
    * - 0x000
      - ID
      - RO
-     - bits 31:16 BLOCK (0x5AE0), bits 15:8 MAP_VERSION (0x01), bits 3:0
-       METAL_REVISION; see *Identification*
+     - bits 31:16 BLOCK (0x5AE0), bits 15:8 MAP_VERSION (0x01), bits 7:4
+       BASE_REVISION, bits 3:0 METAL_REVISION; see *Identification*
    * - 0x004
      - CTRL
      - WO, core
@@ -510,25 +510,66 @@ A write to a read-only register answers OKAY and has no effect.
 Identification
 ~~~~~~~~~~~~~~
 
-ID tells software which block it talks to, which register map it has and
-which metal revision of the layout was made. Bits 7:4 read 0. METAL_REVISION
-counts the metal-only changes made after the base masks: a part whose base
-layers and metal are those of a release reads 0, and each metal-only change
-sets the field to its own number, so that software can tell parts with
-changed metal apart from their base release.
+ID tells software which block it talks to, which register map it has, and
+which revision of the base layers and of the metal the part was made with.
+
+.. list-table:: ID fields
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Value
+   * - 31:16
+     - BLOCK
+     - 0x5AE0
+   * - 15:8
+     - MAP_VERSION
+     - 0x01, the register map of this document
+   * - 7:4
+     - BASE_REVISION
+     - revision of the base layers' logic: 0 up to release 1.2, 1 from
+       release 1.3
+   * - 3:0
+     - METAL_REVISION
+     - metal-only changes made on those base layers: 0 for a part whose base
+       layers and metal are those of a release, and the change's own number
+       after a metal-only change
+
+Release 1.1 added spare and decap cells to the base layers of release 1.0 but
+kept its logic, so the two read the same ID. Release 1.2 is metal-only change
+1 on release 1.1's base layers. Release 1.3 is a base-layer revision with a
+change to the test port's reset (*Test port reset*), and its metal is that of
+its own base layers.
 
 .. list-table:: ID by release
    :header-rows: 1
 
    * - Release
      - Layout
+     - BASE_REVISION
+     - METAL_REVISION
      - ID
-   * - 1.0, 1.1
+   * - 1.0
      - base layers and metal as released
+     - 0
+     - 0
+     - 0x5AE00100
+   * - 1.1
+     - release 1.0's logic with spare and decap cells, base layers and metal
+       as released
+     - 0
+     - 0
      - 0x5AE00100
    * - 1.2
      - release 1.1's base layers with metal-only change 1
+     - 0
+     - 1
      - 0x5AE00101
+   * - 1.3
+     - base layers and metal as released
+     - 1
+     - 0
+     - 0x5AE00110
 
 Descriptors
 ~~~~~~~~~~~

@@ -19,7 +19,8 @@ module sae_tb;
   localparam logic [11:0] CNT_DROP_BOUNDS   = 12'h02C;
   localparam logic [11:0] CNT_DROP_FRAMING  = 12'h030;
 
-  localparam logic [31:0] ID_VALUE = 32'h5AE00100;
+  // base-layer revision 1 in bits 7:4, metal revision 0 in bits 3:0
+  localparam logic [31:0] ID_VALUE = 32'h5AE00110;
 
   localparam int IDLE         = 0;
   localparam int FLUSH_BUSY   = 1;
@@ -912,6 +913,24 @@ module sae_tb;
     counters_cleared();
   endtask
 
+  // Every reset together at its minimum length, between the two tests of a run. The second test
+  // finds the block as after bring-up, but the bench's own counts of beats, fills and records go
+  // on from the first, so it must not depend on their absolute values, as the test port tests do not.
+  task automatic restart_block();
+    wait_rx_drained();
+    wait_idle();
+    reference.lose_held_lines();
+    resync_on_core_reset = 0;
+    fork
+      pulse_core_reset(16);
+      pulse_cfg_reset(8);
+      pulse_tp_reset(4);
+    join
+    resync_on_core_reset = 1;
+    wait_core_ready();
+    read_expect(STATUS, 32'h1);
+  endtask
+
   // tests
 
   `include "sae_tb_tests.svh"
@@ -920,6 +939,7 @@ module sae_tb;
   // watchdog and verdict
 
   string test_name;
+  string next_test;
 
   initial begin
     int seed;
@@ -930,10 +950,10 @@ module sae_tb;
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
     start_block();
-    if (test_name == "tport_reset") begin
-      $display("NOTE test %s", test_name);
-      test_tport_reset();
-    end else begin
+    run_test(test_name);
+    if ($value$plusargs("then=%s", next_test)) begin
+      restart_block();
+      test_name = next_test;
       run_test(test_name);
     end
     finish_run();

@@ -1910,6 +1910,8 @@ task automatic run_test(input string test);
     "reset_domains": test_reset_domains();
     "reset_all":     test_reset_all();
     "reset_sweep":   test_reset_sweep();
+    "tport_reset":   test_tport_reset();
+    "tport_review":  test_tport_review();
     default:         report_error($sformatf("unknown test %s", test));
   endcase
 endtask

@@ -534,8 +534,8 @@ module tb_csr;
     check(!load_hold, "hold released after the reload");
 
     // identification and decode errors
-    read_expect(12'h000, 32'h5AE00100, 2'b00, "ID");
-    read_expect(12'h003, 32'h5AE00100, 2'b00, "ID with low address bits");
+    read_expect(12'h000, 32'h5AE00110, 2'b00, "ID");
+    read_expect(12'h003, 32'h5AE00110, 2'b00, "ID with low address bits");
     read_expect(12'h034, 32'd0, 2'b11, "DECERR read 0x034");
     read_expect(12'h0FC, 32'd0, 2'b11, "DECERR read 0x0FC");
     read_expect(12'h200, 32'd0, 2'b11, "DECERR read 0x200");
@@ -543,7 +543,7 @@ module tb_csr;
     read_expect(12'h004, 32'd0, 2'b00, "CTRL reads 0");
     write_expect(12'h040, 32'hFFFFFFFF, 4'hF, 0, 2'b11, "DECERR write 0x040");
     write_expect(12'h000, 32'h12345678, 4'hF, 0, 2'b00, "write to ID");
-    read_expect(12'h000, 32'h5AE00100, 2'b00, "ID unchanged");
+    read_expect(12'h000, 32'h5AE00110, 2'b00, "ID unchanged");
     for (k = 2; k <= 12; k = k + 1) begin
       write_expect(4 * k, 32'hFFFFFFFF, 4'hF, k % 3, 2'b00, $sformatf("write to read-only word 0x%03h", 4 * k));
     end
@@ -677,7 +677,7 @@ module tb_csr;
     // STATUS can be read at any time and reads CLEARING alone in core reset.
     read_expect(12'h008, 32'h80, 2'b00, "STATUS in core reset");
     read_expect(12'h010, 32'd0, 2'b10, "counter SLVERR in core reset");
-    read_expect(12'h000, 32'h5AE00100, 2'b00, "ID OKAY in core reset");
+    read_expect(12'h000, 32'h5AE00110, 2'b00, "ID OKAY in core reset");
     write_expect(12'h004, 32'h7, 4'hF, 0, 2'b10, "CTRL SLVERR in core reset");
     axi_write(12'h100 + 16 * 9, 32'h00000777, 4'hF, 2, response, plain_latency);
     check(response === 2'b00, "BASE_LO in core reset");
