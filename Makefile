@@ -371,7 +371,7 @@ unit-benches:
 
 # top-level bench with every register of the block from a random value
 BENCH_TOP := sae_tb
-BENCH_FILES := model/sae_model_pkg.sv tb/sae_tb_pkg.sv tb/sae_mem_agent.sv tb/sae_tb.sv
+BENCH_FILES := model/sae_model_pkg.sv tb/sae_tb_pkg.sv tb/sae_mem_agent.sv tb/sae_tb_reset_take.sv tb/sae_tb.sv
 BENCH_CELLS := tests/units/ctrl/cells/ICGx1_ASAP7_75t_L.v tests/units/ctrl/cells/AO22x2_ASAP7_75t_L.v
 BENCH_MACROS := rtl/macros/fakeregfile_128x64.v rtl/macros/fakeram_32x46.v
 RANDOM_START_TESTS := workload reset_core reset_domains reset_all

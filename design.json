@@ -66,6 +66,7 @@
       "model/sae_model_pkg.sv",
       "tb/sae_tb_pkg.sv",
       "tb/sae_mem_agent.sv",
+      "tb/sae_tb_reset_take.sv",
       "tb/sae_tb.sv"
     ],
     "inc": [

@@ -78,6 +78,9 @@ module sae_tb;
   logic         core_rst_n;
   logic         cfg_rst_n;
   logic         tp_rst_n;
+  wire          tp_rst_n_port;
+  logic         tp_late_fall = 0;
+  logic         tp_late_rise = 0;
   logic         rx_tvalid;
   wire          rx_tready;
   logic [255:0] rx_tdata;
@@ -130,7 +133,7 @@ module sae_tb;
     .scan_clk       (scan_clk),
     .core_rst_n     (core_rst_n),
     .cfg_rst_n      (cfg_rst_n),
-    .tp_rst_n       (tp_rst_n),
+    .tp_rst_n       (tp_rst_n_port),
     .rx_tvalid      (rx_tvalid),
     .rx_tready      (rx_tready),
     .rx_tdata       (rx_tdata),
@@ -195,6 +198,15 @@ module sae_tb;
     .mem_evict_last (mem_evict_last),
     .mem_evict_dirty(mem_evict_dirty),
     .mem_clear      (mem_clear)
+  );
+
+  sae_tb_reset_take u_reset_take (
+    .scan_clk  (scan_clk),
+    .test_mode (test_mode),
+    .late_fall (tp_late_fall),
+    .late_rise (tp_late_rise),
+    .request_n (tp_rst_n),
+    .port_n    (tp_rst_n_port)
   );
 
   // timing helpers
@@ -862,11 +874,16 @@ module sae_tb;
     end
   end
 
-  always @(negedge scan_clk) begin
+  // Rising edges are counted, since tp_rst_n changes at a falling edge and a count there would
+  // depend on the process order. tp_so is 0 from the fourth rising edge after the fall.
+  always @(posedge scan_clk) begin
     if (tp_rst_n === 1'b0)
       tp_low_edges++;
     else
       tp_low_edges = 0;
+  end
+
+  always @(negedge scan_clk) begin
     if (monitor_on && tp_low_edges >= 4 && tp_so !== 1'b0)
       report_error("tp_so not 0 while the test port is in reset");
   end
