@@ -412,36 +412,50 @@ bench-four-state:
 	    fi; \
 	done < $(FOUR_STATE)/runs.txt; exit $$failed
 
-# test=tport_reset in the four-state simulator. The target passes when exactly
-# the cases that TPORT_MISSES lists fail, and fails when one of them passes,
-# another case or check fails, or the run does not finish. TPORT_TEST names
-# another test of the same kind.
-TPORT_TEST ?= tport_reset
-TPORT_MISSES ?= tests/cases/$(TPORT_TEST)_misses.txt
+# test=tport_reset and test=tport_review in the four-state simulator, once with the port's reset
+# synchronizer taking every change of tp_rst_n on time, and once for each seed of
+# TPORT_LATE_SEEDS, from which the bench draws the changes that it takes one edge late. A run
+# passes when exactly the cases that tests/cases/TEST_misses.txt lists fail, and fails when one of
+# them passes, another case or check fails, or the run does not finish.
+TPORT_LATE_SEEDS ?= 1 2 3
+
+# $(call tport_cases,TEST)
+define tport_cases
+@mkdir -p $(FOUR_STATE)
+@failed=0; listed=tests/cases/$(1)_misses.txt; \
+for seed in none $(TPORT_LATE_SEEDS); do \
+    if [ $$seed = none ]; then \
+        plusargs=+test=$(1); log=$(FOUR_STATE)/$(1).log; run="test=$(1)"; \
+    else \
+        plusargs="+test=$(1) +tp_late_seed=$$seed"; log=$(FOUR_STATE)/$(1).seed$$seed.log; \
+        run="test=$(1) with late takes from seed $$seed"; \
+    fi; \
+    $(call simulate_bench,1,$$plusargs,$$log) < /dev/null; \
+    if ! grep -q '^FIGURE $(1)_cases_missed' $$log; then \
+        echo "FAIL $$run did not finish ($$log)"; failed=1; continue; \
+    fi; \
+    grep -v '^#' $$listed > $$log.listed; \
+    sed -n 's/^NOTE \(.*\): failed$$/\1/p' $$log > $$log.missed; \
+    if ! cmp -s $$log.listed $$log.missed; then \
+        echo "FAIL $$run: the failing cases differ from $$listed (< listed, > failed):"; \
+        diff $$log.listed $$log.missed; failed=1; continue; \
+    fi; \
+    if grep '^ERROR' $$log | grep -v -F -f $$log.listed; then \
+        echo "FAIL $$run: errors outside the listed cases ($$log)"; failed=1; continue; \
+    fi; \
+    if [ -s $$log.missed ]; then \
+        echo "EXPECTED MISS $$run: $$(wc -l < $$log.missed) listed cases fail, as $$listed says"; \
+    else \
+        echo "PASS $$run: every case met, and $$listed lists none"; \
+    fi; \
+done; exit $$failed
+endef
 
 bench-tport-reset:
-	@mkdir -p $(FOUR_STATE)
-	@log=$(FOUR_STATE)/$(TPORT_TEST).log; \
-	$(call simulate_bench,1,+test=$(TPORT_TEST),$$log) < /dev/null; \
-	grep -q '^FIGURE $(TPORT_TEST)_cases_missed' $$log || { echo "FAIL test=$(TPORT_TEST) did not finish ($$log)"; exit 1; }; \
-	grep -v '^#' $(TPORT_MISSES) > $$log.listed; \
-	sed -n 's/^NOTE \(.*\): failed$$/\1/p' $$log > $$log.missed; \
-	if ! cmp -s $$log.listed $$log.missed; then \
-	    echo "FAIL the failing cases differ from $(TPORT_MISSES) (< listed, > failed):"; \
-	    diff $$log.listed $$log.missed; exit 1; \
-	fi; \
-	if grep '^ERROR' $$log | grep -v -F -f $$log.listed; then \
-	    echo "FAIL errors outside the listed cases ($$log)"; exit 1; \
-	fi; \
-	grep -E '^(ERROR|FIGURE)' $$log; \
-	if [ -s $$log.missed ]; then \
-	    echo "EXPECTED MISS test=$(TPORT_TEST): $$(wc -l < $$log.missed) listed cases fail, as $(TPORT_MISSES) says"; \
-	else \
-	    echo "PASS test=$(TPORT_TEST): every case met, and $(TPORT_MISSES) lists none"; \
-	fi
+	$(call tport_cases,tport_reset)
 
 bench-tport-review:
-	@$(MAKE) --no-print-directory bench-tport-reset TPORT_TEST=tport_review
+	$(call tport_cases,tport_review)
 
 # CI: five lines of work run side by side, each with its share of the
 # machine's threads and its own log. Every line runs to its end, and the

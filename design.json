@@ -84,8 +84,8 @@
       "+test=bist",
       "+test=bist_fault +data_fault=u_data_b +tag_fault=u_tag_b",
       "+test=reset_core",
-      "+test=reset_domains +then=tport_reset",
-      "+test=reset_all",
+      "+test=reset_domains +then=tport_reset +tp_late_seed=1",
+      "+test=reset_all +then=tport_review",
       "+test=reset_sweep"
     ],
     "timescale": "1ns/1ps"

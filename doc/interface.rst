@@ -653,8 +653,12 @@ frame with more or fewer than 17 edges is ignored.
    * - Bit
      - Meaning
    * - 15
-     - BUSY: the core is in reset or clearing its tags, or a start has not yet
-       been taken by the core
+     - BUSY: the core is in reset or clearing its tags, or a start has been
+       sent and its handshake with the core has not yet returned to zero. A
+       word loaded on any of the first five rising edges after a start's
+       acting edge reads BUSY, and from the sixth edge on BUSY shows the core
+       alone. This holds with ``core_clk`` at 800 MHz and ``scan_clk`` at
+       10 ns or slower.
    * - 14
      - BIST_BUSY
    * - 13
@@ -663,6 +667,14 @@ frame with more or fewer than 17 edges is ignored.
      - BIST_REFUSED
    * - 11:0
      - BIST_FAIL, final whenever BIST_DONE is set in the same word
+
+A start frame whose edge 0 comes within five edges of the previous start's
+acting edge therefore reads BUSY, and its start is ignored. The handshake
+crosses into ``core_clk`` and back through two-stage synchronizers. With
+``core_clk`` at 800 MHz the core answers each change of the request within
+6.25 ns, even when its synchronizer takes the change one edge late, so the
+port sees every answer on the next ``scan_clk`` edge whatever the phase
+between the clocks.
 
 Test port reset
 ~~~~~~~~~~~~~~~
@@ -678,11 +690,33 @@ behaves the same either way.
 The port leaves reset on the second or third rising edge after ``tp_rst_n``
 rises. ``tp_so`` stays 0 from the reset until edge 0 of the next frame, which
 is the first edge with ``tp_sel`` high that follows an edge with ``tp_sel``
-low. That frame is decoded as usual, and its status word is current, if its
-edge 0 comes on the sixth rising edge after ``tp_rst_n`` rose or later. The
-port's synchronizers need the two edges after it leaves reset to refill. A
-frame that starts earlier may report BUSY and BIST bits of 0, so its start
-command is ignored.
+low. The port's synchronizers need the two edges after it leaves reset to
+refill, so what that frame does depends on the rising edge after ``tp_rst_n``
+rose on which its edge 0 comes:
+
+.. list-table:: First frame after a test port reset
+   :header-rows: 1
+
+   * - Edge 0 on edge
+     - Status word
+     - Start command
+   * - 2 or earlier
+     - 0, as the frame overlaps the reset and is cut
+     - ignored
+   * - 3
+     - BUSY with BIST bits of 0 (0x8000), or 0 when the port leaves reset on
+       the third edge and the frame is cut
+     - ignored
+   * - 4
+     - 0x8000
+     - ignored
+   * - 5
+     - 0x8000, or the current word when the port left reset on the second
+       edge
+     - ignored after 0x8000, decoded as usual after the current word
+   * - 6 or later
+     - current
+     - decoded as usual
 
 A start command is carried out if its acting edge comes before the port
 enters reset. The request then reaches the core ahead of the reset, and BIST
@@ -695,9 +729,16 @@ For a start frame with ``tp_rst_n`` held low for the minimum of four edges:
    * - ``tp_rst_n`` falls after edge
      - BIST
      - ``tp_so``
-   * - 0 to 14
+   * - 0 to 13
      - does not start
      - 0 from the fourth edge after the fall until the next frame
+   * - 14, with ``tp_sel`` high at edges 15 and 16
+     - may start or not, as a fall that the synchronizer takes one edge late
+       acts like a fall after edge 15 taken on the second edge
+     - as above
+   * - 14, with ``tp_sel`` low at edge 15 or 16
+     - does not start (the frame is short)
+     - as above
    * - 15, with ``tp_sel`` high at edge 16
      - may start or not, as the acting edge 17 can meet the reset
      - as above
@@ -707,6 +748,14 @@ For a start frame with ``tp_rst_n`` held low for the minimum of four edges:
    * - 16 or later
      - starts
      - as above
+
+The edges on which the port enters and leaves reset are set by the two-stage
+synchronizer on ``tp_rst_n``, and each can come one edge later than the
+earliest, which gives the rows with two outcomes in both tables. A test
+program keeps clear of them. It starts the first frame after a reset on the
+sixth edge or later, and in a start frame it lets ``tp_rst_n`` fall after edge
+13 or earlier when the start must not be carried out, and after edge 16 or
+later when it must.
 
 Scan and test
 -------------

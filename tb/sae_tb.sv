@@ -63,14 +63,20 @@ module sae_tb;
   always @(posedge core_clk)
     cycle <= cycle + 1;
 
-  // Scan clock at 10 ns with an odd offset, so its edges never meet the core edges.
+  // Scan clock at 10 ns with an odd offset, so its edges never meet the core edges. A test may
+  // stretch one low phase to move the scan edges against the core edges (set_scan_phase).
+  real scan_stretch_ns = 0.0;
+
   initial begin
+    real stretch;
     #3.217;
     forever begin
       scan_clk = 1;
       #5.0;
       scan_clk = 0;
-      #5.0;
+      stretch = scan_stretch_ns;
+      scan_stretch_ns = 0.0;
+      #(5.0 + stretch);
     end
   end
 

@@ -126,8 +126,8 @@ task automatic tport_frame_near_reset(input int first, input int low_edges, inpu
   tp_si = 0;
 endtask
 
-// The port reports BUSY until the start handshake with the core has returned to zero, which in
-// simulation is five edges after the acting edge.
+// The port reports BUSY on the five edges after the acting edge of a start, until its handshake
+// with the core has returned to zero.
 task automatic tport_wait_handshake();
   repeat (6) @(negedge scan_clk);
 endtask
@@ -151,13 +151,13 @@ endfunction
 
 // After a case: a status frame with edge 0 on the sixth edge after tp_rst_n rose or later, which
 // tells whether the case started BIST (start_rule: 0 it must not, 1 it must, 2 either), then a
-// start frame. Both must be decoded as usual.
+// start frame. Both must be decoded as usual. The status word and STATUS must agree on the
+// outcome, which is returned in started.
 task automatic tport_check_after(input string name, input logic [15:0] command, input int start_rule,
-                                 inout int faults);
+                                 inout int faults, output bit started);
   logic [15:0] word;
   logic [31:0] status;
   int          so_faults;
-  bit          started;
   string       outcome;
 
   tport_frame(16'h0000, -1, 0, 0, 1, word, so_faults);
@@ -198,69 +198,125 @@ task automatic tport_check_after(input string name, input logic [15:0] command, 
   tport_wait_bist();
 endtask
 
+// Start frame cut by a test port reset that falls after edge cut, as the interface document's
+// table gives it: 0 BIST does not start, 1 it starts, 2 it may start or not. With tp_sel held, a
+// fall after edge 14 that the synchronizer takes late acts like a fall after edge 15.
+function automatic int tport_cut_rule(input int cut, input bit keep_select);
+  if (cut >= 16)
+    return 1;
+  if (keep_select && (cut == 14 || cut == 15))
+    return 2;
+  return 0;
+endfunction
+
 // A reset after edge cut of a frame that carries command, then at once a status frame and a
-// start frame, which must be decoded as usual. start_rule: 0 the cut frame starts nothing, 1 it
-// starts BIST, 2 either.
+// start frame, which must be decoded as usual. A start command is judged by the table above, and
+// a status command must start nothing. With late_fall set the synchronizer takes the fall of
+// tp_rst_n one edge late.
 task automatic tport_reset_case(input int cut, input bit keep_select, input int reset_edges,
-                                input logic [15:0] command, input int start_rule);
+                                input logic [15:0] command, input bit late_fall = 0);
   logic [15:0] word;
   int          so_faults;
   int          faults = 0;
+  int          late_takes = u_reset_take.late_takes;
+  int          start_rule = command[0] ? tport_cut_rule(cut, keep_select) : 0;
+  bit          started;
   string       name;
   string       select_name;
+  string       take_name = "";
 
   if (keep_select)
     select_name = "tp_sel held";
   else
     select_name = "tp_sel dropped";
-  name = $sformatf("reset after edge %0d, %s, %0d edges low", cut, select_name, reset_edges);
+  if (late_fall)
+    take_name = ", fall taken late";
+  name = $sformatf("reset after edge %0d, %s, %0d edges low%s", cut, select_name, reset_edges, take_name);
   tport_wait_bist();
 
+  tp_late_fall = late_fall;
   tport_frame(command, cut, keep_select, reset_edges, 0, word, so_faults);
+  tp_late_fall = 0;
+  if (late_fall && u_reset_take.late_takes == late_takes) begin
+    report_error($sformatf("%s: the fall was not taken late", name));
+    faults++;
+  end
   if (so_faults > 0) begin
     report_error($sformatf("%s: tp_so not 0 on %0d edges between the reset and the next frame", name,
                            so_faults));
     faults++;
   end
-  tport_check_after(name, command, start_rule, faults);
+  tport_check_after(name, command, start_rule, faults, started);
   tport_case_done(name, faults);
 endtask
 
-// A start frame whose edge 0 comes on edge first after tp_rst_n fell. The frame is decoded as
-// usual from the sixth edge after tp_rst_n rose, and an earlier one starts nothing.
+// A start frame whose edge 0 comes on edge first after tp_rst_n fell, with BIST_DONE set
+// beforehand. As the interface document gives it by the edge after tp_rst_n rose: up to the
+// second the frame is cut by the reset, on the third it reads 8000 or, cut when the port leaves
+// reset late, 0000, on the fourth 8000, on the fifth 8000 or the current word 2000, and from the
+// sixth the current word. A frame that reads 2000 starts BIST and any other starts nothing. With
+// late_rise set the synchronizer takes the rise of tp_rst_n one edge late.
 task automatic tport_near_reset_case(input int first, input int low_edges, input bit toggle,
-                                     input bit unknown);
+                                     input bit unknown, input bit late_rise = 0);
   logic [15:0] word;
   int          so_faults;
   int          faults = 0;
+  int          late_takes = u_reset_take.late_takes;
   int          after_rise = first - low_edges;
-  bit          usual = (after_rise >= TPORT_READY_EDGES);
+  bit          word_allowed;
+  bit          started;
   string       name;
   string       select_name = "";
+  string       take_name = "";
 
   if (toggle)
     select_name = ", tp_sel toggling";
   else if (unknown)
     select_name = ", tp_sel unknown";
+  if (late_rise)
+    take_name = ", rise taken late";
   if (after_rise <= 0)
-    name = $sformatf("reset after a frame%s, next frame from edge %0d after tp_rst_n fell, %0d edges low",
-                     select_name, first, low_edges);
+    name = $sformatf("reset after a frame%s, next frame from edge %0d after tp_rst_n fell, %0d edges low%s",
+                     select_name, first, low_edges, take_name);
   else
-    name = $sformatf("reset after a frame%s, next frame from edge %0d after tp_rst_n rose, %0d edges low",
-                     select_name, after_rise, low_edges);
+    name = $sformatf("reset after a frame%s, next frame from edge %0d after tp_rst_n rose, %0d edges low%s",
+                     select_name, after_rise, low_edges, take_name);
   tport_wait_bist();
 
+  tp_late_rise = late_rise;
   tport_frame_near_reset(first, low_edges, 16'h0001, toggle, unknown, word, so_faults);
+  tp_late_rise = 0;
+  if (late_rise && u_reset_take.late_takes == late_takes) begin
+    report_error($sformatf("%s: the rise was not taken late", name));
+    faults++;
+  end
   if (so_faults > 0) begin
     report_error($sformatf("%s: tp_so not 0 on %0d edges in the reset or before edge 0", name, so_faults));
     faults++;
   end
-  if (usual && word !== 16'h2000) begin
-    report_error($sformatf("%s: status word %h, expected 2000", name, word));
+  if (after_rise <= 2)
+    word_allowed = 1;
+  else if (after_rise == 3)
+    word_allowed = (word === 16'h8000 || word === 16'h0000);
+  else if (after_rise == 4)
+    word_allowed = (word === 16'h8000);
+  else if (after_rise == 5)
+    word_allowed = (word === 16'h8000 || word === 16'h2000);
+  else
+    word_allowed = (word === 16'h2000);
+  if (!word_allowed) begin
+    report_error($sformatf("%s: status word %h", name, word));
     faults++;
+  end else if (after_rise >= 3 && after_rise <= 5) begin
+    $display("NOTE %s: status word %h", name, word);
   end
   tport_wait_handshake();
-  tport_check_after(name, 16'h0001, usual, faults);
+  tport_check_after(name, 16'h0001, (after_rise <= 4) ? 0 : (after_rise == 5) ? 2 : 1, faults, started);
+  if (after_rise > 2 && started !== (word === 16'h2000)) begin
+    report_error($sformatf("%s: status word %h, but BIST %s", name, word,
+                           started ? "started" : "did not start"));
+    faults++;
+  end
   tport_case_done(name, faults);
 endtask
 
@@ -321,6 +377,7 @@ task automatic tport_core_reset_case(input int low_cycles);
   int          so_faults;
   int          faults = 0;
   bit          over_acting_edge = (low_cycles > 100);
+  bit          started;
   string       name;
 
   name = $sformatf("core reset after edge 2 of a start frame, %0d cycles low", low_cycles);
@@ -342,7 +399,7 @@ task automatic tport_core_reset_case(input int low_cycles);
   end
   if (!over_acting_edge) begin
     tport_wait_handshake();
-    tport_check_after(name, 16'h0001, 1, faults);
+    tport_check_after(name, 16'h0001, 1, faults, started);
   end else begin
     tport_frame(16'h0000, -1, 0, 0, 0, word, so_faults);
     read_status(status);
@@ -403,6 +460,7 @@ task automatic tport_register_reset_case(input bit in_frame);
   logic [15:0] word;
   int          so_faults;
   int          faults = 0;
+  bit          started;
   string       name;
 
   if (in_frame)
@@ -429,12 +487,13 @@ task automatic tport_register_reset_case(input bit in_frame);
     faults++;
   end
   tport_wait_handshake();
-  tport_check_after(name, 16'h0001, 1, faults);
+  tport_check_after(name, 16'h0001, 1, faults, started);
   tport_case_done(name, faults);
 endtask
 
 // A start frame, then at once a status frame whose edge 0 comes three edges after the acting edge.
-// A word that shows BIST_BUSY was loaded after the core took the start, so BUSY must be clear in it.
+// The core has taken the start, so the word shows BIST_BUSY, and BUSY is still set because the
+// handshake has not yet returned to zero.
 task automatic tport_status_after_start_case();
   logic [15:0] word;
   int          so_faults;
@@ -444,12 +503,85 @@ task automatic tport_status_after_start_case();
   tport_wait_bist();
   tport_frame_near_reset(1, 0, 16'h0001, 0, 0, word, so_faults);
   tport_frame(16'h0000, -1, 0, 0, 0, word, so_faults);
-  if ($isunknown(word) || word[14] !== 1'b1 || word[15] !== 1'b0) begin
-    report_error($sformatf("%s: status word %h, expected 4000 once the core has taken the start", name,
+  if (word !== 16'hC000) begin
+    report_error($sformatf("%s: status word %h, expected C000 three edges after the acting edge", name,
                            word));
     faults++;
   end
   tport_wait_bist();
+  tport_case_done(name, faults);
+endtask
+
+// Moves every later scan_clk edge by stretching one low phase, to place the scan edges elsewhere
+// against the core edges. Phases count from the bench's own, modulo the cfg_clk period.
+real scan_phase_ns = 0.0;
+
+task automatic set_scan_phase(input real phase_ns);
+  real stretch = phase_ns - scan_phase_ns;
+
+  while (stretch < 0.0)
+    stretch += 2.0 * period_ns;
+  scan_phase_ns = phase_ns;
+  if (stretch == 0.0)
+    return;
+  scan_stretch_ns = stretch;
+  while (scan_stretch_ns != 0.0)
+    @(scan_clk);
+  @(negedge scan_clk);
+endtask
+
+// A start frame, its acting edge, and a status frame whose edge 0 comes on edge gap after the
+// acting edge, with the scan edges moved by phase_ns. With core_clk at its period and scan_clk at
+// 10 ns, the word reads BUSY for gap 1 to 5 and not from gap 6 on (interface document, status
+// word), whatever the phase.
+task automatic tport_busy_after_start_case(input int gap, input real phase_ns);
+  logic [15:0] word = '0;
+  logic [15:0] command = 16'h0001;
+  logic [31:0] status;
+  int          faults = 0;
+  int          status_first = 17 + gap;
+  realtime     acting_time = 0;
+  realtime     core_edge_time = 0;
+  string       name;
+
+  name = $sformatf("status frame from edge %0d after the acting edge of a start frame, scan_clk moved %0d ps",
+                   gap, int'(phase_ns * 1000.0));
+  tport_wait_bist();
+  set_scan_phase(phase_ns);
+
+  // start frame on edges 0 to 16, acting edge 17
+  @(negedge scan_clk);
+  for (int t = 0; t <= status_first + 17; t++) begin
+    tp_sel = (t <= 16) || (t >= status_first && t <= status_first + 16);
+    tp_si = (t >= 1 && t <= 16) ? command[16 - t] : 1'b0;
+    @(negedge scan_clk);
+
+    // edge t has passed, and the next is the acting edge
+    if (t == 16) begin
+      fork
+        begin
+          @(posedge scan_clk);
+          acting_time = $realtime;
+          @(posedge core_clk);
+          core_edge_time = $realtime;
+        end
+      join_none
+    end
+    if (t >= status_first && t <= status_first + 15)
+      word[15 - (t - status_first)] = tp_so;
+  end
+  tp_sel = 0;
+  tp_si = 0;
+
+  read_status(status);
+  if ($isunknown(word) || word[15] !== (gap <= 5) || status[BIST_BUSY] !== 1'b1) begin
+    report_error($sformatf("%s: status word %h and STATUS %h, expected BUSY %0d and BIST running", name,
+                           word, status, gap <= 5));
+    faults++;
+  end
+  if (gap == 5)
+    $display("NOTE scan_clk moved %0d ps: first core_clk edge %0d ps after the acting edge",
+             int'(phase_ns * 1000.0), int'((core_edge_time - acting_time) * 1000.0));
   tport_case_done(name, faults);
 endtask
 
@@ -596,27 +728,27 @@ task automatic test_tport_reset();
   for (int keep = 0; keep < 2; keep++) begin
     // Edge 0 loads the status, and edges 1 to 15 shift it out while the command comes in.
     // After edge 2 tp_so shows BIST_DONE, a 1.
-    tport_reset_case(0, keep, 4, 16'h0001, 0);
-    tport_reset_case(1, keep, 4, 16'h0001, 0);
-    tport_reset_case(2, keep, 4, 16'h0001, 0);
-    tport_reset_case(7, keep, 4, 16'h0001, 0);
-    tport_reset_case(14, keep, 4, 16'h0001, 0);
+    tport_reset_case(0, keep, 4, 16'h0001);
+    tport_reset_case(1, keep, 4, 16'h0001);
+    tport_reset_case(2, keep, 4, 16'h0001);
+    tport_reset_case(7, keep, 4, 16'h0001);
 
-    // The port enters reset two or three edges after tp_rst_n falls, so a fall after edge 15 of a
-    // whole frame can meet its acting edge 17.
-    tport_reset_case(15, keep, 4, 16'h0001, keep ? 2 : 0);
+    // The port enters reset two or three edges after tp_rst_n falls, so with tp_sel held a fall
+    // after edge 14 or 15 of a whole frame can meet its acting edge 17.
+    tport_reset_case(14, keep, 4, 16'h0001);
+    tport_reset_case(15, keep, 4, 16'h0001);
   end
 
   // command complete, tp_rst_n falling with tp_sel
-  tport_reset_case(16, 0, 4, 16'h0001, 1);
+  tport_reset_case(16, 0, 4, 16'h0001);
 
   // after the acting edge, with the start on its way to the core
-  tport_reset_case(17, 0, 4, 16'h0001, 1);
-  tport_reset_case(18, 0, 4, 16'h0001, 1);
+  tport_reset_case(17, 0, 4, 16'h0001);
+  tport_reset_case(18, 0, 4, 16'h0001);
 
   // status frames and a longer reset
-  tport_reset_case(7, 0, 12, 16'h0000, 0);
-  tport_reset_case(7, 1, 12, 16'h0000, 0);
+  tport_reset_case(7, 0, 12, 16'h0000);
+  tport_reset_case(7, 1, 12, 16'h0000);
 
   $display("NOTE frames of 1 to 16 edges right after a test port reset");
   for (int start = 1; start <= 5; start++)
@@ -628,12 +760,12 @@ task automatic test_tport_reset();
            tport_cases);
 endtask
 
-// Cases of the design review's test port rows beyond the seventeen of test=tport_reset. Those
-// that the interface document and the RTL disagree on stay in as listed misses.
+// Cases of the design review's test port rows beyond the seventeen of test=tport_reset
 task automatic test_tport_review();
   longint unsigned seen;
   int              long_resets[4] = '{5, 6, 8, 30};
   int              long_firsts[8] = '{3, 8, 12, 13, 14, 15, 17, 18};
+  real             scan_phases[4] = '{0.2, 0.4, 0.75, 0.95};
 
   // BIST_DONE set beforehand, so that the status word tells whether a start was taken
   write_expect(CTRL, 32'h2);
@@ -645,14 +777,23 @@ task automatic test_tport_review();
   for (int keep = 0; keep < 2; keep++) begin
     for (int cut = 3; cut < 14; cut++)
       if (cut != 7)
-        tport_reset_case(cut, keep, 4, 16'h0001, 0);
+        tport_reset_case(cut, keep, 4, 16'h0001);
   end
   foreach (long_resets[i]) begin
-    tport_reset_case(0, 1, long_resets[i], 16'h0001, 0);
-    tport_reset_case(9, 1, long_resets[i], 16'h0001, 0);
+    tport_reset_case(0, 1, long_resets[i], 16'h0001);
+    tport_reset_case(9, 1, long_resets[i], 16'h0001);
   end
-  tport_reset_case(15, 1, 12, 16'h0001, 2);
-  tport_reset_case(16, 0, 12, 16'h0001, 1);
+  tport_reset_case(15, 1, 12, 16'h0001);
+  tport_reset_case(16, 0, 12, 16'h0001);
+
+  // The synchronizer takes the fall late, so that a fall after edge 14 acts like one after edge
+  // 15 taken on time.
+  $display("NOTE a start frame cut by a test port reset whose fall is taken one edge late");
+  tport_reset_case(13, 1, 4, 16'h0001, 1);
+  tport_reset_case(14, 1, 4, 16'h0001, 1);
+  tport_reset_case(14, 0, 4, 16'h0001, 1);
+  tport_reset_case(15, 1, 4, 16'h0001, 1);
+  tport_reset_case(16, 0, 4, 16'h0001, 1);
 
   // Edge 0 before the port enters reset, while it is in reset, and from the first edge after
   // tp_rst_n rises to the sixth.
@@ -665,6 +806,10 @@ task automatic test_tport_review();
   tport_near_reset_case(18, 12, 1, 0);
   tport_near_reset_case(10, 4, 0, 1);
 
+  // The synchronizer takes the rise late, so that the port leaves reset on the third edge.
+  for (int first = 6; first <= 10; first++)
+    tport_near_reset_case(first, 4, 0, 0, 1);
+
   $display("NOTE the cut frame in test mode");
   tport_test_mode_case(2, 1);
   tport_test_mode_case(9, 1);
@@ -676,7 +821,19 @@ task automatic test_tport_review();
   tport_core_reset_between_case();
   tport_register_reset_case(1);
   tport_register_reset_case(0);
+
+  // The handshake's synchronizers take their changes on core_clk edges that move with the phase
+  // between the clocks, so the last two gaps are repeated with the scan edges moved over a
+  // whole core_clk period.
+  $display("NOTE BUSY in a status frame after a start frame");
   tport_status_after_start_case();
+  for (int gap = 1; gap <= 7; gap++)
+    tport_busy_after_start_case(gap, 0.0);
+  foreach (scan_phases[i]) begin
+    tport_busy_after_start_case(5, scan_phases[i]);
+    tport_busy_after_start_case(6, scan_phases[i]);
+  end
+  set_scan_phase(0.0);
 
   $display("NOTE ID register");
   id_alias_case();

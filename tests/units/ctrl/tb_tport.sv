@@ -6,7 +6,22 @@ module tb_tport;
   reg scan_clk = 1'b0;
   reg core_clk = 1'b0;
   always #5000 scan_clk = ~scan_clk;
-  always #625 core_clk = ~core_clk;
+
+  // core_clk at 800 MHz; set_core_phase stretches one low phase to move its edges against scan_clk
+  integer core_stretch = 0;
+  integer core_phase = 625;
+
+  initial begin
+    integer stretch;
+    forever begin
+      stretch = core_stretch;
+      core_stretch = 0;
+      #(625 + stretch);
+      core_clk = 1'b1;
+      #625;
+      core_clk = 1'b0;
+    end
+  end
 
   reg         rst_n = 1'b0;
   reg         tp_sel = 1'b0;
@@ -47,16 +62,21 @@ module tb_tport;
     end
   endtask
 
-  // core side: two-flop synchronizer and four-phase acknowledge
-  reg [1:0] request_sync = 2'b00;
+  // Core side as in the block: two-flop synchronizer, a cycle to take the start, and a four-phase
+  // acknowledge. With late_take the synchronizer takes each change of the request one edge late.
+  reg [2:0] request_sync = 3'b000;
+  reg       taken = 1'b0;
+  reg       late_take = 1'b0;
   integer   starts = 0;
+  wire      request_core = late_take ? request_sync[2] : request_sync[1];
 
   always @(posedge core_clk) begin
-    request_sync <= {request_sync[0], start_request};
-    if (request_sync[1] && !start_ack) begin
+    request_sync <= {request_sync[1:0], start_request};
+    taken <= request_core && !start_ack && !taken;
+    if (taken) begin
       starts <= starts + 1;
       start_ack <= 1'b1;
-    end else if (!request_sync[1]) begin
+    end else if (!request_core) begin
       start_ack <= 1'b0;
     end
   end
@@ -83,6 +103,31 @@ module tb_tport;
   task automatic scan_cycles(input integer count);
     repeat (count) @(posedge scan_clk);
     #100;
+  endtask
+
+  // first core_clk edge this many ps after a rising scan_clk edge, between 1 and 1250
+  task automatic set_core_phase(input integer phase);
+    core_stretch = (phase - core_phase + 2500) % 1250;
+    core_phase = phase;
+    while (core_stretch != 0)
+      @(core_clk);
+    scan_cycles(1);
+  endtask
+
+  // A start frame, then a status frame whose edge 0 comes on edge gap after the acting edge. With
+  // core_clk at 800 MHz and scan_clk at 10 ns the word reads BUSY for gap 1 to 5 and not from 6.
+  task automatic busy_after_start(input integer gap);
+    reg [15:0] word;
+    integer    start_count;
+    start_count = starts;
+    frame(16'h0001, 17, word);
+    scan_cycles(gap - 1);
+    frame(16'h0000, 17, word);
+    check(word[15] === (gap <= 5),
+          $sformatf("BUSY %b in a word loaded %0d edges after the acting edge, core_clk %0d ps after, late take %b",
+                    word[15], gap, core_phase, late_take));
+    scan_cycles(8);
+    check(starts == start_count + 1, "one start reaches the core");
   endtask
 
   reg [15:0] status;
@@ -116,6 +161,19 @@ module tb_tport;
     check(!start_request, "request dropped after the acknowledge");
     frame(16'h0000, 17, status);
     check(!status[15], $sformatf("busy clears after the handshake (%h)", status));
+
+    // BUSY over the handshake, with the first core_clk edge after the acting edge from early to
+    // late in its period, and the core's synchronizer taking the request on time or an edge late
+    for (integer late = 0; late < 2; late = late + 1) begin
+      late_take = late;
+      for (integer phase = 50; phase < 1250; phase = phase + 195) begin
+        set_core_phase(phase);
+        busy_after_start(5);
+        busy_after_start(6);
+      end
+    end
+    late_take = 1'b0;
+    set_core_phase(625);
 
     // busy lasts until the acknowledge has returned to zero
     force start_ack = 1'b1;
