@@ -9,12 +9,13 @@ document. The table keeps the result. A later change to the architecture is
 reviewed in the same way and adds its rows here.
 
 Rows G25 to G32 come from a reading of metal-only change 1 against the
-interface document. Their cases run in test=tport_review, which the review's
-tests (``eco/tests_review.patch``) add to the patched copy's bench, with
-``make eco-bench-tport-review``. The cases that the RTL and the document
-disagree on stay in as listed misses (``tests/cases/tport_review_misses.txt``
-in the patch). The same cases on a copy of the frozen sources tell a fault of
-the change from an old one.
+interface document. Release 1.3 takes the change's fix of the test port into
+the base RTL, and the cases of these rows run in the base testbench as
+test=tport_review, in sign-off's bench list and with ``make
+bench-tport-review``. That target fails on a failing case that
+``tests/cases/tport_review_misses.txt`` does not list and on a listed case
+that passes, and the list names none. Rows G30 to G32 still give their result
+on the patched copy of release 1.2 and on the RTL of release 1.1.
 
 The bank pipeline model and the memory port model are the two Murphi models
 that ``make model`` runs. Testbench runs are named by their ``test`` plusarg.
@@ -591,78 +592,94 @@ that ``make model`` runs. Testbench runs are named by their ``test`` plusarg.
        rest of the cut frame has fewer than 17 edges, so it starts nothing,
        and the next frame is decoded as usual.
      - low
-     - Metal-only change 1. In reset the frame counter follows ``tp_sel``
-       (``edge_count <= tp_sel ? 5'd31 : 5'd0`` in ``sae_tport``), so after
-       a reset edge with ``tp_sel`` high the port leaves reset with the
-       counter saturated and waits for an edge with ``tp_sel`` low before
-       it takes edge 0. The frozen RTL keeps the fault, so a controller of
-       base-layer parts should drop ``tp_sel`` with ``tp_rst_n``, which the
-       port handles as specified.
-     - test=tport_reset on the patched copy (``make
-       eco-bench-tport-reset``), where all 17 cases pass and no miss is
-       listed, also in sign-off's bench of change 1. On the frozen RTL
-       ``make bench-tport-reset`` still passes only while exactly the four
-       cases of ``tests/cases/tport_reset_misses.txt`` fail.
+     - Fixed in the base RTL of release 1.3, as metal-only change 1 fixed it
+       in the metal of release 1.2. In reset the frame counter follows
+       ``tp_sel`` (``edge_count <= tp_sel ? 5'd31 : 5'd0`` in
+       ``sae_tport``), so after a reset edge with ``tp_sel`` high the port
+       leaves reset with the counter saturated and waits for an edge with
+       ``tp_sel`` low before it takes edge 0. Parts of releases 1.0 and 1.1
+       keep the fault, so their controller should drop ``tp_sel`` with
+       ``tp_rst_n``.
+     - test=tport_reset, in sign-off's bench list after test=reset_domains
+       and with ``make bench-tport-reset``, where all 17 cases pass and
+       ``tests/cases/tport_reset_misses.txt`` lists none, also with the
+       port's synchronizer taking changes of ``tp_rst_n`` late from seeds 1
+       to 3. With the counter's old reset put back, the target fails on the
+       four cases above and test=tport_review on 25 of its cases.
    * - G25
      - The cut of G24 at the other edges of a start frame, for longer
        resets and in test mode. With ``tp_sel`` held, a cut after edge 3,
        4, 5, 6, 8 or 9 at the minimum reset, or after edge 0 with
        ``tp_rst_n`` low for 5, 6 or 8 edges, leaves edges of the frame after
        the port leaves reset. So does a cut after edge 2 or 9 with
-       ``test_mode`` high, where the port's reset acts directly. The frozen
-       RTL fails all eleven: ``tp_so`` reads 1 for one edge, and after the
-       cut at edge 9 also on the edge before the next frame. A cut after
-       edge 10 or later, or a reset that covers the rest of the frame,
-       leaves no edge and passes on both.
+       ``test_mode`` high, where the port's reset acts directly. The RTL of
+       releases 1.0 and 1.1 fails all eleven: ``tp_so`` reads 1 for one
+       edge, and after the cut at edge 9 also on the edge before the next
+       frame. A cut after edge 10 or later, or a reset that covers the rest
+       of the frame, leaves no edge and passes on both.
      - low
-     - Metal-only change 1, as for G24. The patched copy passes every case
-       of the sweep.
+     - Fixed with G24 in the base RTL.
      - test=tport_review, cases ``reset after edge N, tp_sel held, 4 edges
        low`` for N = 0 to 15 and ``tp_sel dropped`` for N = 0 to 18,
        ``reset after edge 0`` and ``9, tp_sel held`` with 5, 6, 8 and 30
        edges low, ``reset after edge 15, tp_sel held, 12 edges low``,
        ``reset after edge 16, tp_sel dropped, 12 edges low``, and ``reset
        after edge N in test mode`` for edge 2 with ``tp_sel`` held and
-       dropped and edge 9 held.
+       dropped and edge 9 held. The cases that test=tport_reset does not
+       hold are in test=tport_review, and all pass.
    * - G26
      - ``tp_rst_n`` falls between frames, and a start frame's edge 0 comes
        before the port enters reset, while it is in reset, or on the first
        or second edge after ``tp_rst_n`` rises. Such a frame overlaps the
        port's reset whichever edge the synchronizer takes, so it is a cut
-       frame, starts nothing, and ``tp_so`` stays 0 to its end. The frozen
-       RTL fails 12 of these cases (reset 4 or 12 edges long, and after
-       ``tp_sel`` toggling at every edge of the reset): it takes the first
-       edge with ``tp_sel`` high after the reset as edge 0 and shows BUSY.
-       With ``tp_sel`` unknown over the reset, the patched counter leaves
-       reset unknown and clears on the first edge with ``tp_sel`` low,
-       where the frozen counter clears in reset.
+       frame, starts nothing, and ``tp_so`` stays 0 to its end. The RTL of
+       releases 1.0 and 1.1 fails 12 of these cases (reset 4 or 12 edges
+       long, and after ``tp_sel`` toggling at every edge of the reset): it
+       takes the first edge with ``tp_sel`` high after the reset as edge 0
+       and shows BUSY. With ``tp_sel`` unknown over the reset, the fixed
+       counter leaves reset unknown and clears on the first edge with
+       ``tp_sel`` low, where the old counter clears in reset.
      - low
-     - Metal-only change 1, as for G24. The patched copy passes every case
-       but the two of G27. Frames from the third and fourth edge after the
-       rise report BUSY and start nothing on both, and a frame from the
-       sixth edge is decoded as usual.
+     - Fixed with G24 in the base RTL. A frame from the fourth edge after
+       the rise reads BUSY and starts nothing, and one from the sixth edge
+       is decoded as usual (G27 gives the third and the fifth).
      - test=tport_review, cases ``reset after a frame, next frame from edge
        N after tp_rst_n fell`` and ``rose``, with 4 and 12 edges low, with
        ``tp_sel toggling`` (frames from the second and sixth edge after the
-       rise) and with ``tp_sel unknown``.
+       rise) and with ``tp_sel unknown``, all passing.
    * - G27
      - ``tp_rst_n`` is low for 4 or 12 edges between frames, and a start
        frame's edge 0 comes on the fifth edge after it rose. The port left
        reset on the second edge and its synchronizers refilled on the third
        and fourth, so the status word is current and BIST starts. The
-       interface document (*Test port reset*) says that a frame that starts
+       interface document (*Test port reset*) said that a frame that starts
        before the sixth edge may report BUSY and BIST bits of 0, so its
        start command is ignored, and a testbench that reads it so predicts
        no BIST. Had the port left reset on the third edge, the same frame
-       would report BUSY and start nothing. The frozen RTL behaves the same.
+       would report BUSY and start nothing. The RTL of releases 1.0 to 1.2
+       behaves the same.
      - low
-     - Open. The document should say that a start frame from the fifth
-       edge after the rise may be decoded as usual and start BIST, or
-       report BUSY and start nothing. Release 1.2 keeps the *Test port
-       reset* section as it is, so the two cases stay listed misses.
+     - Fixed in the document. The edge on which the port leaves reset is set
+       by ``tp_rst_n`` through a two-stage synchronizer, so a change of the
+       RTL would only move the edge whose outcome is uncertain by one, and a
+       test program can rely only on a document that gives the one-edge
+       spread and keeps clear of it. The interface document's table *First
+       frame after a test port reset* gives each edge: up to the second the
+       frame is cut, on the third it reads 0x8000, or 0 and is cut when the
+       port leaves reset on the third edge, on the fourth it reads 0x8000,
+       on the fifth 0x8000 or the current word, and from the sixth it is
+       decoded as usual. Frames that read 0x8000 start nothing. On the
+       third edge a frame cut by a late take reads 0, not BUSY, so the
+       table gives both words there.
      - test=tport_review, cases ``reset after a frame, next frame from edge
-       5 after tp_rst_n rose, 4 edges low`` and ``12 edges low``, which fail
-       on the patched copy and on the frozen RTL.
+       5 after tp_rst_n rose``, 4 and 12 edges low, now judged by the table,
+       which pass and start BIST (current word 2000), and cases ``...
+       rise taken late`` from the second to the sixth edge, where the
+       testbench's model of the synchronizer takes the rise one edge late:
+       the third edge reads 0000, the fourth and fifth read 8000 and start
+       nothing, and the sixth is decoded as usual. Every case checks that
+       the word and the outcome agree, and with late takes drawn from seeds
+       1 to 3 both outcomes of the fifth edge occur and pass.
    * - G28
      - A start frame is followed at once by a status frame whose edge 0
        comes three edges after the acting edge. The word reads C000:
@@ -670,16 +687,37 @@ that ``make model`` runs. Testbench runs are named by their ``test`` plusarg.
        as well, because ``busy`` in ``sae_tport`` also holds while the
        start handshake returns to zero. In simulation a word loaded up to
        the fifth edge after the acting edge has BUSY set. The interface
-       document (*Test port*, status word) gives BUSY for a core in reset
-       or clearing its tags and for a start not yet taken by the core, so
-       a second start in that window is ignored where the document does
-       not say so. The frozen RTL behaves the same.
+       document (*Test port*, status word) gave BUSY for a core in reset or
+       clearing its tags and for a start not yet taken by the core, so a
+       second start in that window is ignored where the document did not
+       say so. The RTL of releases 1.0 to 1.2 behaves the same.
      - low
-     - Open. The document's BUSY row should add the return of the start
-       handshake and give its length in edges, with the spread of the
-       synchronizers on both sides. The case stays a listed miss.
-     - test=tport_review, case ``status frame at once after a start frame``,
-       which fails on the patched copy and on the frozen RTL.
+     - Fixed in the document, for the reason given for G27. The status
+       word's BUSY row now includes the return of the handshake: a word
+       loaded on any of the first five edges after a start's acting edge
+       reads BUSY, with ``core_clk`` at 800 MHz and ``scan_clk`` at 10 ns or
+       slower. From the RTL: the request crosses into ``core_clk`` through
+       a two-stage synchronizer, the BIST controller takes it on the next
+       edge and acknowledges on the one after, so the acknowledge rises
+       3.75 to 5 ns after the acting edge, or up to 6.25 ns when the
+       synchronizer takes the request one edge late. The port's
+       synchronizer sees it after the second edge, the request falls on the
+       third, the acknowledge falls 2.5 to 5 ns later, and the port sees
+       that after the fifth. Every answer of the core comes at least 3.75
+       ns before the next ``scan_clk`` edge, so the count of five does not
+       depend on the phase between the clocks.
+     - test=tport_review: ``status frame at once after a start frame`` now
+       expects C000 and passes, status frames from the first to the seventh
+       edge after the acting edge read BUSY up to the fifth, and the fifth
+       and sixth hold with the scan edges moved so that the first
+       ``core_clk`` edge after the acting edge comes 208 to 1,158 ps after
+       it. The unit bench of the test port (``make unit-benches``) models
+       the core's side as in the RTL, and repeats the fifth and sixth edge
+       with that first edge 50 to 1,220 ps after the acting edge, with the
+       core's synchronizer taking the request on time and one edge late:
+       the acknowledge rose up to 6.22 ns after the acting edge, and BUSY
+       held for exactly five edges in every case. A threshold of four or
+       six edges in either bench fails.
    * - G29
      - ``tp_rst_n`` falls after edge 14 of a start frame with ``tp_sel``
        held, so close to edge 15 that the synchronizer takes it on its
@@ -688,17 +726,27 @@ that ``make model`` runs. Testbench runs are named by their ``test`` plusarg.
        start request rises, and both cross into core_clk through their own
        two-stage synchronizers. BIST takes the start only if the request
        arrives before the in-reset flag (``tp_in_reset`` in ``sae_bist``).
-       The interface document's table says that a fall after edge 0 to 14
+       The interface document's table said that a fall after edge 0 to 14
        does not start BIST, but this one may, as the row for edge 15
        allows.
      - low
-     - None in the RTL. The table should give a fall after edge 14 with
-       ``tp_sel`` high at edges 15 and 16 as "may start or not".
-     - Not covered, found by reasoning. The zero-delay simulation takes
-       every fall on the second edge. test=tport_reset runs the same timing
-       at the port as ``reset after edge 15, tp_sel held`` with 4 and 12
-       edges low, which accepts either outcome. There both flags arrive on
-       the same core_clk edge and BIST did not start.
+     - Fixed in the document, for the reason given for G27. The table
+       *Start frame cut by a test port reset* gives a fall after edge 14
+       with ``tp_sel`` high at edges 15 and 16 as "may start or not", and
+       the other rows are unchanged.
+     - test=tport_review, cases ``reset after edge N, tp_sel held, 4 edges
+       low, fall taken late`` for N = 13, 14 and 15, and ``tp_sel
+       dropped`` for 14 and 16, where the testbench's model of the port's
+       reset synchronizer takes the fall one edge late. Each is judged by
+       the table. The status word after the case and STATUS must agree on
+       whether BIST started, and ``tp_so`` must be 0 from the fourth edge
+       after the fall. The fall after edge 14 taken late did not start BIST
+       and the fall after edge 15 taken late did, both allowed. A table
+       that gives "does not start" for the fall after edge 15, or "starts"
+       for the fall after edge 14, fails the case. Not covered: a start
+       from the fall after edge 14 also needs the core's two synchronizers
+       to take the request and the in-reset flag on different edges, which
+       no zero-delay simulation shows, so it rests on reasoning.
    * - G30
      - A core reset alone falls after edge 2 of a start frame, for 16
        cycles, so the core has left reset and walked its tags before the

@@ -1815,8 +1815,32 @@ keeps its side of them. The ``test`` plusarg selects the run.
    * - test=tport_reset
      - Test port reset in each phase of a start frame, with ``tp_sel``
        dropped with the reset or held through it, then a status frame and a
-       start frame at the earliest edge allowed. Not in sign-off's bench list
-       while the RTL fails some of its cases (``make bench-tport-reset``).
+       start frame at the earliest edge allowed, and frames of 1 to 16 edges
+       right after a reset
+   * - test=tport_review
+     - The cases of the design review's test port rows: the rest of the cut
+       start frame and longer resets, a start frame from each edge near a
+       reset, the cut frame in test mode, core and register resets alone
+       during a frame, BUSY in status frames after a start with the scan
+       edges moved over a core_clk period, the ID register, and cut frames
+       and first frames after a reset whose fall or rise the port's
+       synchronizer takes late
+
+Sign-off takes at most twelve runs, so two of them chain a second test with
+``+then=TEST``, which starts after every reset has been pulsed at its minimum
+length: test=tport_reset follows test=reset_domains, and test=tport_review
+follows test=reset_all. ``make bench-tport-reset`` and ``make
+bench-tport-review`` run each alone, and fail on a failing case that
+``tests/cases/TEST_misses.txt`` does not list and on a listed case that
+passes. Neither list names a case.
+
+The first stage of the port's reset synchronizer may take a change of
+``tp_rst_n`` that comes close to its sampling edge one edge late. The
+testbench models that at the port: a case can have the fall or the rise of
+``tp_rst_n`` taken late, and ``+tp_late_seed=N`` has the port take changes
+late at random, drawn from seed N, which the run prints. Sign-off's run of
+test=tport_reset uses seed 1, and the make targets run each test once with
+every change taken on time and once for each of seeds 1 to 3.
 
 Sign-off runs the testbench in a two-state simulator. ``make
 bench-four-state`` runs the same list in the project's four-state simulator,
@@ -1902,6 +1926,30 @@ that its trial synthesis sized. After the freeze, an RTL change needs a reason
 from a report, a review or a failing test, and its run record gives it. The
 macro models in ``rtl/macros/`` are simulation models of the hard macros and
 not part of the frozen RTL.
+
+Release 1.3 is a base-layer revision, and its RTL differs from the frozen RTL
+in two places (commit 690ce5e):
+
+.. list-table:: RTL changes of release 1.3
+   :header-rows: 1
+
+   * - Module
+     - Change
+     - Reason
+   * - ``sae_tport``
+     - In reset, the frame counter takes 31 on an edge with ``tp_sel`` high
+       and 0 on one with ``tp_sel`` low.
+     - Design review G24, G25 and G26. With ``tp_sel`` high through a test
+       port reset, the port took the rest of a cut frame, or a frame that
+       the reset overlapped, as a frame of its own, and ``tp_so`` read 1 for
+       an edge where the interface document (*Test port reset*) requires 0.
+       Metal-only change 1 made the same fix in the metal of release 1.2.
+   * - ``sae_csr``
+     - ID reads 0x5AE00110.
+     - Bits 7:4 of ID now give the base-layer revision, 1 in release 1.3, so
+       that software can tell the new base layers from those of releases
+       1.0 to 1.2. The metal revision in bits 3:0 is 0 again on new base
+       layers (interface document, *Identification*).
 
 .. list-table:: Outline fixed at RTL freeze
    :header-rows: 1
