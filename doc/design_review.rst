@@ -714,10 +714,10 @@ that ``make model`` runs. Testbench runs are named by their ``test`` plusarg.
        it. The unit bench of the test port (``make unit-benches``) models
        the core's side as in the RTL, and repeats the fifth and sixth edge
        with that first edge 50 to 1,220 ps after the acting edge, with the
-       core's synchronizer taking the request on time and one edge late:
-       the acknowledge rose up to 6.22 ns after the acting edge, and BUSY
-       held for exactly five edges in every case. A threshold of four or
-       six edges in either bench fails.
+       core's synchronizer taking the request on time and one edge late.
+       There the acknowledge rose at most 6,220 ps after the acting edge
+       (the bench prints it), and BUSY held for exactly five edges in every
+       case. A threshold of four or six edges in either bench fails.
    * - G29
      - ``tp_rst_n`` falls after edge 14 of a start frame with ``tp_sel``
        held, so close to edge 15 that the synchronizer takes it on its

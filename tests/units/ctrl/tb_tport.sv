@@ -105,6 +105,18 @@ module tb_tport;
     #100;
   endtask
 
+  // latest acknowledge after the request, over the BUSY sweep
+  reg     measure_ack = 1'b0;
+  integer request_time = 0;
+  integer latest_ack = 0;
+
+  always @(posedge start_request)
+    request_time = $time;
+
+  always @(posedge start_ack)
+    if (measure_ack && $time - request_time > latest_ack)
+      latest_ack = $time - request_time;
+
   // first core_clk edge this many ps after a rising scan_clk edge, between 1 and 1250
   task automatic set_core_phase(input integer phase);
     core_stretch = (phase - core_phase + 2500) % 1250;
@@ -164,6 +176,7 @@ module tb_tport;
 
     // BUSY over the handshake, with the first core_clk edge after the acting edge from early to
     // late in its period, and the core's synchronizer taking the request on time or an edge late
+    measure_ack = 1'b1;
     for (integer late = 0; late < 2; late = late + 1) begin
       late_take = late;
       for (integer phase = 50; phase < 1250; phase = phase + 195) begin
@@ -173,6 +186,8 @@ module tb_tport;
       end
     end
     late_take = 1'b0;
+    measure_ack = 1'b0;
+    $display("NOTE acknowledge at most %0d ps after the request", latest_ack);
     set_core_phase(625);
 
     // busy lasts until the acknowledge has returned to zero
