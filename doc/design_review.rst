@@ -711,7 +711,9 @@ that ``make model`` runs. Testbench runs are named by their ``test`` plusarg.
        edge after the acting edge read BUSY up to the fifth, and the fifth
        and sixth hold with the scan edges moved so that the first
        ``core_clk`` edge after the acting edge comes 208 to 1,158 ps after
-       it. The unit bench of the test port (``make unit-benches``) models
+       it. A start frame from the fifth edge is ignored, and one from the
+       sixth reaches the core, which refuses it while BIST runs and sets
+       BIST_REFUSED. The unit bench of the test port (``make unit-benches``) models
        the core's side as in the RTL, and repeats the fifth and sixth edge
        with that first edge 50 to 1,220 ps after the acting edge, with the
        core's synchronizer taking the request on time and one edge late.

@@ -1821,9 +1821,9 @@ keeps its side of them. The ``test`` plusarg selects the run.
      - The cases of the design review's test port rows: the rest of the cut
        start frame and longer resets, a start frame from each edge near a
        reset, the cut frame in test mode, core and register resets alone
-       during a frame, BUSY in status frames after a start with the scan
-       edges moved over a core_clk period, the ID register, and cut frames
-       and first frames after a reset whose fall or rise the port's
+       during a frame, BUSY in status and start frames after a start with
+       the scan edges moved over a core_clk period, the ID register, and cut
+       frames and first frames after a reset whose fall or rise the port's
        synchronizer takes late
 
 Sign-off takes at most twelve runs, so two of them chain a second test with

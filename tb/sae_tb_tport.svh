@@ -530,22 +530,31 @@ task automatic set_scan_phase(input real phase_ns);
   @(negedge scan_clk);
 endtask
 
-// A start frame, its acting edge, and a status frame whose edge 0 comes on edge gap after the
+// A start frame, its acting edge, and a second frame whose edge 0 comes on edge gap after the
 // acting edge, with the scan edges moved by phase_ns. With core_clk at its period and scan_clk at
-// 10 ns, the word reads BUSY for gap 1 to 5 and not from gap 6 on (interface document, status
-// word), whatever the phase.
-task automatic tport_busy_after_start_case(input int gap, input real phase_ns);
+// 10 ns, the second frame's word reads BUSY for gap 1 to 5 and not from gap 6 on (interface
+// document, status word), whatever the phase. With second_start the second frame carries a start
+// as well, which the port ignores after BUSY and which the core refuses otherwise, since BIST
+// runs. A start after the case clears BIST_REFUSED again.
+task automatic tport_busy_after_start_case(input int gap, input real phase_ns, input bit second_start = 0);
   logic [15:0] word = '0;
   logic [15:0] command = 16'h0001;
+  logic [15:0] second_command = {15'd0, second_start};
   logic [31:0] status;
+  logic [31:0] fail_bits;
+  longint unsigned seen;
+  int          so_faults;
   int          faults = 0;
   int          status_first = 17 + gap;
   realtime     acting_time = 0;
   realtime     core_edge_time = 0;
   string       name;
+  string       frame_name = "status";
 
-  name = $sformatf("status frame from edge %0d after the acting edge of a start frame, scan_clk moved %0d ps",
-                   gap, int'(phase_ns * 1000.0));
+  if (second_start)
+    frame_name = "start";
+  name = $sformatf("%s frame from edge %0d after the acting edge of a start frame, scan_clk moved %0d ps",
+                   frame_name, gap, int'(phase_ns * 1000.0));
   tport_wait_bist();
   set_scan_phase(phase_ns);
 
@@ -553,7 +562,12 @@ task automatic tport_busy_after_start_case(input int gap, input real phase_ns);
   @(negedge scan_clk);
   for (int t = 0; t <= status_first + 17; t++) begin
     tp_sel = (t <= 16) || (t >= status_first && t <= status_first + 16);
-    tp_si = (t >= 1 && t <= 16) ? command[16 - t] : 1'b0;
+    if (t >= 1 && t <= 16)
+      tp_si = command[16 - t];
+    else if (t >= status_first + 1 && t <= status_first + 16)
+      tp_si = second_command[status_first + 16 - t];
+    else
+      tp_si = 0;
     @(negedge scan_clk);
 
     // edge t has passed, and the next is the acting edge
@@ -579,9 +593,34 @@ task automatic tport_busy_after_start_case(input int gap, input real phase_ns);
                            word, status, gap <= 5));
     faults++;
   end
-  if (gap == 5)
+  if (gap == 5 && !second_start)
     $display("NOTE scan_clk moved %0d ps: first core_clk edge %0d ps after the acting edge",
              int'(phase_ns * 1000.0), int'((core_edge_time - acting_time) * 1000.0));
+
+  if (second_start) begin
+    tport_wait_handshake();
+    read_status(status);
+    if (status[BIST_REFUSED] !== (gap > 5) || status[BIST_BUSY] !== 1'b1) begin
+      report_error($sformatf("%s: STATUS %h, expected BIST running and BIST_REFUSED %0d", name, status,
+                             gap > 5));
+      faults++;
+    end
+    wait_status(BIST_DONE, 1, 3000, seen);
+    read_status(status);
+    read_register(BIST_FAIL, fail_bits);
+    if (status[BIST_REFUSED] !== (gap > 5) || status[BIST_BUSY] !== 1'b0 || fail_bits !== 32'h0) begin
+      report_error($sformatf("%s: STATUS %h and BIST_FAIL %h at the end of BIST", name, status, fail_bits));
+      faults++;
+    end
+    tport_wait_bist();
+    tport_frame(16'h0001, -1, 0, 0, 0, word, so_faults);
+    tport_wait_bist();
+    read_status(status);
+    if (status[BIST_REFUSED] !== 1'b0 || status[BIST_DONE] !== 1'b1) begin
+      report_error($sformatf("%s: STATUS %h after a start that is taken", name, status));
+      faults++;
+    end
+  end
   tport_case_done(name, faults);
 endtask
 
@@ -834,6 +873,8 @@ task automatic test_tport_review();
     tport_busy_after_start_case(6, scan_phases[i]);
   end
   set_scan_phase(0.0);
+  tport_busy_after_start_case(5, 0.0, 1);
+  tport_busy_after_start_case(6, 0.0, 1);
 
   $display("NOTE ID register");
   id_alias_case();
