@@ -537,9 +537,9 @@ which revision of the base layers and of the metal the part was made with.
 
 Release 1.1 added spare and decap cells to the base layers of release 1.0 but
 kept its logic, so the two read the same ID. Release 1.2 is metal-only change
-1 on release 1.1's base layers. Release 1.3 is a base-layer revision with a
-change to the test port's reset (*Test port reset*), and its metal is that of
-its own base layers.
+1 on release 1.1's base layers. Release 1.3 is a base-layer revision that
+changes the test port's reset (*Test port reset*), with no metal-only change
+on it.
 
 .. list-table:: ID by release
    :header-rows: 1
