@@ -38,7 +38,7 @@ CHECK_PLACED := openroad -no_splash -exit scripts/check_placed.tcl
 
 .PHONY: all synth floorplan scan taps grid global_place scan_chains place clock_tree \
     global_route detail_route eco final views gds handoff ci-flow early model test \
-    sources scan-crossings read-views cell-classes hold-classes hold-margin ir ir-report decap-cells decap-regions image final-image unit-image unit-area unit-cells check-placed test-floorplan-cases signoff own-checks proofs gate-mutants unit-benches bench-random ci-signoff ci-benches ci-proofs ci-layout ci-four-state bench-four-state bench-tport-reset clean-flow FORCE
+    sources scan-crossings read-views cell-classes hold-classes hold-margin ir ir-report decap-cells decap-regions image final-image unit-image unit-area unit-cells check-placed test-floorplan-cases signoff own-checks proofs gate-mutants unit-benches bench-random ci-signoff ci-benches ci-proofs ci-layout ci-four-state bench-four-state bench-tport-reset bench-tport-review clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: handoff
@@ -46,9 +46,8 @@ all: handoff
 # Each stage reruns only when the content of its inputs changes. The
 # stamp's recipe always runs, but rewrites the stamp only when the hashes of
 # the inputs (and the outline) differ from the last run.
-# Two makes may judge the same stamp at once (make signoff runs the own
-# checks of both layouts side by side), so each writes its own temporary
-# file and renames it.
+# Two makes run side by side may judge the same stamp at once, so each
+# writes its own temporary file and renames it.
 define stamp
 @mkdir -p $(dir $@) $(LOGS)
 @new=$@.new.$$$$; \
@@ -364,7 +363,7 @@ unit-benches:
 
 # top-level bench with every register of the block from a random value
 BENCH_TOP := sae_tb
-BENCH_FILES := model/sae_model_pkg.sv tb/sae_tb_pkg.sv tb/sae_mem_agent.sv tb/sae_tb.sv
+BENCH_FILES := model/sae_model_pkg.sv tb/sae_tb_pkg.sv tb/sae_mem_agent.sv tb/sae_tb_reset_take.sv tb/sae_tb.sv
 BENCH_CELLS := tests/units/ctrl/cells/ICGx1_ASAP7_75t_L.v tests/units/ctrl/cells/AO22x2_ASAP7_75t_L.v
 BENCH_MACROS := rtl/macros/fakeregfile_128x64.v rtl/macros/fakeram_32x46.v
 RANDOM_START_TESTS := workload reset_core reset_domains reset_all
@@ -405,33 +404,50 @@ bench-four-state:
 	    fi; \
 	done < $(FOUR_STATE)/runs.txt; exit $$failed
 
-# test=tport_reset stays out of sign-off's bench list while the RTL misses the
-# cases that TPORT_MISSES lists. The target passes when exactly those cases
-# fail, and fails when one of them passes, another case or check fails, or the
-# run does not finish. TPORT_TEST names another test of the same kind.
-TPORT_TEST ?= tport_reset
-TPORT_MISSES ?= tests/cases/$(TPORT_TEST)_misses.txt
+# test=tport_reset and test=tport_review in the four-state simulator, once with the port's reset
+# synchronizer taking every change of tp_rst_n on time, and once for each seed of
+# TPORT_LATE_SEEDS, from which the bench draws the changes that it takes one edge late. A run
+# passes when exactly the cases that tests/cases/TEST_misses.txt lists fail, and fails when one of
+# them passes, another case or check fails, or the run does not finish.
+TPORT_LATE_SEEDS ?= 1 2 3
+
+# $(call tport_cases,TEST)
+define tport_cases
+@mkdir -p $(FOUR_STATE)
+@failed=0; listed=tests/cases/$(1)_misses.txt; \
+for seed in none $(TPORT_LATE_SEEDS); do \
+    if [ $$seed = none ]; then \
+        plusargs=+test=$(1); log=$(FOUR_STATE)/$(1).log; run="test=$(1)"; \
+    else \
+        plusargs="+test=$(1) +tp_late_seed=$$seed"; log=$(FOUR_STATE)/$(1).seed$$seed.log; \
+        run="test=$(1) with late takes from seed $$seed"; \
+    fi; \
+    $(call simulate_bench,1,$$plusargs,$$log) < /dev/null; \
+    if ! grep -q '^FIGURE $(1)_cases_missed' $$log; then \
+        echo "FAIL $$run did not finish ($$log)"; failed=1; continue; \
+    fi; \
+    grep -v '^#' $$listed > $$log.listed; \
+    sed -n 's/^NOTE \(.*\): failed$$/\1/p' $$log > $$log.missed; \
+    if ! cmp -s $$log.listed $$log.missed; then \
+        echo "FAIL $$run: the failing cases differ from $$listed (< listed, > failed):"; \
+        diff $$log.listed $$log.missed; failed=1; continue; \
+    fi; \
+    if grep '^ERROR' $$log | grep -v -F -f $$log.listed; then \
+        echo "FAIL $$run: errors outside the listed cases ($$log)"; failed=1; continue; \
+    fi; \
+    if [ -s $$log.missed ]; then \
+        echo "EXPECTED MISS $$run: $$(wc -l < $$log.missed) listed cases fail, as $$listed says"; \
+    else \
+        echo "PASS $$run: every case met, and $$listed lists none"; \
+    fi; \
+done; exit $$failed
+endef
 
 bench-tport-reset:
-	@mkdir -p $(FOUR_STATE)
-	@log=$(FOUR_STATE)/$(TPORT_TEST).log; \
-	$(call simulate_bench,1,+test=$(TPORT_TEST),$$log) < /dev/null; \
-	grep -q '^FIGURE $(TPORT_TEST)_cases_missed' $$log || { echo "FAIL test=$(TPORT_TEST) did not finish ($$log)"; exit 1; }; \
-	grep -v '^#' $(TPORT_MISSES) > $$log.listed; \
-	sed -n 's/^NOTE \(.*\): failed$$/\1/p' $$log > $$log.missed; \
-	if ! cmp -s $$log.listed $$log.missed; then \
-	    echo "FAIL the failing cases differ from $(TPORT_MISSES) (< listed, > failed):"; \
-	    diff $$log.listed $$log.missed; exit 1; \
-	fi; \
-	if grep '^ERROR' $$log | grep -v -F -f $$log.listed; then \
-	    echo "FAIL errors outside the listed cases ($$log)"; exit 1; \
-	fi; \
-	grep -E '^(ERROR|FIGURE)' $$log; \
-	if [ -s $$log.missed ]; then \
-	    echo "EXPECTED MISS test=$(TPORT_TEST): $$(wc -l < $$log.missed) listed cases fail, as $(TPORT_MISSES) says"; \
-	else \
-	    echo "PASS test=$(TPORT_TEST): every case met, and $(TPORT_MISSES) lists none"; \
-	fi
+	$(call tport_cases,tport_reset)
+
+bench-tport-review:
+	$(call tport_cases,tport_review)
 
 # CI: five lines of work run side by side, each with its share of the
 # machine's threads and its own log. Every line runs to its end, and the
@@ -464,7 +480,7 @@ ci-benches:
 	$(call ci_line,$@,$(MAKE) -j1 unit-benches && $(MAKE) -j1 bench-random && $(MAKE) -j1 TOOL_THREADS=3 gate-mutants)
 
 ci-four-state:
-	$(call ci_line,$@,$(MAKE) -j1 bench-four-state && $(MAKE) -j1 bench-tport-reset)
+	$(call ci_line,$@,$(MAKE) -j1 bench-four-state && $(MAKE) -j1 bench-tport-reset && $(MAKE) -j1 bench-tport-review)
 
 ci-proofs:
 	$(call ci_line,$@,$(MAKE) -j1 PROOF_JOBS=4 proofs)

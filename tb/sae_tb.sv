@@ -19,7 +19,8 @@ module sae_tb;
   localparam logic [11:0] CNT_DROP_BOUNDS   = 12'h02C;
   localparam logic [11:0] CNT_DROP_FRAMING  = 12'h030;
 
-  localparam logic [31:0] ID_VALUE = 32'h5AE00100;
+  // base-layer revision 1 in bits 7:4, metal revision 0 in bits 3:0
+  localparam logic [31:0] ID_VALUE = 32'h5AE00110;
 
   localparam int IDLE         = 0;
   localparam int FLUSH_BUSY   = 1;
@@ -62,14 +63,20 @@ module sae_tb;
   always @(posedge core_clk)
     cycle <= cycle + 1;
 
-  // Scan clock at 10 ns with an odd offset, so its edges never meet the core edges.
+  // Scan clock at 10 ns with an odd offset, so its edges never meet the core edges. A test may
+  // stretch one low phase to move the scan edges against the core edges (set_scan_phase).
+  real scan_stretch_ns = 0.0;
+
   initial begin
+    real stretch;
     #3.217;
     forever begin
       scan_clk = 1;
       #5.0;
       scan_clk = 0;
-      #5.0;
+      stretch = scan_stretch_ns;
+      scan_stretch_ns = 0.0;
+      #(5.0 + stretch);
     end
   end
 
@@ -77,6 +84,9 @@ module sae_tb;
   logic         core_rst_n;
   logic         cfg_rst_n;
   logic         tp_rst_n;
+  wire          tp_rst_n_port;
+  logic         tp_late_fall = 0;
+  logic         tp_late_rise = 0;
   logic         rx_tvalid;
   wire          rx_tready;
   logic [255:0] rx_tdata;
@@ -129,7 +139,7 @@ module sae_tb;
     .scan_clk       (scan_clk),
     .core_rst_n     (core_rst_n),
     .cfg_rst_n      (cfg_rst_n),
-    .tp_rst_n       (tp_rst_n),
+    .tp_rst_n       (tp_rst_n_port),
     .rx_tvalid      (rx_tvalid),
     .rx_tready      (rx_tready),
     .rx_tdata       (rx_tdata),
@@ -194,6 +204,15 @@ module sae_tb;
     .mem_evict_last (mem_evict_last),
     .mem_evict_dirty(mem_evict_dirty),
     .mem_clear      (mem_clear)
+  );
+
+  sae_tb_reset_take u_reset_take (
+    .scan_clk  (scan_clk),
+    .test_mode (test_mode),
+    .late_fall (tp_late_fall),
+    .late_rise (tp_late_rise),
+    .request_n (tp_rst_n),
+    .port_n    (tp_rst_n_port)
   );
 
   // timing helpers
@@ -861,11 +880,16 @@ module sae_tb;
     end
   end
 
-  always @(negedge scan_clk) begin
+  // Rising edges are counted, since tp_rst_n changes at a falling edge and a count there would
+  // depend on the process order. tp_so is 0 from the fourth rising edge after the fall.
+  always @(posedge scan_clk) begin
     if (tp_rst_n === 1'b0)
       tp_low_edges++;
     else
       tp_low_edges = 0;
+  end
+
+  always @(negedge scan_clk) begin
     if (monitor_on && tp_low_edges >= 4 && tp_so !== 1'b0)
       report_error("tp_so not 0 while the test port is in reset");
   end
@@ -912,6 +936,24 @@ module sae_tb;
     counters_cleared();
   endtask
 
+  // Every reset together at its minimum length, between the two tests of a run. The second test
+  // finds the block as after bring-up, but the bench's own counts of beats, fills and records go
+  // on from the first, so it must not depend on their absolute values, as the test port tests do not.
+  task automatic restart_block();
+    wait_rx_drained();
+    wait_idle();
+    reference.lose_held_lines();
+    resync_on_core_reset = 0;
+    fork
+      pulse_core_reset(16);
+      pulse_cfg_reset(8);
+      pulse_tp_reset(4);
+    join
+    resync_on_core_reset = 1;
+    wait_core_ready();
+    read_expect(STATUS, 32'h1);
+  endtask
+
   // tests
 
   `include "sae_tb_tests.svh"
@@ -920,6 +962,7 @@ module sae_tb;
   // watchdog and verdict
 
   string test_name;
+  string next_test;
 
   initial begin
     int seed;
@@ -930,10 +973,10 @@ module sae_tb;
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
     start_block();
-    if (test_name == "tport_reset") begin
-      $display("NOTE test %s", test_name);
-      test_tport_reset();
-    end else begin
+    run_test(test_name);
+    if ($value$plusargs("then=%s", next_test)) begin
+      restart_block();
+      test_name = next_test;
       run_test(test_name);
     end
     finish_run();
