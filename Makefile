@@ -38,7 +38,7 @@ CHECK_PLACED := openroad -no_splash -exit scripts/check_placed.tcl
 
 .PHONY: all synth floorplan scan taps grid global_place scan_chains place clock_tree \
     global_route detail_route eco final views gds handoff ci-flow early model test \
-    sources scan-crossings read-views cell-classes hold-classes hold-margin ir ir-report decap-cells decap-regions image final-image unit-image unit-area unit-cells check-placed test-floorplan-cases signoff own-checks proofs gate-mutants unit-benches bench-random ci-signoff ci-benches ci-proofs ci-layout ci-four-state bench-four-state bench-tport-reset bench-tport-review clean-flow FORCE
+    sources scan-crossings read-views cell-classes hold-classes hold-margin ir ir-report decap-cells decap-regions image final-image unit-image unit-area unit-cells check-placed test-floorplan-cases signoff own-checks proofs gate-mutants unit-benches bench-random ci-signoff ci-benches ci-proofs ci-layout ci-four-state bench-four-state bench-tport-reset bench-tport-review bench-tport-review2 clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: handoff
@@ -449,6 +449,9 @@ bench-tport-reset:
 bench-tport-review:
 	$(call tport_cases,tport_review)
 
+bench-tport-review2:
+	$(call tport_cases,tport_review2)
+
 # CI: five lines of work run side by side, each with its share of the
 # machine's threads and its own log. Every line runs to its end, and the
 # logs are printed in turn once all have ended.
@@ -480,7 +483,7 @@ ci-benches:
 	$(call ci_line,$@,$(MAKE) -j1 unit-benches && $(MAKE) -j1 bench-random && $(MAKE) -j1 TOOL_THREADS=3 gate-mutants)
 
 ci-four-state:
-	$(call ci_line,$@,$(MAKE) -j1 bench-four-state && $(MAKE) -j1 bench-tport-reset && $(MAKE) -j1 bench-tport-review)
+	$(call ci_line,$@,$(MAKE) -j1 bench-four-state && $(MAKE) -j1 bench-tport-reset && $(MAKE) -j1 bench-tport-review && $(MAKE) -j1 bench-tport-review2)
 
 ci-proofs:
 	$(call ci_line,$@,$(MAKE) -j1 PROOF_JOBS=4 proofs)

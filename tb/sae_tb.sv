@@ -958,6 +958,7 @@ module sae_tb;
 
   `include "sae_tb_tests.svh"
   `include "sae_tb_tport.svh"
+  `include "sae_tb_tport_second.svh"
 
   // watchdog and verdict
 

@@ -1912,6 +1912,7 @@ task automatic run_test(input string test);
     "reset_sweep":   test_reset_sweep();
     "tport_reset":   test_tport_reset();
     "tport_review":  test_tport_review();
+    "tport_review2": test_tport_review2();
     default:         report_error($sformatf("unknown test %s", test));
   endcase
 endtask

@@ -1,0 +1,522 @@
+// Test port and ID cases of a second reading of the interface document, for sae_tb
+
+// Returns in the low phase of scan_clk before its edge_number-th rising edge from now. Called
+// right after an event on a core edge, which never meets a scan edge.
+task automatic tport_before_edge(input int edge_number);
+  if (scan_clk === 1'b1)
+    @(negedge scan_clk);
+  repeat (edge_number - 1) @(negedge scan_clk);
+endtask
+
+// A frame of 17 edges that starts in the low phase before its edge 0 and returns after its acting
+// edge, in the low phase before the next edge
+task automatic tport_frame_here(input logic [15:0] command, output logic [15:0] word);
+  word = '0;
+  tp_sel = 1;
+  tp_si = 0;
+  for (int k = 0; k <= 17; k++) begin
+    @(negedge scan_clk);
+
+    // edge k has passed
+    if (k <= 15) begin
+      word[15 - k] = tp_so;
+      tp_si = command[15 - k];
+    end else begin
+      tp_sel = 0;
+      tp_si = 0;
+    end
+  end
+endtask
+
+task automatic tport_set_bist_done();
+  longint unsigned seen;
+
+  write_expect(CTRL, 32'h2);
+  wait_status(BIST_DONE, 1, 3000, seen);
+  repeat (3) @(negedge scan_clk);
+endtask
+
+// A status frame whose edge 0 comes on edge n after mem_clear rose, with core_rst_n low for 200
+// cycles, which covers the whole frame. The core is in reset, so the word must read BUSY, and the
+// reset has cleared the BIST_DONE that was set beforehand: 8000.
+task automatic tport_core_reset_entry_case(input int n);
+  logic [15:0] word;
+  int          faults = 0;
+  string       name;
+
+  name = $sformatf("status frame from edge %0d after mem_clear rose, core_rst_n low for 200 cycles", n);
+  tport_wait_bist();
+  tport_set_bist_done();
+
+  fork
+    pulse_core_reset(200);
+    begin
+      @(posedge mem_clear);
+      tport_before_edge(n);
+      tport_frame_here(16'h0000, word);
+      if (mem_clear !== 1'b1) begin
+        report_error($sformatf("%s: mem_clear fell before the end of the frame", name));
+        faults++;
+      end
+    end
+  join
+  wait_core_ready();
+  if (word !== 16'h8000) begin
+    report_error($sformatf("%s: status word %h, expected 8000 while the core is in reset", name, word));
+    faults++;
+  end
+  tport_case_done(name, faults);
+endtask
+
+// A start frame whose edge 0 comes on edge n after mem_clear fell at the end of the tag walk of a
+// core reset of 16 cycles. The core is neither in reset nor clearing its tags, and its reset has
+// cleared BIST_DONE, so the word must read 0000 and BIST must start.
+task automatic tport_core_reset_exit_case(input int n);
+  logic [15:0] word;
+  logic [31:0] status;
+  int          faults = 0;
+  string       name;
+
+  name = $sformatf("start frame from edge %0d after mem_clear fell", n);
+  tport_wait_bist();
+
+  fork
+    pulse_core_reset(16);
+    begin
+      @(posedge mem_clear);
+      @(negedge mem_clear);
+      tport_before_edge(n);
+      tport_frame_here(16'h0001, word);
+    end
+  join
+  wait_core_ready();
+  tport_wait_handshake();
+  read_status(status);
+  if (word !== 16'h0000 || status[BIST_BUSY] !== 1'b1) begin
+    report_error($sformatf("%s: status word %h and STATUS %h, expected 0000 and BIST started", name,
+                           word, status));
+    faults++;
+  end
+  if (!$isunknown(word) && status[BIST_BUSY] !== (word == 16'h0000)) begin
+    report_error($sformatf("%s: status word %h, but STATUS %h", name, word, status));
+    faults++;
+  end
+  tport_wait_bist();
+  tport_case_done(name, faults);
+endtask
+
+// A status frame whose edge 0 comes on edge n after mem_clear rose in a core reset of 200 cycles,
+// or after it fell at the end of the tag walk of one of 16 cycles, which must read BUSY in the
+// reset and not after the walk. The reset starts 0 to 7 core_clk cycles after a scan_clk edge, so
+// that the core edges on which mem_clear and the port's flag change take every place between two
+// scan edges. Only BUSY is judged.
+task automatic tport_core_reset_sweep_case(input bit at_exit, input int n);
+  logic [15:0] word;
+  int          stale = 0;
+  int          faults = 0;
+  string       name;
+
+  if (at_exit)
+    name = $sformatf("status frame from edge %0d after mem_clear fell, core reset moved over a scan_clk period", n);
+  else
+    name = $sformatf("status frame from edge %0d after mem_clear rose, core reset moved over a scan_clk period", n);
+  for (int delay = 0; delay < 8; delay++) begin
+    tport_wait_bist();
+    repeat (delay) @(negedge core_clk);
+    fork
+      pulse_core_reset(at_exit ? 16 : 200);
+      begin
+        @(posedge mem_clear);
+        if (at_exit)
+          @(negedge mem_clear);
+        tport_before_edge(n);
+        tport_frame_here(16'h0000, word);
+      end
+    join
+    wait_core_ready();
+    if (word[15] !== !at_exit) begin
+      stale++;
+      $display("NOTE %s: status word %h with the reset %0d cycles after a scan_clk edge", name, word, delay);
+    end
+  end
+  if (stale > 0) begin
+    report_error($sformatf("%s: BUSY %0d in %0d of 8 places", name, at_exit, stale));
+    faults++;
+  end
+  tport_case_done(name, faults);
+endtask
+
+// BIST_START written while the core walks its tags. The register map answers SLVERR with no
+// effect, and the BIST section refuses a start while the core is clearing its tags, which sets
+// BIST_REFUSED. The case holds the block to both.
+task automatic bist_start_in_walk_case();
+  logic [31:0] status;
+  logic [15:0] word;
+  logic [1:0]  response;
+  int          so_faults;
+  int          faults = 0;
+  string       name = "BIST_START written during the tag walk";
+
+  tport_wait_bist();
+  fork
+    pulse_core_reset(16);
+    begin
+      @(posedge core_rst_n);
+      repeat (4) @(negedge core_clk);
+      if (mem_clear !== 1'b1) begin
+        report_error($sformatf("%s: mem_clear low when the write is offered", name));
+        faults++;
+      end
+      csr_write(CTRL, 32'h2, 4'hF, response);
+    end
+  join
+  wait_core_ready();
+  read_status(status);
+  if (response !== SLVERR) begin
+    report_error($sformatf("%s: response %b, expected SLVERR", name, response));
+    faults++;
+  end
+  if (status[BIST_BUSY] !== 1'b0 || status[BIST_REFUSED] !== 1'b1) begin
+    report_error($sformatf("%s: STATUS %h after the walk, expected BIST_REFUSED and no BIST", name,
+                           status));
+    faults++;
+  end
+
+  // a start, so that BIST_DONE is set again for the cases that follow
+  tport_frame(16'h0001, -1, 0, 0, 0, word, so_faults);
+  tport_wait_bist();
+  tport_case_done(name, faults);
+endtask
+
+// Frames of more than 17 edges with tp_si 1 on every edge, so that the last 16 bits taken are a
+// start command. Each must be ignored, also where a counter that wrapped would read 17.
+task automatic tport_long_frame_case(input int edges);
+  logic [31:0] status;
+  logic [15:0] word;
+  int          so_faults;
+  int          faults = 0;
+  string       name;
+
+  name = $sformatf("frame of %0d edges, tp_si 1", edges);
+  tport_wait_bist();
+  @(negedge scan_clk);
+  tp_sel = 1;
+  tp_si = 1;
+  repeat (edges) @(negedge scan_clk);
+  tp_sel = 0;
+  tp_si = 0;
+  tport_wait_handshake();
+  read_status(status);
+  if (status[BIST_BUSY] !== 1'b0 || status[BIST_DONE] !== 1'b1 || status[BIST_REFUSED] !== 1'b0) begin
+    report_error($sformatf("%s: STATUS %h, expected the frame ignored", name, status));
+    faults++;
+  end
+  tport_frame(16'h0000, -1, 0, 0, 0, word, so_faults);
+  if (word !== 16'h2000) begin
+    report_error($sformatf("%s: next status word %h, expected 2000", name, word));
+    faults++;
+  end
+  tport_case_done(name, faults);
+endtask
+
+// A start frame whose tp_sel falls for one edge after edge k and then stays high for the rest of
+// the 17 edges, with tp_si 1 on every edge. Both parts are short frames and start nothing.
+task automatic tport_select_glitch_case(input int k);
+  logic [31:0] status;
+  logic [15:0] word;
+  int          so_faults;
+  int          faults = 0;
+  string       name;
+
+  name = $sformatf("tp_sel low for one edge after edge %0d of a start frame", k);
+  tport_wait_bist();
+  @(negedge scan_clk);
+  tp_si = 1;
+  for (int t = 0; t <= 17; t++) begin
+    tp_sel = (t != k + 1) && (t <= 17);
+    @(negedge scan_clk);
+  end
+  tp_sel = 0;
+  tp_si = 0;
+  tport_wait_handshake();
+  read_status(status);
+  if (status[BIST_BUSY] !== 1'b0 || status[BIST_DONE] !== 1'b1) begin
+    report_error($sformatf("%s: STATUS %h, expected both parts ignored", name, status));
+    faults++;
+  end
+  tport_frame(16'h0000, -1, 0, 0, 0, word, so_faults);
+  if (word !== 16'h2000) begin
+    report_error($sformatf("%s: next status word %h, expected 2000", name, word));
+    faults++;
+  end
+  tport_case_done(name, faults);
+endtask
+
+// Frames of three edges, edge 0 on every fourth edge, show BUSY, BIST_BUSY and BIST_DONE of each
+// word over a BIST run that BIST_START starts offset core_clk cycles after the first edge 0. The
+// run is done once a word shows BIST_DONE without BIST_BUSY. Returns whether a word showed
+// BIST_BUSY and BIST_DONE together.
+task automatic tport_bist_end_run(input int offset, output bit both_seen);
+  bit busy_seen = 0;
+  bit done = 0;
+  int frames = 0;
+
+  both_seen = 0;
+  @(negedge scan_clk);
+  fork
+    begin
+      while (!done && frames < 120) begin
+        logic [2:0] bits;
+        tp_sel = 1;
+        for (int k = 0; k < 4; k++) begin
+          @(negedge scan_clk);
+          if (k < 3)
+            bits[2 - k] = tp_so;
+          if (k == 2)
+            tp_sel = 0;
+        end
+        frames++;
+        if (bits[1] === 1'b1)
+          busy_seen = 1;
+        if (bits[1] === 1'b1 && bits[0] === 1'b1) begin
+          both_seen = 1;
+          $display("NOTE start %0d cycles after the first frame: word %b_%b_%b over the end of BIST", offset,
+                   bits[2], bits[1], bits[0]);
+        end
+        if (busy_seen && bits[1] === 1'b0 && bits[0] === 1'b1)
+          done = 1;
+      end
+    end
+    begin
+      repeat (offset) @(negedge core_clk);
+      write_expect(CTRL, 32'h2);
+    end
+  join
+  if (!done)
+    report_error($sformatf("start %0d cycles after the first frame: no end of BIST seen in 120 frames", offset));
+  tp_sel = 0;
+  tport_wait_bist();
+endtask
+
+// BIST_DONE rises a core_clk cycle before BIST_BUSY falls, so a port synchronizer that samples
+// between the two gives a word with both set. The BIST section has BIST_BUSY clear and BIST_DONE
+// set as the run ends, and a bench that takes that as one change expects no such word. The start
+// moves over a scan_clk period in steps of a cfg_clk cycle, at two scan phases one core_clk period
+// apart, until a word shows both.
+task automatic tport_bist_end_case();
+  real   phases[2] = '{0.0, 1.25};
+  bit    both_seen = 0;
+  int    faults = 0;
+  string name = "status words over the end of BIST, BIST_BUSY and BIST_DONE never both set";
+
+  tport_wait_bist();
+  foreach (phases[i]) begin
+    set_scan_phase(phases[i]);
+    for (int offset = 0; offset < 32 && !both_seen; offset += 2)
+      tport_bist_end_run(offset, both_seen);
+    if (both_seen) begin
+      report_error($sformatf("%s: a word with both, scan_clk moved %0d ps", name, int'(phases[i] * 1000.0)));
+      faults++;
+      break;
+    end
+  end
+  set_scan_phase(0.0);
+  tport_case_done(name, faults);
+endtask
+
+// Status frames in test mode until one shows BIST_DONE without BIST_BUSY
+task automatic tport_wait_bist_test_mode(input string name, inout int faults);
+  logic [15:0] word;
+  int          frames = 0;
+
+  do begin
+    repeat (2) @(negedge scan_clk);
+    tport_frame_here(16'h0000, word);
+    frames++;
+  end while ((word[14] !== 1'b0 || word[13] !== 1'b1) && frames < 200);
+  if (frames >= 200) begin
+    report_error($sformatf("%s: BIST still running in test mode after 200 frames", name));
+    faults++;
+  end
+endtask
+
+// The first start frame after a test port reset of 4 edges, with test_mode high, and edge 0 on
+// edge n after tp_rst_n rose, judged by the table of the first frame after a test port reset:
+// up to the fourth edge the frame reads 0000 or 8000 and starts nothing, on the fifth it reads
+// 8000 or 2000, and from the sixth it reads 2000 and starts BIST.
+task automatic tport_test_mode_first_frame_case(input int n);
+  logic [15:0] word;
+  logic [15:0] after;
+  int          faults = 0;
+  bit          started;
+  bit          word_allowed;
+  string       name;
+
+  name = $sformatf("start frame from edge %0d after tp_rst_n rose in test mode", n);
+  tport_wait_bist();
+  tport_set_test_mode(1);
+
+  @(negedge scan_clk);
+  tp_sel = 0;
+  tp_rst_n = 0;
+  repeat (4) @(negedge scan_clk);
+  tp_rst_n = 1;
+  tport_before_edge(n);
+  tport_frame_here(16'h0001, word);
+  repeat (14) @(negedge scan_clk);
+  tport_frame_here(16'h0000, after);
+  started = (after[14] === 1'b1);
+
+  if (n <= 2)
+    word_allowed = 1;
+  else if (n <= 4)
+    word_allowed = (word === 16'h8000 || (n == 3 && word === 16'h0000));
+  else if (n == 5)
+    word_allowed = (word === 16'h8000 || word === 16'h2000);
+  else
+    word_allowed = (word === 16'h2000);
+  if (!word_allowed || (n <= 4 && started) || (n >= 6 && !started)) begin
+    report_error($sformatf("%s: status word %h, BIST %s", name, word, started ? "started" : "did not start"));
+    faults++;
+  end
+  if (n > 2 && started !== (word === 16'h2000)) begin
+    report_error($sformatf("%s: status word %h, but BIST %s", name, word, started ? "started" : "did not start"));
+    faults++;
+  end
+  if (started)
+    tport_wait_bist_test_mode(name, faults);
+
+  tport_set_test_mode(0);
+  tport_case_done(name, faults);
+endtask
+
+// A start frame in test mode, then a status frame whose edge 0 comes on edge gap after the acting
+// edge, judged by the status word's BUSY row: BUSY on the first five edges and not from the sixth.
+// The core then runs on scan_clk, which the row leaves out. The starts after the first are refused,
+// as BIST runs, and a start frame after test mode clears BIST_REFUSED again.
+task automatic tport_test_mode_busy_cases();
+  int          gaps[4] = '{5, 6, 12, 13};
+  logic [15:0] word;
+  int          so_faults;
+  int          faults;
+  int          wait_faults = 0;
+  string       name;
+
+  tport_wait_bist();
+  tport_set_test_mode(1);
+  @(negedge scan_clk);
+  foreach (gaps[i]) begin
+    faults = 0;
+    name = $sformatf("status frame from edge %0d after the acting edge of a start frame in test mode", gaps[i]);
+    tport_frame_here(16'h0001, word);
+    tport_before_edge(gaps[i]);
+    tport_frame_here(16'h0000, word);
+    if ($isunknown(word) || word[15] !== (gaps[i] <= 5)) begin
+      report_error($sformatf("%s: status word %h, expected BUSY %0d", name, word, gaps[i] <= 5));
+      faults++;
+    end
+    tport_case_done(name, faults);
+    repeat (14) @(negedge scan_clk);
+  end
+  tport_wait_bist_test_mode("test mode BUSY cases", wait_faults);
+  tport_set_test_mode(0);
+  tport_frame(16'h0001, -1, 0, 0, 0, word, so_faults);
+  tport_wait_bist();
+endtask
+
+// ID read while the core is in reset and while it walks its tags, read while the test port is in
+// reset, and written during a core reset and after it. ID is not a core register, so every read
+// answers OKAY with the map's value, and a write answers OKAY and changes nothing.
+task automatic id_resets_case();
+  logic [31:0] data;
+  logic [1:0]  response;
+  int          faults = 0;
+  string       name = "ID read and written during core, walk and test port resets";
+
+  tport_wait_bist();
+  fork
+    pulse_core_reset(200);
+    begin
+      repeat (20) @(posedge cfg_clk);
+      csr_read(ID, data, response);
+      if (response !== OKAY || data !== MAP_ID_VALUE) begin
+        report_error($sformatf("%s: read in core reset answered %b %h", name, response, data));
+        faults++;
+      end
+      csr_write(ID, 32'hFFFFFFFF, 4'hF, response);
+      if (response !== OKAY) begin
+        report_error($sformatf("%s: write in core reset answered %b", name, response));
+        faults++;
+      end
+      @(posedge core_rst_n);
+      repeat (4) @(negedge core_clk);
+      csr_read(ID, data, response);
+      if (response !== OKAY || data !== MAP_ID_VALUE) begin
+        report_error($sformatf("%s: read in the tag walk answered %b %h", name, response, data));
+        faults++;
+      end
+    end
+  join
+  wait_core_ready();
+
+  fork
+    pulse_tp_reset(12);
+    begin
+      repeat (20) @(posedge cfg_clk);
+      csr_read(ID, data, response);
+      if (response !== OKAY || data !== MAP_ID_VALUE) begin
+        report_error($sformatf("%s: read in test port reset answered %b %h", name, response, data));
+        faults++;
+      end
+    end
+  join
+
+  csr_write(ID, 32'h0, 4'hF, response);
+  csr_read(ID, data, response);
+  if (response !== OKAY || data !== MAP_ID_VALUE) begin
+    report_error($sformatf("%s: read after a write of 0 answered %b %h", name, response, data));
+    faults++;
+  end
+  repeat (8) @(negedge scan_clk);
+  tport_case_done(name, faults);
+endtask
+
+task automatic test_tport_review2();
+  // BIST_DONE set beforehand, so that the status word tells whether a start was taken
+  tport_set_bist_done();
+
+  $display("NOTE BUSY at the edges of a core reset and its tag walk");
+  for (int n = 1; n <= 4; n++)
+    tport_core_reset_entry_case(n);
+  for (int n = 1; n <= 4; n++)
+    tport_core_reset_exit_case(n);
+  tport_core_reset_sweep_case(0, 3);
+  tport_core_reset_sweep_case(0, 4);
+  tport_core_reset_sweep_case(1, 3);
+  tport_core_reset_sweep_case(1, 4);
+  bist_start_in_walk_case();
+
+  $display("NOTE frames longer than 17 edges, and tp_sel low for one edge");
+  tport_long_frame_case(18);
+  tport_long_frame_case(19);
+  tport_long_frame_case(33);
+  tport_long_frame_case(49);
+  tport_select_glitch_case(0);
+  tport_select_glitch_case(8);
+  tport_select_glitch_case(15);
+
+  $display("NOTE status words over the end of BIST");
+  tport_bist_end_case();
+
+  $display("NOTE test mode");
+  for (int n = 1; n <= 6; n++)
+    tport_test_mode_first_frame_case(n);
+  tport_test_mode_busy_cases();
+
+  $display("NOTE ID in resets");
+  id_resets_case();
+
+  $display("FIGURE tport_review2_cases_missed %0d", tport_missed_cases);
+  $display("NOTE %0d of %0d cases met the interface rules", tport_cases - tport_missed_cases, tport_cases);
+  $display("NOTE simulated time %0t", $time);
+endtask
