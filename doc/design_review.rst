@@ -17,6 +17,13 @@ bench-tport-review``. That target fails on a failing case that
 that passes, and the list names none. Rows G30 to G32 still give their result
 on the patched copy of release 1.2 and on the RTL of release 1.1.
 
+Rows G33 to G40 come from a second reading of release 1.3's test port and ID
+against the interface document. Their cases run as test=tport_review2, outside
+sign-off's bench list, with ``make bench-tport-review2``, which checks them
+against ``tests/cases/tport_review2_misses.txt`` in the same way and in CI.
+That list names the twelve failing cases of G33 to G37, which wait for the
+fixes that those rows give.
+
 The bank pipeline model and the memory port model are the two Murphi models
 that ``make model`` runs. Testbench runs are named by their ``test`` plusarg.
 
@@ -815,3 +822,169 @@ that ``make model`` runs. Testbench runs are named by their ``test`` plusarg.
        (``make eco-own-checks``, ``runs/eco1.rst``); the capture check
        compares the five counter flops with the spare gates that feed them.
        The cut frame in test mode is G25.
+   * - G33
+     - A core reset alone, with the port idle. A word loaded on the first
+       or second rising ``scan_clk`` edge after ``mem_clear`` rises reads
+       2000: not BUSY, and BIST_DONE still set, which the core reset has
+       already cleared. A start frame whose edge 0 comes on the first or
+       second edge after ``mem_clear`` falls at the end of the tag walk
+       reads 8000, and its start is ignored. With the reset moved over a
+       ``scan_clk`` period, the third edge after either change also shows
+       the old state in one of eight places, and the fourth never does.
+       The interface document (*Clocks and resets*, and the status word's
+       BUSY row) has the port report BUSY while the core is in reset or
+       walking its tags, and gives no lag. The word follows the core's flag
+       (``core_down`` in ``sae``, a register one ``core_clk`` cycle behind
+       ``mem_clear``) and the BIST bits through the port's two-stage
+       synchronizers.
+     - low
+     - Fix in the document, since no RTL change can remove a
+       synchronizer's lag. The BUSY row should say that a word loaded on
+       any of the first three rising ``scan_clk`` edges after ``mem_clear``
+       rises or falls can show the core as it was before the change, BIST
+       bits included, and that from the fourth edge it shows the new state.
+       A test program then starts its first frame after a core reset on
+       the fourth edge after ``mem_clear`` falls or later. Three is the
+       bound by reasoning: the flag changes a ``core_clk`` cycle after
+       ``mem_clear``, so it lands either before the first scan edge, where
+       a late take moves it to the second, or between ``mem_clear`` and the
+       first edge, where it is taken on the second. Either way the third
+       edge can load the old word and the fourth cannot. A start that the
+       lag lets through at the entry acts 17 edges later and is dropped if
+       the core is still down (G30).
+     - test=tport_review2 (``make bench-tport-review2``), listed misses
+       ``status frame from edge 1`` and ``2 after mem_clear rose, core_rst_n
+       low for 200 cycles``, ``start frame from edge 1`` and ``2 after
+       mem_clear fell``, and ``status frame from edge 3 after mem_clear
+       rose`` and ``fell, core reset moved over a scan_clk period``. Edges 3
+       and 4 of the single cases and edge 4 of the moved ones pass. A copy
+       of the RTL without the core in ``busy`` and one with three-stage
+       synchronizers fail the passing cases, except ``start frame from
+       edge 4 after mem_clear fell``, whose check the moved case at edge 4
+       repeats in eight places.
+   * - G34
+     - BIST_START is written while the core walks its tags after a core
+       reset of 16 cycles. The write answers SLVERR, BIST does not run, and
+       STATUS reads 0x01 after the walk, without BIST_REFUSED. The
+       interface document gives two outcomes for this write. The register
+       map answers SLVERR with no effect for a core register while the core
+       walks its tags, and the BIST section refuses a start while the core
+       is clearing its tags, which sets BIST_REFUSED. From the test port, a
+       start whose acting edge comes in the walk is ignored, as the port
+       reports BUSY. Reading the RTL, neither source reaches the BIST
+       controller during the walk, so the ``tag_walk`` term of ``refuse``
+       in ``sae_bist`` never decides the outcome.
+     - low
+     - Fix in the document. The BIST section should drop the clearing of
+       the tags from the reasons for a refusal and say that a start from
+       CTRL during the walk is answered SLVERR and one from the test port
+       is ignored, and that neither sets BIST_REFUSED.
+     - test=tport_review2, listed miss ``BIST_START written during the tag
+       walk``, which holds the block to both rules and fails on the BIST
+       section's. The test port's side is G30's case with the core reset
+       over the acting edge.
+   * - G35
+     - Frames of three edges every fourth ``scan_clk`` edge read BUSY,
+       BIST_BUSY and BIST_DONE over the end of a BIST run started from CTRL.
+       With the start four ``core_clk`` cycles after the first frame, one
+       word has BIST_BUSY and BIST_DONE both set. BIST_DONE rises a cycle
+       before BIST_BUSY falls (``STATE_SETTLE`` and ``STATE_FINISH`` in
+       ``sae_bist``), so a scan edge between the two takes both. The BIST
+       section says that BIST_BUSY clears and BIST_DONE sets as the run
+       ends, and a testbench that reads this as one change predicts no such
+       word.
+     - low
+     - Fix in the document. The order is needed, so that BIST_FAIL is final
+       whenever BIST_DONE is set, so the BIST section should give it:
+       BIST_DONE sets one ``core_clk`` cycle before BIST_BUSY clears, and a
+       status word can show both for that cycle. Not shown: a STATUS read
+       on the ``cfg_clk`` edge of that cycle can show both as well, which
+       depends on the cycle's parity against ``cfg_clk``.
+     - test=tport_review2, listed miss ``status words over the end of BIST,
+       BIST_BUSY and BIST_DONE never both set``, which moves the start over
+       a ``scan_clk`` period in steps of a ``cfg_clk`` cycle, at two scan
+       phases a ``core_clk`` cycle apart, until a word shows both.
+   * - G36
+     - A test port reset of 4 edges with ``test_mode`` high, and a start
+       frame whose edge 0 comes on edge 3 or 4 after ``tp_rst_n`` rises.
+       The frame reads the current word 2000 and starts BIST. The interface
+       document's table *First frame after a test port reset* gives 8000 and
+       an ignored start on those edges, and does not limit itself to
+       functional mode. With ``test_mode`` high the reset acts directly, so
+       the port leaves reset on the first edge after the rise, and its
+       synchronizers refill on edges 1 and 2.
+     - low
+     - Fix in the document. The table should hold for ``test_mode`` low, and
+       the section should add that with ``test_mode`` high a frame from
+       edge 1 or 2 after the rise reads 8000 and starts nothing, and one
+       from edge 3 on is decoded as usual.
+     - test=tport_review2, listed misses ``start frame from edge 3`` and
+       ``4 after tp_rst_n rose in test mode``. Edges 1, 2, 5 and 6 pass. A
+       copy of the RTL without the core in ``busy`` fails edges 1 and 2, and
+       one whose core sees the port in reset whenever ``test_mode`` is high
+       fails edges 5 and 6.
+   * - G37
+     - A start frame with ``test_mode`` high, then a status frame whose
+       edge 0 comes on edge 6 or 12 after the start's acting edge. Both read
+       BUSY, and BUSY clears from edge 13. The core then runs on
+       ``scan_clk``, so the handshake takes two synchronizer edges on each
+       side per change on one clock. The status word's BUSY row gives five
+       edges with ``core_clk`` at 800 MHz and nothing for test mode, where
+       the test port also works.
+     - low
+     - Fix in the document. The BUSY row should add that with ``test_mode``
+       high a word loaded on any of the first twelve edges after a start's
+       acting edge reads BUSY, and that from the thirteenth it shows the
+       core alone.
+     - test=tport_review2, listed misses ``status frame from edge 6`` and
+       ``12 after the acting edge of a start frame in test mode``, judged by
+       the functional rule. Edges 5 and 13 pass. A copy of the RTL whose
+       port keeps its request until the core goes down fails edge 13, and
+       one with only the core in ``busy`` fails edge 5.
+   * - G38
+     - A BIST start from CTRL after a run that found a fault. The start
+       clears BIST_DONE and BIST_FAIL and sets BIST_BUSY on one ``core_clk``
+       edge. When a ``scan_clk`` edge meets that edge, each bit of the
+       port's 15-bit synchronizer can take its change on that edge or one
+       edge late, so a word can show BIST_DONE still set with BIST_FAIL
+       already cleared, and with BIST_BUSY clear it looks like a run that
+       passed. The status word's table says that BIST_FAIL is final whenever
+       BIST_DONE is set in the same word. A start from the test port cannot
+       meet a scan edge (G28), so only starts from CTRL are exposed.
+     - low
+     - Found by reasoning. A zero-delay simulation takes every bit on the
+       same edge, and the bench's late-take model acts only on ``tp_rst_n``,
+       so no case shows it. The fix is in the RTL: clear BIST_FAIL a
+       ``core_clk`` cycle after BIST_DONE falls, as the end of a run already
+       orders them. Until then the document should say that a test program
+       takes BIST_FAIL from two successive words that agree.
+     - Not covered.
+   * - G39
+     - tp_so outside edges 0 to 15 of a frame. After edge 16 it shows the
+       command bit taken at edge 1 and keeps it until the next frame's edge
+       0. In a frame longer than 17 edges it shows the ``tp_si`` bit taken
+       16 edges earlier, and after a short frame it keeps a status bit. The
+       interface document gives ``tp_so`` only after edges 0 to 15 and from
+       a reset to the next frame, while a testbench written from it must
+       predict every output.
+     - low
+     - Found by reading the RTL against the document. Fix in the document,
+       with one sentence in *Test port*: outside a frame ``tp_so`` keeps bit
+       15 of the shift register as the last edge with ``tp_sel`` high left
+       it.
+     - Not covered. No case holds ``tp_so`` outside a frame.
+   * - G40
+     - Frames of 18, 19, 33 and 49 edges with ``tp_si`` 1 on every edge, so
+       that the last 16 bits are a start command and a counter that wrapped
+       would read 17 after 49. A start frame with ``tp_sel`` low for one
+       edge after edge 0, 8 or 15. ID read during a core reset of 200
+       cycles, in the tag walk and in a test port reset of 12 edges, and
+       written during the core reset and after it. BUSY on the fourth edge
+       after ``mem_clear`` rises or falls, in eight places.
+     - none
+     - No problem. Every frame is ignored and the next status word reads
+       2000. ID answers OKAY with 0x5AE00110 and is not changed by a write.
+     - test=tport_review2, all passing. Copies of the RTL whose counter
+       wraps, whose start needs 16 edges or more, whose ID read counts as a
+       core register, whose port keeps its request until the core goes
+       down, or whose synchronizers have three stages fail these cases.
