@@ -1,11 +1,11 @@
 Sparse accumulate engine: known limitations
 ===========================================
 
-Release 1.2 of the engine passed sign-off and every one of the project's own
-checks (run record *Metal-only change 1*). Some of its figures still rest on
+Release 1.3 of the engine passed sign-off and every one of the project's own
+checks (run record *Release 1.3*). Some of its figures still rest on
 estimates, some checks could not be run in full, and a few faults are known.
 Each is given below with the run or record that shows it. Where a figure is
-quoted, it is release 1.2's unless a release is named.
+quoted, it is release 1.3's unless a release is named.
 
 SRAM estimates
 --------------
@@ -47,23 +47,26 @@ give the hand-off report as the figure to budget against.
 Hold cells
 ----------
 
-The release build holds 4,375 hold cells, 6.2% of the logic cells (``make
-hold-classes``): 1,143 on scan hops, 1,328 on port paths, 779 at macro inputs
-and 1,125 register to register. The port paths, mostly in the test modes,
+The release build holds 4,668 hold cells, 6.5% of the logic cells (``make
+hold-classes``): 1,115 on scan hops, 1,276 on port paths, 866 at macro
+inputs, 166 between ``core_clk`` and ``cfg_clk`` and 1,245 register to
+register. The port paths, mostly in the test modes,
 count from the register nearest the mean scan_clk arrival, which shares only
 its root with the core tree, and we keep that constraint. The worst hold at
-FF is +2.2 ps, at a data macro's write address from a bank's key register,
-with the 8 ps hold uncertainty already taken. The repair margins are 3 ps at
+FF is +5.8 ps, with the 8 ps hold uncertainty already taken (23 ps on the
+paths between ``core_clk`` and ``cfg_clk``). The repair margins are 3 ps at
 the tree stage and 5 ps in the ECO stage, from the measured change to
 extracted wires (run records *Hold repair at its causes*, *Release 1.0* and
-*Release 1.1*).
+*Release 1.1*). Release 1.3 pads a bus of about 230 paths in the combine
+unit that sits within a few ps of the repair margin (run record *Release
+1.3*).
 
 Clock-path slew
 ---------------
 
 Every mode's constraints limit clock-path slew to 60 ps. The own clock-tree
 check judges every tree pin at SS, TT and FF against the limit that it reads
-from the constraints, and the worst is 54.9 ps at SS. Sign-off's electrical
+from the constraints, and the worst is 48.6 ps at SS. Sign-off's electrical
 check passes, but its report names a data pin as its worst slew item and
 does not show the clock-path limit, so that limit is judged by the own check
 alone (run record *Clock slew at the slow corner*).
@@ -125,64 +128,65 @@ per load, 45 gates were opened by one load only, the macros' contents are
 set by the testbench, and the reference is the synthesized netlist, not the
 RTL. Scan shift is checked through all sixteen chains of the final netlist.
 
-Test port reset in release 1.0 and 1.1 parts
---------------------------------------------
+Test port in parts of earlier releases
+--------------------------------------
 
-The base layers of releases 1.0 and 1.1, which release 1.2 keeps, miss 4 of
-the 17 cases of test=tport_reset (design review, G24). At release 1.2's
-commit, ``make bench-tport-reset`` on the frozen sources still fails exactly
-the cases of ``tests/cases/tport_reset_misses.txt``. A test controller of
-1.0 and 1.1 parts should therefore drop ``tp_sel`` together with
-``tp_rst_n``. Metal-only change 1 fixes the fault in release 1.2, whose
-test=tport_reset misses none, and the base RTL for release 1.3 takes the same
-counter fix.
+The base layers of releases 1.0 and 1.1 miss 4 of the 17 cases of
+test=tport_reset (design review, G24), so a test controller of those parts
+should drop ``tp_sel`` together with ``tp_rst_n``. Metal-only change 1 fixed
+it in release 1.2, and release 1.3 has the fix in its RTL, where
+test=tport_reset and test=tport_review run in sign-off's bench list with no
+listed miss.
 
-Test port review misses
------------------------
+The interface document's *Test port reset* section now gives the one-edge
+spread that the port's synchronizers leave at each boundary (G27 to G29).
+Parts of every release behave alike there, so a test program written from
+the revised document serves them all. The late take of ``tp_rst_n`` is
+simulated by a bench model that holds the pin's change back by one edge at
+the port. It is not a model of metastability, and no simulation shows where
+in the window between two edges the synchronizer decides.
 
-Three cases of the review's test=tport_review fail on change 1 and on
-release 1.1 alike, and stay listed misses (``make eco-bench-tport-review``
-at release 1.2's commit). A start frame whose edge 0 comes on the fifth edge
-after ``tp_rst_n`` rose can start BIST, where the interface document
-(section *Test port reset*) says that its start is ignored (design review,
-G27). BUSY stays set for up to five edges after a start has been taken
-(G28). A reset that falls after edge 14 may act like one after edge 15 when
-the synchronizer takes it late, which the document's table does not allow
-for (G29), and no zero-delay simulation can show it. Release 1.2 keeps the
-*Test port reset* section as it is, so these wait for a revision of the
-document or of the RTL.
+Test port review of release 1.3
+-------------------------------
+
+A second reading of the test port and the ID against the interface document
+added design review rows G33 to G40. Five faults show in simulation, in 12
+cases of test=tport_review2 that stay listed misses (``make
+bench-tport-review2``, in CI's four-state line). BUSY at the port lags the
+core's reset and tag walk by up to three ``scan_clk`` edges (G33). A
+BIST_START during the tag walk answers SLVERR without setting BIST_REFUSED
+(G34). A status word can show BIST_BUSY and BIST_DONE both set at the end
+of a run (G35). In test mode a first frame on the third or fourth edge after
+a test port reset can start BIST (G36), and BUSY lasts up to twelve edges
+after a start (G37). Each waits for a revision of the interface document.
+G38 (BIST_DONE with BIST_FAIL not yet final, seen at the port at the start
+of a run from CTRL) would need an RTL change, and G39 (``tp_so`` outside a
+frame) a sentence in the document. Both were found by reading and no test
+covers them. Sign-off's bench list does not run test=tport_review2.
 
 Spare choice of change 1
 ------------------------
 
-Metal-only change 1 used 18 spares. The stage takes the nearest free spare of
-each type to a point near its loads, not by the nets that it makes, so the
-counter's new term runs 97 um to OR gates in five clusters, since every
-cluster holds one OR gate. That net has nanoseconds to spare on scan_clk. The
-router routes anew every net that gains a pin, so M4 changed where three
-such nets had run, and the change costs seven masks (run record *Metal-only
-change 1*, section *Layers*).
+Metal-only change 1 used 18 spares. Its stage took the nearest free spare of
+each type to a point near its loads, not by the nets that it made, so the
+counter's new term ran 97 um to OR gates in five clusters, and the router
+routed anew every net that gained a pin, so M4 changed as well (run record
+*Metal-only change 1*, section *Layers*). The spare library kept on head
+(``eco/spares.tcl``) still takes spares by distance alone.
 
 Phase between core_clk and cfg_clk
 ----------------------------------
 
 The specification gives the phase error between the ``core_clk`` and
 ``cfg_clk`` pins that the block accepts as 15 ps either way at every corner
-(section *Phase between core_clk and cfg_clk*). The base layers of release
-1.1, and so release 1.2, accept cfg_clk only 12.9 ps late at FF (49.5 ps
-early). The tree stage's last balance step put two more buffers on cfg_clk
-than in release 1.0, which accepted 21.4 ps (run record *Release 1.1
-review*). The 41.1 ps once quoted for release 1.0 was the build of commit
-96403fb, before clock gating. The chip must hold the two clocks within the
-margin of the integration notes (section *Clocks*).
-
-For release 1.3 the constraints carry the 15 ps as an inter-clock
-uncertainty on the paths between the two clocks, in both directions, for
-setup and for hold, so that hold repair pads those paths whichever way the
-balance lands. The own check ``make check-phase`` reads the phase error
-that the final layout accepts in func and bist mode at SS, TT and FF. Added
-at commit 4eeef3f, it fails on release 1.2's layout at FF with 13.0 ps late.
-Release 1.3 has no layout yet, so the fix is untried.
+(section *Phase between core_clk and cfg_clk*). Release 1.3 accepts at least
+38.2 ps late and 51.9 ps early, at FF, and ``make check-phase`` holds every
+layout to 15 ps. The base layers of release 1.1, and so release 1.2, accept
+cfg_clk only 12.9 ps late at FF (49.5 ps early), and release 1.0 21.4 ps, so
+a chip that takes parts of those releases must keep within their figures
+(integration notes, section *Clocks*). The check reads timing with the
+block's own derates and parasitics. It does not model the chip's clock
+distribution, whose phase error the chip must budget.
 
 Placement at the inner corner
 -----------------------------
