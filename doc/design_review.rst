@@ -794,9 +794,10 @@ that ``make model`` runs. Testbench runs are named by their ``test`` plusarg.
        (interface document, *Identification*): block code 0x5AE0 in bits
        31:16, register map version 1 in bits 15:8, zeros in bits 7:4 and
        the metal revision in bits 3:0, 0 in the base layers and 1 after
-       metal-only change 1. The change's bench patch (``eco/bench.patch``)
-       makes the benches expect 0x5AE00101, and they pass on the patched
-       copy.
+       metal-only change 1. The change's bench patch (``eco/bench.patch``
+       at release 1.2's commit) made the benches expect 0x5AE00101, and
+       they passed on the patched copy. From release 1.3 bits 7:4 are the
+       base-layer revision, and the benches expect 0x5AE00110.
      - test=tport_review, case ``ID at 0x000 to 0x003 against the register
        map``, which expects the map's value for change 1 and passes on the
        patched copy. The cases ``ID aliases at 0x000 to 0x003
@@ -819,7 +820,7 @@ that ``make model`` runs. Testbench runs are named by their ``test`` plusarg.
      - The RTL has no chains, so the review read it only. On change 1's
        final netlist the scan shift simulation through all sixteen chains
        and the capture check against the synthesis of the patched RTL pass
-       (``make eco-own-checks``, ``runs/eco1.rst``); the capture check
+       (``make eco-own-checks`` at release 1.2's commit, ``runs/eco1.rst``); the capture check
        compares the five counter flops with the spare gates that feed them.
        The cut frame in test mode is G25.
    * - G33
