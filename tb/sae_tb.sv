@@ -881,17 +881,18 @@ module sae_tb;
   end
 
   // Rising edges are counted, since tp_rst_n changes at a falling edge and a count there would
-  // depend on the process order. tp_so is 0 from the fourth rising edge after the fall.
-  always @(posedge scan_clk) begin
-    if (tp_rst_n === 1'b0)
-      tp_low_edges++;
-    else
-      tp_low_edges = 0;
-  end
-
-  always @(negedge scan_clk) begin
-    if (monitor_on && tp_low_edges >= 4 && tp_so !== 1'b0)
+  // depend on the process order. tp_so is 0 from the fourth rising edge after the fall. One
+  // process serves both edges, because the four-state simulator seeds the random values of each
+  // process by its place in the module, and another process would move the later draws.
+  always @(scan_clk) begin
+    if (scan_clk === 1'b1) begin
+      if (tp_rst_n === 1'b0)
+        tp_low_edges++;
+      else
+        tp_low_edges = 0;
+    end else if (monitor_on && tp_low_edges >= 4 && tp_so !== 1'b0) begin
       report_error("tp_so not 0 while the test port is in reset");
+    end
   end
 
   // bring-up from an unknown state, every reset at its minimum length
