@@ -967,7 +967,12 @@ that ``make model`` runs. Testbench runs are named by their ``test`` plusarg.
        16 edges earlier, and after a short frame it keeps a status bit. The
        interface document gives ``tp_so`` only after edges 0 to 15 and from
        a reset to the next frame, while a testbench written from it must
-       predict every output.
+       predict every output. The same holds for the first frame after a
+       test port reset whose edge 0 comes on the second edge after
+       ``tp_rst_n`` rose (the third with a late take): it shifts a command
+       in, and after it ``tp_so`` shows command bit 15 until the next
+       frame, where *Test port reset* says 0. A command of 0x8001 shows it
+       in simulation. The defined commands have bit 15 at 0.
      - low
      - Found by reading the RTL against the document. Fix in the document,
        with one sentence in *Test port*: outside a frame ``tp_so`` keeps bit
