@@ -298,6 +298,24 @@ the placed standard-cell and macro area.
      - 0
      - 0
      - 12,727 (sign-off cell area, macros out)
+   * - `Release 1.3 <release-1.3.rst>`_, ``signoff run --record`` (layout, logic and timing checks, then bench)
+     - 690ce5e RTL and constraints, bench of 4aeab2f
+     - whole flow, 22 layout, logic and timing checks and the bench with records written, own checks
+     - +75.5 (sign-off, SS)
+     - 0
+     - +5.8 (sign-off, FF)
+     - 0
+     - 0
+     - 12,824 (sign-off cell area, macros out)
+   * - `Release 1.3 <release-1.3.rst>`_, clean checkout, ``make signoff SIGNOFF_RECORD=--release``
+     - b8c8af5
+     - rebuilt to the record build's DEF, every own check passed, sign-off with the release bars (see the record for its state)
+     - +75.5 (sign-off, SS)
+     - 0
+     - +5.8 (sign-off, FF)
+     - 0
+     - 0
+     - 12,824 (sign-off cell area, macros out)
 
 Other records
 -------------

@@ -11,43 +11,46 @@ belongs to the NIC's descriptor cache.
 
 <img src="doc/images/layout.png" width="400" alt="Routed layout of the block">
 
-The routed block of release 1.1 (commit f071033, `make final-image`), which
-release 1.2 keeps cell for cell. Ingress enters on the west edge, and the
-memory port's pins and the bank macros lie along the south edge.
+The routed block of release 1.3 (`make final-image`, drawn by
+`flow/image.tcl` on the release build). Ingress enters on the west edge, and
+the memory port's pins and the bank macros lie along the south edge.
 
-**Status:** the figures below are those of release 1.2 (commit a4fab55),
-which is signed off. Work at head is on base-layer release 1.3, which has no
-figures yet and is not signed off.
+**Status: release 1.3 (commit b8c8af5) is in its release run.** `make
+signoff SIGNOFF_RECORD=--release` on a clean checkout of that commit rebuilt
+the block to the same final DEF as the record build, every own check
+passed, and sign-off's checks that had ended by this commit passed
+(`runs/release-1.3.rst`). Until that run ends with `SIGNOFF PASS sae`,
+release 1.2 (a4fab55) is the signed-off release. The figures below come
+from the record run on the same layout. Later commits change documents and
+the bench's own checks only. `signoff/pending` is empty.
 
 ## Targets
 
-Figures come from the change's record run of release 1.2 and the own checks
-on its layout, which the release run on c1cd5c7 gave again
-(`runs/eco1.rst`). An asterisk marks an estimate that rests on the SRAMs'
-typical-only, powerless abstracts.
+An asterisk marks an estimate that rests on the SRAMs' typical-only,
+powerless abstracts.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS, 5% OCV, every mode | slack >= 0 | +45.4 ps (func, bist), +3.45 ns (shift, capture) | sign-off slack |
-| Hold at FF, TT and SS, every mode | slack >= 0 | +2.2 ps (FF, func, shift, capture), +6.0 ps (bist) | sign-off slack |
+| Setup at SS, 5% OCV, every mode | slack >= 0 | +75.5 ps (func, bist), +3.38 ns (shift, capture) | sign-off slack |
+| Hold at FF, TT and SS, every mode | slack >= 0 | +5.8 ps (FF, every mode) | sign-off slack |
+| Phase error between core_clk and cfg_clk, SS, TT, FF, func and bist | >= 15 ps either way | 38.2 ps late, 51.9 ps early (FF) | own check |
 | Updates per cycle, sustained workload | >= 2.5 | 2.714 | sign-off bench |
 | Beats per cycle, one packet into an idle block | 1.0 | 1.000 | sign-off bench |
-| Static IR drop at the workload's power (65.6 mW) | <= 2.4% a rail | 1.22% VDD, 1.54% VSS * | sign-off ir |
+| Static IR drop at the workload's power (65.8 mW) | <= 2.4% a rail | 1.22% VDD, 1.54% VSS * | sign-off ir |
 | Static IR drop at 1.25 x that power | <= 3% a rail | 1.93% VDD, 2.14% VSS * | own report |
-| SLVT share of logic cells | <= 35% | 1.9% (1,380 of 70,978) | own check |
+| SLVT share of logic cells | <= 35% | 0.6% (449 of 71,765) | own check |
 | Outline | 234 x 175.5 um (41,060 to 41,070 um2), fixed at RTL freeze | 41,067 um2 | sign-off goals, placed-design check |
-| Utilization at the start of placement | 53% +/- 3 at freeze, then <= 56% | 52.6% of the L at freeze, 46.5% with clock gates and spares | own check |
-| Spare cells | a cluster within 20 um of every logic cell, 1 to 3% of area | 89 clusters, 1.6%, farthest cell 16.1 um | placed-design check |
+| Utilization at the start of placement | 53% +/- 3 at freeze, then <= 56% | 52.6% of the L at freeze, 46.9% of its core now | own check |
+| Spare cells | a cluster within 20 um of every logic cell, 1 to 3% of area | 91 clusters, 1.6%, all free, farthest cell 16.6 um | placed-design check |
 | Scan chains | 16, lengths within one | 16 of 1,298 or 1,299 flip-flops | own checks |
-| Clock slew at every tree pin, corner and mode | <= 60 ps | 54.9 ps at SS | own check |
-| Clock skew at the port registers, every corner | core_clk 62.5 ps | 10.0 ps at SS | sign-off clocks |
+| Clock slew at every tree pin, corner and mode | <= 60 ps | 48.6 ps at SS | own check |
+| Clock skew at the port registers, every corner | core_clk 62.5 ps | 17.4 ps at SS | sign-off clocks |
 | BIST on every macro, final netlist | pass | pass * | own check, sign-off gatesim |
 | Control outputs after reset, four-state netlist simulation | none unknown | none unknown | own check |
 | Router and antenna violations | 0 | 0, 0 | sign-off routing, router's check |
 | DRC, LVS | clean | 0 violations, 0 opens, 0 shorts | sign-off drc, lvs |
-| Testbench coverage, lines and branches | >= 90% | 96.6%, 96.0% | sign-off coverage |
-| test=tport_reset cases missed | 0 (change 1's goal) | 0 of 17 | sign-off bench, goals |
-| Cells added, removed, moved or resized by change 1 | 0 | 0 | sign-off frozen, goals |
+| Testbench coverage, lines and branches | >= 90% | 96.8%, 96.4% | sign-off coverage |
+| Test port cases missed, test=tport_reset and test=tport_review | 0 | 0 of 17, 0 of 91 | sign-off bench, goals |
 | Mutants caught, all / control | >= 85% / 70% | 100% / 80% | sign-off mutants |
 
 ## Building
@@ -62,11 +65,12 @@ sign-off. Only its `SIGNOFF PASS` counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI test, which CI runs on every landing: sign-off's lock, design, bench, coverage and mutant checks, the unit benches, the top-level bench from a random start state and in the four-state simulator, the test port reset misses, the clock gate mutants, the mutant proofs, and the flow through global placement with its checks, its equivalence proof, the placed-design check and sign-off's early checks, side by side with their logs in `build/ci` |
+| `make test` | the CI test, which CI runs on every landing: sign-off's lock, design, bench, coverage and mutant checks, the unit benches, the top-level bench from a random start state and in the four-state simulator, the test port cases, the clock gate mutants, the mutant proofs, and the flow through detailed placement with its checks, its equivalence proof, the placed-design check, sign-off's early checks and the bad inputs of the metal-change stages, in five lines side by side with their logs in `build/ci` (49 minutes for a clean clone of 4aeab2f beside two sign-off runs; not timed on an idle machine, see `runs/release-1.3.rst`) |
 | `make place` | synthesis, floorplan, scan flip-flops, taps, power grid, placement and scan stitching |
 | `make handoff` | clock trees, routing, ECO, fillers and the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) |
 | `make signoff` | everything above from a clean checkout, the sign-off run with the own checks beside it, and the IR report at 1.25 times power |
-| `make own-checks` | the project's own checks of the final layout, with the bad inputs that each must reject |
+| `make own-checks` | the project's own checks of the final layout (scan shift and capture, outputs after reset, BIST, SLVT, utilization, clock slew, the phase error between core_clk and cfg_clk), with the bad inputs that each must reject |
+| `make timing-table`, `make compare-layers`, `make test-eco-stages` | the stages that a metal-only change reuses: worst slack by mode and corner beside another build, the layer comparison of two GDS files, and the bad inputs of these, the spare library and the routing hook |
 | `make proofs` | model-checked proofs that the mutants which the bench leaves alive are equivalent (about 9 minutes on 8 threads) |
 
 The other targets (benches, reports, pictures and `make model`) are in the
@@ -78,14 +82,16 @@ rebuilds everything.
 
 | Release | Commit | What it is | Record |
 |---|---|---|---|
+| 1.3 | b8c8af5 | new base layers: change 1's test port fix and a base-layer revision in the RTL (ID 0x5AE00110), the phase error between core_clk and cfg_clk met by the constraints, the test port's review rows G27 to G29 settled in the interface document | `runs/release-1.3.rst` |
 | 1.2 | a4fab55 (signed off on c1cd5c7) | release 1.1's base layers with metal-only change 1: the test port reset fault fixed and a metal revision in the ID register | `runs/eco1.rst` |
 | 1.1 | 22dfc19 (signed off on f071033) | release 1.0 with spare cells and decaps, and the open test items of 1.0 worked off | `runs/release-1.1.rst` |
 | 1.0 | b11532d | first hand-off, the clock-gated block | `runs/release-1.0.rst` |
 
 Each release builds from its commit with `make signoff`. Release 1.2's
-machinery for change 1 (the patched copy, its own sign-off configuration and
-the `eco-*` targets) lives at its commit, whose `make signoff` rebuilds
-release 1.1 on the way and applies the change. A rebuild of b11532d on this
+machinery for change 1 (the patches, the patched copy, the sign-off
+configuration `signoff/sae_eco1.toml` and the `eco-*` targets) lives at its
+commit, whose `make signoff` rebuilds release 1.1 on the way and applies the
+change. Head keeps only `signoff/sae_eco1.limits.toml`, which the lock holds. A rebuild of b11532d on this
 machine gave the release's cell counts and sign-off figures exactly
 (`runs/release-1.1.rst`).
 
@@ -106,16 +112,18 @@ Each item is given in full in `doc/limitations.rst` with its run record.
 - **Estimates.** The SRAMs have typical-only timing views and placeholder
   power, so the power, both drop figures, the slack of paths through the
   macros and BIST on the final netlist are estimates.
-- **Phase between core_clk and cfg_clk.** Release 1.1's base layers, and so
-  release 1.2, accept cfg_clk only 12.9 ps late at FF against the
-  specification's 15 ps, so the chip must keep to the integration notes'
-  limits (`runs/release-1.1-review.rst`). Release 1.3 carries the phase
-  error in its constraints, and `make check-phase` holds the layout to it.
-- **Test port.** Parts of releases 1.0 and 1.1 miss 4 of the 17 reset cases
-  of test=tport_reset, so their controller should drop `tp_sel` with
-  `tp_rst_n`. Three cases of test=tport_review fail on change 1 and on 1.1
-  alike, where the interface document and the RTL disagree (design review
-  G27, G28), and G29 was found by reasoning.
+- **Parts of earlier releases.** Releases 1.1 and 1.2 accept cfg_clk only
+  12.9 ps late at FF, against the 15 ps that release 1.3 holds, and 1.0 and
+  1.1 parts miss 4 of the 17 cases of test=tport_reset, so their controller
+  should drop `tp_sel` with `tp_rst_n`.
+- **Test port review.** A second reading added design review rows G33 to
+  G39: five faults in 12 listed misses of test=tport_review2 (BUSY lag
+  after a core reset, a start during the tag walk, BIST_BUSY and BIST_DONE
+  together, test-mode frames after a reset), and two found by reading. They
+  wait for a revision of the interface document, G38 for one of the RTL.
+- **Test port synchronizers.** The late take of `tp_rst_n` is simulated by
+  holding the pin's change back one edge; no simulation shows metastability
+  itself (design review G29).
 - **Checks limited by the kit.** DRC ran on sampled windows, LVS extracts no devices,
   and the kit has no antenna rules.
 - **Mutant proofs.** The four survivors of sign-off's mutant check are proved
