@@ -77,7 +77,7 @@ Surviving mutants
 Five mutants survived sign-off's mutant check in release 1.0's run, which
 caught 29 of 30 in all and 16 of 20 control mutants. A new bench run,
 test=sort_order, which test=burst also runs, now catches the sort network's
-comparator bit, and the runs of releases 1.1 and 1.2 read 100% (30 of 30) and
+comparator bit, and the runs of releases 1.1, 1.2 and 1.3 read 100% (30 of 30) and
 80% (16 of 20). The four survivors are the lane tail enable's ``count ==
 2'd2`` stuck at 0, the window's ``spill`` term, a bank's tag chip enable and
 the reset term of a map descriptor gate. ``make proofs`` proves all four

@@ -309,7 +309,7 @@ the placed standard-cell and macro area.
      - 12,824 (sign-off cell area, macros out)
    * - `Release 1.3 <release-1.3.rst>`_, clean checkout, ``make signoff SIGNOFF_RECORD=--release``
      - b8c8af5
-     - rebuilt to the record build's DEF, every own check passed, sign-off with the release bars (see the record for its state)
+     - rebuilt to the record build's DEF, whole sign-off with the release bars and the record compared (SIGNOFF PASS sae, record 20 of 20), every own check passed, IR at 1.25x 1.93% / 2.14%
      - +75.5 (sign-off, SS)
      - 0
      - +5.8 (sign-off, FF)

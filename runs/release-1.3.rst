@@ -76,13 +76,47 @@ b8c8af5 adds the rows to ``runs/signoff.csv``.
 ``make signoff SIGNOFF_RECORD=--release`` on a clean checkout of b8c8af5,
 with an empty build folder, rebuilt the block at the default of 8 threads.
 Its final DEF is the record build's, byte for byte (sha256 ef00b442...).
-Every own check passed in that run, the phase table among them with the
-figures above. When this record was written, sign-off had passed lock,
-placement, size, structure, design, grid, lvs, macros, equiv, crossings,
-rtl, power, coverage, routing, bench, ir, parasitics, electrical, corners
-and slack, and was still running mutants, gatesim, drc and the timing
-audits (clocks, sdc, constrained, exceptions), the goals and the record
-comparison.
+It ended with ``SIGNOFF PASS sae`` after 11,196 s of sign-off (the
+machine was shared with CI for part of it), the record compared 20 of 20
+figures, every own check passed, the phase table among them with the figures
+above, and the IR report at 1.25 times power read 1.93% and 2.14%. The whole
+``make signoff`` took 11,817 s::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 72 s
+   PASS  size         2 of 2 items passed, 80 s
+   PASS  structure    7 of 7 items passed, 93 s
+   PASS  design       14 of 14 items passed, 94 s
+   PASS  grid         7 of 7 items passed, 115 s
+   PASS  lvs          7 of 7 items passed, 533 s
+   PASS  macros       11 of 11 items passed, 1700 s
+   PASS  equiv        6 of 6 items passed, 1700 s
+   PASS  crossings    10 of 10 items passed, 4111 s
+   PASS  rtl          6 of 6 items passed, 4413 s
+   PASS  power        5 of 5 items passed, 5851 s
+   PASS  coverage     3 of 3 items passed, 6405 s
+   PASS  routing      6 of 6 items passed, 6490 s
+   PASS  bench        17 of 17 items passed, 6681 s
+   PASS  ir           2 of 2 items passed, 6723 s
+   PASS  parasitics   3 of 3 items passed, 6770 s
+   PASS  electrical   25 of 25 items passed, 6771 s
+   PASS  corners      17 of 17 items passed, 6780 s
+   PASS  slack        72 of 72 items passed, 6781 s
+   PASS  gatesim      24 of 24 items passed, 8909 s
+   PASS  drc          3 of 3 items passed, 10126 s
+   PASS  mutants      2 of 2 items passed, 10734 s
+   PASS  exceptions   3 of 3 items passed, 11189 s
+   PASS  constrained  33 of 33 items passed, 11191 s
+   PASS  clocks       32 of 32 items passed, 11192 s
+   PASS  sdc          40 of 40 items passed, 11196 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS sae: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 The build
 ---------

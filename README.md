@@ -15,14 +15,12 @@ The routed block of release 1.3 (`make final-image`, drawn by
 `flow/image.tcl` on the release build). Ingress enters on the west edge, and
 the memory port's pins and the bank macros lie along the south edge.
 
-**Status: release 1.3 (commit b8c8af5) is in its release run.** `make
-signoff SIGNOFF_RECORD=--release` on a clean checkout of that commit rebuilt
-the block to the same final DEF as the record build, every own check
-passed, and sign-off's checks that had ended by this commit passed
-(`runs/release-1.3.rst`). Until that run ends with `SIGNOFF PASS sae`,
-release 1.2 (a4fab55) is the signed-off release. The figures below come
-from the record run on the same layout. Later commits change documents and
-the bench's own checks only. `signoff/pending` is empty.
+**Status: signed off, release 1.3 (commit b8c8af5).** `make signoff
+SIGNOFF_RECORD=--release` on a clean checkout of that commit rebuilt the
+block and ended with `SIGNOFF PASS sae`, and every own check passed
+(`runs/release-1.3.rst`). The figures below come from that run and from
+the record run on the same layout. Later commits change documents and the
+bench's own checks only. `signoff/pending` is empty.
 
 ## Targets
 
