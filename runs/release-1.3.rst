@@ -352,7 +352,7 @@ What failed or went unchecked
 - The SLVT drop and the clock skew at ``u_core_reset_sync`` were not traced
   to single paths.
 - CI's time on an idle machine was not measured. On a clean clone of
-  4aeab2f beside two sign-off runs and two helper test runs, ``.ci/run``
+  4aeab2f beside two sign-off runs and two other test runs, ``.ci/run``
   passed in 2,934 s, with sign-off's bench, coverage and mutants the
   longest line (2,934 s) and the proofs next (1,719 s). On a clean clone of
   c335321 at the lowest priority beside the release run, the four-state,
