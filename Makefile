@@ -316,22 +316,28 @@ ci-flow: $(FLOW)/5_global_place.odb $(FLOW)/5_global_place.v
 early: $(FLOW)/7_detail_place.odb
 	signoff run signoff/$(TOP).toml --early $(FLOW)/7_detail_place.def --out $(BUILD)/signoff/$(TOP).early
 
-# Whole sign-off of the block, with the project's own checks of the final
-# netlist and database running beside it at a few threads. The IR report
-# needs the power check's instance powers, so it comes last. Every check
+# Whole sign-off of the block and of metal-only change 2 on it, with the
+# project's own checks of both final netlists and databases running beside
+# them at a few threads. The IR reports need the power checks' instance
+# powers, so they come last. Every check
 # runs whatever the others give, and make fails if any fails.
 SIGNOFF_RECORD ?=
 SIGNOFF_JOBS ?= 4
 OWN_CHECK_THREADS ?= 3
-signoff: handoff
+signoff: handoff eco-handoff
 	@mkdir -p $(BUILD)/signoff
 	status=0; \
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/$(TOP) \
 	    > $(BUILD)/signoff/$(TOP).log 2>&1 & block=$$!; \
+	signoff run signoff/$(ECO_NAME).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/$(ECO_NAME) \
+	    > $(BUILD)/signoff/$(ECO_NAME).log 2>&1 & change=$$!; \
 	$(MAKE) -k TOOL_THREADS=$(OWN_CHECK_THREADS) own-checks > $(BUILD)/signoff/own-checks.log 2>&1 & own=$$!; \
-	wait $$own || status=1; wait $$block || status=1; \
-	for log in $(TOP) own-checks; do echo "==== $$log"; cat $(BUILD)/signoff/$$log.log; done; \
+	$(MAKE) -k TOOL_THREADS=$(OWN_CHECK_THREADS) eco-checks > $(BUILD)/signoff/eco-checks.log 2>&1 & eco=$$!; \
+	wait $$own || status=1; wait $$eco || status=1; \
+	wait $$block || status=1; wait $$change || status=1; \
+	for log in $(TOP) $(ECO_NAME) own-checks eco-checks; do echo "==== $$log"; cat $(BUILD)/signoff/$$log.log; done; \
 	$(MAKE) ir-report || status=1; \
+	$(MAKE) eco-ir-report || status=1; \
 	exit $$status
 
 # The project's own checks of the final netlist and database, and the bad
@@ -498,3 +504,4 @@ clean-flow:
 include tests/netlist/netlist.mk
 include scripts/reports/reports.mk
 include eco/eco.mk
+include eco/change2.mk
