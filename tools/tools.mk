@@ -98,3 +98,10 @@ define simulate_bench
 poppy sim --top $(BENCH_TOP) --seed $(1) --threads 1 --timescale 1ns/1ps -Itb $(BENCH_CELLS) $(BENCH_MACROS) \
     $(RTL) $(BENCH_FILES) $(2) > $(3) 2>&1
 endef
+
+# top-level bench with the bench's synchronizer models in place of the RTL's:
+# $(call simulate_sync_bench,PLUSARGS,LOG)
+define simulate_sync_bench
+poppy sim --top $(BENCH_TOP) --seed 1 --threads 1 --timescale 1ns/1ps -Itb +define+SAE_SYNC_MODEL $(BENCH_CELLS) \
+    $(BENCH_MACROS) $(SYNC_BENCH_RTL) $(SYNC_MODEL_FILES) $(BENCH_FILES) $(1) > $(2) 2>&1
+endef
