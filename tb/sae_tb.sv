@@ -960,6 +960,7 @@ module sae_tb;
   `include "sae_tb_tests.svh"
   `include "sae_tb_tport.svh"
   `include "sae_tb_tport_second.svh"
+  `include "sae_tb_sync.svh"
 
   // watchdog and verdict
 

@@ -1913,6 +1913,7 @@ task automatic run_test(input string test);
     "tport_reset":   test_tport_reset();
     "tport_review":  test_tport_review();
     "tport_review2": test_tport_review2();
+    "tport_sync":    test_tport_sync();
     default:         report_error($sformatf("unknown test %s", test));
   endcase
 endtask
