@@ -452,6 +452,58 @@ bench-tport-review:
 bench-tport-review2:
 	$(call tport_cases,tport_review2)
 
+# The test port and reset tests with the bench's models of sae_sync and sae_reset_sync, whose
+# first stages may take a change near their edge one edge late, once as the RTL and once for each
+# seed of SYNC_LATE_SEEDS, and test=tport_sync with its forced takes. The run as the RTL must print
+# what the RTL's own run prints. A run passes when exactly the cases of tests/cases/TEST_misses.txt
+# and those that tests/cases/sync_late_misses.txt gives for its seed fail.
+SYNC_MODEL_FILES := tb/sae_tb_take_pkg.sv tb/sae_sync_take.sv tb/sae_reset_sync_take.sv
+SYNC_BENCH_RTL := $(filter-out rtl/sae_sync.v rtl/sae_reset_sync.v,$(RTL))
+SYNC_LATE := $(BUILD)/bench_sync_late
+SYNC_LATE_TESTS := tport_reset tport_review tport_review2 reset_core reset_domains reset_all reset_sweep
+SYNC_LATE_SEEDS ?= 1 2 3
+SYNC_FAULTS := +data_fault=u_data_b +tag_fault=u_tag_b
+
+.PHONY: bench-sync-late
+bench-sync-late:
+	@mkdir -p $(SYNC_LATE)
+	@failed=0; \
+	for run in $(foreach test,$(SYNC_LATE_TESTS),$(foreach seed,none $(SYNC_LATE_SEEDS),$(test):$(seed))) tport_sync:none; do \
+	    test=$${run%:*}; seed=$${run#*:}; log=$(SYNC_LATE)/$$test.$$seed.log; plusargs=+test=$$test; \
+	    if [ $$seed != none ]; then plusargs="$$plusargs +sync_late_seed=$$seed"; fi; \
+	    if [ $$test = tport_sync ]; then plusargs="$$plusargs $(SYNC_FAULTS)"; fi; \
+	    $(call simulate_sync_bench,$$plusargs,$$log) < /dev/null; \
+	    if ! grep -qE '^BENCH (PASS|FAIL)$$' $$log; then \
+	        echo "FAIL test=$$test seed $$seed did not finish ($$log)"; failed=1; continue; \
+	    fi; \
+	    { if [ -f tests/cases/$${test}_misses.txt ]; then grep -v '^#' tests/cases/$${test}_misses.txt; fi; \
+	      sed -n "s/^$$test $$seed: //p" tests/cases/sync_late_misses.txt; } | sort -u > $$log.listed; \
+	    sed -n 's/^NOTE \(.*\): failed$$/\1/p' $$log | sort -u > $$log.missed; \
+	    if ! cmp -s $$log.listed $$log.missed; then \
+	        echo "FAIL test=$$test seed $$seed: the failing cases differ from the lists (< listed, > failed):"; \
+	        diff $$log.listed $$log.missed; failed=1; continue; \
+	    fi; \
+	    if grep '^ERROR' $$log | grep -v -F -f $$log.listed; then \
+	        echo "FAIL test=$$test seed $$seed: errors outside the listed cases ($$log)"; failed=1; continue; \
+	    fi; \
+	    if [ ! -s $$log.listed ] && ! grep -qx 'BENCH PASS' $$log; then \
+	        echo "FAIL test=$$test seed $$seed: no case listed, but the bench failed ($$log)"; failed=1; continue; \
+	    fi; \
+	    if [ $$seed = none ] && [ $$test != tport_sync ]; then \
+	        $(call simulate_bench,1,+test=$$test,$$log.rtl) < /dev/null; \
+	        if ! grep -v '^NOTE synchronizer model:' $$log | cmp -s - $$log.rtl; then \
+	            echo "FAIL test=$$test: the model without a seed prints other than the RTL ($$log, $$log.rtl)"; \
+	            failed=1; continue; \
+	        fi; \
+	    fi; \
+	    takes=$$(grep -c '^NOTE synchronizer .* taken' $$log); \
+	    if [ -s $$log.missed ]; then \
+	        echo "EXPECTED MISS test=$$test seed $$seed: $$(wc -l < $$log.missed) listed cases fail, $$takes takes drawn or forced"; \
+	    else \
+	        echo "PASS test=$$test seed $$seed: every case met, $$takes takes drawn or forced"; \
+	    fi; \
+	done; exit $$failed
+
 # CI: five lines of work run side by side, each with its share of the
 # machine's threads and its own log. Every line runs to its end, and the
 # logs are printed in turn once all have ended.
