@@ -504,6 +504,26 @@ bench-sync-late:
 	    fi; \
 	done; exit $$failed
 
+# Metal-only change 2 on a copy of the sources: its RTL patch, then its bench patch, and the
+# synchronizer runs, the test port tests, the unit benches and sign-off's bench list on the copy.
+# SYNC_ECO_RTL_PATCH can name another RTL patch, to see the runs fail on a wrong fix.
+SYNC_ECO := $(BUILD)/sync_eco
+SYNC_ECO_RTL_PATCH ?= eco/rtl.patch
+SYNC_ECO_TARGETS := bench-sync-late bench-tport-reset bench-tport-review bench-tport-review2 unit-benches \
+    bench-four-state
+
+.PHONY: bench-sync-eco
+bench-sync-eco:
+	rm -rf $(SYNC_ECO) && mkdir -p $(SYNC_ECO)/copy
+	tar -c --exclude=./build --exclude=./.git . | tar -x -C $(SYNC_ECO)/copy
+	patch -d $(SYNC_ECO)/copy -p1 --no-backup-if-mismatch < $(SYNC_ECO_RTL_PATCH)
+	patch -d $(SYNC_ECO)/copy -p1 --no-backup-if-mismatch < eco/tests.patch
+	@status=0; \
+	for target in $(SYNC_ECO_TARGETS); do \
+	    echo "==== $$target on the copy"; \
+	    $(MAKE) --no-print-directory -C $(SYNC_ECO)/copy BUILD=$(abspath $(SYNC_ECO))/build $$target || status=1; \
+	done; exit $$status
+
 # CI: five lines of work run side by side, each with its share of the
 # machine's threads and its own log. Every line runs to its end, and the
 # logs are printed in turn once all have ended.
