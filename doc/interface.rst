@@ -666,7 +666,8 @@ frame with more or fewer than 17 edges is ignored.
    * - 12
      - BIST_REFUSED
    * - 11:0
-     - BIST_FAIL, final whenever BIST_DONE is set in the same word
+     - BIST_FAIL, final whenever BIST_DONE is set in the same word, on
+       parts with metal-only change 2
 
 A start frame whose edge 0 comes within five edges of the previous start's
 acting edge therefore reads BUSY, and its start is ignored. The handshake
@@ -675,6 +676,15 @@ crosses into ``core_clk`` and back through two-stage synchronizers. With
 6.25 ns, even when its synchronizer takes the change one edge late, so the
 port sees every answer on the next ``scan_clk`` edge whatever the phase
 between the clocks.
+
+A start from CTRL clears BIST_DONE and BIST_FAIL on one ``core_clk`` edge in
+parts without metal-only change 2. When a ``scan_clk`` edge meets that edge,
+the port's synchronizer can take the bits on different edges, and one word
+can show BIST_DONE still set with BIST_FAIL already cleared, which reads as a
+run that passed. A test program for those parts takes BIST_FAIL from two
+successive words that agree. Change 2 clears BIST_FAIL a ``core_clk`` cycle
+after BIST_DONE falls, so that every word with BIST_DONE set holds the result
+of the run that set it.
 
 Test port reset
 ~~~~~~~~~~~~~~~
