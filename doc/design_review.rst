@@ -24,6 +24,30 @@ against ``tests/cases/tport_review2_misses.txt`` in the same way and in CI.
 That list names the twelve failing cases of G33 to G37, which wait for the
 fixes that those rows give.
 
+Rows G41 to G43 come from runs with the testbench's models of ``sae_sync``
+and ``sae_reset_sync``, which take the RTL's place in the bench's compile
+only. Each bit of a model's first stage takes a change of its input one edge
+late, or on the edge it met where the simulator shows the change after the
+edge, when the change lands on the sampling edge or up to 250 ps before it.
+The clocks of the bench are ideal, while on the part a change reaches the
+first stage after the source tree, clock-to-Q and the crossing net, against a
+destination tree of about the same insertion (integration notes, *Clocks*).
+The register-to-register data paths measured on release 1.1's layouts took
+112 to 161 ps at SS (run record *Release 1.1 review*, section *The phase
+of cfg_clk*), so 250 ps covers that spread and stays a fifth of a
+``core_clk`` cycle, and a change is never more than one edge late. With ``test_mode`` high every flop
+runs on ``scan_clk`` and the models take every change as the RTL does. The
+takes are drawn from the seed of ``+sync_late_seed=N``, which the run prints,
+or forced by a case, and without either the models take every change as the
+RTL. ``make bench-sync-late`` runs the three test port tests and the four
+reset tests once without a seed and once for each of seeds 1 to 3, and
+test=tport_sync once. A run passes when exactly the cases of the test's own
+misses list and those that ``tests/cases/sync_late_misses.txt`` gives for its
+seed fail, and the run without a seed must print what the RTL's own run
+prints. ``make bench-sync-eco`` applies metal-only change 2 to a copy, with
+its bench patch, and runs that target, the test port tests, the unit benches
+and sign-off's bench list in the four-state simulator on it.
+
 The bank pipeline model and the memory port model are the two Murphi models
 that ``make model`` runs. Testbench runs are named by their ``test`` plusarg.
 
@@ -953,13 +977,26 @@ that ``make model`` runs. Testbench runs are named by their ``test`` plusarg.
        BIST_DONE is set in the same word. A start from the test port cannot
        meet a scan edge (G28), so only starts from CTRL are exposed.
      - low
-     - Found by reasoning. A zero-delay simulation takes every bit on the
-       same edge, and the bench's late-take model acts only on ``tp_rst_n``,
-       so no case shows it. The fix is in the RTL: clear BIST_FAIL a
-       ``core_clk`` cycle after BIST_DONE falls, as the end of a run already
-       orders them. Until then the document should say that a test program
+     - Fixed by metal-only change 2, which clears BIST_FAIL on the first
+       drain cycle, a ``core_clk`` cycle after BIST_DONE falls. The
+       interface document's status word now says that parts without the
+       change can show that word once, and that a test program for them
        takes BIST_FAIL from two successive words that agree.
-     - Not covered.
+     - test=tport_sync (``make bench-sync-late``), case ``BIST start from
+       CTRL on a scan_clk edge after a failing run, BIST_DONE taken late and
+       BIST_FAIL on time``, with ``+data_fault=u_data_b
+       +tag_fault=u_tag_b``. The start moves over a ``scan_clk`` period at
+       two scan phases that put the scan edges on ``core_clk`` edges, and a
+       status frame loads the word on the second edge after each forced take.
+       On release 1.3 it is a listed miss (word 0x2000 where the run found
+       0xFFF, in ``tests/cases/tport_sync_misses.txt``), and it passes on the
+       copy with change 2 and its bench patch, where the word reads 0x2FFF.
+       Copies of the RTL made for the review and not kept fail it: one that
+       clears BIST_FAIL on the start's edge and again on the first drain
+       cycle (0x2000), and one that leaves BIST_DONE set at the start and
+       clears it with BIST_FAIL on the first drain cycle (0x6000). The cases
+       with every status bit taken on time and every bit taken late pass on
+       all of them.
    * - G39
      - tp_so outside edges 0 to 15 of a frame. After edge 16 it shows the
        command bit taken at edge 1 and keeps it until the next frame's edge
@@ -994,3 +1031,53 @@ that ``make model`` runs. Testbench runs are named by their ``test`` plusarg.
        wraps, whose start needs 16 edges or more, whose ID read counts as a
        core register, whose port keeps its request until the core goes
        down, or whose synchronizers have three stages fail these cases.
+   * - G41
+     - The three test port tests and the four reset tests with the
+       synchronizer models, without a seed and at seeds 1 to 3, in the
+       RTL simulation. The seeds take changes late in ``u_tp_start_sync``,
+       ``u_tport.u_core_down_sync`` and ``u_tport.u_status_sync``, 10 to 17
+       takes a seed. No change of ``u_ack_sync``, ``u_tp_reset_flag_sync``
+       or the reset synchronizers lands in the window at the bench's
+       phases: the resets move at falling edges, a ``scan_clk`` edge comes
+       1,158 ps before the next ``core_clk`` edge, and the acknowledgement
+       never changed on the ``core_clk`` edge 92 ps before a ``scan_clk``
+       edge.
+     - none
+     - No problem. Every case passes but the twelve listed misses of
+       test=tport_review2 (G33 to G37), which fail at every seed as without
+       the models. Not covered: a late take in the synchronizers that no
+       change reached, and the reset ports near their sampling edges. The
+       check that the models without a seed behave as the RTL compares the
+       printed output only. A copy whose models take every change in the
+       window late fails it on test=tport_review2, but passes it on
+       test=reset_core and test=tport_review.
+     - ``make bench-sync-late``, 29 runs, all passing or failing only as
+       listed; ``tests/cases/sync_late_misses.txt`` lists none. A line added
+       for a case that passes fails the target.
+   * - G42
+     - Metal-only change 2 with test=tport_sync, every status bit taken on
+       time. The start sets BIST_BUSY a ``core_clk`` cycle before BIST_FAIL
+       clears, so a word loaded in that cycle reads 0x4FFF: BIST_BUSY set
+       beside the previous run's fail bits. The BIST section says that a
+       start clears BIST_FAIL and that while BIST runs each bit reads 0
+       until its macro returns a wrong word.
+     - low
+     - Fix in the document, for parts with change 2. The BIST section should
+       say that BIST_FAIL clears a ``core_clk`` cycle after the start, so that
+       STATUS, BIST_FAIL and the status word can show BIST_BUSY with the
+       previous run's fail bits for that cycle.
+     - Shown by test=tport_sync on the copy with change 2 (``make
+       bench-sync-eco``), where no case checks the fail bits while
+       BIST_DONE is clear. Not checked on the register port.
+   * - G43
+     - The ID of metal-only change 2. Its RTL patch and bench patch give
+       0x5AE00111, metal revision 1 as the first metal-only change on
+       release 1.3's base layers. The interface document (*Identification*)
+       gives the metal revision as the change's own number, which is 2.
+     - low
+     - Fix in the document: METAL_REVISION counts the metal-only changes
+       made on the part's base layers, and the table of IDs gets release
+       1.3's base layers with change 2, 0x5AE00111.
+     - ``make bench-sync-eco``: test=registers and the ID cases of
+       test=tport_review and tport_review2 expect 0x5AE00111 on the copy and
+       pass, and so do ``tb_csr`` and ``tb_top_smoke``.
