@@ -553,18 +553,23 @@ echo "$$verdict $(1) $$(( $$(date +%s) - start )) s" | tee $(CI_LOGS)/$(1).time;
 exit $$status
 endef
 
+# Sign-off's bench, coverage and mutants take most of an hour on the
+# machine and run in make signoff. CI runs every bench entry in the
+# four-state simulator instead, and sign-off's lock and design checks of
+# both levels.
 ci-signoff:
-	$(call ci_line,$@,signoff run signoff/$(TOP).toml --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants \
-	    -j 4 --out $(BUILD)/signoff/$(TOP).ci)
+	$(call ci_line,$@,signoff run signoff/$(TOP).toml --only lock$(comma)design -j 2 --out $(BUILD)/signoff/$(TOP).ci)
 
 ci-benches:
-	$(call ci_line,$@,$(MAKE) -j1 unit-benches && $(MAKE) -j1 bench-random && $(MAKE) -j1 TOOL_THREADS=3 gate-mutants)
+	$(call ci_line,$@,$(MAKE) -j1 unit-benches && $(MAKE) -j1 bench-random && $(MAKE) -j1 TOOL_THREADS=4 gate-mutants)
 
 ci-four-state:
-	$(call ci_line,$@,$(MAKE) -j1 bench-four-state && $(MAKE) -j1 bench-tport-reset && $(MAKE) -j1 bench-tport-review && $(MAKE) -j1 bench-tport-review2)
+	$(call ci_line,$@,$(MAKE) -j1 bench-four-state && $(MAKE) -j1 bench-tport-reset && $(MAKE) -j1 bench-tport-review \
+	    && $(MAKE) -j1 bench-tport-review2 && $(MAKE) -j1 bench-sync-late && $(MAKE) -j1 eco-bench \
+	    && signoff run signoff/$(ECO_NAME).toml --only lock$(comma)design -j 2 --out $(BUILD)/signoff/$(ECO_NAME).ci)
 
 ci-proofs:
-	$(call ci_line,$@,$(MAKE) -j1 PROOF_JOBS=4 proofs)
+	$(call ci_line,$@,$(MAKE) -j1 PROOF_JOBS=6 proofs)
 
 ci-layout:
 	$(call ci_line,$@,$(MAKE) -j1 TOOL_THREADS=4 ci-flow && $(MAKE) -j1 TOOL_THREADS=4 test-floorplan-cases \
