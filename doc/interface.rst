@@ -531,15 +531,18 @@ which revision of the base layers and of the metal the part was made with.
        release 1.3
    * - 3:0
      - METAL_REVISION
-     - metal-only changes made on those base layers: 0 for a part whose base
-       layers and metal are those of a release, and the change's own number
-       after a metal-only change
+     - metal-only changes made on those base layers, counted from 0 for
+       each base revision: 0 for a part whose metal is that of its base
+       layers' release, 1 after the first metal-only change on them, and so
+       on
 
 Release 1.1 added spare and decap cells to the base layers of release 1.0 but
 kept its logic, so the two read the same ID. Release 1.2 is metal-only change
 1 on release 1.1's base layers. Release 1.3 is a base-layer revision that
 changes the test port's reset (*Test port reset*), with no metal-only change
-on it.
+on it. Release 1.4 is metal-only change 2, the first on release 1.3's base
+layers, which orders the BIST status bits (*BIST*), so its METAL_REVISION
+is 1.
 
 .. list-table:: ID by release
    :header-rows: 1
@@ -570,6 +573,11 @@ on it.
      - 1
      - 0
      - 0x5AE00110
+   * - 1.4
+     - release 1.3's base layers with metal-only change 2
+     - 1
+     - 1
+     - 0x5AE00111
 
 Descriptors
 ~~~~~~~~~~~

@@ -2004,6 +2004,31 @@ in two places (commit 690ce5e):
        1.0 to 1.2. The metal revision in bits 3:0 is 0 again on new base
        layers (interface document, *Identification*).
 
+Release 1.4 is metal-only change 2 on release 1.3. Its RTL change is the
+patch ``eco/rtl.patch``, which make applies to a copy of the sources, so the
+frozen RTL above still builds release 1.3.
+
+.. list-table:: RTL changes of release 1.4 (metal-only change 2)
+   :header-rows: 1
+
+   * - Module
+     - Change
+     - Reason
+   * - ``sae_bist``
+     - BIST_FAIL clears in the drain, whose first cycle comes one
+       ``core_clk`` cycle after a start has cleared BIST_DONE, instead of on
+       the start's edge. The start's clear stays in the next value of the
+       fail bits, where the closed clock gate leaves it without effect, as
+       the metal change leaves that logic in place.
+     - Design review G38. The test port's synchronizer takes each status
+       bit on its own, so a start from CTRL that met a ``scan_clk`` edge
+       could show BIST_DONE set beside cleared fail bits, which reads as a
+       run that passed.
+   * - ``sae_csr``
+     - ID reads 0x5AE00111.
+     - METAL_REVISION is 1, the first metal-only change on base revision 1
+       (interface document, *Identification*).
+
 .. list-table:: Outline fixed at RTL freeze
    :header-rows: 1
 
