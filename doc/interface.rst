@@ -105,7 +105,8 @@ accepts a transfer while the logic behind it is in reset:
   no effect. A descriptor write to the CFG word is accepted and reloaded into
   the core once it leaves reset.
 * The test port reports busy while the core is in reset or walking its tags,
-  and a BIST start sent while it reports busy is ignored.
+  a few ``scan_clk`` edges late (*Test port*, table *Status word after a
+  change*), and a BIST start sent while it reports busy is ignored.
 
 Ingress
 -------
@@ -608,14 +609,22 @@ once: up (w0); up (r0, w1); up (r1, w0); down (r0, w1); down (r1, w0); up (r0).
 It is refused, setting BIST_REFUSED and leaving BIST_DONE and BIST_FAIL as they
 were, while any line is held (a valid tag, or a fill whose first beat has been
 taken and whose line is not yet installed; a start taken on the edge of
-that first beat counts as during the fill), a flush runs, the core is clearing its tags or
-BIST is running. Otherwise it clears BIST_REFUSED, BIST_DONE and BIST_FAIL, and
-sets BIST_BUSY. While it runs, the banks take no fill and grant no update, so
-accepted pairs wait and ``rx_tready`` falls once the queues are full. When it
-ends, BIST_BUSY clears, BIST_DONE sets, and BIST_FAIL has a 1 for each macro
-that returned a wrong word. While it runs, each BIST_FAIL bit reads 0 until its
-macro first returns a wrong word, and then stays 1. Every data word and every tag is then zero, so every
-tag is invalid. A run takes 2,600 ``core_clk`` cycles or fewer.
+that first beat counts as during the fill), a flush runs or BIST is running.
+Otherwise it clears BIST_REFUSED, BIST_DONE and BIST_FAIL, and sets BIST_BUSY.
+No start reaches the BIST controller while the core is in reset or walking its
+tags. A BIST_START write then answers SLVERR with no effect, as for every core
+register, and a start from the test port is ignored because the port reports
+BUSY. Neither sets BIST_REFUSED.
+
+While BIST runs, the banks take no fill and grant no update, so accepted pairs
+wait and ``rx_tready`` falls once the queues are full. When it ends, BIST_FAIL
+has a 1 for each macro that returned a wrong word, BIST_DONE sets and BIST_BUSY
+clears, each a ``core_clk`` cycle after the one before. A STATUS read or a test
+port status word can therefore show BIST_BUSY and BIST_DONE both set, and
+BIST_FAIL is final whenever BIST_DONE is set. While it runs, each BIST_FAIL bit
+reads 0 until its macro first returns a wrong word, and then stays 1. Every
+data word and every tag is then zero, so every tag is invalid. A run takes
+2,600 ``core_clk`` cycles or fewer.
 
 Test port
 ---------
@@ -638,14 +647,34 @@ Test port
 
 A frame is 17 rising ``scan_clk`` edges with ``tp_sel`` high, followed by at
 least one edge with ``tp_sel`` low. Number the edges of a frame from 0. At edge
-0 the port loads its 16-bit status word into a shift register. At edges 1 to
-16 the register shifts left by one and takes ``tp_si`` into bit 0. ``tp_so`` is
-always bit 15 of the register, so after edge *n* it shows status bit 15-*n*
-(for *n* = 0 to 15). After edge 16 the register holds the command, with the bit
-taken at edge 1 as bit 15 and the bit taken at edge 16 as bit 0. At the first
+0 the port loads its 16-bit status word into a shift register. On every later
+edge with ``tp_sel`` high the register shifts left by one and takes ``tp_si``
+into bit 0. The register changes on no other edge, except in reset (*Test port
+reset*). ``tp_so`` is always bit 15 of the register, so after edge *n* it shows
+status bit 15-*n* (for *n* = 0 to 15). After edge 16 the register holds the
+command, with the bit taken at edge 1 as bit 15 and the bit taken at edge 16 as
+bit 0. At the first
 edge with ``tp_sel`` low, a command with bit 0 set starts BIST, unless the
 status word loaded at edge 0 had BUSY set. Other command bits are reserved. A
 frame with more or fewer than 17 edges is ignored.
+
+Outside a frame ``tp_so`` keeps the value that the last edge with ``tp_sel``
+high gave it, until edge 0 of the next frame:
+
+.. list-table:: ``tp_so`` after a frame
+   :header-rows: 1
+
+   * - Frame
+     - ``tp_so`` from its last edge to the next frame
+   * - 17 edges
+     - command bit 15, the ``tp_si`` bit taken at edge 1
+   * - short, last edge *n* (0 to 15)
+     - status bit 15-*n* of the word loaded at its edge 0
+   * - long, last edge *n* (17 or more)
+     - the ``tp_si`` bit taken at edge *n*-15
+
+For example, after a frame with command 0x8001 ``tp_so`` is 1 until the next
+frame's edge 0, and after a frame with command 0x0001 it is 0.
 
 .. list-table:: Test port status word
    :header-rows: 1
@@ -654,11 +683,8 @@ frame with more or fewer than 17 edges is ignored.
      - Meaning
    * - 15
      - BUSY: the core is in reset or clearing its tags, or a start has been
-       sent and its handshake with the core has not yet returned to zero. A
-       word loaded on any of the first five rising edges after a start's
-       acting edge reads BUSY, and from the sixth edge on BUSY shows the core
-       alone. This holds with ``core_clk`` at 800 MHz and ``scan_clk`` at
-       10 ns or slower.
+       sent and its handshake with the core has not yet returned to zero.
+       Both are seen through synchronizers, which the next table bounds.
    * - 14
      - BIST_BUSY
    * - 13
@@ -668,13 +694,50 @@ frame with more or fewer than 17 edges is ignored.
    * - 11:0
      - BIST_FAIL, final whenever BIST_DONE is set in the same word
 
+The port takes the core's state and the handshake's answers through
+two-stage synchronizers on ``scan_clk``, so the word lags the core. The table
+gives the lag after each change, counted in rising ``scan_clk`` edges after it.
+The rows for ``test_mode`` low hold with ``core_clk`` at 800 MHz and
+``scan_clk`` at 10 ns or slower.
+
+.. list-table:: Status word after a change
+   :header-rows: 1
+
+   * - Change
+     - Word loaded on edges
+     - Shows
+   * - ``mem_clear`` rises or falls, ``test_mode`` low
+     - 1 to 3
+     - in each bit, its value from before the change or from after it (BUSY,
+       and at the rise the BIST bits, which the core reset clears)
+   * -
+     - 4 or later
+     - the state after the change
+   * - acting edge of a start frame, ``test_mode`` low
+     - 1 to 5
+     - BUSY
+   * -
+     - 6 or later
+     - BUSY for the core alone
+   * - acting edge of a start frame, ``test_mode`` high
+     - 1 to 12
+     - BUSY
+   * -
+     - 13 or later
+     - BUSY for the core alone
+
 A start frame whose edge 0 comes within five edges of the previous start's
-acting edge therefore reads BUSY, and its start is ignored. The handshake
-crosses into ``core_clk`` and back through two-stage synchronizers. With
-``core_clk`` at 800 MHz the core answers each change of the request within
-6.25 ns, even when its synchronizer takes the change one edge late, so the
-port sees every answer on the next ``scan_clk`` edge whatever the phase
-between the clocks.
+acting edge therefore reads BUSY, and its start is ignored. A test program
+sends its first start after a core reset with edge 0 on the fourth edge after
+``mem_clear`` falls or later. The flag of the core changes a ``core_clk`` cycle
+after ``mem_clear``, and its synchronizer takes the change on the first or
+second edge after ``mem_clear`` changed, so the third edge can still load the
+old word and the fourth cannot. With ``core_clk`` at 800 MHz the core answers
+each change of the handshake's request within 6.25 ns, even when its
+synchronizer takes the change one edge late, so the port sees every answer on
+the next ``scan_clk`` edge whatever the phase between the clocks. With
+``test_mode`` high the core runs on ``scan_clk`` as well, and each change of
+the handshake takes two edges on each side.
 
 Test port reset
 ~~~~~~~~~~~~~~~
@@ -688,11 +751,21 @@ the rest of the cut frame or drop ``tp_sel`` with the reset, and the port
 behaves the same either way.
 
 The port leaves reset on the second or third rising edge after ``tp_rst_n``
-rises. ``tp_so`` stays 0 from the reset until edge 0 of the next frame, which
-is the first edge with ``tp_sel`` high that follows an edge with ``tp_sel``
-low. The port's synchronizers need the two edges after it leaves reset to
-refill, so what that frame does depends on the rising edge after ``tp_rst_n``
-rose on which its edge 0 comes:
+rises. In reset the shift register clears on every edge, so ``tp_so`` is 0.
+After the reset the register shifts on every edge with ``tp_sel`` high that is
+not edge 0 of a frame, the rest of a cut frame included, so ``tp_so`` stays 0
+until edge 0 of the next frame or until the 16th of those edges, whichever
+comes first. After the 16th it shows the ``tp_si`` bit taken on the first of
+them, and it goes on as in a long frame. Edge 0 of a frame is the first edge
+with ``tp_sel`` high that follows an edge with ``tp_sel`` low. For example, a
+frame whose edge 0 comes on the second edge after ``tp_rst_n`` rose is cut, as
+the port is still in reset, but its edges 1 to 16 shift the command in, and
+after it ``tp_so`` shows command bit 15 until the next frame. With a late take
+the same holds for edge 0 on the third edge.
+
+The port's synchronizers need the two edges after it leaves reset to refill, so
+what the first frame does depends on the rising edge after ``tp_rst_n`` rose on
+which its edge 0 comes. With ``test_mode`` low:
 
 .. list-table:: First frame after a test port reset
    :header-rows: 1
@@ -721,7 +794,8 @@ rose on which its edge 0 comes:
 A start command is carried out if its acting edge comes before the port
 enters reset. The request then reaches the core ahead of the reset, and BIST
 runs to the end. A BIST already running is not affected by the port's reset.
-For a start frame with ``tp_rst_n`` held low for the minimum of four edges:
+For a start frame with ``test_mode`` low and ``tp_rst_n`` held low for the
+minimum of four edges:
 
 .. list-table:: Start frame cut by a test port reset
    :header-rows: 1
@@ -749,8 +823,14 @@ For a start frame with ``tp_rst_n`` held low for the minimum of four edges:
      - starts
      - as above
 
-The edges on which the port enters and leaves reset are set by the two-stage
-synchronizer on ``tp_rst_n``, and each can come one edge later than the
+With ``test_mode`` high the synchronizer on ``tp_rst_n`` is bypassed, so the
+port is in reset exactly on the edges at which ``tp_rst_n`` is low, and the
+first edge after the rise is out of reset. A first frame whose edge 0 comes on
+edge 1 or 2 after the rise then reads 0x8000 and starts nothing, and one from
+edge 3 on reads the current word and is decoded as usual.
+
+With ``test_mode`` low, the edges on which the port enters and leaves reset are
+set by the two-stage synchronizer on ``tp_rst_n``, and each can come one edge later than the
 earliest, which gives the rows with two outcomes in both tables. A test
 program keeps clear of them. It starts the first frame after a reset on the
 sixth edge or later, and in a start frame it lets ``tp_rst_n`` fall after edge
