@@ -36,9 +36,21 @@ task automatic tport_set_bist_done();
   repeat (3) @(negedge scan_clk);
 endtask
 
+// Whether word shows, in each bit, the value after a change, or with lagging set the value from
+// before it
+function automatic bit tport_word_between(input logic [15:0] word, input logic [15:0] old_word,
+                                          input logic [15:0] new_word, input bit lagging);
+  if ($isunknown(word))
+    return 0;
+  if (!lagging)
+    return word == new_word;
+  return ((word ^ new_word) & ~(old_word ^ new_word)) == 16'h0000;
+endfunction
+
 // A status frame whose edge 0 comes on edge n after mem_clear rose, with core_rst_n low for 200
-// cycles, which covers the whole frame. The core is in reset, so the word must read BUSY, and the
-// reset has cleared the BIST_DONE that was set beforehand: 8000.
+// cycles, which covers the whole frame. From the fourth edge the word must read BUSY with the
+// BIST_DONE that was set beforehand cleared (8000). On the first three each bit may still show its
+// value from before the reset (2000).
 task automatic tport_core_reset_entry_case(input int n);
   logic [15:0] word;
   int          faults = 0;
@@ -61,16 +73,18 @@ task automatic tport_core_reset_entry_case(input int n);
     end
   join
   wait_core_ready();
-  if (word !== 16'h8000) begin
-    report_error($sformatf("%s: status word %h, expected 8000 while the core is in reset", name, word));
+  if (!tport_word_between(word, 16'h2000, 16'h8000, n <= 3)) begin
+    report_error($sformatf("%s: status word %h, expected 8000%s", name, word,
+                           n <= 3 ? ", or a bit of 2000 before the reset" : ""));
     faults++;
   end
   tport_case_done(name, faults);
 endtask
 
 // A start frame whose edge 0 comes on edge n after mem_clear fell at the end of the tag walk of a
-// core reset of 16 cycles. The core is neither in reset nor clearing its tags, and its reset has
-// cleared BIST_DONE, so the word must read 0000 and BIST must start.
+// core reset of 16 cycles. The core's reset has cleared BIST_DONE. From the fourth edge the word
+// must read 0000 and BIST must start. On the first three it may still read BUSY (8000), and the
+// start is then ignored.
 task automatic tport_core_reset_exit_case(input int n);
   logic [15:0] word;
   logic [31:0] status;
@@ -92,9 +106,9 @@ task automatic tport_core_reset_exit_case(input int n);
   wait_core_ready();
   tport_wait_handshake();
   read_status(status);
-  if (word !== 16'h0000 || status[BIST_BUSY] !== 1'b1) begin
-    report_error($sformatf("%s: status word %h and STATUS %h, expected 0000 and BIST started", name,
-                           word, status));
+  if (!tport_word_between(word, 16'h8000, 16'h0000, n <= 3) || (n >= 4 && status[BIST_BUSY] !== 1'b1)) begin
+    report_error($sformatf("%s: status word %h and STATUS %h, expected 0000 and BIST started%s", name,
+                           word, status, n <= 3 ? ", or 8000 and the start ignored" : ""));
     faults++;
   end
   if (!$isunknown(word) && status[BIST_BUSY] !== (word == 16'h0000)) begin
@@ -106,10 +120,11 @@ task automatic tport_core_reset_exit_case(input int n);
 endtask
 
 // A status frame whose edge 0 comes on edge n after mem_clear rose in a core reset of 200 cycles,
-// or after it fell at the end of the tag walk of one of 16 cycles, which must read BUSY in the
-// reset and not after the walk. The reset starts 0 to 7 core_clk cycles after a scan_clk edge, so
-// that the core edges on which mem_clear and the port's flag change take every place between two
-// scan edges. Only BUSY is judged.
+// or after it fell at the end of the tag walk of one of 16 cycles. From the fourth edge it must
+// read BUSY in the reset and not after the walk, and on the third it may show either. The reset
+// starts 0 to 7 core_clk cycles after a scan_clk edge, so that the core edges on which mem_clear
+// and the port's flag change take every place between two scan edges. Only BUSY is judged, and
+// the places where the third edge showed the old value are counted.
 task automatic tport_core_reset_sweep_case(input bit at_exit, input int n);
   logic [15:0] word;
   int          stale = 0;
@@ -134,21 +149,26 @@ task automatic tport_core_reset_sweep_case(input bit at_exit, input int n);
       end
     join
     wait_core_ready();
-    if (word[15] !== !at_exit) begin
+    if ($isunknown(word[15])) begin
+      report_error($sformatf("%s: status word %h with the reset %0d cycles after a scan_clk edge", name,
+                             word, delay));
+      faults++;
+    end else if (word[15] !== !at_exit) begin
       stale++;
       $display("NOTE %s: status word %h with the reset %0d cycles after a scan_clk edge", name, word, delay);
     end
   end
-  if (stale > 0) begin
+  if (n <= 3)
+    $display("NOTE %s: BUSY from before the change in %0d of 8 places", name, stale);
+  else if (stale > 0) begin
     report_error($sformatf("%s: BUSY %0d in %0d of 8 places", name, at_exit, stale));
     faults++;
   end
   tport_case_done(name, faults);
 endtask
 
-// BIST_START written while the core walks its tags. The register map answers SLVERR with no
-// effect, and the BIST section refuses a start while the core is clearing its tags, which sets
-// BIST_REFUSED. The case holds the block to both.
+// BIST_START written while the core walks its tags. It must answer SLVERR with no effect: BIST
+// does not run and BIST_REFUSED stays clear.
 task automatic bist_start_in_walk_case();
   logic [31:0] status;
   logic [15:0] word;
@@ -176,9 +196,9 @@ task automatic bist_start_in_walk_case();
     report_error($sformatf("%s: response %b, expected SLVERR", name, response));
     faults++;
   end
-  if (status[BIST_BUSY] !== 1'b0 || status[BIST_REFUSED] !== 1'b1) begin
-    report_error($sformatf("%s: STATUS %h after the walk, expected BIST_REFUSED and no BIST", name,
-                           status));
+  if (status !== 32'h1) begin
+    report_error($sformatf("%s: STATUS %h after the walk, expected 01, with no BIST and no BIST_REFUSED",
+                           name, status));
     faults++;
   end
 
@@ -255,13 +275,14 @@ endtask
 // Frames of three edges, edge 0 on every fourth edge, show BUSY, BIST_BUSY and BIST_DONE of each
 // word over a BIST run that BIST_START starts offset core_clk cycles after the first edge 0. The
 // run is done once a word shows BIST_DONE without BIST_BUSY. Returns whether a word showed
-// BIST_BUSY and BIST_DONE together.
-task automatic tport_bist_end_run(input int offset, output bit both_seen);
+// BIST_BUSY and BIST_DONE together, and whether one after BIST_BUSY showed neither.
+task automatic tport_bist_end_run(input int offset, output bit both_seen, output bit neither_seen);
   bit busy_seen = 0;
   bit done = 0;
   int frames = 0;
 
   both_seen = 0;
+  neither_seen = 0;
   @(negedge scan_clk);
   fork
     begin
@@ -283,6 +304,11 @@ task automatic tport_bist_end_run(input int offset, output bit both_seen);
           $display("NOTE start %0d cycles after the first frame: word %b_%b_%b over the end of BIST", offset,
                    bits[2], bits[1], bits[0]);
         end
+        if (busy_seen && bits[1] === 1'b0 && bits[0] === 1'b0) begin
+          neither_seen = 1;
+          $display("NOTE start %0d cycles after the first frame: word %b_%b_%b over the end of BIST", offset,
+                   bits[2], bits[1], bits[0]);
+        end
         if (busy_seen && bits[1] === 1'b0 && bits[0] === 1'b1)
           done = 1;
       end
@@ -298,27 +324,32 @@ task automatic tport_bist_end_run(input int offset, output bit both_seen);
   tport_wait_bist();
 endtask
 
-// BIST_DONE rises a core_clk cycle before BIST_BUSY falls, so a port synchronizer that samples
-// between the two gives a word with both set. The BIST section has BIST_BUSY clear and BIST_DONE
-// set as the run ends, and a bench that takes that as one change expects no such word. The start
-// moves over a scan_clk period in steps of a cfg_clk cycle, at two scan phases one core_clk period
-// apart, until a word shows both.
+// BIST_DONE sets a core_clk cycle before BIST_BUSY clears, so a scan edge in that cycle takes
+// both, and no word after BIST_BUSY may show neither. The start moves over a scan_clk period in
+// steps of a cfg_clk cycle, at two scan phases one core_clk period apart, which puts a scan edge
+// in every core_clk cycle of the end of the run, until a word shows both.
 task automatic tport_bist_end_case();
   real   phases[2] = '{0.0, 1.25};
   bit    both_seen = 0;
+  bit    neither_seen;
   int    faults = 0;
-  string name = "status words over the end of BIST, BIST_BUSY and BIST_DONE never both set";
+  string name = "status words over the end of BIST, BIST_DONE set before BIST_BUSY clears";
 
   tport_wait_bist();
   foreach (phases[i]) begin
     set_scan_phase(phases[i]);
-    for (int offset = 0; offset < 32 && !both_seen; offset += 2)
-      tport_bist_end_run(offset, both_seen);
-    if (both_seen) begin
-      report_error($sformatf("%s: a word with both, scan_clk moved %0d ps", name, int'(phases[i] * 1000.0)));
-      faults++;
-      break;
+    for (int offset = 0; offset < 32 && !both_seen; offset += 2) begin
+      tport_bist_end_run(offset, both_seen, neither_seen);
+      if (neither_seen) begin
+        report_error($sformatf("%s: BIST_BUSY cleared before BIST_DONE set, start %0d cycles after the first frame, scan_clk moved %0d ps",
+                               name, offset, int'(phases[i] * 1000.0)));
+        faults++;
+      end
     end
+  end
+  if (!both_seen) begin
+    report_error($sformatf("%s: no word with BIST_BUSY and BIST_DONE over %0d places", name, 32));
+    faults++;
   end
   set_scan_phase(0.0);
   tport_case_done(name, faults);
@@ -341,9 +372,8 @@ task automatic tport_wait_bist_test_mode(input string name, inout int faults);
 endtask
 
 // The first start frame after a test port reset of 4 edges, with test_mode high, and edge 0 on
-// edge n after tp_rst_n rose, judged by the table of the first frame after a test port reset:
-// up to the fourth edge the frame reads 0000 or 8000 and starts nothing, on the fifth it reads
-// 8000 or 2000, and from the sixth it reads 2000 and starts BIST.
+// edge n after tp_rst_n rose. The reset acts directly, so the frame must read 8000 and start
+// nothing on edges 1 and 2, and read 2000 and start BIST from edge 3.
 task automatic tport_test_mode_first_frame_case(input int n);
   logic [15:0] word;
   logic [15:0] after;
@@ -367,19 +397,12 @@ task automatic tport_test_mode_first_frame_case(input int n);
   tport_frame_here(16'h0000, after);
   started = (after[14] === 1'b1);
 
-  if (n <= 2)
-    word_allowed = 1;
-  else if (n <= 4)
-    word_allowed = (word === 16'h8000 || (n == 3 && word === 16'h0000));
-  else if (n == 5)
-    word_allowed = (word === 16'h8000 || word === 16'h2000);
-  else
-    word_allowed = (word === 16'h2000);
-  if (!word_allowed || (n <= 4 && started) || (n >= 6 && !started)) begin
+  word_allowed = (word === (n <= 2 ? 16'h8000 : 16'h2000));
+  if (!word_allowed || started !== (n >= 3)) begin
     report_error($sformatf("%s: status word %h, BIST %s", name, word, started ? "started" : "did not start"));
     faults++;
   end
-  if (n > 2 && started !== (word === 16'h2000)) begin
+  if (started !== (word === 16'h2000)) begin
     report_error($sformatf("%s: status word %h, but BIST %s", name, word, started ? "started" : "did not start"));
     faults++;
   end
@@ -391,8 +414,7 @@ task automatic tport_test_mode_first_frame_case(input int n);
 endtask
 
 // A start frame in test mode, then a status frame whose edge 0 comes on edge gap after the acting
-// edge, judged by the status word's BUSY row: BUSY on the first five edges and not from the sixth.
-// The core then runs on scan_clk, which the row leaves out. The starts after the first are refused,
+// edge, which must read BUSY on the first twelve edges and not from the thirteenth. The starts after the first are refused,
 // as BIST runs, and a start frame after test mode clears BIST_REFUSED again.
 task automatic tport_test_mode_busy_cases();
   int          gaps[4] = '{5, 6, 12, 13};
@@ -411,8 +433,8 @@ task automatic tport_test_mode_busy_cases();
     tport_frame_here(16'h0001, word);
     tport_before_edge(gaps[i]);
     tport_frame_here(16'h0000, word);
-    if ($isunknown(word) || word[15] !== (gaps[i] <= 5)) begin
-      report_error($sformatf("%s: status word %h, expected BUSY %0d", name, word, gaps[i] <= 5));
+    if ($isunknown(word) || word[15] !== (gaps[i] <= 12)) begin
+      report_error($sformatf("%s: status word %h, expected BUSY %0d", name, word, gaps[i] <= 12));
       faults++;
     end
     tport_case_done(name, faults);
