@@ -503,6 +503,114 @@ task automatic id_resets_case();
   tport_case_done(name, faults);
 endtask
 
+// Edges of tp_sel high from the low phase before edge 0, with tp_si taken from si_bits[k] at edge
+// k. Returns in the low phase after the first edge with tp_sel low, with tp_so after the last
+// edge with tp_sel high in last_so.
+task automatic tport_so_frame(input int edges, input logic [63:0] si_bits, output logic last_so);
+  tp_sel = 1;
+  tp_si = si_bits[0];
+  for (int k = 0; k < edges; k++) begin
+    @(negedge scan_clk);
+
+    // edge k has passed
+    last_so = tp_so;
+    if (k == edges - 1) begin
+      tp_sel = 0;
+      tp_si = 0;
+    end else begin
+      tp_si = si_bits[k + 1];
+    end
+  end
+  @(negedge scan_clk);
+endtask
+
+// tp_so outside a frame, which must keep expected from the last edge with tp_sel high until the
+// next frame's edge 0. tp_si toggles meanwhile, which must not reach tp_so.
+task automatic tport_so_hold(input string name, input logic last_so, input logic expected, inout int faults);
+  int changed = 0;
+
+  if (last_so !== expected) begin
+    report_error($sformatf("%s: tp_so %b after the last edge with tp_sel high, expected %b", name, last_so,
+                           expected));
+    faults++;
+  end
+  for (int k = 0; k < 20; k++) begin
+    if (tp_so !== expected) begin
+      changed++;
+      if (changed == 1)
+        $display("NOTE %s: tp_so %b on edge %0d after the frame", name, tp_so, k + 1);
+    end
+    tp_si = k[0];
+    @(negedge scan_clk);
+  end
+  tp_si = 0;
+  if (changed > 0) begin
+    report_error($sformatf("%s: tp_so not %b on %0d of 20 edges outside the frame", name, expected, changed));
+    faults++;
+  end
+endtask
+
+// A frame of edges with tp_si from si_bits, after which tp_so must show expected until the next
+// frame: command bit 15 after 17 edges, status bit 15-n after a short frame whose last edge is n,
+// and the tp_si bit taken at edge n-15 after a long one. BIST_DONE is set, so the word is 2000.
+task automatic tport_so_after_frame_case(input string kind, input int edges, input logic [63:0] si_bits,
+                                         input logic expected);
+  logic  last_so;
+  int    faults = 0;
+  string name;
+
+  name = $sformatf("tp_so after a %s frame of %0d edges", kind, edges);
+  tport_wait_bist();
+  tport_so_frame(edges, si_bits, last_so);
+  tport_so_hold(name, last_so, expected, faults);
+  tport_wait_bist();
+  tport_case_done(name, faults);
+endtask
+
+// tp_si bits of a frame of 17 edges that shifts command in
+function automatic logic [63:0] tport_command_bits(input logic [15:0] command);
+  logic [63:0] bits = '0;
+  for (int k = 1; k <= 16; k++)
+    bits[k] = command[16 - k];
+  return bits;
+endfunction
+
+// The first frame after a test port reset of 4 edges, with edge 0 on edge first after tp_rst_n
+// rose and command 0x8001. The port is in reset on edge 2 after the rise, or on edge 3 when the
+// rise is taken late. A frame whose edge 0 comes on that edge is cut, but its edges 1 to 16 shift
+// the command in, so tp_so must show command bit 15 (1) after it. One whose edge 0 comes earlier
+// shifts 15 bits or fewer and tp_so stays 0, and one whose edge 0 comes later is a frame.
+task automatic tport_so_first_frame_case(input int first, input bit late_rise);
+  logic  last_so;
+  logic  expected;
+  int    faults = 0;
+  int    late_takes;
+  int    reset_edge;
+  string name;
+
+  name = $sformatf("tp_so after the first frame from edge %0d after tp_rst_n rose, command 8001%s", first,
+                   late_rise ? ", rise taken late" : "");
+  tport_wait_bist();
+  tp_sel = 0;
+  tp_rst_n = 0;
+  repeat (4) @(negedge scan_clk);
+  late_takes = u_reset_take.late_takes;
+  tp_late_rise = late_rise;
+  tp_rst_n = 1;
+  tport_before_edge(first);
+  tport_so_frame(17, tport_command_bits(16'h8001), last_so);
+  tp_late_rise = 0;
+  reset_edge = (u_reset_take.late_takes > late_takes) ? 3 : 2;
+  if (late_rise && reset_edge != 3) begin
+    report_error($sformatf("%s: the rise was not taken late", name));
+    faults++;
+  end
+  expected = (first >= reset_edge);
+  tport_so_hold(name, last_so, expected, faults);
+  tport_wait_bist();
+  tport_case_done(name, faults);
+endtask
+
 task automatic test_tport_review2();
   // BIST_DONE set beforehand, so that the status word tells whether a start was taken
   tport_set_bist_done();
@@ -537,6 +645,19 @@ task automatic test_tport_review2();
 
   $display("NOTE ID in resets");
   id_resets_case();
+
+  $display("NOTE tp_so outside a frame");
+  tport_set_bist_done();
+  tport_so_after_frame_case("start", 17, tport_command_bits(16'h8001), 1'b1);
+  tport_so_after_frame_case("status", 17, tport_command_bits(16'h7FFE), 1'b0);
+  tport_so_after_frame_case("short", 3, 64'h0, 1'b1);
+  tport_so_after_frame_case("short", 4, 64'h0, 1'b0);
+  tport_so_after_frame_case("long", 20, 64'h10, 1'b1);
+  tport_so_after_frame_case("long", 33, ~64'h20000, 1'b0);
+  for (int first = 1; first <= 4; first++) begin
+    tport_so_first_frame_case(first, 0);
+    tport_so_first_frame_case(first, 1);
+  end
 
   $display("FIGURE tport_review2_cases_missed %0d", tport_missed_cases);
   $display("NOTE %0d of %0d cases met the interface rules", tport_cases - tport_missed_cases, tport_cases);
