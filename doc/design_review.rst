@@ -21,8 +21,9 @@ Rows G33 to G40 come from a second reading of release 1.3's test port and ID
 against the interface document. Their cases run as test=tport_review2, outside
 sign-off's bench list, with ``make bench-tport-review2``, which checks them
 against ``tests/cases/tport_review2_misses.txt`` in the same way and in CI.
-That list names the twelve failing cases of G33 to G37, which wait for the
-fixes that those rows give.
+G33 to G37 and G39 are settled by a revision of the interface document that
+holds for every part of release 1.3, whose RTL is unchanged, and the list
+names no case.
 
 The bank pipeline model and the memory port model are the two Murphi models
 that ``make model`` runs. Testbench runs are named by their ``test`` plusarg.
@@ -833,57 +834,66 @@ that ``make model`` runs. Testbench runs are named by their ``test`` plusarg.
        ``scan_clk`` period, the third edge after either change also shows
        the old state in one of eight places, and the fourth never does.
        The interface document (*Clocks and resets*, and the status word's
-       BUSY row) has the port report BUSY while the core is in reset or
-       walking its tags, and gives no lag. The word follows the core's flag
+       BUSY row) had the port report BUSY while the core is in reset or
+       walking its tags, and gave no lag. The word follows the core's flag
        (``core_down`` in ``sae``, a register one ``core_clk`` cycle behind
        ``mem_clear``) and the BIST bits through the port's two-stage
        synchronizers.
      - low
-     - Fix in the document, since no RTL change can remove a
-       synchronizer's lag. The BUSY row should say that a word loaded on
-       any of the first three rising ``scan_clk`` edges after ``mem_clear``
-       rises or falls can show the core as it was before the change, BIST
-       bits included, and that from the fourth edge it shows the new state.
-       A test program then starts its first frame after a core reset on
-       the fourth edge after ``mem_clear`` falls or later. Three is the
-       bound by reasoning: the flag changes a ``core_clk`` cycle after
-       ``mem_clear``, so it lands either before the first scan edge, where
-       a late take moves it to the second, or between ``mem_clear`` and the
-       first edge, where it is taken on the second. Either way the third
-       edge can load the old word and the fourth cannot. A start that the
-       lag lets through at the entry acts 17 edges later and is dropped if
-       the core is still down (G30).
-     - test=tport_review2 (``make bench-tport-review2``), listed misses
-       ``status frame from edge 1`` and ``2 after mem_clear rose, core_rst_n
-       low for 200 cycles``, ``start frame from edge 1`` and ``2 after
-       mem_clear fell``, and ``status frame from edge 3 after mem_clear
-       rose`` and ``fell, core reset moved over a scan_clk period``. Edges 3
-       and 4 of the single cases and edge 4 of the moved ones pass. A copy
-       of the RTL without the core in ``busy`` and one with three-stage
-       synchronizers fail the passing cases, except ``start frame from
-       edge 4 after mem_clear fell``, whose check the moved case at edge 4
-       repeats in eight places.
+     - Settled in the interface document, *Test port*, table *Status word
+       after a change*, since no RTL change can remove a synchronizer's lag.
+       With ``test_mode`` low, a word loaded on edges 1 to 3 after
+       ``mem_clear`` rises or falls shows in each bit its value from before
+       the change or from after it, and from edge 4 the state after it. A
+       test program starts its first frame after a core reset on the fourth
+       edge after ``mem_clear`` falls or later. The rule is given per bit,
+       not per word as first proposed, because BUSY and the BIST bits pass
+       through separate synchronizers that can take one change on different
+       edges (the cause of G38). Three is the bound by reasoning: the flag
+       changes a ``core_clk`` cycle after ``mem_clear``, so it lands either
+       before the first scan edge, where a late take moves it to the second,
+       or between the first and second edge, at least 8.75 ns before the
+       second, where it is taken on time. Either way the third edge can load
+       the old word and the fourth cannot. A start that the lag lets through
+       at the entry acts 17 edges later and is dropped if the core is still
+       down (G30).
+     - test=tport_review2, cases ``status frame from edge`` 1 to 4 ``after
+       mem_clear rose, core_rst_n low for 200 cycles`` (each bit of 2000 or
+       8000 on edges 1 to 3, 8000 on edge 4), ``start frame from edge`` 1 to
+       4 ``after mem_clear fell`` (8000 and ignored, or 0000 and started, on
+       edges 1 to 3, and 0000 and started on edge 4), and the four cases with
+       the core reset moved over a ``scan_clk`` period. Edge 4 must show the
+       new BUSY in all eight places. Edge 3 is held only to a known BUSY,
+       and showed the old one in 1 of 8 places at the rise and at the fall.
+       A copy of the RTL with three-stage synchronizers fails the moved
+       cases at edge 4, and one without the core in ``busy`` fails the
+       status frame from edge 4 after ``mem_clear`` rose and its moved case.
    * - G34
      - BIST_START is written while the core walks its tags after a core
        reset of 16 cycles. The write answers SLVERR, BIST does not run, and
        STATUS reads 0x01 after the walk, without BIST_REFUSED. The
-       interface document gives two outcomes for this write. The register
+       interface document gave two outcomes for this write. The register
        map answers SLVERR with no effect for a core register while the core
-       walks its tags, and the BIST section refuses a start while the core
+       walks its tags, and the BIST section refused a start while the core
        is clearing its tags, which sets BIST_REFUSED. From the test port, a
        start whose acting edge comes in the walk is ignored, as the port
        reports BUSY. Reading the RTL, neither source reaches the BIST
        controller during the walk, so the ``tag_walk`` term of ``refuse``
        in ``sae_bist`` never decides the outcome.
      - low
-     - Fix in the document. The BIST section should drop the clearing of
-       the tags from the reasons for a refusal and say that a start from
-       CTRL during the walk is answered SLVERR and one from the test port
-       is ignored, and that neither sets BIST_REFUSED.
-     - test=tport_review2, listed miss ``BIST_START written during the tag
-       walk``, which holds the block to both rules and fails on the BIST
-       section's. The test port's side is G30's case with the core reset
-       over the acting edge.
+     - Settled in the interface document, *BIST*: a start is refused while
+       a line is held, a flush runs or BIST is running. No start reaches the
+       BIST controller while the core is in reset or walking its tags. A
+       BIST_START write then answers SLVERR with no effect, a start from the
+       test port is ignored because the port reports BUSY, and neither sets
+       BIST_REFUSED. The ``tag_walk`` term of ``refuse`` stays in the frozen
+       RTL and no input reaches it.
+     - test=tport_review2, case ``BIST_START written during the tag walk``:
+       SLVERR, and STATUS 0x01 after the walk. A copy of the RTL whose BIST
+       controller takes a start in every cycle of the walk, and so sets
+       BIST_REFUSED, fails it and the start frames after ``mem_clear`` fell.
+       The test port's side is G30's case with the core reset over the
+       acting edge.
    * - G35
      - Frames of three edges every fourth ``scan_clk`` edge read BUSY,
        BIST_BUSY and BIST_DONE over the end of a BIST run started from CTRL.
@@ -891,57 +901,66 @@ that ``make model`` runs. Testbench runs are named by their ``test`` plusarg.
        word has BIST_BUSY and BIST_DONE both set. BIST_DONE rises a cycle
        before BIST_BUSY falls (``STATE_SETTLE`` and ``STATE_FINISH`` in
        ``sae_bist``), so a scan edge between the two takes both. The BIST
-       section says that BIST_BUSY clears and BIST_DONE sets as the run
+       section said that BIST_BUSY clears and BIST_DONE sets as the run
        ends, and a testbench that reads this as one change predicts no such
        word.
      - low
-     - Fix in the document. The order is needed, so that BIST_FAIL is final
-       whenever BIST_DONE is set, so the BIST section should give it:
-       BIST_DONE sets one ``core_clk`` cycle before BIST_BUSY clears, and a
-       status word can show both for that cycle. Not shown: a STATUS read
-       on the ``cfg_clk`` edge of that cycle can show both as well, which
-       depends on the cycle's parity against ``cfg_clk``.
-     - test=tport_review2, listed miss ``status words over the end of BIST,
-       BIST_BUSY and BIST_DONE never both set``, which moves the start over
-       a ``scan_clk`` period in steps of a ``cfg_clk`` cycle, at two scan
-       phases a ``core_clk`` cycle apart, until a word shows both.
+     - Settled in the interface document, *BIST*: at the end of a run
+       BIST_FAIL is final, BIST_DONE sets and BIST_BUSY clears, each a
+       ``core_clk`` cycle after the one before, so a STATUS read or a test
+       port status word can show BIST_BUSY and BIST_DONE both set. The order
+       is needed, so that BIST_FAIL is final whenever BIST_DONE is set. Not
+       shown: a STATUS read with both, which depends on the cycle's parity
+       against ``cfg_clk``.
+     - test=tport_review2, case ``status words over the end of BIST,
+       BIST_DONE set before BIST_BUSY clears``, which moves the start over a
+       ``scan_clk`` period in steps of a ``cfg_clk`` cycle, at two scan
+       phases a ``core_clk`` cycle apart, until a word shows both. It fails
+       when no word shows both or when a word after BIST_BUSY shows neither.
+       A copy of the RTL whose BIST_BUSY clears on the edge that sets
+       BIST_DONE fails it.
    * - G36
      - A test port reset of 4 edges with ``test_mode`` high, and a start
        frame whose edge 0 comes on edge 3 or 4 after ``tp_rst_n`` rises.
        The frame reads the current word 2000 and starts BIST. The interface
-       document's table *First frame after a test port reset* gives 8000 and
-       an ignored start on those edges, and does not limit itself to
+       document's table *First frame after a test port reset* gave 8000 and
+       an ignored start on those edges, and did not limit itself to
        functional mode. With ``test_mode`` high the reset acts directly, so
        the port leaves reset on the first edge after the rise, and its
        synchronizers refill on edges 1 and 2.
      - low
-     - Fix in the document. The table should hold for ``test_mode`` low, and
-       the section should add that with ``test_mode`` high a frame from
-       edge 1 or 2 after the rise reads 8000 and starts nothing, and one
-       from edge 3 on is decoded as usual.
-     - test=tport_review2, listed misses ``start frame from edge 3`` and
-       ``4 after tp_rst_n rose in test mode``. Edges 1, 2, 5 and 6 pass. A
-       copy of the RTL without the core in ``busy`` fails edges 1 and 2, and
-       one whose core sees the port in reset whenever ``test_mode`` is high
-       fails edges 5 and 6.
+     - Settled in the interface document, *Test port reset*: the tables
+       *First frame after a test port reset* and *Start frame cut by a test
+       port reset* hold for ``test_mode`` low. With ``test_mode`` high the
+       port is in reset exactly on the edges at which ``tp_rst_n`` is low,
+       and a first frame from edge 1 or 2 after the rise reads 0x8000 and
+       starts nothing, and one from edge 3 on reads the current word and is
+       decoded as usual. Left open: the document does not give a start frame
+       cut by a test port reset in test mode, and no case runs one.
+     - test=tport_review2, cases ``start frame from edge`` 1 to 6 ``after
+       tp_rst_n rose in test mode``, which require 8000 and no start on
+       edges 1 and 2, and 2000 and a start from edge 3. A copy of the RTL
+       with three-stage synchronizers fails edge 3, and one without the core
+       in ``busy`` fails edges 1 and 2.
    * - G37
      - A start frame with ``test_mode`` high, then a status frame whose
        edge 0 comes on edge 6 or 12 after the start's acting edge. Both read
        BUSY, and BUSY clears from edge 13. The core then runs on
        ``scan_clk``, so the handshake takes two synchronizer edges on each
-       side per change on one clock. The status word's BUSY row gives five
+       side per change on one clock. The status word's BUSY row gave five
        edges with ``core_clk`` at 800 MHz and nothing for test mode, where
        the test port also works.
      - low
-     - Fix in the document. The BUSY row should add that with ``test_mode``
-       high a word loaded on any of the first twelve edges after a start's
-       acting edge reads BUSY, and that from the thirteenth it shows the
-       core alone.
-     - test=tport_review2, listed misses ``status frame from edge 6`` and
-       ``12 after the acting edge of a start frame in test mode``, judged by
-       the functional rule. Edges 5 and 13 pass. A copy of the RTL whose
-       port keeps its request until the core goes down fails edge 13, and
-       one with only the core in ``busy`` fails edge 5.
+     - Settled in the interface document, *Test port*, table *Status word
+       after a change*: with ``test_mode`` high a word loaded on edges 1 to
+       12 after a start's acting edge reads BUSY, and from edge 13 BUSY shows
+       the core alone. The five edges stay the rule for ``test_mode`` low.
+     - test=tport_review2, cases ``status frame from edge`` 5, 6, 12 and 13
+       ``after the acting edge of a start frame in test mode``, judged by the
+       test mode row. A copy of the RTL with three-stage synchronizers fails
+       edge 13, as does one whose port keeps its request until the core
+       goes down, and one with only the core in ``busy`` fails edges 5, 6
+       and 12.
    * - G38
      - A BIST start from CTRL after a run that found a fault. The start
        clears BIST_DONE and BIST_FAIL and sets BIST_BUSY on one ``core_clk``
@@ -964,21 +983,34 @@ that ``make model`` runs. Testbench runs are named by their ``test`` plusarg.
      - tp_so outside edges 0 to 15 of a frame. After edge 16 it shows the
        command bit taken at edge 1 and keeps it until the next frame's edge
        0. In a frame longer than 17 edges it shows the ``tp_si`` bit taken
-       16 edges earlier, and after a short frame it keeps a status bit. The
-       interface document gives ``tp_so`` only after edges 0 to 15 and from
-       a reset to the next frame, while a testbench written from it must
-       predict every output. The same holds for the first frame after a
+       15 edges before the last, and after a short frame it keeps a status
+       bit. The interface document gave ``tp_so`` only after edges 0 to 15
+       and from a reset to the next frame, while a testbench written from it
+       must predict every output. The same holds for the first frame after a
        test port reset whose edge 0 comes on the second edge after
        ``tp_rst_n`` rose (the third with a late take): it shifts a command
-       in, and after it ``tp_so`` shows command bit 15 until the next
-       frame, where *Test port reset* says 0. A command of 0x8001 shows it
-       in simulation. The defined commands have bit 15 at 0.
+       in, and after it ``tp_so`` shows command bit 15 until the next frame,
+       where *Test port reset* said 0. The defined commands have bit 15 at 0.
      - low
-     - Found by reading the RTL against the document. Fix in the document,
-       with one sentence in *Test port*: outside a frame ``tp_so`` keeps bit
-       15 of the shift register as the last edge with ``tp_sel`` high left
-       it.
-     - Not covered. No case holds ``tp_so`` outside a frame.
+     - Settled in the interface document. *Test port*: the shift register
+       changes only on edges with ``tp_sel`` high and in reset, and the
+       table ``tp_so`` *after a frame* gives the value that it keeps until
+       the next frame's edge 0: command bit 15 after 17 edges, status bit
+       15-*n* after a short frame whose last edge is *n*, and the ``tp_si``
+       bit taken at edge *n*-15 after a long one. *Test port reset*: after
+       the reset, ``tp_so`` is 0 until edge 0 of the next frame or the 16th
+       edge with ``tp_sel`` high that is not edge 0 of a frame, and then
+       shows the first bit taken, with the frame from the second edge after
+       the rise as the example. The one sentence first proposed did not
+       cover the reset, whose section had to change as well.
+     - test=tport_review2, cases ``tp_so after a start frame of 17 edges``
+       (command 0x8001), ``a status frame of 17 edges`` (0x7FFE), ``a short
+       frame of`` 3 and 4 ``edges``, ``a long frame of`` 20 and 33 ``edges``,
+       and ``tp_so after the first frame from edge`` 1 to 4 ``after tp_rst_n
+       rose, command 8001``, on time and with the rise taken late. Each holds
+       ``tp_so`` for 20 edges with ``tp_sel`` low while ``tp_si`` toggles. A
+       copy of the RTL whose ``tp_so`` is 0 after every edge with ``tp_sel``
+       low fails 8 of these 14 cases, all those that expect 1.
    * - G40
      - Frames of 18, 19, 33 and 49 edges with ``tp_si`` 1 on every edge, so
        that the last 16 bits are a start command and a counter that wrapped
