@@ -653,10 +653,9 @@ into bit 0. The register changes on no other edge, except in reset (*Test port
 reset*). ``tp_so`` is always bit 15 of the register, so after edge *n* it shows
 status bit 15-*n* (for *n* = 0 to 15). After edge 16 the register holds the
 command, with the bit taken at edge 1 as bit 15 and the bit taken at edge 16 as
-bit 0. At the first
-edge with ``tp_sel`` low, a command with bit 0 set starts BIST, unless the
-status word loaded at edge 0 had BUSY set. Other command bits are reserved. A
-frame with more or fewer than 17 edges is ignored.
+bit 0. At the first edge with ``tp_sel`` low, a command with bit 0 set starts
+BIST, unless the status word loaded at edge 0 had BUSY set. Other command bits
+are reserved. A frame with more or fewer than 17 edges is ignored.
 
 Outside a frame ``tp_so`` keeps the value that the last edge with ``tp_sel``
 high gave it, until edge 0 of the next frame:
