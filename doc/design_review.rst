@@ -18,12 +18,12 @@ that passes, and the list names none. Rows G30 to G32 still give their result
 on the patched copy of release 1.2 and on the RTL of release 1.1.
 
 Rows G33 to G40 come from a second reading of release 1.3's test port and ID
-against the interface document. Their cases run as test=tport_review2, outside
-sign-off's bench list, with ``make bench-tport-review2``, which checks them
-against ``tests/cases/tport_review2_misses.txt`` in the same way and in CI.
-G33 to G37 and G39 are settled by a revision of the interface document that
-holds for every part of release 1.3, whose RTL is unchanged, and the list
-names no case.
+against the interface document. Their cases run as test=tport_review2, in
+sign-off's bench list behind test=reset_core and with ``make
+bench-tport-review2``, which checks them against
+``tests/cases/tport_review2_misses.txt`` in the same way and in CI. G33 to G37
+and G39 are settled by a revision of the interface document that holds for
+every part of release 1.3, whose RTL is unchanged, and the list names no case.
 
 The bank pipeline model and the memory port model are the two Murphi models
 that ``make model`` runs. Testbench runs are named by their ``test`` plusarg.

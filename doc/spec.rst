@@ -1878,14 +1878,20 @@ keeps its side of them. The ``test`` plusarg selects the run.
        the scan edges moved over a core_clk period, the ID register, and cut
        frames and first frames after a reset whose fall or rise the port's
        synchronizer takes late
+   * - test=tport_review2
+     - The cases of the second review of the test port and ID: the status
+       word on the edges after ``mem_clear`` changes, BIST_START in the tag
+       walk, the end of BIST, the first frame and BUSY in test mode, long and
+       cut frames, ID in resets, and ``tp_so`` outside a frame
 
-Sign-off takes at most twelve runs, so two of them chain a second test with
+Sign-off takes at most twelve runs, so three of them chain a second test with
 ``+then=TEST``, which starts after every reset has been pulsed at its minimum
-length: test=tport_reset follows test=reset_domains, and test=tport_review
-follows test=reset_all. ``make bench-tport-reset`` and ``make
-bench-tport-review`` run each alone, and fail on a failing case that
+length: test=tport_reset follows test=reset_domains, test=tport_review
+follows test=reset_all, and test=tport_review2 follows test=reset_core.
+``make bench-tport-reset``, ``make bench-tport-review`` and ``make
+bench-tport-review2`` run each alone, and fail on a failing case that
 ``tests/cases/TEST_misses.txt`` does not list and on a listed case that
-passes. Neither list names a case.
+passes. No list names a case.
 
 The first stage of the port's reset synchronizer may take a change of
 ``tp_rst_n`` that comes close to its sampling edge one edge late. The
