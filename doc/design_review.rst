@@ -1094,10 +1094,11 @@ that ``make model`` runs. Testbench runs are named by their ``test`` plusarg.
        start clears BIST_FAIL and that while BIST runs each bit reads 0
        until its macro returns a wrong word.
      - low
-     - Fix in the document, for parts with change 2. The BIST section should
-       say that BIST_FAIL clears a ``core_clk`` cycle after the start, so that
-       STATUS, BIST_FAIL and the status word can show BIST_BUSY with the
-       previous run's fail bits for that cycle.
+     - Settled in the interface document, *BIST*: a start clears BIST_DONE
+       and sets BIST_BUSY, BIST_FAIL clears a ``core_clk`` cycle later in
+       release 1.4, and BIST_FAIL is a run's result only while BIST_DONE is
+       set, so a read or word with BIST_BUSY set can show the previous run's
+       bits for that cycle.
      - Shown by test=tport_sync on the copy with change 2 (``make
        bench-sync-eco``), where no case checks the fail bits while
        BIST_DONE is clear. Not checked on the register port.
@@ -1107,9 +1108,9 @@ that ``make model`` runs. Testbench runs are named by their ``test`` plusarg.
        release 1.3's base layers. The interface document (*Identification*)
        gives the metal revision as the change's own number, which is 2.
      - low
-     - Fix in the document: METAL_REVISION counts the metal-only changes
-       made on the part's base layers, and the table of IDs gets release
-       1.3's base layers with change 2, 0x5AE00111.
+     - Settled in the interface document, *Identification*: METAL_REVISION
+       counts the metal-only changes made on the part's base revision, from
+       0, and the table of IDs gives release 1.4, 0x5AE00111.
      - ``make bench-sync-eco``: test=registers and the ID cases of
        test=tport_review and tport_review2 expect 0x5AE00111 on the copy and
        pass, and so do ``tb_csr`` and ``tb_top_smoke``.

@@ -618,8 +618,12 @@ It is refused, setting BIST_REFUSED and leaving BIST_DONE and BIST_FAIL as they
 were, while any line is held (a valid tag, or a fill whose first beat has been
 taken and whose line is not yet installed; a start taken on the edge of
 that first beat counts as during the fill), a flush runs or BIST is running.
-Otherwise it clears BIST_REFUSED, BIST_DONE and BIST_FAIL, and sets BIST_BUSY.
-No start reaches the BIST controller while the core is in reset or walking its
+Otherwise it clears BIST_REFUSED and BIST_DONE and sets BIST_BUSY, and
+BIST_FAIL clears one ``core_clk`` cycle later, in the first cycle of the run
+(release 1.4; releases 1.0 to 1.3 clear BIST_FAIL with BIST_DONE). BIST_FAIL
+is the result of a run only while BIST_DONE is set, so a STATUS read or a
+status word with BIST_BUSY set can show the previous run's bits for that
+cycle. No start reaches the BIST controller while the core is in reset or walking its
 tags. A BIST_START write then answers SLVERR with no effect, as for every core
 register, and a start from the test port is ignored because the port reports
 BUSY. Neither sets BIST_REFUSED.
@@ -752,9 +756,9 @@ parts without metal-only change 2. When a ``scan_clk`` edge meets that edge,
 the port's synchronizer can take the bits on different edges, and one word
 can show BIST_DONE still set with BIST_FAIL already cleared, which reads as a
 run that passed. A test program for those parts takes BIST_FAIL from two
-successive words that agree. Change 2 clears BIST_FAIL a ``core_clk`` cycle
-after BIST_DONE falls, so that every word with BIST_DONE set holds the result
-of the run that set it.
+successive words that agree. Change 2 (release 1.4) clears BIST_FAIL a
+``core_clk`` cycle after BIST_DONE falls, so that every word with BIST_DONE set
+holds the result of the run that set it.
 
 Test port reset
 ~~~~~~~~~~~~~~~
