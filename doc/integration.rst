@@ -424,6 +424,52 @@ differs from a release 1.2 part in these ways that the chip can see.
 Every spare cell is free again, and a next metal-only change on release 1.3
 starts from its own final database.
 
+Release 1.4 (metal-only change 2)
+---------------------------------
+
+Release 1.4 is metal-only change 2 on release 1.3's base layers. It orders
+the BIST status bits for the test port (design review G38), and it comes with
+a revision of the interface document that holds for every part of releases
+1.3 and 1.4. A release 1.4 part differs from a 1.3 part in these ways that
+the chip can see.
+
+- The ID register reads 0x5AE00111: BASE_REVISION 1 and METAL_REVISION 1,
+  the first metal-only change on base revision 1 (interface document,
+  *Identification*).
+- A BIST start clears BIST_DONE and sets BIST_BUSY, and BIST_FAIL clears one
+  ``core_clk`` cycle later. Every STATUS read and test port status word with
+  BIST_DONE set then holds the result of the run that set it. On a 1.3 part
+  a test program reading the test port takes BIST_FAIL from two successive
+  words that agree (interface document, *Test port*).
+- Seven masks change: M1, V1, M2, V2, M3, V3 and M4. The base layers and
+  every layer from V4 up are those of release 1.3, and the layer comparison
+  of the two GDS files finds the same cells in the same places.
+- The GDS, the netlist, the SPEF files, the Liberty views and the SDC of each
+  mode are written from the change's database. The LEF abstract, the scan
+  DEF and the chain order are the same files as release 1.3's, byte for
+  byte.
+
+The revised test port rules apply to both releases, and a test program for
+either follows them.
+
+- After ``mem_clear`` rises or falls, a status word loaded on edges 1 to 3
+  can show each bit as it was before the change; from edge 4 it shows the
+  new state (table *Status word after a change*).
+- With ``test_mode`` high, a word loaded on edges 1 to 12 after a start's
+  acting edge reads BUSY, and a first frame after a test port reset is
+  decoded from edge 3 after ``tp_rst_n`` rises.
+- A start is refused only while a line is held, a flush runs or BIST runs.
+  During a core reset or the tag walk no start reaches BIST, and neither
+  source sets BIST_REFUSED.
+- At the end of a run BIST_DONE sets a cycle before BIST_BUSY clears, so one
+  word or read can show both.
+- Outside a frame ``tp_so`` holds bit 15 of the shift register as the last
+  edge with ``tp_sel`` high left it (table *tp_so after a frame*).
+
+The change uses 35 spare cells (17 NAND2, 12 NOR2, 4 AND2 and 2 OR2) in 11
+clusters. Every cluster still holds free cells, and no logic cell lies
+farther than 16.6 um from one.
+
 Memory agent
 ------------
 
