@@ -143,8 +143,17 @@ spread that the port's synchronizers leave at each boundary (G27 to G29).
 Parts of every release behave alike there, so a test program written from
 the revised document serves them all. The late take of ``tp_rst_n`` is
 simulated by a bench model that holds the pin's change back by one edge at
-the port. It is not a model of metastability, and no simulation shows where
-in the window between two edges the synchronizer decides.
+the port.
+
+The bench's models of ``sae_sync`` and ``sae_reset_sync`` (``make
+bench-sync-late``) let a first stage take a change that lands up to 250 ps
+before its edge one edge late, at random from a seed or as a case forces it.
+They decide late or on time, not where in the window a real flop resolves,
+and the window rests on the register-to-register delays of release 1.1's
+layout. At the bench's fixed clock phases the seeded runs took changes late
+only in the start request, core-down and status synchronizers of the test
+port, so late takes in the acknowledgement, reset-flag and reset
+synchronizers are not exercised (design review G41).
 
 Test port review of release 1.3
 -------------------------------
