@@ -99,6 +99,13 @@ poppy sim --top $(BENCH_TOP) --seed $(1) --threads 1 --timescale 1ns/1ps -Itb $(
     $(RTL) $(BENCH_FILES) $(2) > $(3) 2>&1
 endef
 
+# top-level bench with the force on the RTL synchronizer's first stage compiled in:
+# $(call simulate_force_bench,SEED,PLUSARGS,LOG)
+define simulate_force_bench
+poppy sim --top $(BENCH_TOP) --seed $(1) --threads 1 --timescale 1ns/1ps -Itb +define+SAE_BENCH_FORCE $(BENCH_CELLS) \
+    $(BENCH_MACROS) $(RTL) $(BENCH_FILES) $(2) > $(3) 2>&1
+endef
+
 # top-level bench with the bench's synchronizer models in place of the RTL's:
 # $(call simulate_sync_bench,PLUSARGS,LOG)
 define simulate_sync_bench
