@@ -38,7 +38,7 @@ CHECK_PLACED := openroad -no_splash -exit scripts/check_placed.tcl
 
 .PHONY: all synth floorplan scan taps grid global_place scan_chains place clock_tree \
     global_route detail_route eco final views gds handoff ci-flow early model test \
-    sources scan-crossings read-views cell-classes hold-classes hold-margin ir ir-report decap-cells decap-regions image final-image unit-image unit-area unit-cells check-placed test-floorplan-cases signoff own-checks proofs gate-mutants unit-benches bench-random ci-signoff ci-benches ci-proofs ci-layout ci-four-state bench-four-state bench-tport-reset bench-tport-review bench-tport-review2 clean-flow FORCE
+    sources scan-crossings read-views cell-classes hold-classes hold-margin ir ir-report decap-cells decap-regions image final-image unit-image unit-area unit-cells check-placed test-floorplan-cases signoff own-checks proofs gate-mutants unit-benches bench-random ci-signoff ci-benches ci-proofs ci-layout ci-four-state bench-four-state bench-tport-reset bench-tport-review bench-tport-review2 bench-tport-bist-order clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: handoff
@@ -417,18 +417,18 @@ bench-four-state:
 # them passes, another case or check fails, or the run does not finish.
 TPORT_LATE_SEEDS ?= 1 2 3
 
-# $(call tport_cases,TEST)
+# $(call tport_cases,TEST[,MORE_PLUSARGS,SIMULATE])
 define tport_cases
 @mkdir -p $(FOUR_STATE)
 @failed=0; listed=tests/cases/$(1)_misses.txt; \
 for seed in none $(TPORT_LATE_SEEDS); do \
     if [ $$seed = none ]; then \
-        plusargs=+test=$(1); log=$(FOUR_STATE)/$(1).log; run="test=$(1)"; \
+        plusargs="+test=$(1) $(2)"; log=$(FOUR_STATE)/$(1).log; run="test=$(1)"; \
     else \
-        plusargs="+test=$(1) +tp_late_seed=$$seed"; log=$(FOUR_STATE)/$(1).seed$$seed.log; \
+        plusargs="+test=$(1) $(2) +tp_late_seed=$$seed"; log=$(FOUR_STATE)/$(1).seed$$seed.log; \
         run="test=$(1) with late takes from seed $$seed"; \
     fi; \
-    $(call simulate_bench,1,$$plusargs,$$log) < /dev/null; \
+    $(call $(or $(3),simulate_bench),1,$$plusargs,$$log) < /dev/null; \
     if ! grep -q '^FIGURE $(1)_cases_missed' $$log; then \
         echo "FAIL $$run did not finish ($$log)"; failed=1; continue; \
     fi; \
@@ -457,6 +457,11 @@ bench-tport-review:
 
 bench-tport-review2:
 	$(call tport_cases,tport_review2)
+
+# test=tport_bist_order forces the RTL synchronizer's first stage, which only the RTL's own
+# hierarchy has, so it runs here with the force compiled in and is not in sign-off's bench list.
+bench-tport-bist-order:
+	$(call tport_cases,tport_bist_order,$(SYNC_FAULTS),simulate_force_bench)
 
 # The test port and reset tests with the bench's models of sae_sync and sae_reset_sync, whose
 # first stages may take a change near their edge one edge late, once as the RTL and once for each
@@ -515,8 +520,8 @@ bench-sync-late:
 # SYNC_ECO_RTL_PATCH can name another RTL patch, to see the runs fail on a wrong fix.
 SYNC_ECO := $(BUILD)/sync_eco
 SYNC_ECO_RTL_PATCH ?= eco/rtl.patch
-SYNC_ECO_TARGETS := bench-sync-late bench-tport-reset bench-tport-review bench-tport-review2 unit-benches \
-    bench-four-state
+SYNC_ECO_TARGETS := bench-sync-late bench-tport-reset bench-tport-review bench-tport-review2 bench-tport-bist-order \
+    unit-benches bench-four-state
 
 .PHONY: bench-sync-eco
 bench-sync-eco:
