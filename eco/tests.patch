@@ -1,6 +1,6 @@
 Testbench change of metal-only change 2 on release 1.3: the benches expect
-the ID 0x5AE00111, and test=tport_sync lists no miss. Applied with patch -p1
-to a copy after rtl.patch.
+the ID 0x5AE00111, and test=tport_sync and test=tport_bist_order list no
+miss. Applied with patch -p1 to a copy after rtl.patch.
 
 --- a/tb/sae_tb.sv
 +++ b/tb/sae_tb.sv
@@ -38,6 +38,16 @@ to a copy after rtl.patch.
 +# Cases of test=tport_sync that the RTL fails, one name a line, as the bench prints it. Metal-only
 +# change 2 clears BIST_FAIL a core_clk cycle after BIST_DONE falls, and the RTL meets every case, so
 +# none is listed.
+--- a/tests/cases/tport_bist_order_misses.txt
++++ b/tests/cases/tport_bist_order_misses.txt
+@@ -1,4 +1,3 @@
+-# Cases of test=tport_bist_order that the RTL fails, one name a line, as the bench prints it. Design
+-# review row G38: release 1.3 clears BIST_FAIL on the start's edge, with BIST_DONE, so parts without
+-# metal-only change 2 show BIST_DONE beside cleared fail bits when BIST_DONE is taken late.
+-BIST start from CTRL on a scan_clk edge after a failing run, BIST_DONE taken late by the RTL synchronizer
++# Cases of test=tport_bist_order that the RTL fails, one name a line, as the bench prints it.
++# Metal-only change 2 clears BIST_FAIL a core_clk cycle after BIST_DONE falls, and the RTL meets
++# every case, so none is listed.
 --- a/tests/units/ctrl/tb_csr.sv
 +++ b/tests/units/ctrl/tb_csr.sv
 @@ -534,8 +534,8 @@
