@@ -9,7 +9,7 @@ localparam logic [14:0] ORDER_BIST_DONE = 15'h2000;
 realtime order_done_fell = -1.0;
 realtime order_scan_edge = -1.0;
 realtime order_fall_after_edge = -1.0;
-bit      order_rtl_late;
+string   order_rtl_take;
 
 // The forced value is a static variable, because a force takes its right side as a continuous
 // assignment, which an automatic variable can't drive.
@@ -34,10 +34,13 @@ task automatic order_force_late_done(output realtime edge_time);
     edge_time = $realtime;
     #0.001;
     if (order_done_fell >= 0.0 && order_done_fell - edge_time < 0.0005 && edge_time - order_done_fell < 0.0005) begin
-      order_rtl_late = dut.u_tport.u_status_sync.meta[13];
       order_forced_word = dut.u_tport.u_status_sync.d | ORDER_BIST_DONE;
+      if (dut.u_tport.u_status_sync.meta[13] === 1'b1)
+        order_rtl_take = "late";
+      else
+        order_rtl_take = "on the edge";
       $display("NOTE synchronizer u_tport.u_status_sync bit 13 fall at the edge of %0.3f ns taken %s, forced one edge late to %h",
-               edge_time, order_rtl_late ? "late" : "on the edge", order_forced_word);
+               edge_time, order_rtl_take, order_forced_word);
       force dut.u_tport.u_status_sync.meta = order_forced_word;
       @(negedge scan_clk);
       release dut.u_tport.u_status_sync.meta;
