@@ -335,26 +335,16 @@ foreach bit {0 1 2} {
 set state_high [gate nand2 "state bits 1 and 2 not both zero" $place [lrange $state 1 2] eco2_state_high]
 set no_clear [gate or2 "state is not DRAIN" $place [list $state_high [lindex $state 0]] eco2_not_drain]
 
-# The decode's output reaches the fail logic through a buffer for each half
-# of the fail bits, west and east, since one spare gate over that spread
+# The decode's output reaches the fail logic through a spare buffer among
+# the fail bits, since the decode's own gate over that distance and load
 # breaks the slew limit.
-set by_x [lsort -integer -index 1 [lmap flop $fail_flops {list $flop [lindex [eco::centre $flop] 0]}]]
-set halves [list [lmap entry [lrange $by_x 0 5] {lindex $entry 0}] [lmap entry [lrange $by_x 6 end] {lindex $entry 0}]]
-set copies [dict create]
-foreach half $halves side {west east} {
-    set copy [gate buf "state is not DRAIN, for the $side fail bits" [eco::centroid $half] [list $no_clear] eco2_not_drain_$side]
-    foreach flop $half {
-        dict set copies [$flop getName] $copy
-    }
-}
+set mask [gate buf "state is not DRAIN, for the fail bits" [eco::centroid $fail_flops] [list $no_clear] eco2_not_drain_fail]
 
 set gate_place [eco::centre $enable_driver]
-set enable_copy [dict get $copies [[lindex [lsort -integer -index 1 [lmap flop $fail_flops \
-    {list $flop [eco::distance $flop $gate_place]}]] 0 0] getName]]
 lassign [reset_net u_core_reset_sync core_rst_n] core_reset core_reset_polarity
 set core_reset [nearest_copy $core_reset $gate_place $core_reset_polarity]
 puts "eco: core reset [$core_reset getName], state complements [join [lmap net $state {$net getName}] {, }]"
-set enable_term [gate nand2 "core reset or DRAIN" $gate_place [list $core_reset $enable_copy] eco2_fail_enable]
+set enable_term [gate nand2 "core reset or DRAIN" $gate_place [list $core_reset $mask] eco2_fail_enable]
 reconnect $enable_pin $enable_term
 
 # Each fail bit's next value is masked in the drain, by an AND2 or by a
@@ -374,7 +364,6 @@ proc nearest_free {type point} {
 
 foreach flop $fail_flops bit {0 1 2 3 4 5 6 7 8 9 10 11} {
     set point [eco::centre $flop]
-    set mask [dict get $copies [$flop getName]]
     set next [eco::pin_net $flop D]
     note_wire $next
     set and_distance [nearest_free and2 $point]
@@ -434,9 +423,23 @@ global_route -end_incremental
 # The router takes the layers of the whole design, or it would route every
 # net again below the change's top layer; the touched nets keep to the
 # change's layers through their global routes.
+# Every other net's wires are marked fixed for the router, which otherwise
+# moves a neighbour onto M5 to clear its own spacing, and routed again after.
+set held {}
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL" && ![dict exists $touched [$net getName]]
+            && [$net getWireType] eq "ROUTED"} {
+        $net setWireType FIXED
+        lappend held $net
+    }
+}
 lassign [split $signal_route_layers -] bottom_layer top_layer
 detailed_route -output_drc $reports/eco2_route_drc.rpt \
     -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+foreach net $held {
+    $net setWireType ROUTED
+}
+puts "eco: [llength $held] nets held fixed through the route"
 set_dont_touch [get_cells spare_*]
 set_dont_touch [get_nets spare_*]
 
