@@ -510,6 +510,40 @@ bench-sync-late:
 	    fi; \
 	done; exit $$failed
 
+# test=tport_review3 with the bench's synchronizer models and the stuck cells of SYNC_FAULTS. Its
+# misses list gives each failing case after the part's ID, as the bench reads it, so that the same
+# list serves release 1.3 and the copy with metal-only change 2. The run passes when exactly the
+# cases listed for the ID that it read fail.
+REVIEW3 := $(BUILD)/bench_tport_review3
+REVIEW3_MISSES ?= tests/cases/tport_review3_misses.txt
+
+.PHONY: bench-tport-review3 eco-bench-tport-review3
+bench-tport-review3:
+	@mkdir -p $(REVIEW3)
+	@log=$(REVIEW3)/tport_review3.log; \
+	$(call simulate_sync_bench,+test=tport_review3 $(SYNC_FAULTS),$$log) < /dev/null; \
+	if ! grep -q '^FIGURE tport_review3_cases_missed' $$log; then \
+	    echo "FAIL test=tport_review3 did not finish ($$log)"; exit 1; \
+	fi; \
+	part=$$(sed -n 's/^NOTE part ID \([0-9a-f]\{8\}\)$$/\1/p' $$log); \
+	if [ -z "$$part" ]; then echo "FAIL test=tport_review3 printed no part ID ($$log)"; exit 1; fi; \
+	sed -n "s/^$$part //p" $(REVIEW3_MISSES) | sort -u > $$log.listed; \
+	sed -n 's/^NOTE \(.*\): failed$$/\1/p' $$log | sort -u > $$log.missed; \
+	if ! cmp -s $$log.listed $$log.missed; then \
+	    echo "FAIL test=tport_review3 on part $$part: the failing cases differ from $(REVIEW3_MISSES) (< listed, > failed):"; \
+	    diff $$log.listed $$log.missed; exit 1; \
+	fi; \
+	if grep '^ERROR' $$log | grep -v -F -f $$log.listed; then \
+	    echo "FAIL test=tport_review3 on part $$part: errors outside the listed cases ($$log)"; exit 1; \
+	fi; \
+	if [ ! -s $$log.listed ] && ! grep -qx 'BENCH PASS' $$log; then \
+	    echo "FAIL test=tport_review3 on part $$part: no case listed, but the bench failed ($$log)"; exit 1; \
+	fi; \
+	echo "PASS test=tport_review3 on part $$part: $$(wc -l < $$log.missed) cases fail, as listed"
+
+eco-bench-tport-review3: eco-src
+	$(ECO_MAKE) bench-tport-review3
+
 # Metal-only change 2 on a copy of the sources: its RTL patch, then its bench patch, and the
 # synchronizer runs, the test port tests, the unit benches and sign-off's bench list on the copy.
 # SYNC_ECO_RTL_PATCH can name another RTL patch, to see the runs fail on a wrong fix.
@@ -565,7 +599,8 @@ ci-benches:
 
 ci-four-state:
 	$(call ci_line,$@,$(MAKE) -j1 bench-four-state && $(MAKE) -j1 bench-tport-reset && $(MAKE) -j1 bench-tport-review \
-	    && $(MAKE) -j1 bench-tport-review2 && $(MAKE) -j1 bench-sync-late && $(MAKE) -j1 eco-bench \
+	    && $(MAKE) -j1 bench-tport-review2 && $(MAKE) -j1 bench-sync-late && $(MAKE) -j1 bench-tport-review3 \
+	    && $(MAKE) -j1 eco-bench && $(MAKE) -j1 eco-bench-tport-review3 \
 	    && signoff run signoff/$(ECO_NAME).toml --only lock$(comma)design -j 2 --out $(BUILD)/signoff/$(ECO_NAME).ci)
 
 ci-proofs:

@@ -961,6 +961,7 @@ module sae_tb;
   `include "sae_tb_tport.svh"
   `include "sae_tb_tport_second.svh"
   `include "sae_tb_sync.svh"
+  `include "sae_tb_tport_third.svh"
 
   // watchdog and verdict
 

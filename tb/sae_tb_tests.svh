@@ -1914,6 +1914,7 @@ task automatic run_test(input string test);
     "tport_review":  test_tport_review();
     "tport_review2": test_tport_review2();
     "tport_sync":    test_tport_sync();
+    "tport_review3": test_tport_review3();
     default:         report_error($sformatf("unknown test %s", test));
   endcase
 endtask

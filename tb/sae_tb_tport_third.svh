@@ -1,0 +1,263 @@
+// BIST status words at a start after a failing run, from a third reading of the interface document, for sae_tb
+
+`ifdef SAE_SYNC_MODEL
+
+// Scan edges 92 ps after a core_clk edge, at both parities against cfg_clk
+real review3_clear_phases[2] = '{0.0, 1.25};
+
+// Scan edges on a core_clk edge, at both parities
+real review3_edge_phases[2] = '{1.158, 2.408};
+
+logic [11:0] review3_run_fails = '0;
+
+// A BIST run shows BIST_BUSY, and until its first compare has found a wrong word every fail bit
+// must read 0 (interface document, BIST). The first compare comes more than 130 core_clk cycles
+// after the start, later than any word that these cases load.
+function automatic bit review3_old_fails(input logic [15:0] word);
+  return word[14] === 1'b1 && word[13] === 1'b0 && word[11:0] !== 12'h000;
+endfunction
+
+// A run from CTRL that must find the bench's stuck cells
+task automatic review3_failing_run(input string name, inout int faults);
+  logic [31:0]     fail_bits;
+  longint unsigned seen;
+
+  tport_wait_bist();
+  write_expect(CTRL, 32'h2);
+  wait_status(BIST_DONE, 0, 100, seen);
+  wait_status(BIST_DONE, 1, 3000, seen);
+  read_register(BIST_FAIL, fail_bits);
+  review3_run_fails = fail_bits[11:0];
+  if (fail_bits[11:0] == 12'h000) begin
+    report_error($sformatf("%s: the run found no fault (needs +data_fault or +tag_fault)", name));
+    faults++;
+  end
+  tport_wait_bist();
+endtask
+
+// A BIST start from CTRL after a failing run, with the synchronizers taking every change as the RTL
+// does. The write moves over a scan_clk period in cfg_clk cycles, at scan phases that put a scan
+// edge 92 ps after an even and after an odd core_clk edge, and a status frame has its edge 0 on
+// the first to fourth edge after the write begins. No word may show BIST_BUSY beside fail bits.
+task automatic review3_start_words_case();
+  string       name = "status words after a BIST start from CTRL after a failing run, every bit on time";
+  logic [15:0] word;
+  int          faults = 0;
+  int          running_words = 0;
+
+  review3_failing_run(name, faults);
+  foreach (review3_clear_phases[p]) begin
+    set_scan_phase(review3_clear_phases[p]);
+    for (int offset = 0; offset < 4; offset++) begin
+      for (int gap = 1; gap <= 4; gap++) begin
+        @(negedge scan_clk);
+        repeat (offset) @(negedge cfg_clk);
+        fork
+          begin
+            tport_before_edge(gap);
+            tport_frame_here(16'h0000, word);
+          end
+          write_expect(CTRL, 32'h2);
+        join
+        if (word[14] === 1'b1 && word[13] === 1'b0)
+          running_words++;
+        if ($isunknown(word) || review3_old_fails(word)) begin
+          report_error($sformatf("%s: scan_clk moved %0d ps, start %0d cfg_clk cycles on, edge 0 on edge %0d, word %h",
+                                 name, int'(review3_clear_phases[p] * 1000.0), offset, gap, word));
+          faults++;
+        end
+        tport_wait_bist();
+      end
+    end
+  end
+  set_scan_phase(0.0);
+
+  if (running_words == 0) begin
+    report_error($sformatf("%s: no word showed the new run", name));
+    faults++;
+  end
+  tport_case_done(name, faults);
+endtask
+
+// The same start with scan edges on core_clk edges, where the status synchronizer takes the fail
+// bits one edge late and BIST_BUSY and BIST_DONE on the edge, and a status frame loads the word on
+// the second edge after the forced take.
+task automatic review3_late_fails_case();
+  string           name = "status word after a BIST start from CTRL after a failing run, BIST_FAIL taken late";
+  logic [15:0]     word;
+  longint unsigned seen;
+  int              faults = 0;
+  int              words = 0;
+
+  review3_failing_run(name, faults);
+  foreach (review3_edge_phases[p]) begin
+    set_scan_phase(review3_edge_phases[p]);
+    for (int offset = 0; offset < 8; offset++) begin
+      int unsigned takes_before = sae_tb_take_pkg::forced_takes;
+
+      word = 'x;
+      sae_tb_take_pkg::force_takes("u_tport.u_status_sync", 32'h0FFF, 32'h6000);
+      fork
+        begin
+          wait (sae_tb_take_pkg::forced_takes != takes_before);
+          @(posedge scan_clk);
+          @(negedge scan_clk);
+          tport_frame_here(16'h0000, word);
+        end
+      join_none
+      @(negedge scan_clk);
+      repeat (offset) @(negedge core_clk);
+      write_expect(CTRL, 32'h2);
+      wait_status(BIST_DONE, 0, 100, seen);
+      wait_status(BIST_DONE, 1, 3000, seen);
+      disable fork;
+      tp_sel = 0;
+      tp_si = 0;
+
+      if (sae_tb_take_pkg::forced_takes != takes_before) begin
+        words++;
+        $display("NOTE %s: scan_clk moved %0d ps, start %0d cycles on, bits %h met a scan edge, word %h", name,
+                 int'(review3_edge_phases[p] * 1000.0), offset, sae_tb_take_pkg::forced_bits[14:0], word);
+        if ($isunknown(word) || review3_old_fails(word)) begin
+          report_error($sformatf("%s: word %h, BIST_BUSY with fail bits %h", name, word, word[11:0]));
+          faults++;
+        end
+      end
+      sae_tb_take_pkg::release_takes();
+      tport_wait_bist();
+    end
+  end
+  set_scan_phase(0.0);
+
+  if (words == 0) begin
+    report_error($sformatf("%s: no forced take met a scan_clk edge", name));
+    faults++;
+  end
+  tport_case_done(name, faults);
+endtask
+
+// The start of G38 on scan edges on core_clk edges, with BIST_DONE taken late and BIST_FAIL on the
+// edge, and two successive status frames from the second edge after the forced take. A test program
+// for parts without metal-only change 2 takes BIST_FAIL from two successive words that agree
+// (interface document, Test port). With both_done clear the words need only agree in BIST_FAIL,
+// after a first word with BIST_DONE, and with both_done set both words must have BIST_DONE. A
+// value taken must be the result of a run.
+task automatic review3_two_words_case(input bit both_done);
+  string           name;
+  logic [15:0]     first_word;
+  logic [15:0]     second_word;
+  longint unsigned seen;
+  int              faults = 0;
+  int              words = 0;
+  bit              taken;
+
+  name = both_done ? "two successive words with BIST_DONE that agree in BIST_FAIL, after a BIST start from CTRL" :
+                     "two successive words that agree in BIST_FAIL, after a BIST start from CTRL";
+  review3_failing_run(name, faults);
+  foreach (review3_edge_phases[p]) begin
+    set_scan_phase(review3_edge_phases[p]);
+    for (int offset = 0; offset < 8; offset++) begin
+      int unsigned takes_before = sae_tb_take_pkg::forced_takes;
+
+      first_word = 'x;
+      second_word = 'x;
+      sae_tb_take_pkg::force_takes("u_tport.u_status_sync", 32'h2000, 32'h0FFF);
+      fork
+        begin
+          wait (sae_tb_take_pkg::forced_takes != takes_before);
+          @(posedge scan_clk);
+          @(negedge scan_clk);
+          tport_frame_here(16'h0000, first_word);
+          tport_frame_here(16'h0000, second_word);
+        end
+      join_none
+      @(negedge scan_clk);
+      repeat (offset) @(negedge core_clk);
+      write_expect(CTRL, 32'h2);
+      wait_status(BIST_DONE, 0, 100, seen);
+      wait_status(BIST_DONE, 1, 3000, seen);
+      disable fork;
+      tp_sel = 0;
+      tp_si = 0;
+
+      if (sae_tb_take_pkg::forced_takes != takes_before && sae_tb_take_pkg::forced_bits[13]) begin
+        words++;
+        taken = first_word[13] === 1'b1 && first_word[11:0] === second_word[11:0] &&
+                (!both_done || second_word[13] === 1'b1);
+        $display("NOTE %s: scan_clk moved %0d ps, start %0d cycles on, words %h and %h%s", name,
+                 int'(review3_edge_phases[p] * 1000.0), offset, first_word, second_word,
+                 taken ? ", BIST_FAIL taken" : "");
+        if ($isunknown({first_word, second_word}) || (taken && first_word[11:0] !== review3_run_fails)) begin
+          report_error($sformatf("%s: words %h and %h give BIST_FAIL %h where the run found %h", name, first_word,
+                                 second_word, first_word[11:0], review3_run_fails));
+          faults++;
+        end
+      end
+      sae_tb_take_pkg::release_takes();
+      tport_wait_bist();
+    end
+  end
+  set_scan_phase(0.0);
+
+  if (words == 0) begin
+    report_error($sformatf("%s: no start had its BIST_DONE change meet a scan_clk edge", name));
+    faults++;
+  end
+  tport_case_done(name, faults);
+endtask
+
+// A start frame with test_mode high after a failing run, and a status frame whose edge 0 comes on
+// edge gap after the acting edge. The core runs on scan_clk, so every take is on the edge and the
+// word is the same on every run.
+task automatic review3_test_mode_case(input int gap);
+  string       name;
+  logic [15:0] word;
+  logic [15:0] start_word;
+  int          faults = 0;
+
+  name = $sformatf("status frame from edge %0d after a start frame in test mode after a failing run", gap);
+  review3_failing_run(name, faults);
+  tport_set_test_mode(1);
+  @(negedge scan_clk);
+  tport_frame_here(16'h0001, start_word);
+  tport_before_edge(gap);
+  tport_frame_here(16'h0000, word);
+  $display("NOTE %s: start frame word %h, word %h", name, start_word, word);
+  if ($isunknown(word) || review3_old_fails(word)) begin
+    report_error($sformatf("%s: word %h, BIST_BUSY with fail bits %h", name, word, word[11:0]));
+    faults++;
+  end
+
+  // A run takes 26 us on scan_clk, so it is finished on core_clk.
+  tport_set_test_mode(0);
+  tport_wait_bist();
+  tport_case_done(name, faults);
+endtask
+
+task automatic test_tport_review3();
+  logic [31:0] id;
+
+  if (!sae_tb_take_pkg::model_present)
+    report_error("the synchronizer model is not in the compile");
+  read_register(ID, id);
+  $display("NOTE part ID %h", id);
+
+  review3_start_words_case();
+  review3_late_fails_case();
+  review3_two_words_case(0);
+  review3_two_words_case(1);
+  for (int gap = 3; gap <= 9; gap++)
+    review3_test_mode_case(gap);
+
+  $display("FIGURE tport_review3_cases_missed %0d", tport_missed_cases);
+  $display("NOTE %0d of %0d cases met the interface rules", tport_cases - tport_missed_cases, tport_cases);
+  $display("NOTE simulated time %0t", $time);
+endtask
+
+`else
+
+task automatic test_tport_review3();
+  report_error("test=tport_review3 needs the synchronizer model (+define+SAE_SYNC_MODEL and its files)");
+endtask
+
+`endif
