@@ -206,6 +206,69 @@ task automatic review3_two_words_case(input bit both_done);
   tport_case_done(name, faults);
 endtask
 
+// A core reset alone after a failing run, moved over a scan_clk period in core_clk cycles at scan
+// phases that put the scan edges on core_clk edges. The reset clears BIST_DONE and BIST_FAIL on one
+// edge, as the start did before metal-only change 2. The status synchronizer takes BIST_DONE one
+// edge late and BIST_FAIL on the edge, and a status frame loads the word on the second edge after
+// the forced take. On parts with change 2 a word with BIST_DONE must hold the run's fail bits
+// (interface document, Test port, status word), and on other parts the rule is not given.
+task automatic review3_core_reset_case(input bit change2);
+  string       name = "status word after a core reset that follows a failing run, BIST_DONE taken late";
+  logic [15:0] word;
+  int          faults = 0;
+  int          words = 0;
+
+  review3_failing_run(name, faults);
+  foreach (review3_edge_phases[p]) begin
+    set_scan_phase(review3_edge_phases[p]);
+    for (int offset = 0; offset < 8; offset++) begin
+      int unsigned takes_before = sae_tb_take_pkg::forced_takes;
+
+      if (offset > 0 || p > 0)
+        review3_failing_run(name, faults);
+      word = 'x;
+      sae_tb_take_pkg::force_takes("u_tport.u_status_sync", 32'h2000, 32'h0FFF);
+      fork
+        begin
+          wait (sae_tb_take_pkg::forced_takes != takes_before);
+          @(posedge scan_clk);
+          @(negedge scan_clk);
+          tport_frame_here(16'h0000, word);
+        end
+      join_none
+      @(negedge scan_clk);
+      repeat (offset) @(negedge core_clk);
+      pulse_core_reset(16);
+      wait_core_ready();
+      repeat (24) @(negedge scan_clk);
+      disable fork;
+      tp_sel = 0;
+      tp_si = 0;
+
+      if (sae_tb_take_pkg::forced_takes != takes_before && sae_tb_take_pkg::forced_bits[13]) begin
+        words++;
+        $display("NOTE %s: scan_clk moved %0d ps, reset %0d cycles on, bits %h met a scan edge, word %h", name,
+                 int'(review3_edge_phases[p] * 1000.0), offset, sae_tb_take_pkg::forced_bits[14:0], word);
+        if ($isunknown(word) || (change2 && word[13] === 1'b1 && word[11:0] !== review3_run_fails)) begin
+          report_error($sformatf("%s: word %h, BIST_DONE with fail bits %h where the run found %h", name, word,
+                                 word[11:0], review3_run_fails));
+          faults++;
+        end
+      end
+      sae_tb_take_pkg::release_takes();
+    end
+  end
+  set_scan_phase(0.0);
+
+  if (words == 0) begin
+    report_error($sformatf("%s: no reset had its BIST_DONE change meet a scan_clk edge", name));
+    faults++;
+  end
+  if (!change2)
+    $display("NOTE %s: the part has no metal-only change 2, and the word is not judged", name);
+  tport_case_done(name, faults);
+endtask
+
 // A start frame with test_mode high after a failing run, and a status frame whose edge 0 comes on
 // edge gap after the acting edge. The core runs on scan_clk, so every take is on the edge and the
 // word is the same on every run.
@@ -246,6 +309,7 @@ task automatic test_tport_review3();
   review3_late_fails_case();
   review3_two_words_case(0);
   review3_two_words_case(1);
+  review3_core_reset_case(id[3:0] != 4'h0);
   for (int gap = 3; gap <= 9; gap++)
     review3_test_mode_case(gap);
 
