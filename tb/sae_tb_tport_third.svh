@@ -59,8 +59,11 @@ task automatic review3_start_words_case();
           end
           write_expect(CTRL, 32'h2);
         join
-        if (word[14] === 1'b1 && word[13] === 1'b0)
+        if (word[14] === 1'b1 && word[13] === 1'b0) begin
           running_words++;
+          $display("NOTE %s: scan_clk moved %0d ps, start %0d cfg_clk cycles on, edge 0 on edge %0d, word %h", name,
+                   int'(review3_clear_phases[p] * 1000.0), offset, gap, word);
+        end
         if ($isunknown(word) || review3_old_fails(word)) begin
           report_error($sformatf("%s: scan_clk moved %0d ps, start %0d cfg_clk cycles on, edge 0 on edge %0d, word %h",
                                  name, int'(review3_clear_phases[p] * 1000.0), offset, gap, word));
