@@ -49,6 +49,18 @@ prints. ``make bench-sync-eco`` applies metal-only change 2 to a copy, with
 its bench patch, and runs that target, the test port tests, the unit benches
 and sign-off's bench list in the four-state simulator on it.
 
+Rows G50 to G54 come from a reading of metal-only change 2 and of the
+interface document as revised for release 1.4, against the RTL of release 1.3
+and of the change. Their cases run as test=tport_review3 with the
+synchronizer models and the stuck cells of test=tport_sync, with ``make
+bench-tport-review3`` on release 1.3 and ``make eco-bench-tport-review3`` on
+the copy with the change, both in CI. The list
+``tests/cases/tport_review3_misses.txt`` gives each failing case after the
+ID that the bench reads, and a run passes when exactly the cases listed for
+its part fail. Each row's settlement is a proposal for the interface
+document, which is not changed here. The gate-level change was read in its
+record of spares and nets only, and was not simulated.
+
 The bank pipeline model and the memory port model are the two Murphi models
 that ``make model`` runs. Testbench runs are named by their ``test`` plusarg.
 
@@ -1113,3 +1125,131 @@ that ``make model`` runs. Testbench runs are named by their ``test`` plusarg.
      - ``make bench-sync-eco``: test=registers and the ID cases of
        test=tport_review and tport_review2 expect 0x5AE00111 on the copy and
        pass, and so do ``tb_csr`` and ``tb_top_smoke``.
+   * - G50
+     - Metal-only change 2, a BIST start from CTRL after a run that found a
+       fault, with every synchronizer bit taken on the edge. A status word
+       whose synchronizer took the bits in the first drain cycle reads
+       0x4FFF, BIST_BUSY beside the previous run's fail bits, without BUSY.
+       With ``test_mode`` high, a start frame and then a status frame from
+       edge 6 after its acting edge read 0xCFFF on every run. The interface
+       document (*BIST*) says that a start clears BIST_FAIL with BIST_DONE,
+       and that while BIST runs each fail bit reads 0 until its macro
+       returns a wrong word. G42 proposed to give the order in the document,
+       but the revision did not take it in, and *Identification* refers to
+       *BIST* for an order that the section does not give. Release 1.3
+       reads 0x4000 and 0xC000 in these places.
+     - low
+     - Fix in the document, for parts with change 2, without new base
+       layers. *BIST* should say that a start sets BIST_BUSY and clears
+       BIST_DONE and BIST_REFUSED on one edge, and clears BIST_FAIL a
+       ``core_clk`` cycle later. The status word's BIST_FAIL row should say
+       that a word without BIST_DONE can hold the previous run's fail bits
+       for a word after a start, so that a test program takes BIST_FAIL only
+       from a word with BIST_DONE. The register port does not show the
+       mix, by reading and not by a case: STATUS is registered a
+       ``core_clk`` cycle behind the BIST controller, so its BIST_BUSY rises
+       on the edge that clears BIST_FAIL. G42's settlement names STATUS and
+       the BIST_FAIL register as well, which this row corrects.
+     - test=tport_review3, case ``status words after a BIST start from CTRL
+       after a failing run, every bit on time``: 32 starts, four ``cfg_clk``
+       offsets and four frame positions at scan edges 92 ps after an even
+       and after an odd ``core_clk`` edge. A listed miss on the copy with
+       change 2 (one word, 4fff) that passes on release 1.3. Case ``status
+       frame from edge 6 after a start frame in test mode after a failing
+       run``: a listed miss on the copy (cfff) that passes on release 1.3
+       (c000). The frames from edges 3 to 5 and 7 to 9 pass on both (afff
+       and c000).
+   * - G51
+     - The same start from CTRL on both parts, with scan edges on
+       ``core_clk`` edges, and the status synchronizer forced to take the
+       fail bits one edge late and BIST_BUSY and BIST_DONE on the edge. The
+       word loaded two edges later reads 0x4FFF on release 1.3 and on the
+       copy with change 2. The table *Status word after a change* has no row
+       for a BIST start, and the rule for parts without change 2 covers
+       only the word with BIST_DONE.
+     - low
+     - Fix in the document, with G50's rule for every part: BIST_FAIL is
+       taken only from a word with BIST_DONE set. The lag of each bit is
+       the synchronizer's and stays (G54).
+     - test=tport_review3, case ``status word after a BIST start from CTRL
+       after a failing run, BIST_FAIL taken late``, a listed miss on both
+       parts: two words on release 1.3 and four on the copy read 4fff.
+   * - G52
+     - Release 1.3, G38's start with BIST_DONE taken late and BIST_FAIL on
+       the edge, and the next status frame after the one that shows it.
+       The two words read 0x2000 and 0x4000. The interface document (*Test
+       port*) tells a test program for parts without change 2 to take
+       BIST_FAIL from two successive words that agree. Read as words whose
+       BIST_FAIL fields agree, the pair gives 0x000 after a run that found
+       0xFFF. The rule does not say which bits must agree, nor that both
+       words need BIST_DONE.
+     - low
+     - Fix in the document: a test program takes BIST_FAIL from two
+       successive words that both have BIST_DONE set and agree in
+       BIST_FAIL. The pair above is then rejected, and the result comes
+       from the words at the end of the next run.
+     - test=tport_review3, case ``two successive words that agree in
+       BIST_FAIL, after a BIST start from CTRL``, the rule as written: a
+       listed miss on release 1.3 (2000 and 4000, twice) that passes on the
+       copy (2fff and 4000). Case ``two successive words with BIST_DONE that
+       agree in BIST_FAIL, after a BIST start from CTRL``, the rule as
+       proposed, passes on both. A copy of the RTL made for this reading and
+       not kept, whose BIST_DONE falls for one ``core_clk`` cycle at a
+       start, fails both (3000 and 6000 give 0x000).
+   * - G53
+     - Metal-only change 2, a core reset alone after a run that found a
+       fault, with scan edges on ``core_clk`` edges and the status
+       synchronizer forced to take BIST_DONE one edge late and BIST_FAIL on
+       the edge. The word loaded two edges later reads 0x2000: BIST_DONE
+       with the fail bits cleared and without BUSY, which reads as a run
+       that passed. The reset clears both bits on one edge, which the change
+       does not order. The status word's BIST_FAIL row says that the fail
+       bits are final whenever BIST_DONE is set on parts with change 2, and
+       the last paragraph of *Test port* that every such word holds the
+       result of the run that set it. The row for ``mem_clear`` rising in
+       *Status word after a change* allows each bit from before or after
+       the reset on edges 1 to 3, so the document contradicts itself for
+       these words.
+     - low
+     - Fix in the document: the BIST_FAIL row and the paragraph on change 2
+       hold outside the three edges after ``mem_clear`` rises. The RTL
+       cannot order the two bits under a reset that clears every register
+       of the domain on one edge (*Clocks and resets*). The held word of
+       G54 would remove the case in the next base layers.
+     - test=tport_review3, case ``status word after a core reset that
+       follows a failing run, BIST_DONE taken late``: a listed miss on the
+       copy (2000 at both scan phases, the reset one ``core_clk`` cycle
+       after the scan edge). On release 1.3, for which the document gives no
+       such rule, the same word is printed and not judged.
+   * - G54
+     - Whether the test port's 15-bit status synchronizer, which takes each
+       bit on its own, needs a handshake or a held word in the next base
+       layers. Change 2 orders one pair, BIST_DONE before BIST_FAIL, a
+       ``core_clk`` cycle (1,250 ps) apart. A first stage takes a change one
+       edge late only within 250 ps of its edge, so the later bit is never
+       taken before the earlier one, and with ``test_mode`` high every take
+       is exact. The other pairs are not ordered. At a start BIST_BUSY
+       rises and BIST_DONE and BIST_REFUSED fall on one edge, so a word can
+       show both BIST_BUSY and BIST_DONE (as at the end of a run) or
+       neither, or an earlier BIST_REFUSED beside the new run's BIST_BUSY.
+       A core reset clears every bit on one edge (G53). The order also moves
+       the mixed word rather than removing it (G50), and each further order
+       would add a cycle and another word. BUSY against BIST_BUSY is sound
+       with margin: the acknowledgement that holds BUSY rises a
+       ``core_clk`` cycle after BIST_BUSY, and both pass through two-stage
+       synchronizers on ``scan_clk``, so BIST_BUSY is in the word before
+       BUSY can clear, in both modes.
+     - low
+     - Yes, a held word in the next base-layer revision. The core copies
+       the 15 BIST bits into a holding register and passes a toggle through
+       one synchronizer, and the port loads the copy once it sees the
+       toggle and acknowledges it, so that every word is the core's state on
+       one edge. BUSY keeps its own synchronizers. The cost is 15 flops, two
+       synchronizers and about two ``scan_clk`` edges of lag, which the
+       table *Status word after a change* must then give. It removes G38
+       and G50 to G53 and the per-bit rule for the BIST bits at
+       ``mem_clear``. Until then the parts are held to the document rules of
+       G50 to G53, since every mixed word lasts one take and a test program
+       can wait for two agreeing words with BIST_DONE.
+     - By reasoning from the cases of G38 and G50 to G53 and the RTL of
+       ``sae_tport`` and ``sae_bist``. No held word was built or run.
