@@ -49,7 +49,7 @@ prints. ``make bench-sync-eco`` applies metal-only change 2 to a copy, with
 its bench patch, and runs that target, the test port tests, the unit benches
 and sign-off's bench list in the four-state simulator on it.
 
-Rows G50 to G54 come from a reading of metal-only change 2 and of the
+Rows G50 to G55 come from a reading of metal-only change 2 and of the
 interface document as revised for release 1.4, against the RTL of release 1.3
 and of the change. Their cases run as test=tport_review3 with the
 synchronizer models and the stuck cells of test=tport_sync, with ``make
@@ -1253,3 +1253,17 @@ that ``make model`` runs. Testbench runs are named by their ``test`` plusarg.
        can wait for two agreeing words with BIST_DONE.
      - By reasoning from the cases of G38 and G50 to G53 and the RTL of
        ``sae_tport`` and ``sae_bist``. No held word was built or run.
+   * - G55
+     - A start frame after a run that found a fault, and a BIST_START write
+       from the low phase after its acting edge, which reaches the BIST
+       controller in the drain, where change 2 clears the fail bits. STATUS
+       reads 0x31 at the end, BIST_FAIL 0xFFF and the status word 0x3FFF on
+       both parts.
+     - none
+     - No problem. The write is refused and sets BIST_REFUSED, and the run
+       goes on with its own result, as *BIST* gives it.
+     - test=tport_review3, case ``BIST_START written in the drain of a run
+       started from the test port after a failing run``, passing on both
+       parts. A copy of the RTL made for this reading and not kept, whose
+       drain state does not set BIST_REFUSED, fails it (STATUS 0x11), which
+       shows that the write lands in the drain.

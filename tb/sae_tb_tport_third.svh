@@ -272,6 +272,38 @@ task automatic review3_core_reset_case(input bit change2);
   tport_case_done(name, faults);
 endtask
 
+// A start frame after a failing run, and a BIST_START write from the low phase after its acting
+// edge, which reaches the controller a few core_clk cycles after the port's start and so in the
+// drain. The write is refused and leaves the run alone (interface document, BIST), so at the end
+// STATUS shows BIST_DONE and BIST_REFUSED, BIST_FAIL holds the run's result, and the status word
+// reads the same.
+task automatic review3_drain_refusal_case();
+  string           name = "BIST_START written in the drain of a run started from the test port after a failing run";
+  logic [31:0]     status;
+  logic [31:0]     fail_bits;
+  logic [15:0]     word;
+  longint unsigned seen;
+  int              faults = 0;
+
+  review3_failing_run(name, faults);
+  @(negedge scan_clk);
+  tport_frame_here(16'h0001, word);
+  write_expect(CTRL, 32'h2);
+  wait_status(BIST_DONE, 1, 3000, seen);
+  read_status(status);
+  read_register(BIST_FAIL, fail_bits);
+  repeat (3) @(negedge scan_clk);
+  tport_frame_here(16'h0000, word);
+  $display("NOTE %s: STATUS %h, BIST_FAIL %h, status word %h", name, status, fail_bits, word);
+  if (status[BIST_REFUSED] !== 1'b1 || status[BIST_BUSY] !== 1'b0 || fail_bits[11:0] !== review3_run_fails ||
+      word !== {4'h3, review3_run_fails}) begin
+    report_error($sformatf("%s: STATUS %h, BIST_FAIL %h and word %h, expected BIST_DONE and BIST_REFUSED with %h",
+                           name, status, fail_bits, word, review3_run_fails));
+    faults++;
+  end
+  tport_case_done(name, faults);
+endtask
+
 // A start frame with test_mode high after a failing run, and a status frame whose edge 0 comes on
 // edge gap after the acting edge. The core runs on scan_clk, so every take is on the edge and the
 // word is the same on every run.
@@ -313,6 +345,7 @@ task automatic test_tport_review3();
   review3_two_words_case(0);
   review3_two_words_case(1);
   review3_core_reset_case(id[3:0] != 4'h0);
+  review3_drain_refusal_case();
   for (int gap = 3; gap <= 9; gap++)
     review3_test_mode_case(gap);
 
