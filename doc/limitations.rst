@@ -164,6 +164,25 @@ of a run from CTRL) would need an RTL change, and G39 (``tp_so`` outside a
 frame) a sentence in the document. Both were found by reading and no test
 covers them. Sign-off's bench list does not run test=tport_review2.
 
+BIST status at the test port in release 1.4
+-------------------------------------------
+
+A reading of metal-only change 2 and of the interface document as revised
+for release 1.4 added design review rows G50 to G55. Four faults show in
+test=tport_review3 (``make bench-tport-review3`` and ``make
+eco-bench-tport-review3``, in CI's four-state line), as two listed misses on
+release 1.3 and four on the copy with the change. With the change, a status
+word can show BIST_BUSY beside the previous run's fail bits for one take
+after a start, even with every bit taken on time and in test mode (G50),
+and both parts show it when the fail bits are taken late (G51). Read as
+written, the two-word rule for parts without the change can take 0x000 after
+a run that found a fault (G52). A core reset after a failing run can show
+BIST_DONE with cleared fail bits on the change, against the status word's
+BIST_FAIL row (G53). Each waits for a revision of the interface document.
+G54 proposes a held status word with a handshake for the next base layers.
+The register port was read and not simulated for these cases, and the
+gate-level change was read in its record only.
+
 Spare choice of change 1
 ------------------------
 
