@@ -962,6 +962,7 @@ module sae_tb;
   `include "sae_tb_tport_second.svh"
   `include "sae_tb_sync.svh"
   `include "sae_tb_bist_order.svh"
+  `include "sae_tb_tport_third.svh"
 
   // watchdog and verdict
 
