@@ -604,7 +604,8 @@ ci-benches:
 
 ci-four-state:
 	$(call ci_line,$@,$(MAKE) -j1 bench-four-state && $(MAKE) -j1 bench-tport-reset && $(MAKE) -j1 bench-tport-review \
-	    && $(MAKE) -j1 bench-tport-review2 && $(MAKE) -j1 bench-sync-late && $(MAKE) -j1 bench-tport-review3 \
+	    && $(MAKE) -j1 bench-tport-review2 && $(MAKE) -j1 bench-tport-bist-order && $(MAKE) -j1 bench-sync-late \
+	    && $(MAKE) -j1 bench-tport-review3 \
 	    && $(MAKE) -j1 eco-bench && $(MAKE) -j1 eco-bench-tport-review3 \
 	    && signoff run signoff/$(ECO_NAME).toml --only lock$(comma)design -j 2 --out $(BUILD)/signoff/$(ECO_NAME).ci)
 

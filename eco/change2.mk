@@ -18,7 +18,7 @@ ECO_MAKE = $(MAKE) --no-print-directory -C $(ECO_SRC) BUILD=$(ECO_COPY_BUILD) TO
 .PHONY: eco-src eco-synth eco-layout eco-views eco-handoff eco-layers eco-check-placed eco-ir-report \
     eco-own-checks eco-checks eco-timing eco-read-views eco-cell-classes eco-gate-mutants eco-unit-benches \
     eco-bench-random eco-bench-four-state eco-bench-tport-reset eco-bench-tport-review eco-bench-tport-review2 \
-    eco-bench-sync-late eco-bench
+    eco-bench-sync-late eco-bench-tport-bist-order eco-bench
 
 # patched copy
 $(ECO_BUILD)/src.inputs: FORCE $(ECO_PATCHES)
@@ -61,12 +61,14 @@ eco-bench-tport-review2: eco-src
 	$(ECO_MAKE) bench-tport-review2
 eco-bench-sync-late: eco-src
 	$(ECO_MAKE) bench-sync-late
+eco-bench-tport-bist-order: eco-src
+	$(ECO_MAKE) bench-tport-bist-order
 eco-gate-mutants: eco-src
 	$(ECO_MAKE) gate-mutants
 
 # every bench of the copy that CI runs on the base
 eco-bench: eco-unit-benches eco-bench-four-state eco-bench-tport-reset eco-bench-tport-review eco-bench-tport-review2 \
-    eco-bench-sync-late
+    eco-bench-sync-late eco-bench-tport-bist-order
 
 # change stage on a copy of the routed database of release 1.3, with the
 # reports of the frozen build that the copy's checks read
