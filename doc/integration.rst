@@ -466,8 +466,8 @@ either follows them.
 - Outside a frame ``tp_so`` holds bit 15 of the shift register as the last
   edge with ``tp_sel`` high left it (table *tp_so after a frame*).
 
-The change uses 35 spare cells (17 NAND2, 12 NOR2, 4 AND2 and 2 OR2) in 11
-clusters. Every cluster still holds free cells, and no logic cell lies
+The change uses 36 spare cells (17 NAND2, 12 NOR2, 4 AND2, 2 OR2 and a
+buffer) in 11 clusters. Every cluster still holds free cells, and no logic cell lies
 farther than 16.6 um from one.
 
 Memory agent
