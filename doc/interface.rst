@@ -621,11 +621,14 @@ that first beat counts as during the fill), a flush runs or BIST is running.
 Otherwise it clears BIST_REFUSED and BIST_DONE and sets BIST_BUSY, and
 BIST_FAIL clears one ``core_clk`` cycle later, in the first cycle of the run
 (release 1.4; releases 1.0 to 1.3 clear BIST_FAIL with BIST_DONE). BIST_FAIL
-is the result of a run only while BIST_DONE is set, so a STATUS read or a
-status word with BIST_BUSY set can show the previous run's bits for that
-cycle. No start reaches the BIST controller while the core is in reset or walking its
-tags. A BIST_START write then answers SLVERR with no effect, as for every core
-register, and a start from the test port is ignored because the port reports
+is the result of a run only while BIST_DONE is set. STATUS is registered a
+``core_clk`` cycle behind the BIST controller, so it shows the new run's
+BIST_BUSY from the edge on which BIST_FAIL clears in release 1.4, and a cycle
+after it in earlier releases. A BIST_FAIL read that follows a STATUS read with
+BIST_BUSY set therefore never returns the previous run's bits. The test port's
+status word can show them for one word (*Test port*). No start reaches the
+BIST controller while the core is in reset or walking its tags. A BIST_START
+write then answers SLVERR with no effect, as for every core register, and a start from the test port is ignored because the port reports
 BUSY. Neither sets BIST_REFUSED.
 
 While BIST runs, the banks take no fill and grant no update, so accepted pairs
@@ -634,9 +637,9 @@ has a 1 for each macro that returned a wrong word, BIST_DONE sets and BIST_BUSY
 clears, each a ``core_clk`` cycle after the one before. A STATUS read or a test
 port status word can therefore show BIST_BUSY and BIST_DONE both set, and
 BIST_FAIL is final whenever BIST_DONE is set. While it runs, each BIST_FAIL bit
-reads 0 until its macro first returns a wrong word, and then stays 1. Every
-data word and every tag is then zero, so every tag is invalid. A run takes
-2,600 ``core_clk`` cycles or fewer.
+reads 0 from the edge that clears it until its macro first returns a wrong
+word, and then stays 1. Every data word and every tag is then zero, so every
+tag is invalid. A run takes 2,600 ``core_clk`` cycles or fewer.
 
 Test port
 ---------
@@ -703,8 +706,10 @@ frame's edge 0, and after a frame with command 0x0001 it is 0.
    * - 12
      - BIST_REFUSED
    * - 11:0
-     - BIST_FAIL, final whenever BIST_DONE is set in the same word, on
-       parts with metal-only change 2
+     - BIST_FAIL, a run's result only in a word with BIST_DONE set. On parts
+       with metal-only change 2 such a word holds the result of the run that
+       set BIST_DONE, unless it is loaded on edges 1 to 3 after ``mem_clear``
+       rises.
 
 The port takes the core's state and the handshake's answers through
 two-stage synchronizers on ``scan_clk``, so the word lags the core. The table
@@ -737,6 +742,31 @@ The rows for ``test_mode`` low hold with ``core_clk`` at 800 MHz and
    * -
      - 13 or later
      - BUSY for the core alone
+   * - ``core_clk`` edge on which a start sets BIST_BUSY, either mode
+     - 1 to 3
+     - in each BIST bit, its value from before the start or after it
+   * -
+     - 4 or later
+     - the BIST bits after the start
+   * - acting edge of a start frame that reaches the BIST controller,
+       ``test_mode`` low
+     - 1 and 2
+     - the BIST bits from before the start
+   * -
+     - 3 or later
+     - the BIST bits after the start
+   * - acting edge of a start frame that reaches the BIST controller,
+       ``test_mode`` high
+     - 1 to 5
+     - the BIST bits from before the start
+   * -
+     - 6
+     - BIST_BUSY, BIST_DONE and BIST_REFUSED after the start, and BIST_FAIL
+       from before it on parts with metal-only change 2 or after it on
+       other parts
+   * -
+     - 7 or later
+     - the BIST bits after the start
 
 A start frame whose edge 0 comes within five edges of the previous start's
 acting edge therefore reads BUSY, and its start is ignored. A test program
@@ -751,14 +781,30 @@ the next ``scan_clk`` edge whatever the phase between the clocks. With
 ``test_mode`` high the core runs on ``scan_clk`` as well, and each change of
 the handshake takes two edges on each side.
 
-A start from CTRL clears BIST_DONE and BIST_FAIL on one ``core_clk`` edge in
-parts without metal-only change 2. When a ``scan_clk`` edge meets that edge,
-the port's synchronizer can take the bits on different edges, and one word
-can show BIST_DONE still set with BIST_FAIL already cleared, which reads as a
-run that passed. A test program for those parts takes BIST_FAIL from two
-successive words that agree. Change 2 (release 1.4) clears BIST_FAIL a
-``core_clk`` cycle after BIST_DONE falls, so that every word with BIST_DONE set
-holds the result of the run that set it.
+The port takes each of the 15 BIST bits through its own synchronizer, so a
+word loaded within three edges of a start can mix the bits from before the
+start with those after it. With metal-only change 2 (release 1.4) BIST_FAIL
+clears a ``core_clk`` cycle after the other bits change, so a word can show
+the run's BIST_BUSY beside the previous run's fail bits, even with every bit
+taken on time. With ``test_mode`` low a start from the test port sets
+BIST_BUSY within 5 ns of its acting edge, and change 2 clears BIST_FAIL a
+cycle later, so the port takes all the changes on the next edge. With
+``test_mode`` high every take is exact. The start sets BIST_BUSY on the third
+edge after the acting edge and change 2 clears BIST_FAIL on the fourth, so
+with the change the word loaded on the sixth edge shows both runs. For
+example, after a run that found 0xFFF that word reads 0xCFFF with the change
+and 0xC000 without it.
+
+In parts without change 2 a start clears BIST_DONE and BIST_FAIL on one edge,
+and a word can show BIST_DONE still set with BIST_FAIL already cleared, which
+reads as a run that passed. Change 2 orders the two, so that a word with
+BIST_DONE set holds the result of the run that set it. A core reset still
+clears every BIST bit on one edge, so on every part a word loaded on edges 1
+to 3 after ``mem_clear`` rises can show BIST_DONE beside cleared fail bits.
+A test program takes BIST_FAIL from two successive words that both have
+BIST_DONE set and agree in BIST_FAIL. A mixed word is followed, 18 edges or
+more later, by one that shows the change in full, and a run lasts far longer
+than that, so a pair that meets the rule always holds a run's result.
 
 Test port reset
 ~~~~~~~~~~~~~~~
