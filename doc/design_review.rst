@@ -57,9 +57,10 @@ bench-tport-review3`` on release 1.3 and ``make eco-bench-tport-review3`` on
 the copy with the change, both in CI. The list
 ``tests/cases/tport_review3_misses.txt`` gives each failing case after the
 ID that the bench reads, and a run passes when exactly the cases listed for
-its part fail. Each row's settlement is a proposal for the interface
-document, which is not changed here. The gate-level change was read in its
-record of spares and nets only, and was not simulated.
+its part fail. G50 to G53 are settled by a revision of the interface
+document that holds for release 1.3 and for release 1.4, and the list names
+no case. The gate-level change was read in its record of spares and nets
+only, and was not simulated.
 
 The bank pipeline model and the memory port model are the two Murphi models
 that ``make model`` runs. Testbench runs are named by their ``test`` plusarg.
@@ -1140,26 +1141,39 @@ that ``make model`` runs. Testbench runs are named by their ``test`` plusarg.
        *BIST* for an order that the section does not give. Release 1.3
        reads 0x4000 and 0xC000 in these places.
      - low
-     - Fix in the document, for parts with change 2, without new base
-       layers. *BIST* should say that a start sets BIST_BUSY and clears
-       BIST_DONE and BIST_REFUSED on one edge, and clears BIST_FAIL a
-       ``core_clk`` cycle later. The status word's BIST_FAIL row should say
-       that a word without BIST_DONE can hold the previous run's fail bits
-       for a word after a start, so that a test program takes BIST_FAIL only
-       from a word with BIST_DONE. The register port does not show the
-       mix, by reading and not by a case: STATUS is registered a
-       ``core_clk`` cycle behind the BIST controller, so its BIST_BUSY rises
-       on the edge that clears BIST_FAIL. G42's settlement names STATUS and
-       the BIST_FAIL register as well, which this row corrects.
+     - Settled in the interface document for every part, since one take of
+       all 15 bits needs the held word of G54 in new base layers. *Test
+       port*, table *Status word after a change*: a word loaded on edges 1 to 3 after the ``core_clk``
+       edge on which a start sets BIST_BUSY shows each BIST bit from before the
+       start or after it, and from edge 4 the bits after it. The acting edge of
+       a start frame gives the exact words. With ``test_mode`` low the start
+       sets BIST_BUSY within 5 ns, so edges 1 and 2 show the bits from before
+       and edge 3 on the bits after. With ``test_mode`` high edges 1 to 5 show
+       the bits from before, edge 7 on the bits after, and edge 6 the run's
+       BIST_BUSY, BIST_DONE and BIST_REFUSED, with the previous fail bits on
+       parts with change 2. The BIST_FAIL row gives a result only beside
+       BIST_DONE. *BIST* now gives the register port, read in ``sae_csr`` and
+       ``sae_bist``: STATUS is registered a ``core_clk`` cycle behind the BIST
+       controller, so its BIST_BUSY rises on the edge that clears BIST_FAIL
+       with change 2 and a cycle after it without, and a BIST_FAIL read after a
+       STATUS read with BIST_BUSY returns only the new run's bits. This
+       corrects G42's sentence, which had a STATUS read show the mix. The rule
+       is given per bit, not for the one word first proposed, so that it also
+       covers G51's late take.
      - test=tport_review3, case ``status words after a BIST start from CTRL
-       after a failing run, every bit on time``: 32 starts, four ``cfg_clk``
-       offsets and four frame positions at scan edges 92 ps after an even
-       and after an odd ``core_clk`` edge. A listed miss on the copy with
-       change 2 (one word, 4fff) that passes on release 1.3. Case ``status
-       frame from edge 6 after a start frame in test mode after a failing
-       run``: a listed miss on the copy (cfff) that passes on release 1.3
-       (c000). The frames from edges 3 to 5 and 7 to 9 pass on both (afff
-       and c000).
+       after a failing run, every bit on time``, which now requires each BIST
+       bit from before the start (2fff) or after it (4000), and with change 2
+       the run's fail bits beside BIST_DONE. It passes on both parts (one word
+       4fff on the copy). Cases ``status frame from edge`` 3 to 9 ``after a
+       start frame in test mode after a failing run`` now expect the table's
+       exact word: afff on edges 3 to 5, cfff on the copy and c000 on release
+       1.3 on edge 6, and c000 from edge 7. They pass on both parts. Copies
+       made for this check and not kept fail them: release 1.3 with only the ID
+       0x5AE00111 fails edge 6 (c000), and change 2 clearing BIST_FAIL on the
+       second drain cycle fails edge 7 (cfff). Not checked: the bound of the
+       window for a start from CTRL, because the bench does not see the edge on
+       which BIST_BUSY sets, so the second copy passes the CTRL cases. The
+       register port was read and not simulated.
    * - G51
      - The same start from CTRL on both parts, with scan edges on
        ``core_clk`` edges, and the status synchronizer forced to take the
@@ -1169,12 +1183,14 @@ that ``make model`` runs. Testbench runs are named by their ``test`` plusarg.
        for a BIST start, and the rule for parts without change 2 covers
        only the word with BIST_DONE.
      - low
-     - Fix in the document, with G50's rule for every part: BIST_FAIL is
-       taken only from a word with BIST_DONE set. The lag of each bit is
-       the synchronizer's and stays (G54).
+     - Settled with G50's rows, which hold for every part. The late take falls
+       within edges 1 to 3 after the start, so a test program takes BIST_FAIL
+       only beside BIST_DONE (G52). The lag of each bit stays the
+       synchronizer's (G54).
      - test=tport_review3, case ``status word after a BIST start from CTRL
-       after a failing run, BIST_FAIL taken late``, a listed miss on both
-       parts: two words on release 1.3 and four on the copy read 4fff.
+       after a failing run, BIST_FAIL taken late``, now judged as G50's case.
+       It passes on both parts, with two words 4fff on release 1.3 and four on
+       the copy.
    * - G52
      - Release 1.3, G38's start with BIST_DONE taken late and BIST_FAIL on
        the edge, and the next status frame after the one that shows it.
@@ -1185,18 +1201,26 @@ that ``make model`` runs. Testbench runs are named by their ``test`` plusarg.
        0xFFF. The rule does not say which bits must agree, nor that both
        words need BIST_DONE.
      - low
-     - Fix in the document: a test program takes BIST_FAIL from two
-       successive words that both have BIST_DONE set and agree in
-       BIST_FAIL. The pair above is then rejected, and the result comes
-       from the words at the end of the next run.
-     - test=tport_review3, case ``two successive words that agree in
-       BIST_FAIL, after a BIST start from CTRL``, the rule as written: a
-       listed miss on release 1.3 (2000 and 4000, twice) that passes on the
-       copy (2fff and 4000). Case ``two successive words with BIST_DONE that
-       agree in BIST_FAIL, after a BIST start from CTRL``, the rule as
-       proposed, passes on both. A copy of the RTL made for this reading and
-       not kept, whose BIST_DONE falls for one ``core_clk`` cycle at a
-       start, fails both (3000 and 6000 give 0x000).
+     - Settled in the interface document, *Test port*: a test program takes
+       BIST_FAIL from two successive words that both have BIST_DONE set and
+       agree in BIST_FAIL. The rule now holds for every part, since G53 shows
+       the mixed word on parts with change 2 as well. A mixed word is followed,
+       18 edges or more later, by one that shows the change in full, and a run
+       lasts far longer, so a pair that meets the rule always holds a run's
+       result. The pair above is rejected, and the result comes from the words
+       at the end of the next run.
+     - test=tport_review3, case ``two successive words with BIST_DONE that
+       agree in BIST_FAIL, after a BIST start from CTRL``, the rule as settled,
+       passes on both parts. Case ``two successive words that agree in
+       BIST_FAIL, after a BIST start from CTRL`` applied the rule as first
+       written, and now requires the pair that the document gives: a first word
+       within three edges of the start (2000 on release 1.3, and 2fff on the
+       copy, where the run's bits must stand beside BIST_DONE) and a second
+       with the run's BIST_BUSY and BIST_DONE clear (4000), which the rule
+       rejects. It passes on both parts. The copy of release 1.3 with only the
+       ID 0x5AE00111 fails it (2000). The copy whose BIST_DONE falls for one
+       cycle at a start, made for the reading, was not run against the revised
+       case.
    * - G53
      - Metal-only change 2, a core reset alone after a run that found a
        fault, with scan edges on ``core_clk`` edges and the status
@@ -1212,16 +1236,21 @@ that ``make model`` runs. Testbench runs are named by their ``test`` plusarg.
        the reset on edges 1 to 3, so the document contradicts itself for
        these words.
      - low
-     - Fix in the document: the BIST_FAIL row and the paragraph on change 2
-       hold outside the three edges after ``mem_clear`` rises. The RTL
-       cannot order the two bits under a reset that clears every register
-       of the domain on one edge (*Clocks and resets*). The held word of
-       G54 would remove the case in the next base layers.
-     - test=tport_review3, case ``status word after a core reset that
-       follows a failing run, BIST_DONE taken late``: a listed miss on the
-       copy (2000 at both scan phases, the reset one ``core_clk`` cycle
-       after the scan edge). On release 1.3, for which the document gives no
-       such rule, the same word is printed and not judged.
+     - Settled in the interface document, *Test port*: the BIST_FAIL row and
+       the paragraph on change 2 hold except in a word loaded on edges 1 to 3
+       after ``mem_clear`` rises, where the table gives each bit from before
+       the reset or after it on every part, and the two-word rule of G52
+       rejects such a word. The RTL cannot order the two bits under a reset
+       that clears every register of the domain on one edge (*Clocks and
+       resets*). The held word of G54 would remove the case in the next base
+       layers.
+     - test=tport_review3, case ``status word after a core reset that follows a
+       failing run, BIST_DONE taken late``, now judged on both parts: each bit
+       of the word from before the reset (2fff) or after it (8000), and a
+       second frame from the fourth edge after ``mem_clear`` falls must read
+       0000. It passes on both parts (2000, then 0000, at both scan phases). A
+       copy of change 2 whose core reset leaves BIST_FAIL, made for this check
+       and not kept, fails the second word (0fff).
    * - G54
      - Whether the test port's 15-bit status synchronizer, which takes each
        bit on its own, needs a handshake or a held word in the next base
