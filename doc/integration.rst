@@ -437,10 +437,11 @@ the chip can see.
   the first metal-only change on base revision 1 (interface document,
   *Identification*).
 - A BIST start clears BIST_DONE and sets BIST_BUSY, and BIST_FAIL clears one
-  ``core_clk`` cycle later. Every STATUS read and test port status word with
-  BIST_DONE set then holds the result of the run that set it. On a 1.3 part
-  a test program reading the test port takes BIST_FAIL from two successive
-  words that agree (interface document, *Test port*).
+  ``core_clk`` cycle later. A test port status word with BIST_DONE set then
+  holds the result of the run that set it, except on edges 1 to 3 after
+  ``mem_clear`` rises. In exchange one word after a start can show the run's
+  BIST_BUSY beside the previous run's fail bits, which a 1.3 part shows only
+  when the fail bits are taken late.
 - Seven masks change: M1, V1, M2, V2, M3, V3 and M4. The base layers and
   every layer from V4 up are those of release 1.3, and the layer comparison
   of the two GDS files finds the same cells in the same places.
@@ -463,6 +464,10 @@ either follows them.
   source sets BIST_REFUSED.
 - At the end of a run BIST_DONE sets a cycle before BIST_BUSY clears, so one
   word or read can show both.
+- A word loaded on edges 1 to 3 after a start sets BIST_BUSY can show each
+  BIST bit from before the start or after it. A test program takes BIST_FAIL
+  from two successive words that both have BIST_DONE set and agree in
+  BIST_FAIL (interface document, *Test port*).
 - Outside a frame ``tp_so`` holds bit 15 of the shift register as the last
   edge with ``tp_sel`` high left it (table *tp_so after a frame*).
 

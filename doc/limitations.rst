@@ -177,20 +177,23 @@ BIST status at the test port in release 1.4
 -------------------------------------------
 
 A reading of metal-only change 2 and of the interface document as revised
-for release 1.4 added design review rows G50 to G55. Four faults show in
+for release 1.4 added design review rows G50 to G55. With the change, a
+status word can show BIST_BUSY beside the previous run's fail bits for one
+take after a start, even with every bit taken on time and in test mode
+(G50), and both parts show it when the fail bits are taken late (G51). The
+two-word rule for parts without the change could be read to take 0x000
+after a run that found a fault (G52), and a core reset after a failing run
+can show BIST_DONE with cleared fail bits on the change (G53). A further
+revision of the interface document settles the four for both releases, and
 test=tport_review3 (``make bench-tport-review3`` and ``make
-eco-bench-tport-review3``, in CI's four-state line), as two listed misses on
-release 1.3 and four on the copy with the change. With the change, a status
-word can show BIST_BUSY beside the previous run's fail bits for one take
-after a start, even with every bit taken on time and in test mode (G50),
-and both parts show it when the fail bits are taken late (G51). Read as
-written, the two-word rule for parts without the change can take 0x000 after
-a run that found a fault (G52). A core reset after a failing run can show
-BIST_DONE with cleared fail bits on the change, against the status word's
-BIST_FAIL row (G53). Each waits for a revision of the interface document.
-G54 proposes a held status word with a handshake for the next base layers.
-The register port was read and not simulated for these cases, and the
-gate-level change was read in its record only.
+eco-bench-tport-review3``, in CI's four-state line) passes every case on
+both parts with no listed miss. Its cases cannot bound the three-edge window
+of a start from CTRL, because the bench does not see the edge on which
+BIST_BUSY sets, so RTL that cleared BIST_FAIL a cycle later than change 2
+would still pass them. Only the test mode cases hold the window to its
+edges. G54 proposes a held status word with a handshake for the next base
+layers. The register port was read and not simulated for these cases, and
+the gate-level change was read in its record only.
 
 Spare choice of change 1
 ------------------------
