@@ -385,6 +385,41 @@ task automatic review3_test_mode_case(input int gap);
   tport_case_done(name, faults);
 endtask
 
+// A start frame with test_mode low after a failing run, and a status frame whose edge 0 comes on
+// edge gap after the acting edge, at the four scan phases of the other cases. The start sets
+// BIST_BUSY within 5 ns of the acting edge, so the word shows BUSY with the BIST bits from before
+// the start on edges 1 and 2 and the run's from edge 3, whatever the phase.
+task automatic review3_port_start_case(input int gap);
+  string       name;
+  logic [15:0] word;
+  logic [15:0] start_word;
+  logic [15:0] expected;
+  real         phases[4] = '{review3_clear_phases[0], review3_clear_phases[1], review3_edge_phases[0],
+                             review3_edge_phases[1]};
+  int          faults = 0;
+
+  name = $sformatf("status frame from edge %0d after a start frame after a failing run", gap);
+  foreach (phases[p]) begin
+    review3_failing_run(name, faults);
+    set_scan_phase(phases[p]);
+    @(negedge scan_clk);
+    tport_frame_here(16'h0001, start_word);
+    tport_before_edge(gap);
+    tport_frame_here(16'h0000, word);
+    expected = gap <= 2 ? review3_before_start() : REVIEW3_AFTER_START;
+    expected[15] = 1'b1;
+    $display("NOTE %s: scan_clk moved %0d ps, word %h", name, int'(phases[p] * 1000.0), word);
+    if (word !== expected) begin
+      report_error($sformatf("%s: scan_clk moved %0d ps, word %h, expected %h", name, int'(phases[p] * 1000.0),
+                             word, expected));
+      faults++;
+    end
+    tport_wait_bist();
+  end
+  set_scan_phase(0.0);
+  tport_case_done(name, faults);
+endtask
+
 task automatic test_tport_review3();
   logic [31:0] id;
 
@@ -402,6 +437,8 @@ task automatic test_tport_review3();
   review3_drain_refusal_case();
   for (int gap = 3; gap <= 9; gap++)
     review3_test_mode_case(gap);
+  for (int gap = 1; gap <= 4; gap++)
+    review3_port_start_case(gap);
 
   $display("FIGURE tport_review3_cases_missed %0d", tport_missed_cases);
   $display("NOTE %0d of %0d cases met the interface rules", tport_cases - tport_missed_cases, tport_cases);
