@@ -1170,7 +1170,12 @@ that ``make model`` runs. Testbench runs are named by their ``test`` plusarg.
        1.3 on edge 6, and c000 from edge 7. They pass on both parts. Copies
        made for this check and not kept fail them: release 1.3 with only the ID
        0x5AE00111 fails edge 6 (c000), and change 2 clearing BIST_FAIL on the
-       second drain cycle fails edge 7 (cfff). Not checked: the bound of the
+       second drain cycle fails edge 7 (cfff). Cases ``status frame from
+       edge`` 1 to 4 ``after a start frame after a failing run``, added for
+       the rows with ``test_mode`` low at the four scan phases, expect afff on
+       edges 1 and 2 and c000 from edge 3, and pass on both parts. A copy whose
+       core takes the port's request eight ``core_clk`` cycles late fails edge
+       3 (afff) and the test mode edges 6 to 9. Not checked: the bound of the
        window for a start from CTRL, because the bench does not see the edge on
        which BIST_BUSY sets, so the second copy passes the CTRL cases. The
        register port was read and not simulated.
