@@ -190,9 +190,9 @@ eco-bench-tport-review3``, in CI's four-state line) passes every case on
 both parts with no listed miss. Its cases cannot bound the three-edge window
 of a start from CTRL, because the bench does not see the edge on which
 BIST_BUSY sets, so RTL that cleared BIST_FAIL a cycle later than change 2
-would still pass them. Only the test mode cases hold the window to its
-edges. G54 proposes a held status word with a handshake for the next base
-layers. The register port was read and not simulated for these cases, and
+would still pass them. Only the cases of a start from the test port hold
+the window to its edges. G54 proposes a held status word with a handshake
+for the next base layers. The register port was read and not simulated for these cases, and
 the gate-level change was read in its record only.
 
 Spare choice of change 1
