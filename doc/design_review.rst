@@ -1110,8 +1110,9 @@ that ``make model`` runs. Testbench runs are named by their ``test`` plusarg.
      - Settled in the interface document, *BIST*: a start clears BIST_DONE
        and sets BIST_BUSY, BIST_FAIL clears a ``core_clk`` cycle later in
        release 1.4, and BIST_FAIL is a run's result only while BIST_DONE is
-       set, so a read or word with BIST_BUSY set can show the previous run's
-       bits for that cycle.
+       set, so a test port word with BIST_BUSY set can show the previous
+       run's bits for that cycle. The register port never does, since
+       STATUS lags the controller a cycle (G50).
      - Shown by test=tport_sync on the copy with change 2 (``make
        bench-sync-eco``), where no case checks the fail bits while
        BIST_DONE is clear. Not checked on the register port.

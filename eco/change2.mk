@@ -80,6 +80,9 @@ $(ECO_FLOW)/eco.inputs: FORCE $(ECO_STAGE_INPUTS)
 	@new=$@.new.$$$$; sha256sum $(filter-out FORCE,$^) > $$new; \
 	if cmp -s $$new $@; then rm $$new; else mv -f $$new $@; fi
 
+# The router's result follows its thread count, so the change is routed at
+# a count of its own, whatever the flow's.
+$(ECO_FLOW)/12_final.odb: TOOL_THREADS := 4
 $(ECO_FLOW)/12_final.odb: $(ECO_FLOW)/eco.inputs
 	@mkdir -p $(ECO_FLOW)/logs $(ECO_FLOW)/reports $(ECO_FLOW)/final
 	cp $(FLOW)/12_final.odb $(ECO_FLOW)/12_base.odb
@@ -148,7 +151,9 @@ eco-own-checks: eco-src $(ECO_FLOW)/12_final.odb
 	rm -f $(ECO_COPY_BUILD)/netlist_sims/cells.v
 	$(ECO_MAKE) $(ECO_KEEP) -k own-checks
 
-eco-checks: eco-layers eco-check-placed eco-own-checks
+# G38's cases on the change (test=tport_sync and test=tport_bist_order),
+# which sign-off's bench cannot run, since they reach into the synchronizer
+eco-checks: eco-layers eco-check-placed eco-own-checks eco-bench-sync-late eco-bench-tport-bist-order
 
 # worst setup and hold in every mode and corner on extracted wires, for the
 # change and for release 1.3 beside it, each in a session of its own (ps)

@@ -89,7 +89,10 @@ modes = ["func", "bist"]
 reason = "the test port's synchronized reset reaches core_clk as its in-reset flag only through the two-flop u_tp_reset_flag_sync"
 
 # Change 2 keeps release 1.3's test port results, and adds, wires and moves
-# no cell: only spares change their connections.
+# no cell: only spares change their connections. G38's own cases force or
+# model late takes inside the test port's synchronizer, which this bench
+# cannot do, so make signoff runs them on the change beside this
+# configuration (eco-checks).
 [[goal]]
 figure = "bench_tport_reset_cases_missed"
 max = 0
