@@ -81,8 +81,9 @@ $(ECO_FLOW)/eco.inputs: FORCE $(ECO_STAGE_INPUTS)
 	if cmp -s $$new $@; then rm $$new; else mv -f $$new $@; fi
 
 # The router's result follows its thread count, so the change is routed at
-# a count of its own, whatever the flow's.
-$(ECO_FLOW)/12_final.odb: TOOL_THREADS := 4
+# a count of its own, whatever the flow's. The count is private, so that a
+# base layout built on the way keeps the flow's.
+$(ECO_FLOW)/12_final.odb: private TOOL_THREADS := 4
 $(ECO_FLOW)/12_final.odb: $(ECO_FLOW)/eco.inputs
 	@mkdir -p $(ECO_FLOW)/logs $(ECO_FLOW)/reports $(ECO_FLOW)/final
 	cp $(FLOW)/12_final.odb $(ECO_FLOW)/12_base.odb
