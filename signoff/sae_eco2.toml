@@ -98,6 +98,14 @@ figure = "bench_tport_reset_cases_missed"
 max = 0
 
 [[goal]]
+figure = "bench_tport_review_cases_missed"
+max = 0
+
+[[goal]]
+figure = "bench_tport_review2_cases_missed"
+max = 0
+
+[[goal]]
 figure = "cells_added"
 max = 0
 
