@@ -158,7 +158,10 @@ eco-checks: eco-layers eco-check-placed eco-own-checks eco-bench-sync-late eco-b
 
 # worst setup and hold in every mode and corner on extracted wires, for the
 # change and for release 1.3 beside it, each in a session of its own (ps)
+# The copy's make takes the change's database as old, so its logs are made
+# again here.
 eco-timing: eco-src $(ECO_FLOW)/12_final.odb
+	rm -f $(ECO_FLOW)/reports/timing/build_*.log
 	$(ECO_MAKE) $(ECO_KEEP) timing-table BASE_BUILD=$(abspath $(BUILD))
 
 # the change's views read back as the chip would read them, as for release 1.3
