@@ -446,9 +446,11 @@ the chip can see.
   every layer from V4 up are those of release 1.3, and the layer comparison
   of the two GDS files finds the same cells in the same places.
 - The GDS, the netlist, the SPEF files, the Liberty views and the SDC of each
-  mode are written from the change's database. The LEF abstract, the scan
-  DEF and the chain order are the same files as release 1.3's, byte for
-  byte.
+  mode are written from the change's database. The clock insertion delays
+  in the Liberty views move by less than 1 ps (the most, ``scan_clk``'s
+  latest at SS, from 453.4 to 454.3 ps), so a chip balanced to release 1.3
+  needs no new balance. The LEF abstract, the scan DEF and the chain order
+  are the same files as release 1.3's, byte for byte.
 
 The revised test port rules apply to both releases, and a test program for
 either follows them.
