@@ -1883,15 +1883,30 @@ keeps its side of them. The ``test`` plusarg selects the run.
        word on the edges after ``mem_clear`` changes, BIST_START in the tag
        walk, the end of BIST, the first frame and BUSY in test mode, long and
        cut frames, ID in resets, and ``tp_so`` outside a frame
+   * - test=tport_review3
+     - The cases of the reading of metal-only change 2: BIST status words
+       after starts from CTRL and from the port and after a core reset that
+       follow a failing run, in both modes, with the synchronizer models
+   * - test=tport_sync
+     - G38's case with the synchronizer models: a start from CTRL on a
+       ``scan_clk`` edge after a failing run, BIST_DONE taken late and the
+       fail bits on time
+   * - test=tport_bist_order
+     - G38's case with the RTL's synchronizer, its first stage forced to
+       take BIST_DONE late (needs ``SAE_BENCH_FORCE``)
 
 Sign-off takes at most twelve runs, so three of them chain a second test with
 ``+then=TEST``, which starts after every reset has been pulsed at its minimum
 length: test=tport_reset follows test=reset_domains, test=tport_review
 follows test=reset_all, and test=tport_review2 follows test=reset_core.
-``make bench-tport-reset``, ``make bench-tport-review`` and ``make
-bench-tport-review2`` run each alone, and fail on a failing case that
+``make bench-tport-reset``, ``make bench-tport-review``, ``make
+bench-tport-review2``, ``make bench-tport-review3`` and ``make
+bench-tport-bist-order`` run each alone, and fail on a failing case that
 ``tests/cases/TEST_misses.txt`` does not list and on a listed case that
-passes. No list names a case.
+passes. Only the lists of the two G38 tests name a case, on release 1.3;
+the change 2 copy empties them. The last three tests reach inside the
+design, which sign-off's bench may not do, so they run only in the make
+targets and CI.
 
 The first stage of the port's reset synchronizer may take a change of
 ``tp_rst_n`` that comes close to its sampling edge one edge late. The
@@ -1900,6 +1915,17 @@ testbench models that at the port: a case can have the fall or the rise of
 late at random, drawn from seed N, which the run prints. Sign-off's run of
 test=tport_reset uses seed 1, and the make targets run each test once with
 every change taken on time and once for each of seeds 1 to 3.
+
+The bench's models of ``sae_sync`` and ``sae_reset_sync`` replace the RTL's
+in the compile of ``make bench-sync-late``. A first stage may take a change
+that lands on its edge or up to 250 ps before it one edge late, drawn from
+``+sync_late_seed=N`` (printed) or forced by a case, and with ``test_mode``
+high every take is the RTL's. The window covers the spread of the
+register-to-register delays into the synchronizers on the layout (112 to
+161 ps at SS) and stays under a fifth of a ``core_clk`` cycle, so a change
+is never more than one edge late. Without a seed or a forced case the models
+print what the RTL's run prints. The target runs the three test port tests
+and the four reset tests without a seed and at seeds 1 to 3.
 
 Sign-off runs the testbench in a two-state simulator. ``make
 bench-four-state`` runs the same list in the project's four-state simulator,
