@@ -1,11 +1,14 @@
 Sparse accumulate engine: known limitations
 ===========================================
 
-Release 1.3 of the engine passed sign-off and every one of the project's own
-checks (run record *Release 1.3*). Some of its figures still rest on
+Release 1.3 of the engine passed sign-off and every one of the project's
+own checks (run record *Release 1.3*). Release 1.4, metal-only change 2 on
+it, passed every check of its record runs and every own check, and its
+release run had not ended (run record *Release 1.4*). Some of its figures still rest on
 estimates, some checks could not be run in full, and a few faults are known.
 Each is given below with the run or record that shows it. Where a figure is
-quoted, it is release 1.3's unless a release is named.
+quoted, it is release 1.4's unless a release is named; release 1.3's is the
+same unless the text says otherwise.
 
 SRAM estimates
 --------------
@@ -158,20 +161,22 @@ synchronizers are not exercised (design review G41).
 Test port review of release 1.3
 -------------------------------
 
-A second reading of the test port and the ID against the interface document
-added design review rows G33 to G40. Five faults show in simulation, in 12
-cases of test=tport_review2 that stay listed misses (``make
-bench-tport-review2``, in CI's four-state line). BUSY at the port lags the
-core's reset and tag walk by up to three ``scan_clk`` edges (G33). A
-BIST_START during the tag walk answers SLVERR without setting BIST_REFUSED
-(G34). A status word can show BIST_BUSY and BIST_DONE both set at the end
-of a run (G35). In test mode a first frame on the third or fourth edge after
-a test port reset can start BIST (G36), and BUSY lasts up to twelve edges
-after a start (G37). Each waits for a revision of the interface document.
-G38 (BIST_DONE with BIST_FAIL not yet final, seen at the port at the start
-of a run from CTRL) would need an RTL change, and G39 (``tp_so`` outside a
-frame) a sentence in the document. Both were found by reading and no test
-covers them. Sign-off's bench list does not run test=tport_review2.
+A second reading of release 1.3's test port added design review rows G33 to
+G40. Release 1.4's revision of the interface document settles G33 to G37
+and G39 for every 1.3 and 1.4 part, and test=tport_review2 now passes all
+46 of its cases on both with no listed miss, in sign-off's bench list.
+Metal-only change 2 fixes G38, so BIST_FAIL is final beside BIST_DONE in
+every word of a 1.4 part, while a program testing 1.3 parts takes BIST_FAIL
+from two successive words that both have BIST_DONE set and agree. G38's
+cases (test=tport_sync with the bench's synchronizer models, and
+test=tport_bist_order, which forces the synchronizer's first stage) fail on
+1.3 as listed misses and pass on the change. Sign-off's bench cannot run
+them, since its bench must not reach inside the design and its gate
+simulation runs the same bench on flat netlists, so ``make signoff`` runs
+them on the change beside sign-off. A start frame cut by a test port reset
+in test mode is still not described, and no case runs one (G36). The lag
+bound of three edges after ``mem_clear`` rests on reasoning and on the
+synchronizer models' runs.
 
 BIST status at the test port in release 1.4
 -------------------------------------------

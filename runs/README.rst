@@ -316,6 +316,24 @@ the placed standard-cell and macro area.
      - 0
      - 0
      - 12,824 (sign-off cell area, macros out)
+   * - `Release 1.4 <eco2.rst>`_, ``signoff run signoff/sae_eco2.toml --record`` (size, placement, routing, power and timing checks, then design and bench), with the logic, decks, grid, macros and drop checks in a run beside it
+     - change 2 stage of 2ef5ceb on the 1.3 database, bench of 3ac4a69
+     - change stage, GDS, 24 checks passed across the three runs (coverage, mutants and gate simulation left to the release run), records written, own checks of the change
+     - +75.4 (sign-off, SS)
+     - 0
+     - +5.8 (sign-off, FF)
+     - 0
+     - 0
+     - 12,824 (sign-off cell area, macros out)
+   * - `Release 1.4 <eco2.rst>`_, clean checkout, ``make signoff SIGNOFF_RECORD=--release``
+     - 269f764
+     - rebuilt to 1.3's DEF and the record build's change 2 DEF, every own check of both passed; the two sign-off runs were still running when this landed (23 and 23 checks passed, none failed), so no verdict
+     - +75.4 (sign-off, SS)
+     - 0
+     - +5.8 (sign-off, FF)
+     - 0
+     - 0
+     - 12,824 (sign-off cell area, macros out)
 
 Other records
 -------------

@@ -335,6 +335,85 @@ The phase error that the change accepts between ``core_clk`` and ``cfg_clk``
 
 Func and bist give the same figures at every corner.
 
+Sign-off
+--------
+
+The record was written by three runs on the change's layout in the
+project's build: ``signoff run signoff/sae_eco2.toml --record`` with the
+size, placement, routing, power and timing checks, a second with the design
+and bench checks, and, beside them without a record, the logic, DRC, LVS,
+grid, macro and drop checks. All 24 checks passed. Release 1.3's bench
+figure for test=tport_review2 was recorded by a fourth run (``signoff/sae.toml``
+design and bench). Coverage, mutants and gate simulation ran only in the
+release run.
+
+.. code-block:: text
+
+   figures: synth_cells=59683 die_area_um2=41067 core_area_um2=40184 cell_area_um2=12824
+     wire_length_um=5.8585e+05 power_mw=65.768 period_ns=1.25 setup_slack_ns=0.075416
+     hold_slack_ns=0.005843 timed_endpoints=1.7356e+05 exceptions=20 excepted_endpoints=212
+   PASS  frozen       15 of 15 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+
+The release run, ``make signoff SIGNOFF_RECORD=--release`` on a clean
+checkout of 269f764 with an empty build folder, started at 01:10 UTC. It
+rebuilt release 1.3's layout in 10 minutes, to the DEF of 1.3's release
+(sha256 ef00b442...), applied change 2, whose DEF equals the record build's
+(4d90a14b...), and ran every own check on both layouts, all passing
+(``own-checks`` and ``eco-checks``, with the layer comparison, the
+placed-design check and G38's cases on the change). The two sign-off runs had
+not ended when this record landed at 04:10 UTC, so neither verdict exists
+and the release is not signed off. By then ``sae`` had passed, or found
+nothing to judge in, 23 checks (frozen, rebuilt, lock, antenna, placement, size, design, structure, grid, lvs, equiv, crossings, rtl, coverage, macros, routing, power, parasitics, electrical, corners, slack, bench, ir) and ``sae_eco2`` 23 (rebuilt, lock, antenna, placement, size, structure, grid, design, frozen, lvs, equiv, rtl, parasitics, electrical, corners, slack, macros, crossings, power, bench, routing, coverage, ir), and none
+had failed. Still running or not started:
+``sae`` mutants, gatesim, drc, clocks, sdc, constrained, exceptions, levels, goals, faults, record; ``sae_eco2`` mutants, gatesim, drc, clocks, sdc, constrained, exceptions, levels, goals, faults, record. The run ends with the
+session, and the release run must be made again.
+
+
+Figures
+-------
+
+From the record runs and the own checks on the change's layout, against
+release 1.3's release run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.3
+     - 1.4
+   * - Power, workload, TT (sign-off power)
+     - 65.77 mW
+     - 65.77 mW
+   * - Static drop, VDD / VSS (sign-off ir)
+     - 1.22% / 1.54%
+     - 1.22% / 1.54%
+   * - Static drop at 1.25 times power (own report)
+     - 1.93% / 2.14%
+     - 1.93% / 2.14%
+   * - Wire length (sign-off routing)
+     - 584,394 um
+     - 585,849 um
+   * - DRC violations, LVS opens and shorts, router violations
+     - 0, 0, 0
+     - 0, 0, 0
+   * - Cells: logic, hold, spare (placed-design and class reports)
+     - 65,413, 4,668, 1,684
+     - the same cells; 36 spares in use
+   * - SLVT share of logic cells (own check)
+     - 0.6%
+     - 0.6%
+   * - Worst clock slew, SS (own check)
+     - 48.6 ps
+     - 48.6 ps
+   * - Worst slew on the change's nets, SS
+     - n/a
+     - 255 ps (limit 320 ps)
+
+The wire length grew by 1,455 um, the change's own wire. Power and drop
+moved by less than their last digit.
+
 CI
 --
 
@@ -361,3 +440,24 @@ beside the release run's two sign-off runs: benches 1,756 s, proofs
 long lines were within 5 minutes of each other, so the machine's load set
 the time. It was not timed on an idle machine again, and it is over the 20
 minutes asked.
+
+Left open
+---------
+
+- G38's cases are not a goal of ``signoff/sae_eco2.toml``. Sign-off's bench
+  must not reach inside the design, and its gate simulation runs the same
+  bench on flat netlists, so neither the synchronizer models nor the forced
+  first stage can run there. ``make eco-checks`` runs both cases on the
+  change in ``make signoff``, and CI runs them on both parts.
+- Spares used is not a sign-off figure; the placed-design check reports
+  them (36 used, every cluster with free cells).
+- The project's timing script and sign-off disagree by up to 9 ps on the
+  change's shift mode at SS, and the cause was not traced (sign-off's
+  figures move by 0.3 ps at most).
+- CI was not timed on an idle machine after its lines moved, and its
+  1,756 s beside the release run is over 20 minutes.
+- A start frame cut by a test port reset in test mode is not described
+  (G36). The status synchronizer needs a held word with a handshake in the
+  next base layers (G54).
+- The register port's BIST status after a start was read in the RTL and
+  not simulated (G50).
