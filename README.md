@@ -89,7 +89,7 @@ rebuilds everything.
 
 | Release | Commit | What it is | Record |
 |---|---|---|---|
-| 1.4 | 269f764 | release 1.3's base layers with metal-only change 2: BIST_FAIL final beside BIST_DONE at the test port (G38), ID 0x5AE00111, and the interface document revised for every 1.3 and 1.4 part (G33 to G37, G39, G42, G43, G50 to G53) | `runs/eco2.rst` |
+| 1.4 | 269f764 (record runs passed; release run not finished) | release 1.3's base layers with metal-only change 2: BIST_FAIL final beside BIST_DONE at the test port (G38), ID 0x5AE00111, and the interface document revised for every 1.3 and 1.4 part (G33 to G37, G39, G42, G43, G50 to G53) | `runs/eco2.rst` |
 | 1.3 | b8c8af5 | new base layers: change 1's test port fix and a base-layer revision in the RTL (ID 0x5AE00110), the phase error between core_clk and cfg_clk met by the constraints, the test port's review rows G27 to G29 settled in the interface document | `runs/release-1.3.rst` |
 | 1.2 | a4fab55 (signed off on c1cd5c7) | release 1.1's base layers with metal-only change 1: the test port reset fault fixed and a metal revision in the ID register | `runs/eco1.rst` |
 | 1.1 | 22dfc19 (signed off on f071033) | release 1.0 with spare cells and decaps, and the open test items of 1.0 worked off | `runs/release-1.1.rst` |
