@@ -221,8 +221,11 @@ module sae_bist (
     end
   end
 
-  // fail bits, clocked by a compare, a start or reset
-  wire clear_fail = (state == STATE_IDLE) && start && !refuse;
+  // fail bits, clocked by a compare, the drain or reset
+  // The bits clear in the drain, a cycle after BIST_DONE has fallen, because
+  // the test port's synchronizer takes each bit on its own and must never
+  // see BIST_DONE beside the next run's cleared bits.
+  wire clear_fail = (state == STATE_DRAIN);
   wire fail_clk;
 
   sae_clock_gate u_fail_gate (

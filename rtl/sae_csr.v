@@ -1,9 +1,11 @@
 // Register block. The AXI4-Lite side on cfg_clk holds the descriptor shadows,
 // and the core_clk side loads descriptors into the map unit, starts actions and
-// keeps the event counters. The two sides exchange one four-phase request and
-// acknowledge as plain registers, because cfg_clk is core_clk divided by two
-// and every path between them is timed. For the same reason a read of a core
-// register samples it directly, on the cfg_clk edge at which rvalid rises.
+// keeps the event counters. Loads and actions each have a four-phase request
+// and acknowledge, as plain registers, because cfg_clk is core_clk divided by
+// two and every path between them is timed. A load waits for a packet
+// boundary, an action never does, so the two handshakes are kept apart. A read
+// of a core register samples it directly, on the cfg_clk edge at which rvalid
+// rises.
 module sae_csr (
   input  wire         cfg_clk,
   input  wire         cfg_rst_n,
@@ -71,7 +73,7 @@ module sae_csr (
   // ID: block code 0x5AE0 in bits 31:16, register map version 1 in bits
   // 15:8, the base-layer revision in bits 7:4 and the metal revision in
   // bits 3:0 (interface document, Identification).
-  localparam [31:0] ID_VALUE = 32'h5AE00110;
+  localparam [31:0] ID_VALUE = 32'h5AE00120;
 
   localparam [1:0] RESP_OKAY = 2'b00;
   localparam [1:0] RESP_SLVERR = 2'b10;
@@ -96,12 +98,13 @@ module sae_csr (
   reg  [1:0]  write_state;
   reg  [1:0]  write_response;
 
-  // request to the core side
+  // load and action requests to the core side
   reg         request;
-  reg         request_load;
   reg         request_from_reload;
   reg  [3:0]  request_index;
+  reg         action_request;
   reg  [2:0]  request_action;
+  reg         wait_action;
   reg         reload_active;
   reg  [3:0]  reload_index;
 
@@ -112,8 +115,9 @@ module sae_csr (
   reg  [31:0] read_data;
   reg  [1:0]  read_response;
 
-  // core side acknowledge, read directly over the timed path
+  // core side acknowledges, read directly over the timed path
   reg         acknowledge;
+  reg         action_acknowledge;
 
   // address bits [1:0] are ignored
   wire        unused_address_bits = ^{csr_awaddr[1:0], csr_araddr[1:0]};
@@ -121,17 +125,21 @@ module sae_csr (
   // write address decode
   wire        write_system = (aw_word[11:8] == 4'h0) && (aw_word[7:2] <= 6'd12);
   wire        write_descriptor = (aw_word[11:8] == 4'h1);
-  wire        write_core = write_system && (aw_word[7:2] != 6'd0);
+  wire        write_core = write_system && (aw_word[7:2] != 6'd0) && (aw_word[7:2] != 6'd2);
   wire        write_ctrl = write_system && (aw_word[7:2] == 6'd1);
   wire        write_cfg_word = write_descriptor && (aw_word[3:2] == 2'd3);
+  wire        write_action = write_ctrl && (w_data[2:0] != 3'd0);
   wire [3:0]  write_desc_index = aw_word[7:4];
 
   // A write executes at once while the core is down, because nothing then
-  // waits for the core. Otherwise it waits for the reload to end and for the
-  // previous handshake to return to zero.
-  wire        request_free = !request && !acknowledge;
+  // waits for the core. Otherwise a CFG write waits for the reload to end and
+  // for the load handshake to return to zero, an action waits only for its
+  // own handshake, and every other write executes at once.
+  wire        load_free = !reload_active && !request && !acknowledge;
+  wire        action_free = !action_request && !action_acknowledge;
+  wire        write_ready = write_cfg_word ? load_free : (!write_action || action_free);
   wire        write_execute = aw_held && w_held && (write_state == WRITE_IDLE) &&
-                              (core_down || (!reload_active && request_free));
+                              (core_down || write_ready);
 
   assign csr_awready = cfg_rst_n && !aw_held && (write_state == WRITE_IDLE);
   assign csr_wready = cfg_rst_n && !w_held && (write_state == WRITE_IDLE);
@@ -175,10 +183,11 @@ module sae_csr (
       write_state <= WRITE_IDLE;
       write_response <= RESP_OKAY;
       request <= 1'b0;
-      request_load <= 1'b0;
       request_from_reload <= 1'b0;
       request_index <= 4'd0;
+      action_request <= 1'b0;
       request_action <= 3'd0;
+      wait_action <= 1'b0;
       reload_active <= 1'b1;
       reload_index <= 4'd0;
     end else begin
@@ -193,31 +202,37 @@ module sae_csr (
               write_response <= RESP_SLVERR;
             end else if (write_cfg_word && !core_down) begin
               write_state <= WRITE_WAIT;
+              wait_action <= 1'b0;
               request <= 1'b1;
-              request_load <= 1'b1;
               request_from_reload <= 1'b0;
               request_index <= write_desc_index;
-            end else if (write_ctrl && (w_data[2:0] != 3'd0)) begin
+            end else if (write_action) begin
               write_state <= WRITE_WAIT;
-              request <= 1'b1;
-              request_load <= 1'b0;
-              request_from_reload <= 1'b0;
+              wait_action <= 1'b1;
+              action_request <= 1'b1;
               request_action <= w_data[2:0];
             end
           end
         end
 
         WRITE_WAIT: begin
-          if (acknowledge) begin
+          if (wait_action ? action_acknowledge : acknowledge) begin
             write_state <= WRITE_RESPOND;
             write_response <= RESP_OKAY;
-            request <= 1'b0;
+            if (wait_action) begin
+              action_request <= 1'b0;
+            end else begin
+              request <= 1'b0;
+            end
           end else if (core_down) begin
             // A descriptor is reloaded after the core reset anyway, so only
             // an action that may not have been taken answers SLVERR.
             write_state <= WRITE_RESPOND;
-            write_response <= request_load ? RESP_OKAY : RESP_SLVERR;
-            request <= 1'b0;
+            write_response <= wait_action ? RESP_SLVERR : RESP_OKAY;
+            action_request <= 1'b0;
+            if (!wait_action) begin
+              request <= 1'b0;
+            end
           end
         end
 
@@ -241,9 +256,8 @@ module sae_csr (
           request_from_reload <= 1'b0;
         end
       end else if (reload_active) begin
-        if (!request && !acknowledge && (write_state != WRITE_WAIT)) begin
+        if (!request && !acknowledge && ((write_state != WRITE_WAIT) || wait_action)) begin
           request <= 1'b1;
-          request_load <= 1'b1;
           request_from_reload <= 1'b1;
           request_index <= reload_index;
         end else if (request && request_from_reload && acknowledge) begin
@@ -328,6 +342,7 @@ module sae_csr (
     if (!core_rst_n) begin
       core_state <= CORE_IDLE;
       acknowledge <= 1'b0;
+      action_acknowledge <= 1'b0;
       load_hold <= 1'b1;
       hold_age <= 2'd0;
       desc_load_valid <= 1'b0;
@@ -340,7 +355,7 @@ module sae_csr (
       clear_counters <= 1'b0;
       desc_load_valid <= 1'b0;
 
-      load_hold <= reload_active || (request && request_load && !acknowledge);
+      load_hold <= reload_active || (request && !acknowledge);
 
       // The front may register its quiet flag, so the flag is trusted only
       // once the hold has been up for three cycles.
@@ -350,17 +365,20 @@ module sae_csr (
         hold_age <= hold_age + 2'd1;
       end
 
+      // actions, taken in any state of the load sequencer
+      if (action_request && !action_acknowledge) begin
+        flush_start <= request_action[0] && !flush_busy;
+        bist_start_csr <= request_action[1];
+        clear_counters <= request_action[2];
+        action_acknowledge <= 1'b1;
+      end else if (!action_request) begin
+        action_acknowledge <= 1'b0;
+      end
+
       case (core_state)
         CORE_IDLE: begin
           if (request && !acknowledge) begin
-            if (request_load) begin
-              core_state <= CORE_SETTLE;
-            end else begin
-              flush_start <= request_action[0] && !flush_busy;
-              bist_start_csr <= request_action[1];
-              clear_counters <= request_action[2];
-              acknowledge <= 1'b1;
-            end
+            core_state <= CORE_SETTLE;
           end else if (!request) begin
             acknowledge <= 1'b0;
           end

@@ -20,7 +20,7 @@ module sae_tb;
   localparam logic [11:0] CNT_DROP_FRAMING  = 12'h030;
 
   // base-layer revision 1 in bits 7:4, metal revision 0 in bits 3:0
-  localparam logic [31:0] ID_VALUE = 32'h5AE00110;
+  localparam logic [31:0] ID_VALUE = 32'h5AE00120;
 
   localparam int IDLE         = 0;
   localparam int FLUSH_BUSY   = 1;

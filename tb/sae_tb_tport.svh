@@ -6,7 +6,7 @@ localparam int TPORT_QUIET_EDGES = 4;
 localparam int TPORT_READY_EDGES = 6;
 
 // ID as the register map gives it for release 1.3
-localparam logic [31:0] MAP_ID_VALUE = 32'h5AE00110;
+localparam logic [31:0] MAP_ID_VALUE = 32'h5AE00120;
 
 int unsigned tport_cases = 0;
 int unsigned tport_missed_cases = 0;

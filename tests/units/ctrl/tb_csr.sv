@@ -534,8 +534,8 @@ module tb_csr;
     check(!load_hold, "hold released after the reload");
 
     // identification and decode errors
-    read_expect(12'h000, 32'h5AE00110, 2'b00, "ID");
-    read_expect(12'h003, 32'h5AE00110, 2'b00, "ID with low address bits");
+    read_expect(12'h000, 32'h5AE00120, 2'b00, "ID");
+    read_expect(12'h003, 32'h5AE00120, 2'b00, "ID with low address bits");
     read_expect(12'h034, 32'd0, 2'b11, "DECERR read 0x034");
     read_expect(12'h0FC, 32'd0, 2'b11, "DECERR read 0x0FC");
     read_expect(12'h200, 32'd0, 2'b11, "DECERR read 0x200");
@@ -543,7 +543,7 @@ module tb_csr;
     read_expect(12'h004, 32'd0, 2'b00, "CTRL reads 0");
     write_expect(12'h040, 32'hFFFFFFFF, 4'hF, 0, 2'b11, "DECERR write 0x040");
     write_expect(12'h000, 32'h12345678, 4'hF, 0, 2'b00, "write to ID");
-    read_expect(12'h000, 32'h5AE00110, 2'b00, "ID unchanged");
+    read_expect(12'h000, 32'h5AE00120, 2'b00, "ID unchanged");
     for (k = 2; k <= 12; k = k + 1) begin
       write_expect(4 * k, 32'hFFFFFFFF, 4'hF, k % 3, 2'b00, $sformatf("write to read-only word 0x%03h", 4 * k));
     end
@@ -677,7 +677,7 @@ module tb_csr;
     // STATUS can be read at any time and reads CLEARING alone in core reset.
     read_expect(12'h008, 32'h80, 2'b00, "STATUS in core reset");
     read_expect(12'h010, 32'd0, 2'b10, "counter SLVERR in core reset");
-    read_expect(12'h000, 32'h5AE00110, 2'b00, "ID OKAY in core reset");
+    read_expect(12'h000, 32'h5AE00120, 2'b00, "ID OKAY in core reset");
     write_expect(12'h004, 32'h7, 4'hF, 0, 2'b10, "CTRL SLVERR in core reset");
     axi_write(12'h100 + 16 * 9, 32'h00000777, 4'hF, 2, response, plain_latency);
     check(response === 2'b00, "BASE_LO in core reset");
@@ -801,24 +801,34 @@ module tb_csr;
       check(core_config[7] === 2'b00 && core_size[7] === 28'd0, $sformatf("cleared descriptor loaded after a register reset at %0d", offset));
     end
 
-    // writes wait during a reload
+    // only a CFG write waits for a reload
     @(posedge cfg_clk);
     cfg_rst_n <= 1'b0;
     repeat (8) @(posedge cfg_clk);
     cfg_rst_n <= 1'b1;
     busy_front = 1'b1;
     start_loads = load_count;
+    cfg_cycles(4);
+    axi_write(12'h100, 32'h5, 4'hF, 0, response, latency);
+    check(response === 2'b00 && latency < 8, $sformatf("BASE_LO write during a reload: bresp %b after %0d", response, latency));
+    axi_write(12'h000, 32'h1, 4'hF, 0, response, latency);
+    check(response === 2'b00 && latency < 8, $sformatf("ID write during a reload: bresp %b after %0d", response, latency));
+    flush_before = flush_count;
+    axi_write(12'h004, 32'h1, 4'hF, 0, response, latency);
+    check(response === 2'b00 && latency < 8, $sformatf("FLUSH write during a reload: bresp %b after %0d", response, latency));
+    check(flush_count == flush_before + 1, "FLUSH write during a reload starts a flush");
+    check(load_count == start_loads, "reload still waits for the front");
     fork
       begin
-        write_expect(12'h100, 32'h5, 4'hF, 0, 2'b00, "write during a reload");
+        write_expect(12'h10C, 32'h1, 4'hF, 0, 2'b00, "CFG write during a reload");
       end
       begin
         repeat (40) @(posedge core_clk);
-        check(!bvalid, "write held while the reload waits");
+        check(!bvalid, "CFG write held while the reload waits");
         busy_front = 1'b0;
       end
     join
-    check(load_count == start_loads + 16, "reload finished before the write");
+    check(load_count == start_loads + 17, "reload and the CFG load finished before the CFG write's response");
 
     cfg_cycles(10);
     $display("RESULT tb_csr checks=%0d errors=%0d", checks, errors);

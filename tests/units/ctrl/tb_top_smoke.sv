@@ -260,7 +260,7 @@ module tb_top_smoke;
     check(mem_clear === 1'b0, "mem_clear low after the walk");
 
     axi_read(12'h000, data, response);
-    check(data === 32'h5AE00110 && response === 2'b00, $sformatf("ID %h %b", data, response));
+    check(data === 32'h5AE00120 && response === 2'b00, $sformatf("ID %h %b", data, response));
     axi_read(12'h008, data, response);
     check(response === 2'b00 && data[0] === 1'b1, $sformatf("STATUS idle %h", data));
 
