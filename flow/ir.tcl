@@ -8,7 +8,7 @@ set build $::env(FLOW_BUILD)
 foreach lib [concat [corner_libs TT] $macro_libs] {
     read_liberty $lib
 }
-read_db $build/6_detail_place.odb
+read_db $build/7_detail_place.odb
 read_sdc $::env(FLOW_SDC)
 source $platform_dir/setRC.tcl
 set_layer_rc -layer M8 -resistance $m8_resistance
