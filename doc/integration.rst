@@ -146,7 +146,8 @@ ports act directly.
 What each reset does alone, and how each port behaves meanwhile, is in the
 interface document, section *Clocks and resets*. After a core reset the block
 holds ``mem_clear`` high while it clears its tags, then reloads its
-descriptors before ``rx_tready`` rises.
+descriptors before ``rx_tready`` rises. The order of the resets after
+power-up, and when ``scan_clk`` may stop, are given in the same section.
 
 Note that the Liberty views give the reset ports ordinary setup and hold
 checks against their clocks, because the timing model leaves out path

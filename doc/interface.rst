@@ -50,6 +50,9 @@ the reset's own domain, so a domain enters reset two or three of its clock
 cycles after its reset port falls, and leaves reset two or three cycles after
 the port rises. Every register of a domain therefore clears on the same edge.
 The clock of a domain must run while its reset is low.
+After power-up every reset must be asserted for its minimum length with its
+clock running, and ``core_rst_n`` must rise after ``tp_rst_n`` has been low for
+its minimum length. ``scan_clk`` may stop after that.
 
 .. list-table:: Minimum reset lengths
    :header-rows: 1
@@ -87,7 +90,8 @@ What a reset of one domain does:
   reset. Pairs already accepted carry on with the descriptors that the core
   held. Once the reset ends, the cleared descriptors are loaded into the core
   at the next packet boundary, so packets that start after that see every
-  descriptor disabled. Counters, lines and the bank contents are kept.
+  descriptor disabled. Counters, STATUS, BIST_FAIL, lines and the bank contents
+  are kept, and a running flush or BIST goes on.
 * **Test port reset.** The test port's shift register clears and ``tp_so`` is
   0. A BIST start that the test port had not yet handed to the core is
   dropped. A BIST already running carries on. A reset inside a frame is
@@ -154,16 +158,16 @@ pattern.
 
 A header beat that arrives while a packet is open (no ``rx_tlast`` seen yet)
 closes that packet and opens a new one. A data beat that arrives while no
-packet is open is dropped and counted in CNT_DROP_FRAMING. After any reset no
-packet is open.
+packet is open is dropped and counted in CNT_DROP_FRAMING. After a core reset no
+packet is open. A register reset leaves an open packet open.
 
 ``rx_tready`` is high whenever the block can take a beat. Into an idle block it
 stays high for at least 17 consecutive beats (a header and 16 data beats),
 whatever the banks and the memory port do, and for as long as the banks keep
 up after that. It falls when the queue behind the combine unit cannot take all
-the windows already in flight, and at a packet boundary while a flush, a
-descriptor load or BIST needs the pipeline empty. While the ingress is held for
-one of these, a header that is offered is refused, and it closes the open
+the windows already in flight, and at a packet boundary while a flush or a
+descriptor load needs the pipeline empty. While the ingress is held for one of
+these, a header that is offered is refused, and it closes the open
 packet at once. ``rx_tready`` then depends on ``rx_tuser`` in the same cycle. It
 never depends on ``rx_tvalid``, and may fall and rise in any cycle.
 
@@ -318,9 +322,10 @@ The agent applies a record as memory[line][element] := fpadd(memory[line][elemen
 value).
 
 The agent decides which lines the block holds. When the block takes a fill of
-line L into bank b, set s, and the set already holds a valid line V, V is
-evicted (two beats, with its dirty flag) before L is installed. A fill of a line
-that the block holds already is not allowed (rule 1).
+line L into bank b, set s, and the set already holds a valid line V, V's
+eviction (two beats, with its dirty flag) is offered before L is installed, and
+its beats may be taken after L's fill has completed. A fill of a line that the
+block holds already is not allowed (rule 1).
 
 The agent must obey these rules:
 
@@ -406,14 +411,16 @@ All channels are on ``cfg_clk``. The block takes one write and one read at a
 time: the address and data of a write may arrive in either order or together,
 and the next write is taken only after its response has moved. Address bits
 [1:0] are ignored. A write applies only the bytes whose strobe is set; the CFG
-words of the descriptors and CTRL act on any write whatever the strobes. An
-address that is not in the map answers DECERR (2'b11), reads as 0 and has no
-effect. Responses are OKAY (2'b00) unless stated.
+words of the descriptors and CTRL take the whole written value and act on any
+write, whatever the strobes. An address that is not in the map answers DECERR
+(2'b11), reads as 0 and has no effect. Responses are OKAY (2'b00) unless stated.
 
 A read and a write to the same register may meet. A read whose address is
 taken on the edge that completes the write's address and data returns the old
 value, and a read whose address is taken after the write response returns the
-new one. Between those edges either value may be returned.
+new one. Between those edges either value may be returned. A STATUS read whose
+address is taken after the response of a CTRL write no longer shows a
+FLUSH_DONE or BIST_DONE that the write cleared.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -499,14 +506,15 @@ new one. Between those edges either value may be returned.
 Unused bits read 0. Counters are 32 bits, wrap, and clear on a core reset and on
 CLEAR_COUNTERS. A counter counts each event within two ``core_clk`` cycles of
 the transfer that causes it, and a read returns the counter's value at the
-``core_clk`` edge that coincides with the ``cfg_clk`` edge of the read, with no
-event lost or counted twice. A read taken while the block is idle is exact. Updates count after combining, so CNT_HITS + CNT_RECORDS +
+``core_clk`` edge that coincides with the ``cfg_clk`` edge on which rvalid
+rises, with no event lost or counted twice. A read taken while the block is idle is exact. Updates count after combining, so CNT_HITS + CNT_RECORDS +
 CNT_DROP_DISABLED + CNT_DROP_BOUNDS equals the number of updates.
 
 IDLE is set when no packet is open, no pair is in flight, no record waits, no
 bank operation, flush or BIST runs and the fill buffer is empty. STATUS can be
 read at any time. While the core is in reset it reads 0x80 (CLEARING alone).
-A write to a read-only register answers OKAY and has no effect.
+A write to a read-only register has no effect and answers OKAY, or SLVERR if
+the register is marked core and the core is in reset or walking its tags.
 
 Identification
 ~~~~~~~~~~~~~~
@@ -588,8 +596,9 @@ until its CFG word is written. That write loads all four words into the core's
 copy as one change. The core applies it at a packet boundary: ``rx_tready`` is
 held low at the next header, the core waits until no accepted pair is still
 ahead of the map unit, applies the change, and lets traffic go on. Only then is
-the write response sent. A packet therefore uses the descriptor as it was when
-its header was accepted, for all its pairs, and never a mixture. Software that
+the write response sent. A header accepted between the edge that completes the
+write's address and data and its response may use either copy. A packet
+therefore uses the descriptor as it was when its header was accepted, for all its pairs, and never a mixture. Software that
 writes BASE_LO, BASE_HI and SIZE while a packet for that descriptor is in flight
 changes nothing until the CFG write. While the core is in reset the CFG write
 is answered OKAY at once, and the core loads the descriptor once it leaves
@@ -628,8 +637,11 @@ after it in earlier releases. A BIST_FAIL read that follows a STATUS read with
 BIST_BUSY set therefore never returns the previous run's bits. The test port's
 status word can show them for one word (*Test port*). No start reaches the
 BIST controller while the core is in reset or walking its tags. A BIST_START
-write then answers SLVERR with no effect, as for every core register, and a start from the test port is ignored because the port reports
-BUSY. Neither sets BIST_REFUSED.
+write then answers SLVERR with no effect, as for every core register, and a
+start from the test port is ignored because the port reports BUSY. Neither sets
+BIST_REFUSED. Starts from CTRL and the test port that reach the BIST controller on one
+``core_clk`` edge start one run. A CTRL write with FLUSH and BIST_START set
+starts both, and its own flush does not refuse the start.
 
 While BIST runs, the banks take no fill and grant no update, so accepted pairs
 wait and ``rx_tready`` falls once the queues are full. When it ends, BIST_FAIL
