@@ -316,28 +316,22 @@ ci-flow: $(FLOW)/5_global_place.odb $(FLOW)/5_global_place.v
 early: $(FLOW)/7_detail_place.odb
 	signoff run signoff/$(TOP).toml --early $(FLOW)/7_detail_place.def --out $(BUILD)/signoff/$(TOP).early
 
-# Whole sign-off of the block and of metal-only change 2 on it, with the
-# project's own checks of both final netlists and databases running beside
-# them at a few threads. The IR reports need the power checks' instance
-# powers, so they come last. Every check
+# Whole sign-off of the block, with the project's own checks of the final
+# netlist and database running beside it at a few threads. The IR report
+# needs the power check's instance powers, so it comes last. Every check
 # runs whatever the others give, and make fails if any fails.
 SIGNOFF_RECORD ?=
 SIGNOFF_JOBS ?= 4
 OWN_CHECK_THREADS ?= 3
-signoff: handoff eco-handoff
+signoff: handoff
 	@mkdir -p $(BUILD)/signoff
 	status=0; \
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/$(TOP) \
 	    > $(BUILD)/signoff/$(TOP).log 2>&1 & block=$$!; \
-	signoff run signoff/$(ECO_NAME).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/$(ECO_NAME) \
-	    > $(BUILD)/signoff/$(ECO_NAME).log 2>&1 & change=$$!; \
 	$(MAKE) -k TOOL_THREADS=$(OWN_CHECK_THREADS) own-checks > $(BUILD)/signoff/own-checks.log 2>&1 & own=$$!; \
-	$(MAKE) -k TOOL_THREADS=$(OWN_CHECK_THREADS) eco-checks > $(BUILD)/signoff/eco-checks.log 2>&1 & eco=$$!; \
-	wait $$own || status=1; wait $$eco || status=1; \
-	wait $$block || status=1; wait $$change || status=1; \
-	for log in $(TOP) $(ECO_NAME) own-checks eco-checks; do echo "==== $$log"; cat $(BUILD)/signoff/$$log.log; done; \
+	wait $$own || status=1; wait $$block || status=1; \
+	for log in $(TOP) own-checks; do echo "==== $$log"; cat $(BUILD)/signoff/$$log.log; done; \
 	$(MAKE) ir-report || status=1; \
-	$(MAKE) eco-ir-report || status=1; \
 	exit $$status
 
 # The project's own checks of the final netlist and database, and the bad
@@ -516,13 +510,12 @@ bench-sync-late:
 	done; exit $$failed
 
 # test=tport_review3 with the bench's synchronizer models and the stuck cells of SYNC_FAULTS. Its
-# misses list gives each failing case after the part's ID, as the bench reads it, so that the same
-# list serves release 1.3 and the copy with metal-only change 2. The run passes when exactly the
-# cases listed for the ID that it read fail.
+# misses list gives each failing case after the part's ID, as the bench reads it, so that one list
+# serves every part. The run passes when exactly the cases listed for the ID that it read fail.
 REVIEW3 := $(BUILD)/bench_tport_review3
 REVIEW3_MISSES ?= tests/cases/tport_review3_misses.txt
 
-.PHONY: bench-tport-review3 eco-bench-tport-review3
+.PHONY: bench-tport-review3
 bench-tport-review3:
 	@mkdir -p $(REVIEW3)
 	@log=$(REVIEW3)/tport_review3.log; \
@@ -545,29 +538,6 @@ bench-tport-review3:
 	    echo "FAIL test=tport_review3 on part $$part: no case listed, but the bench failed ($$log)"; exit 1; \
 	fi; \
 	echo "PASS test=tport_review3 on part $$part: $$(wc -l < $$log.missed) cases fail, as listed"
-
-eco-bench-tport-review3: eco-src
-	$(ECO_MAKE) bench-tport-review3
-
-# Metal-only change 2 on a copy of the sources: its RTL patch, then its bench patch, and the
-# synchronizer runs, the test port tests, the unit benches and sign-off's bench list on the copy.
-# SYNC_ECO_RTL_PATCH can name another RTL patch, to see the runs fail on a wrong fix.
-SYNC_ECO := $(BUILD)/sync_eco
-SYNC_ECO_RTL_PATCH ?= eco/rtl.patch
-SYNC_ECO_TARGETS := bench-sync-late bench-tport-reset bench-tport-review bench-tport-review2 bench-tport-bist-order \
-    unit-benches bench-four-state
-
-.PHONY: bench-sync-eco
-bench-sync-eco:
-	rm -rf $(SYNC_ECO) && mkdir -p $(SYNC_ECO)/copy
-	tar -c --exclude=./build --exclude=./.git . | tar -x -C $(SYNC_ECO)/copy
-	patch -d $(SYNC_ECO)/copy -p1 --no-backup-if-mismatch < $(SYNC_ECO_RTL_PATCH)
-	patch -d $(SYNC_ECO)/copy -p1 --no-backup-if-mismatch < eco/tests.patch
-	@status=0; \
-	for target in $(SYNC_ECO_TARGETS); do \
-	    echo "==== $$target on the copy"; \
-	    $(MAKE) --no-print-directory -C $(SYNC_ECO)/copy BUILD=$(abspath $(SYNC_ECO))/build $$target || status=1; \
-	done; exit $$status
 
 # CI: five lines of work run side by side, each with its share of the
 # machine's threads and its own log. Every line runs to its end, and the
@@ -594,8 +564,7 @@ endef
 
 # Sign-off's bench, coverage and mutants take most of an hour on the
 # machine and run in make signoff. CI runs every bench entry in the
-# four-state simulator instead, and sign-off's lock and design checks of
-# both levels.
+# four-state simulator instead, and sign-off's lock and design checks.
 ci-signoff:
 	$(call ci_line,$@,signoff run signoff/$(TOP).toml --only lock$(comma)design -j 2 --out $(BUILD)/signoff/$(TOP).ci)
 
@@ -605,9 +574,7 @@ ci-benches:
 ci-four-state:
 	$(call ci_line,$@,$(MAKE) -j1 bench-four-state && $(MAKE) -j1 bench-tport-reset && $(MAKE) -j1 bench-tport-review \
 	    && $(MAKE) -j1 bench-tport-review2 && $(MAKE) -j1 bench-tport-bist-order && $(MAKE) -j1 bench-sync-late \
-	    && $(MAKE) -j1 bench-tport-review3 \
-	    && $(MAKE) -j1 eco-bench && $(MAKE) -j1 eco-bench-tport-review3 \
-	    && signoff run signoff/$(ECO_NAME).toml --only lock$(comma)design -j 2 --out $(BUILD)/signoff/$(ECO_NAME).ci)
+	    && $(MAKE) -j1 bench-tport-review3)
 
 ci-proofs:
 	$(call ci_line,$@,$(MAKE) -j1 PROOF_JOBS=6 proofs)
@@ -622,4 +589,3 @@ clean-flow:
 include tests/netlist/netlist.mk
 include scripts/reports/reports.mk
 include eco/eco.mk
-include eco/change2.mk
