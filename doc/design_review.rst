@@ -45,16 +45,17 @@ reset tests once without a seed and once for each of seeds 1 to 3, and
 test=tport_sync once. A run passes when exactly the cases of the test's own
 misses list and those that ``tests/cases/sync_late_misses.txt`` gives for its
 seed fail, and the run without a seed must print what the RTL's own run
-prints. ``make bench-sync-eco`` applies metal-only change 2 to a copy, with
-its bench patch, and runs that target, the test port tests, the unit benches
-and sign-off's bench list in the four-state simulator on it.
+prints. At the commit that released 1.4 (c150e5d), ``make bench-sync-eco``
+applied metal-only change 2 to a copy, with its bench patch, and ran that
+target, the test port tests, the unit benches and sign-off's bench list in the
+four-state simulator on it. From release 1.5 the base RTL has the change.
 
 Rows G50 to G55 come from a reading of metal-only change 2 and of the
 interface document as revised for release 1.4, against the RTL of release 1.3
 and of the change. Their cases run as test=tport_review3 with the
 synchronizer models and the stuck cells of test=tport_sync, with ``make
-bench-tport-review3`` on release 1.3 and ``make eco-bench-tport-review3`` on
-the copy with the change, both in CI. The list
+bench-tport-review3`` in CI (and, at c150e5d, ``make eco-bench-tport-review3``
+on the copy with the change). The list
 ``tests/cases/tport_review3_misses.txt`` gives each failing case after the
 ID that the bench reads, and a run passes when exactly the cases listed for
 its part fail. G50 to G53 are settled by a revision of the interface

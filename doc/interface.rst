@@ -535,9 +535,8 @@ which revision of the base layers and of the metal the part was made with.
      - MAP_VERSION
      - 0x01, the register map of this document
    * - 7:4
-     - BASE_REVISION
-     - revision of the base layers' logic: 0 up to release 1.2, 1 from
-       release 1.3
+     - BASE_REVISION     - revision of the base layers' logic: 0 up to release 1.2, 1 in
+       releases 1.3 and 1.4, 2 from release 1.5
    * - 3:0
      - METAL_REVISION
      - metal-only changes made on those base layers, counted from 0 for
@@ -551,7 +550,11 @@ kept its logic, so the two read the same ID. Release 1.2 is metal-only change
 changes the test port's reset (*Test port reset*), with no metal-only change
 on it. Release 1.4 is metal-only change 2, the first on release 1.3's base
 layers, which orders the BIST status bits (*BIST*), so its METAL_REVISION
-is 1.
+is 1. Release 1.5 is base-layer revision 2. It keeps that order, and its
+register block answers every write but a CFG write while the descriptors are
+reloaded after a reset (*Descriptors*), and answers a STATUS write OKAY while
+the core is in reset or walking its tags. On earlier parts every write waits
+for that reload, and such a STATUS write answers SLVERR.
 
 .. list-table:: ID by release
    :header-rows: 1
@@ -581,12 +584,16 @@ is 1.
      - base layers and metal as released
      - 1
      - 0
-     - 0x5AE00110
-   * - 1.4
+     - 0x5AE00110   * - 1.4
      - release 1.3's base layers with metal-only change 2
      - 1
      - 1
      - 0x5AE00111
+   * - 1.5
+     - base layers and metal as released
+     - 2
+     - 0
+     - 0x5AE00120
 
 Descriptors
 ~~~~~~~~~~~
@@ -603,7 +610,9 @@ writes BASE_LO, BASE_HI and SIZE while a packet for that descriptor is in flight
 changes nothing until the CFG write. While the core is in reset the CFG write
 is answered OKAY at once, and the core loads the descriptor once it leaves
 reset. After a core reset or a register reset, all 16 descriptors are loaded
-again from the register block in this way.
+again from the register block in this way. Only a CFG write waits for this
+reload. Every other write is answered at once, and a descriptor whose BASE_LO,
+BASE_HI or SIZE is written before it is reloaded is loaded with the new word.
 
 Flush
 ~~~~~
@@ -629,10 +638,10 @@ taken and whose line is not yet installed; a start taken on the edge of
 that first beat counts as during the fill), a flush runs or BIST is running.
 Otherwise it clears BIST_REFUSED and BIST_DONE and sets BIST_BUSY, and
 BIST_FAIL clears one ``core_clk`` cycle later, in the first cycle of the run
-(release 1.4; releases 1.0 to 1.3 clear BIST_FAIL with BIST_DONE). BIST_FAIL
+(from release 1.4; releases 1.0 to 1.3 clear BIST_FAIL with BIST_DONE). BIST_FAIL
 is the result of a run only while BIST_DONE is set. STATUS is registered a
 ``core_clk`` cycle behind the BIST controller, so it shows the new run's
-BIST_BUSY from the edge on which BIST_FAIL clears in release 1.4, and a cycle
+BIST_BUSY from the edge on which BIST_FAIL clears from release 1.4, and a cycle
 after it in earlier releases. A BIST_FAIL read that follows a STATUS read with
 BIST_BUSY set therefore never returns the previous run's bits. The test port's
 status word can show them for one word (*Test port*). No start reaches the
@@ -718,8 +727,7 @@ frame's edge 0, and after a frame with command 0x0001 it is 0.
    * - 12
      - BIST_REFUSED
    * - 11:0
-     - BIST_FAIL, a run's result only in a word with BIST_DONE set. On parts
-       with metal-only change 2 such a word holds the result of the run that
+     - BIST_FAIL, a run's result only in a word with BIST_DONE set. From release 1.4 such a word holds the result of the run that
        set BIST_DONE, unless it is loaded on edges 1 to 3 after ``mem_clear``
        rises.
 
@@ -774,8 +782,7 @@ The rows for ``test_mode`` low hold with ``core_clk`` at 800 MHz and
    * -
      - 6
      - BIST_BUSY, BIST_DONE and BIST_REFUSED after the start, and BIST_FAIL
-       from before it on parts with metal-only change 2 or after it on
-       other parts
+       from before it from release 1.4, or after it on earlier parts
    * -
      - 7 or later
      - the BIST bits after the start
@@ -795,21 +802,17 @@ the handshake takes two edges on each side.
 
 The port takes each of the 15 BIST bits through its own synchronizer, so a
 word loaded within three edges of a start can mix the bits from before the
-start with those after it. With metal-only change 2 (release 1.4) BIST_FAIL
-clears a ``core_clk`` cycle after the other bits change, so a word can show
+start with those after it. From release 1.4 BIST_FAIL clears a ``core_clk`` cycle after the other bits change, so a word can show
 the run's BIST_BUSY beside the previous run's fail bits, even with every bit
 taken on time. With ``test_mode`` low a start from the test port sets
-BIST_BUSY within 5 ns of its acting edge, and change 2 clears BIST_FAIL a
-cycle later, so the port takes all the changes on the next edge. With
+BIST_BUSY within 5 ns of its acting edge, and BIST_FAIL clears a cycle later, so the port takes all the changes on the next edge. With
 ``test_mode`` high every take is exact. The start sets BIST_BUSY on the third
-edge after the acting edge and change 2 clears BIST_FAIL on the fourth, so
-with the change the word loaded on the sixth edge shows both runs. For
-example, after a run that found 0xFFF that word reads 0xCFFF with the change
-and 0xC000 without it.
+edge after the acting edge and BIST_FAIL clears on the fourth, so from release 1.4 the word loaded on the sixth edge shows both runs. For
+example, after a run that found 0xFFF that word reads 0xCFFF from release 1.4 and 0xC000 on earlier parts.
 
-In parts without change 2 a start clears BIST_DONE and BIST_FAIL on one edge,
+On parts before release 1.4 a start clears BIST_DONE and BIST_FAIL on one edge,
 and a word can show BIST_DONE still set with BIST_FAIL already cleared, which
-reads as a run that passed. Change 2 orders the two, so that a word with
+reads as a run that passed. Release 1.4 orders the two, so that a word with
 BIST_DONE set holds the result of the run that set it. A core reset still
 clears every BIST bit on one edge, so on every part a word loaded on edges 1
 to 3 after ``mem_clear`` rises can show BIST_DONE beside cleared fail bits.

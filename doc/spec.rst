@@ -1903,8 +1903,7 @@ follows test=reset_all, and test=tport_review2 follows test=reset_core.
 bench-tport-review2``, ``make bench-tport-review3`` and ``make
 bench-tport-bist-order`` run each alone, and fail on a failing case that
 ``tests/cases/TEST_misses.txt`` does not list and on a listed case that
-passes. Only the lists of the two G38 tests name a case, on release 1.3;
-the change 2 copy empties them. The last three tests reach inside the
+passes. No list names a case. The last three tests reach inside the
 design, which sign-off's bench may not do, so they run only in the make
 targets and CI.
 
@@ -2037,10 +2036,13 @@ in two places (commit 690ce5e):
        layers (interface document, *Identification*).
 
 Release 1.4 is metal-only change 2 on release 1.3. Its RTL change is the
-patch ``eco/rtl.patch``, which make applies to a copy of the sources, so the
-frozen RTL above still builds release 1.3.
+patch ``eco/rtl.patch``, applied to a copy of the sources by the commit that
+released 1.4 (c150e5d).
 
-.. list-table:: RTL changes of release 1.4 (metal-only change 2)
+Release 1.5 is base-layer revision 2. Its RTL differs from release 1.3's in
+these places (commits 055d4a6 and later):
+
+.. list-table:: RTL changes of release 1.5
    :header-rows: 1
 
    * - Module
@@ -2049,17 +2051,28 @@ frozen RTL above still builds release 1.3.
    * - ``sae_bist``
      - BIST_FAIL clears in the drain, whose first cycle comes one
        ``core_clk`` cycle after a start has cleared BIST_DONE, instead of on
-       the start's edge. The start's clear stays in the next value of the
-       fail bits, where the closed clock gate leaves it without effect, as
-       the metal change leaves that logic in place.
+       the start's edge, as metal-only change 2 did in release 1.4.
      - Design review G38. The test port's synchronizer takes each status
        bit on its own, so a start from CTRL that met a ``scan_clk`` edge
        could show BIST_DONE set beside cleared fail bits, which reads as a
        run that passed.
    * - ``sae_csr``
-     - ID reads 0x5AE00111.
-     - METAL_REVISION is 1, the first metal-only change on base revision 1
-       (interface document, *Identification*).
+     - A CTRL action has a request and acknowledge of its own, apart from
+       descriptor loads, and the core takes it in any state of the load
+       sequencer. During the reload after a reset only a CFG write waits,
+       and every other write executes at once.
+     - Design review G56. Every write after a register reset waited for the
+       reload of the 16 descriptors, which waits for a packet boundary, so a
+       packet left open held the answer to a BASE_LO, ID or CTRL write.
+   * - ``sae_csr``
+     - A write to STATUS is not a core access.
+     - Design review G57. It answered SLVERR in core reset and in the tag
+       walk, where the interface document gives OKAY for a register not
+       marked core.
+   * - ``sae_csr``
+     - ID reads 0x5AE00120.
+     - BASE_REVISION is 2 and METAL_REVISION 0 (interface document,
+       *Identification*).
 
 .. list-table:: Outline fixed at RTL freeze
    :header-rows: 1
