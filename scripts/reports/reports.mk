@@ -1,13 +1,16 @@
 # Checks of make signoff on the layout's reports: SLVT share, utilization of
-# the L, the clock trees and the phase error between core_clk and cfg_clk.
-# Included by the Makefile.
+# the L, the clock trees, the phase error between core_clk and cfg_clk and
+# the order of the BIST status bits at the test port. Included by the
+# Makefile.
 
 REPORT_SCRIPTS := scripts/reports
 CLOCK_MODES := func shift capture bist
 CLOCK_CORNERS := slow fast typical
 PHASE_MODES := func bist
+ORDER_MODES := func bist
 
-.PHONY: check-reports check-slvt check-utilization check-clock-tree check-phase phase-table test-report-cases
+.PHONY: check-reports check-slvt check-utilization check-clock-tree check-phase phase-table check-status-order \
+    test-report-cases
 
 # $(call report_check,SCRIPT,LOG,ENVIRONMENT) runs one check and prints its
 # judged figures (PASS, FAIL), the figures that have no bound (INFO) and its
@@ -23,7 +26,7 @@ grep -E '^[a-zA-Z].*: (PASS|FAIL)( \([0-9]+\))?$$' $(2); \
 test $$status -eq 0
 endef
 
-check-reports: check-slvt check-utilization check-clock-tree check-phase
+check-reports: check-slvt check-utilization check-clock-tree check-phase check-status-order
 
 check-slvt: $(FLOW)/12_final.odb
 	@mkdir -p $(LOGS)
@@ -71,6 +74,20 @@ phase-table: check-phase
 	            | awk '{printf "%-8s %-8s %10s %10s\n", $$1, $$2, $$3, $$4}'; \
 	    done; \
 	done
+
+# paths of the BIST status bits into the test port within the bound of the
+# constraints, in every mode where core_clk runs and at every corner, each
+# in a session of its own
+check-status-order: $(FLOW)/12_final.odb
+	@mkdir -p $(LOGS)
+	@failed=0; \
+	for mode in $(ORDER_MODES); do \
+	    for corner in $(CLOCK_CORNERS); do \
+	        $(call report_check,$(REPORT_SCRIPTS)/status_order.tcl,$(LOGS)/status_order_$${mode}_$${corner}.log,ORDER_MODE=$$mode ORDER_CORNER=$$corner) \
+	            || failed=1; \
+	    done; \
+	done; \
+	exit $$failed
 
 # Each case is a bad input that its check must reject with the fault named
 # in the case. A case names its check, may set the environment (a tightened
