@@ -16,9 +16,23 @@ set reset_data [get_pins -of_objects $reset_first -filter "direction == input &&
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks scan_clk] -through $sync_data -to [get_clocks {core_clk cfg_clk}]
 set_false_path -hold -from [get_clocks scan_clk] -through $sync_data -to [get_clocks {core_clk cfg_clk}]
 
-# Status and in-reset flags cross into scan_clk the same way.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks {core_clk cfg_clk}] -through $sync_data -to [get_clocks scan_clk]
-set_false_path -hold -from [get_clocks {core_clk cfg_clk}] -through $sync_data -to [get_clocks scan_clk]
+# The core busy flag and the start acknowledgement cross into scan_clk the
+# same way. The BIST status bits are bounded on their own below.
+set status_first [get_cells -regexp {u_tport\.u_status_sync\.meta(\[[0-9]+\])?([^_a-zA-Z0-9].*)?}]
+set status_data [get_pins -of_objects $status_first -filter "direction == input && name == D"]
+set flag_first [lmap cell $sync_first {if {$cell in $status_first} continue; set cell}]
+set flag_data [get_pins -of_objects $flag_first -filter "direction == input && name == D"]
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks {core_clk cfg_clk}] -through $flag_data -to [get_clocks scan_clk]
+set_false_path -hold -from [get_clocks {core_clk cfg_clk}] -through $flag_data -to [get_clocks scan_clk]
+
+# BIST status into the test port
+# The core changes these bits in a fixed order a core_clk cycle apart, and
+# the port must take them in that order. Their paths, with the insertion at
+# both ends, are held within a 500 ps window, half of what the order allows
+# (specification, Crossings). They get no set_false_path -hold, which would
+# override the min bound.
+set_max_delay 400 -from [get_clocks core_clk] -through $status_data -to [get_clocks scan_clk]
+set_min_delay -100 -from [get_clocks core_clk] -through $status_data -to [get_clocks scan_clk]
 
 # Resets are asserted and released at any time, and each reaches its domain
 # only through the first stage of its reset synchronizer.
