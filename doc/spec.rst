@@ -985,13 +985,55 @@ Crossings
    * - BIST status (busy, done, refused, fail bits)
      - core_clk
      - scan_clk
-     - ``sae_sync``, bits stable while BIST_DONE is set
+     - ``sae_sync``, changed in a fixed order, paths bounded as a group
 
 The BIST status bits cross into scan_clk through separate synchronizers, so
-bits that change together can arrive one scan_clk edge apart. To keep a status
-word from showing BIST_DONE with a fail bit that has not arrived yet, the core
-sets BIST_DONE (and clears BIST_BUSY) no earlier than 16 core_clk cycles, two
-scan_clk periods, after the last change of a fail bit.
+bits that change together can arrive one scan_clk edge apart. The core
+therefore changes the bits that a reader pairs one core_clk cycle (1,250 ps)
+apart, and the port must take them in that order. At the end of a run the
+fail bits settle a cycle before BIST_DONE rises, and BIST_DONE rises a cycle
+before BIST_BUSY falls. With metal-only change 2, a start clears BIST_DONE a
+cycle before it clears the fail bits (interface document, *BIST*).
+
+The order holds as long as the later change is never taken on an earlier
+scan_clk edge than the earlier one. A first stage may take a change that
+lands up to 250 ps before its edge one edge late (design review G54), and
+the synchronizer models of the testbench do the same. Take the delay *d* of
+a bit's path from the core_clk edge to its first stage, counted against that
+stage's scan_clk insertion, so that the insertion at both ends is included.
+If the earlier change has delay *d1* and the later one *d2*, the later change
+lands 1,250 ps + *d2* - *d1* after the earlier one. A scan_clk edge that can
+take the earlier change late comes at most 250 ps after it, so the order
+holds while *d1* - *d2* < 1,000 ps.
+
+The constraints give the 15 paths a set_max_delay of 400 ps and a
+set_min_delay of -100 ps from core_clk to scan_clk, with clock latency
+included. The timer takes the setup time and 75 ps of uncertainty off the
+upper bound and adds the hold time and 8 ps to the lower one, so every *d*
+lies within a 500 ps window and no two paths differ by 500 ps or more. That
+leaves half of the 1,000 ps as margin. The window is placed so that the
+layout's paths have about the same slack at both ends, at the slow corner
+for the upper bound and at the fast corner for the lower one. The hold
+checks of these paths are not cut, because a false path on them would
+override the lower bound.
+
+For example, take a start from CTRL after a run that found 0xFFF, and leave
+out the setup and hold times, which only narrow the window. BIST_DONE falls
+on edge E and reaches its first stage at E + 325 ps at the latest
+(400 ps - 75 ps). The fail bits clear on the next edge and land at
+E + 1,250 ps - 92 ps = E + 1,158 ps at the earliest (-100 ps + 8 ps). The
+two changes are at least 833 ps apart, so a scan_clk edge that takes
+BIST_DONE late can no longer take the fail bits on time, and a status word
+with BIST_DONE set holds the run's result. Releases up to 1.4 bound each
+path alone, to 1,250 ps without clock latency. Under that bound BIST_DONE
+could land at E + 1.15 ns and the fail bits at E + 1.30 ns, and a scan_clk
+edge at E + 1.32 ns could then take the cleared fail bits and the fall of
+BIST_DONE an edge late, a word of 0x2000 that reads as a passing run.
+
+``make check-status-order`` reads each path's insertion at both ends, its
+data delay and its arrival at SS, TT and FF in func and bist mode, and fails
+when the largest difference between two bits is over the window that the
+constraints leave, or when that window is wider than 500 ps.
 
 Floorplan
 ---------
@@ -1979,6 +2021,10 @@ and LVS. Short project scripts cover the targets that it does not measure.
        pin of the trees (ports, buffers, gates, multiplexers, register and
        macro clock pins), at SS, TT and FF in every mode; insertion delay and
        skew by clock at each corner
+     - ``make signoff``
+   * - Paths of the 15 BIST status bits into the test port within the
+       window that the constraints leave, at most 500 ps, at SS, TT and FF in
+       func and bist mode, with each path's insertion, data delay and arrival
      - ``make signoff``
 
 Each of these checks has bad inputs that it must reject (``tests/cases/``),
