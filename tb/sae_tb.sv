@@ -19,7 +19,7 @@ module sae_tb;
   localparam logic [11:0] CNT_DROP_BOUNDS   = 12'h02C;
   localparam logic [11:0] CNT_DROP_FRAMING  = 12'h030;
 
-  // base-layer revision 1 in bits 7:4, metal revision 0 in bits 3:0
+  // base-layer revision 2 in bits 7:4, metal revision 0 in bits 3:0
   localparam logic [31:0] ID_VALUE = 32'h5AE00120;
 
   localparam int IDLE         = 0;
@@ -963,6 +963,7 @@ module sae_tb;
   `include "sae_tb_sync.svh"
   `include "sae_tb_bist_order.svh"
   `include "sae_tb_tport_third.svh"
+  `include "sae_tb_writes.svh"
 
   // watchdog and verdict
 

@@ -1916,6 +1916,8 @@ task automatic run_test(input string test);
     "tport_sync":    test_tport_sync();
     "tport_bist_order": test_tport_bist_order();
     "tport_review3": test_tport_review3();
+    "reload_writes": test_reload_writes();
+    "status_writes": test_status_writes();
     default:         report_error($sformatf("unknown test %s", test));
   endcase
 endtask

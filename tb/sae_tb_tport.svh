@@ -5,7 +5,7 @@
 localparam int TPORT_QUIET_EDGES = 4;
 localparam int TPORT_READY_EDGES = 6;
 
-// ID as the register map gives it for release 1.3
+// ID as the register map gives it for release 1.5
 localparam logic [31:0] MAP_ID_VALUE = 32'h5AE00120;
 
 int unsigned tport_cases = 0;
