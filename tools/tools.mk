@@ -99,6 +99,13 @@ poppy sim --top $(BENCH_TOP) --seed $(1) --threads 1 --timescale 1ns/1ps -Itb $(
     $(RTL) $(BENCH_FILES) $(2) > $(3) 2>&1
 endef
 
+# top-level bench on a copy of the block's RTL and of the reference model:
+# $(call simulate_copy_bench,RTL_FILES,MODEL,PLUSARGS,LOG)
+define simulate_copy_bench
+poppy sim --top $(BENCH_TOP) --seed 1 --threads 1 --timescale 1ns/1ps -Itb $(BENCH_CELLS) $(BENCH_MACROS) \
+    $(1) $(2) $(filter-out model/sae_model_pkg.sv,$(BENCH_FILES)) $(3) > $(4) 2>&1
+endef
+
 # top-level bench with the force on the RTL synchronizer's first stage compiled in:
 # $(call simulate_force_bench,SEED,PLUSARGS,LOG)
 define simulate_force_bench
