@@ -80,13 +80,13 @@
       "+test=memport",
       "+test=races",
       "+test=forwarding",
-      "+test=registers",
+      "+test=registers +then=reload_writes",
       "+test=bist",
       "+test=bist_fault +data_fault=u_data_b +tag_fault=u_tag_b",
       "+test=reset_core +then=tport_review2",
       "+test=reset_domains +then=tport_reset +tp_late_seed=1",
       "+test=reset_all +then=tport_review",
-      "+test=reset_sweep"
+      "+test=reset_sweep +then=status_writes"
     ],
     "timescale": "1ns/1ps"
   },
