@@ -539,6 +539,29 @@ bench-tport-review3:
 	fi; \
 	echo "PASS test=tport_review3 on part $$part: $$(wc -l < $$log.missed) cases fail, as listed"
 
+# The register write tests with SORT_WINDOW 8, on a copy of the RTL and the reference model whose
+# window defaults are set to 8, since sign-off's bench may not override a parameter of the block.
+WINDOW8 := $(BUILD)/bench_window8
+WINDOW8_TESTS := reload_writes status_writes
+
+.PHONY: bench-window8
+bench-window8:
+	@rm -rf $(WINDOW8) && mkdir -p $(WINDOW8)
+	@sed 's/^  parameter SORT_WINDOW = 4$$/  parameter SORT_WINDOW = 8/' rtl/sae.v > $(WINDOW8)/sae.v
+	@sed 's/^  localparam int WINDOW = 4;$$/  localparam int WINDOW = 8;/' model/sae_model_pkg.sv > $(WINDOW8)/sae_model_pkg.sv
+	@grep -qx '  parameter SORT_WINDOW = 8' $(WINDOW8)/sae.v && grep -qx '  localparam int WINDOW = 8;' $(WINDOW8)/sae_model_pkg.sv \
+	    || { echo "FAIL the copies of rtl/sae.v and the reference model do not set the window to 8"; exit 1; }
+	@failed=0; \
+	for test in $(WINDOW8_TESTS); do \
+	    log=$(WINDOW8)/$$test.log; \
+	    if $(call simulate_copy_bench,$(filter-out rtl/sae.v,$(RTL)) $(WINDOW8)/sae.v,$(WINDOW8)/sae_model_pkg.sv,+test=$$test,$$log) < /dev/null \
+	        && grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
+	        echo "PASS test=$$test with SORT_WINDOW 8"; \
+	    else \
+	        echo "FAIL test=$$test with SORT_WINDOW 8 ($$log)"; failed=1; \
+	    fi; \
+	done; exit $$failed
+
 # CI: five lines of work run side by side, each with its share of the
 # machine's threads and its own log. Every line runs to its end, and the
 # logs are printed in turn once all have ended.
@@ -574,7 +597,7 @@ ci-benches:
 ci-four-state:
 	$(call ci_line,$@,$(MAKE) -j1 bench-four-state && $(MAKE) -j1 bench-tport-reset && $(MAKE) -j1 bench-tport-review \
 	    && $(MAKE) -j1 bench-tport-review2 && $(MAKE) -j1 bench-tport-bist-order && $(MAKE) -j1 bench-sync-late \
-	    && $(MAKE) -j1 bench-tport-review3)
+	    && $(MAKE) -j1 bench-tport-review3 && $(MAKE) -j1 bench-window8)
 
 ci-proofs:
 	$(call ci_line,$@,$(MAKE) -j1 PROOF_JOBS=6 proofs)
