@@ -1894,11 +1894,20 @@ keeps its side of them. The ``test`` plusarg selects the run.
    * - test=tport_bist_order
      - G38's case with the RTL's synchronizer, its first stage forced to
        take BIST_DONE late (needs ``SAE_BENCH_FORCE``)
+   * - test=reload_writes
+     - Writes answered within 16 ``cfg_clk`` cycles during the descriptor
+       reload after a register reset that leaves a packet open and after a
+       core reset, and a CFG write that waits until the packet ends
+   * - test=status_writes
+     - A STATUS write answered OKAY in core reset and in the tag walk, where
+       BIST_FAIL, counter and CTRL writes answer SLVERR
 
-Sign-off takes at most twelve runs, so three of them chain a second test with
+Sign-off takes at most twelve runs, so five of them chain a second test with
 ``+then=TEST``, which starts after every reset has been pulsed at its minimum
 length: test=tport_reset follows test=reset_domains, test=tport_review
-follows test=reset_all, and test=tport_review2 follows test=reset_core.
+follows test=reset_all, test=tport_review2 follows test=reset_core,
+test=reload_writes follows test=registers, and test=status_writes follows
+test=reset_sweep.
 ``make bench-tport-reset``, ``make bench-tport-review``, ``make
 bench-tport-review2``, ``make bench-tport-review3`` and ``make
 bench-tport-bist-order`` run each alone, and fail on a failing case that
@@ -1930,6 +1939,11 @@ Sign-off runs the testbench in a two-state simulator. ``make
 bench-four-state`` runs the same list in the project's four-state simulator,
 where an unknown value or a race between bench processes shows up
 differently, and CI runs it.
+
+The bench cannot set ``SORT_WINDOW``, because sign-off's bench may not
+override a parameter of the block. ``make bench-window8`` therefore runs
+test=reload_writes and test=status_writes on copies of ``rtl/sae.v`` and the
+reference model with the window set to 8, and CI runs it too.
 
 The macro models take a stuck cell for the BIST runs: with
 ``+data_fault=NAME`` or ``+tag_fault=NAME``, every macro whose instance path
