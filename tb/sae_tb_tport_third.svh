@@ -9,6 +9,9 @@ real review3_clear_phases[2] = '{0.0, 1.25};
 real review3_edge_phases[2] = '{1.158, 2.408};
 
 logic [11:0] review3_run_fails = '0;
+
+// BIST_FAIL clears a cycle after BIST_DONE, from release 1.4 (metal-only change 2 on base
+// revision 1, and every later base revision)
 bit          review3_change2 = 0;
 
 // Status words before a start that follows the failing run, and after it until the first compare,
@@ -30,8 +33,8 @@ function automatic bit review3_either(input logic [15:0] word, input logic [15:0
   return 1;
 endfunction
 
-// A word loaded within three edges of a start: each BIST bit from before or after it, and on parts
-// with metal-only change 2 the run's result beside BIST_DONE
+// A word loaded within three edges of a start: each BIST bit from before or after it, and from
+// release 1.4 the run's result beside BIST_DONE
 function automatic bit review3_start_word_ok(input logic [15:0] word);
   if ($isunknown(word[14:0]) || !review3_either(word, review3_before_start(), REVIEW3_AFTER_START, 16'h7FFF))
     return 0;
@@ -351,7 +354,7 @@ endtask
 // edge gap after the acting edge. The core runs on scan_clk, so every take is on the edge and the
 // word is the one that the document gives for that edge: BUSY, and the BIST bits from before the
 // start up to edge 5, the run's from edge 7, and on edge 6 the run's with the previous run's fail
-// bits on parts with metal-only change 2.
+// bits from release 1.4.
 task automatic review3_test_mode_case(input int gap);
   string       name;
   logic [15:0] word;
@@ -427,7 +430,7 @@ task automatic test_tport_review3();
     report_error("the synchronizer model is not in the compile");
   read_register(ID, id);
   $display("NOTE part ID %h", id);
-  review3_change2 = id[7:4] == 4'h1 && id[3:0] != 4'h0;
+  review3_change2 = (id[7:4] == 4'h1 && id[3:0] != 4'h0) || id[7:4] > 4'h1;
 
   review3_start_words_case();
   review3_late_fails_case();
