@@ -254,6 +254,40 @@ task automatic write_after_core_reset_case(input string kind, input logic [11:0]
   end_write_case(name, faults);
 endtask
 
+// A BASE_LO write while the core is in reset executes at once, and the reload after the tag walk
+// takes it into the core, so descriptor 0's next packet lands at the new base. A write during the
+// reload itself reaches only the descriptors reloaded after it, in an order that the interface
+// document leaves open, which the reference model does not follow.
+task automatic base_write_in_core_reset_case();
+  string       name = "DESC_BASE_LO(0) write in core reset, taken by the reload";
+  int          faults = 0;
+  logic [43:0] base = 44'h000_0000_2000;
+
+  program_descriptor(0, OPEN_PACKET_BASE, 28'd64);
+  wait_rx_drained();
+  wait_idle();
+  reference.lose_held_lines();
+  resync_on_core_reset = 0;
+  fork
+    pulse_core_reset(60);
+    begin
+      @(negedge core_rst_n);
+      core_cycles(10);
+      bounded_write(name, 12'h100, base[31:0], OKAY, 0, faults);
+      if (core_rst_n !== 1'b0) begin
+        report_error($sformatf("%s: the write outlasted the core reset", name));
+        faults++;
+      end
+    end
+  join
+  resync_on_core_reset = 1;
+  shadow_write(12'h100, base[31:0], 4'hF);
+  reference.descriptor_loaded(0);
+  end_write_case(name, faults);
+  push_packet(0, 4, 0, 64, 1);
+  settle_and_check();
+endtask
+
 task automatic test_reload_writes();
   $display("NOTE writes after a register reset, with a packet left open");
   base_write_after_register_reset_case();
@@ -262,7 +296,8 @@ task automatic test_reload_writes();
   write_after_abandoned_cfg_case();
   cfg_write_waits_case();
 
-  $display("NOTE writes during the reload after a core reset");
+  $display("NOTE writes in core reset and during the reload after it");
+  base_write_in_core_reset_case();
   program_descriptor(0, OPEN_PACKET_BASE, 28'd64);
   descriptor_write(12'h19C, 32'h0);
   write_after_core_reset_case("DESC_BASE_LO(9)", 12'h190, 32'h0000_5678);
