@@ -253,6 +253,20 @@ agent still take requests at the falling edge on which a test makes them,
 which is the same race in principle. No run was seen to differ because of
 them, but nothing orders them.
 
+Descriptor words written during a reload
+----------------------------------------
+
+From release 1.5 a BASE_LO, BASE_HI or SIZE write during the reload of the
+descriptors is answered at once and reaches the core's copy of every
+descriptor that is reloaded after it. The interface document leaves the
+order of the reload open, and the bench's reference model takes the core's
+copies from the register block when the core enters reset. The bench
+therefore writes such a word during a reload only to a disabled descriptor
+(test=reload_writes), and checks that the reload takes a new word only for a
+write made while the core is still in reset. That a descriptor reloaded after
+a write during the reload itself takes the new word is not checked by the
+top-level bench.
+
 Hand-off views
 --------------
 

@@ -1897,7 +1897,8 @@ keeps its side of them. The ``test`` plusarg selects the run.
    * - test=reload_writes
      - Writes answered within 16 ``cfg_clk`` cycles during the descriptor
        reload after a register reset that leaves a packet open and after a
-       core reset, and a CFG write that waits until the packet ends
+       core reset, a CFG write that waits until the packet ends, and a
+       BASE_LO write in core reset that the reload takes
    * - test=status_writes
      - A STATUS write answered OKAY in core reset and in the tag walk, where
        BIST_FAIL, counter and CTRL writes answer SLVERR
