@@ -535,7 +535,8 @@ which revision of the base layers and of the metal the part was made with.
      - MAP_VERSION
      - 0x01, the register map of this document
    * - 7:4
-     - BASE_REVISION     - revision of the base layers' logic: 0 up to release 1.2, 1 in
+     - BASE_REVISION
+     - revision of the base layers' logic: 0 up to release 1.2, 1 in
        releases 1.3 and 1.4, 2 from release 1.5
    * - 3:0
      - METAL_REVISION
@@ -584,7 +585,8 @@ for that reload, and such a STATUS write answers SLVERR.
      - base layers and metal as released
      - 1
      - 0
-     - 0x5AE00110   * - 1.4
+     - 0x5AE00110
+   * - 1.4
      - release 1.3's base layers with metal-only change 2
      - 1
      - 1
