@@ -63,6 +63,13 @@ document that holds for release 1.3 and for release 1.4, and the list names
 no case. The gate-level change was read in its record of spares and nets
 only, and was not simulated.
 
+Rows G56 to G59 come from a reading of release 1.4's register port,
+crossing constraints and flow against the interface document. Release 1.5,
+base-layer revision 2, mends all four. test=reload_writes and
+test=status_writes run chained in sign-off's bench list, and ``make
+bench-window8`` runs them again with ``SORT_WINDOW`` 8 on copies of the top
+and the reference model.
+
 The bank pipeline model and the memory port model are the two Murphi models
 that ``make model`` runs. Testbench runs are named by their ``test`` plusarg.
 
@@ -1304,3 +1311,52 @@ that ``make model`` runs. Testbench runs are named by their ``test`` plusarg.
        parts. A copy of the RTL made for this reading and not kept, whose
        drain state does not set BIST_REFUSED, fails it (STATUS 0x11), which
        shows that the write lands in the drain.
+   * - G56
+     - A packet for descriptor 0 is left open (a header and two data beats,
+       ``rx_tlast`` low, the source then idle). ``cfg_rst_n`` is pulsed for
+       12 ``cfg_clk`` cycles, and 20 ``core_clk`` cycles later BASE_LO(3) is
+       written. No response comes until the source ends the packet, and
+       then 111 cycles later. Writes to ID and CTRL wait in the same way.
+     - high
+     - Fixed in release 1.5. Every write waited for the reload of the 16
+       descriptors, which waits for a packet boundary, and a CTRL action
+       shared the reload's request and acknowledge. A CTRL action now has a
+       handshake of its own, and during the reload only a CFG write waits.
+     - test=reload_writes (9 cases, with a packet left open after a register
+       reset and in the reload after a core reset, and a CFG write that must
+       still wait). Seven cases fail on release 1.4's RTL, and all pass on
+       release 1.5. A copy of the mended RTL that answers the CFG write at
+       once fails the waiting case.
+   * - G57
+     - ``core_rst_n`` low, and 10 ``core_clk`` cycles later a write of 0 to
+       STATUS. It answers SLVERR, and again in the tag walk, while a STATUS
+       read answers OKAY.
+     - low
+     - Fixed in release 1.5. The write decode took every system word but ID
+       as a core register, STATUS included. STATUS is not marked core, so a
+       write answers OKAY, as for every read-only register.
+     - test=status_writes (STATUS OKAY in core reset and in the tag walk,
+       BIST_FAIL, CNT_PAIRS and CTRL SLVERR, STATUS read 0x80). Both cases
+       fail on release 1.4's RTL and pass on release 1.5.
+   * - G58
+     - A BIST start from CTRL after a run that found 0xFFF, on a layout
+       where BIST_DONE's path to the status synchronizer takes 1.1 ns and a
+       fail bit's 0.1 ns. A ``scan_clk`` edge can then take the fall of
+       BIST_DONE late and the cleared fail bits on time, a word of 0x2000.
+     - medium
+     - Fixed in release 1.5's constraints. Each status path was bounded
+       alone to 1,250 ps without clock latency, so the order that the core
+       makes one ``core_clk`` cycle apart was not held on the layout. The 15
+       paths are now held between -100 and 400 ps with clock latency
+       included, a window of 500 ps against the 1,000 ps that the order
+       allows (specification, *Crossings*).
+     - ``make check-status-order`` in the own checks. It fails on release
+       1.4's constraints (no bound with latency) and on six bad inputs, and
+       reads a largest difference of 153.1 ps at SS on release 1.5.
+   * - G59
+     - ``make ir`` on a clean build.
+     - low
+     - Fixed in release 1.5. The early drop estimate read
+       ``6_detail_place.odb``, which detailed placement no longer writes
+       since scan stitching became a stage of its own.
+     - ``make ir`` on release 1.5's build.

@@ -992,8 +992,8 @@ bits that change together can arrive one scan_clk edge apart. The core
 therefore changes the bits that a reader pairs one core_clk cycle (1,250 ps)
 apart, and the port must take them in that order. At the end of a run the
 fail bits settle a cycle before BIST_DONE rises, and BIST_DONE rises a cycle
-before BIST_BUSY falls. With metal-only change 2, a start clears BIST_DONE a
-cycle before it clears the fail bits (interface document, *BIST*).
+before BIST_BUSY falls. From release 1.4 a start clears BIST_DONE a cycle
+before it clears the fail bits (interface document, *BIST*).
 
 The order holds as long as the later change is never taken on an earlier
 scan_clk edge than the earlier one. A first stage may take a change that
@@ -1329,7 +1329,9 @@ net. On the 234 x 175.5 um outline those points are the following.
 
 The budget must hold at these points. An early IR run on the placed trial
 netlist read 0.94% on VDD and 1.21% on VSS (see the run record of the early IR
-estimate), but it took a uniform activity and 28.5 mW. The workload's power on
+estimate), but it took a uniform activity and 28.5 mW. The same estimate
+(``make ir``) on release 1.5's placed design reads 0.86% on VDD and 1.08% on
+VSS at 35.8 mW (run record *Release 1.5*). The workload's power on
 the routed block is 88 mW, and 62 mW of it is drawn in the south strip, by the
 macros and the bank pipelines between them. On the first grid sign-off read
 3.43% and 4.11%, with the macros 10 mV below their neighbours. The macros' own
