@@ -5,19 +5,19 @@ sae,bench_tport_reset_cases_missed,0
 sae,bench_tport_review2_cases_missed,0
 sae,bench_tport_review_cases_missed,0
 sae,bench_updates_per_cycle,2.714
-sae,cell_area_um2,12824.4
+sae,cell_area_um2,12863.4
 sae,core_area_um2,40184
 sae,die_area_um2,41067
 sae,excepted_endpoints,212
-sae,exceptions,20
-sae,hold_slack_ns,0.005841
-sae,max_delays_ns,11.25
+sae,exceptions,22
+sae,hold_slack_ns,0.0039
+sae,max_delays_ns,11.65
 sae,period_ns,1.25
-sae,power_mw,65.7678
-sae,setup_slack_ns,0.075453
-sae,synth_cells,59864
-sae,timed_endpoints,173555
-sae,wire_length_um,584394
+sae,power_mw,65.688
+sae,setup_slack_ns,0.035312
+sae,synth_cells,59978
+sae,timed_endpoints,173571
+sae,wire_length_um,619310
 sae_eco1,bench_burst_beats_per_cycle,1
 sae_eco1,bench_cycles,566
 sae_eco1,bench_tport_reset_cases_missed,0
