@@ -1,14 +1,11 @@
 Sparse accumulate engine: known limitations
 ===========================================
 
-Release 1.3 of the engine passed sign-off and every one of the project's
-own checks (run record *Release 1.3*). Release 1.4, metal-only change 2 on
-it, passed every check of its record runs and every own check, and its
-release run had not ended (run record *Release 1.4*). Some of its figures still rest on
-estimates, some checks could not be run in full, and a few faults are known.
-Each is given below with the run or record that shows it. Where a figure is
-quoted, it is release 1.4's unless a release is named; release 1.3's is the
-same unless the text says otherwise.
+Release 1.5 of the engine, base-layer revision 2, is described here
+(run record *Release 1.5*). Some of its figures still rest on estimates, some
+checks could not be run in full, and a few faults are known. Each is given
+below with the run or record that shows it. Where a figure is quoted, it is
+release 1.5's unless a release is named.
 
 SRAM estimates
 --------------
@@ -50,13 +47,13 @@ give the hand-off report as the figure to budget against.
 Hold cells
 ----------
 
-The release build holds 4,668 hold cells, 6.5% of the logic cells (``make
-hold-classes``): 1,115 on scan hops, 1,276 on port paths, 866 at macro
-inputs, 166 between ``core_clk`` and ``cfg_clk`` and 1,245 register to
+The release build holds 4,310 hold cells, 6.0% of the logic cells (``make
+hold-classes``): 1,201 on scan hops, 1,408 on port paths, 503 at macro
+inputs, 110 between ``core_clk`` and ``cfg_clk`` and 1,088 register to
 register. The port paths, mostly in the test modes,
 count from the register nearest the mean scan_clk arrival, which shares only
 its root with the core tree, and we keep that constraint. The worst hold at
-FF is +5.8 ps, with the 8 ps hold uncertainty already taken (23 ps on the
+FF is +3.9 ps, with the 8 ps hold uncertainty already taken (23 ps on the
 paths between ``core_clk`` and ``cfg_clk``). The repair margins are 3 ps at
 the tree stage and 5 ps in the ECO stage, from the measured change to
 extracted wires (run records *Hold repair at its causes*, *Release 1.0* and
@@ -69,7 +66,7 @@ Clock-path slew
 
 Every mode's constraints limit clock-path slew to 60 ps. The own clock-tree
 check judges every tree pin at SS, TT and FF against the limit that it reads
-from the constraints, and the worst is 48.6 ps at SS. Sign-off's electrical
+from the constraints, and the worst is 56.0 ps at SS. Sign-off's electrical
 check passes, but its report names a data pin as its worst slew item and
 does not show the clock-path limit, so that limit is judged by the own check
 alone (run record *Clock slew at the slow corner*).
@@ -165,15 +162,16 @@ A second reading of release 1.3's test port added design review rows G33 to
 G40. Release 1.4's revision of the interface document settles G33 to G37
 and G39 for every 1.3 and 1.4 part, and test=tport_review2 now passes all
 46 of its cases on both with no listed miss, in sign-off's bench list.
-Metal-only change 2 fixes G38, so BIST_FAIL is final beside BIST_DONE in
-every word of a 1.4 part, while a program testing 1.3 parts takes BIST_FAIL
-from two successive words that both have BIST_DONE set and agree. G38's
-cases (test=tport_sync with the bench's synchronizer models, and
-test=tport_bist_order, which forces the synchronizer's first stage) fail on
-1.3 as listed misses and pass on the change. Sign-off's bench cannot run
-them, since its bench must not reach inside the design and its gate
-simulation runs the same bench on flat netlists, so ``make signoff`` runs
-them on the change beside sign-off. A start frame cut by a test port reset
+Metal-only change 2 fixed G38 in release 1.4, and release 1.5 has the fix
+in its RTL, so BIST_FAIL is final beside BIST_DONE in every word of those
+parts, while a program testing 1.3 parts takes BIST_FAIL from two
+successive words that both have BIST_DONE set and agree. G38's cases
+(test=tport_sync with the bench's synchronizer models, and
+test=tport_bist_order, which forces the synchronizer's first stage) pass on
+the RTL with no listed miss. Sign-off's bench cannot run them, since its
+bench must not reach inside the design and its gate simulation runs the
+same bench on flat netlists, so they run in CI (``make bench-sync-late``
+and ``make bench-tport-bist-order``). A start frame cut by a test port reset
 in test mode is still not described, and no case runs one (G36). The lag
 bound of three edges after ``mem_clear`` rests on reasoning and on the
 synchronizer models' runs.
@@ -190,15 +188,19 @@ two-word rule for parts without the change could be read to take 0x000
 after a run that found a fault (G52), and a core reset after a failing run
 can show BIST_DONE with cleared fail bits on the change (G53). A further
 revision of the interface document settles the four for both releases, and
-test=tport_review3 (``make bench-tport-review3`` and ``make
-eco-bench-tport-review3``, in CI's four-state line) passes every case on
-both parts with no listed miss. Its cases cannot bound the three-edge window
+test=tport_review3 (``make bench-tport-review3``, in CI's four-state line,
+and at c150e5d ``make eco-bench-tport-review3`` on the change) passes every
+case on both parts, and on release 1.5, with no listed miss. Its cases cannot bound the three-edge window
 of a start from CTRL, because the bench does not see the edge on which
 BIST_BUSY sets, so RTL that cleared BIST_FAIL a cycle later than change 2
 would still pass them. Only the cases of a start from the test port hold
 the window to its edges. G54 proposes a held status word with a handshake
-for the next base layers. The register port was read and not simulated for these cases, and
-the gate-level change was read in its record only.
+for the next base layers. Release 1.5 was made for G56 to G59 alone and
+does not have it. Its constraints hold the 15 status paths within 500 ps of
+one another, clock latency included (G58), which keeps the order that the
+core makes a cycle apart, but BUSY against BIST_BUSY keeps the bound of
+1,250 ps without latency. The register port was read and not simulated for
+these cases, and the gate-level change was read in its record only.
 
 Spare choice of change 1
 ------------------------
@@ -215,9 +217,9 @@ Phase between core_clk and cfg_clk
 
 The specification gives the phase error between the ``core_clk`` and
 ``cfg_clk`` pins that the block accepts as 15 ps either way at every corner
-(section *Phase between core_clk and cfg_clk*). Release 1.3 accepts at least
-38.2 ps late and 51.9 ps early, at FF, and ``make check-phase`` holds every
-layout to 15 ps. The base layers of release 1.1, and so release 1.2, accept
+(section *Phase between core_clk and cfg_clk*). Release 1.5 accepts at least
+29.9 ps late and 43.8 ps early, at FF (release 1.3, 38.2 and 51.9 ps), and
+``make check-phase`` holds every layout to 15 ps. The base layers of release 1.1, and so release 1.2, accept
 cfg_clk only 12.9 ps late at FF (49.5 ps early), and release 1.0 21.4 ps, so
 a chip that takes parts of those releases must keep within their figures
 (integration notes, section *Clocks*). The check reads timing with the
