@@ -478,6 +478,32 @@ The change uses 36 spare cells (17 NAND2, 12 NOR2, 4 AND2, 2 OR2 and a
 buffer) in 11 clusters. Every cluster still holds free cells, and no logic cell lies
 farther than 16.6 um from one.
 
+Release 1.5 (base-layer revision 2)
+-----------------------------------
+
+Release 1.5 is a new set of base layers with the same outline, pins, macro
+places, power grid and bumps as release 1.3. Every mask changes. A 1.5 part
+differs from a 1.4 part in these ways that the chip can see.
+
+- The ID register reads 0x5AE00120: BASE_REVISION 2 and METAL_REVISION 0.
+- While the descriptors are reloaded after a core or register reset, every
+  register write but a CFG write is answered at once, CTRL actions included.
+  On earlier parts every write waits for the reload, which waits for a
+  packet boundary, so software that wrote after a register reset with a
+  packet left open could wait for the ingress.
+- A STATUS write answers OKAY while the core is in reset or walking its
+  tags (SLVERR on earlier parts).
+- The order of BIST_DONE and BIST_FAIL at the test port is that of release
+  1.4, and the constraints now hold the 15 status paths within 500 ps of one
+  another with the clock insertion at both ends.
+
+The hand-off views are written anew from release 1.5's layout. The tables
+of insertion delay and phase error in *Clocks* give release 1.3's figures.
+Release 1.5's Liberty views carry its own insertion delays, which the chip
+must balance to, and its layout accepts a phase error of 29.9 ps late and
+43.8 ps early at FF (67.0 and 102.9 ps at SS), above the 15 ps that the
+constraints hold. The port budgets are unchanged.
+
 Memory agent
 ------------
 
