@@ -370,6 +370,42 @@ had failed. Still running or not started:
 ``sae`` mutants, gatesim, drc, clocks, sdc, constrained, exceptions, levels, goals, faults, record; ``sae_eco2`` mutants, gatesim, drc, clocks, sdc, constrained, exceptions, levels, goals, faults, record. The run ends with the
 session, and the release run must be made again.
 
+The next attempt, the same command on a clean checkout of c150e5d started
+at 09:42 UTC the next day, rebuilt both layouts to the same DEFs, but the
+lock check failed on both levels, because the lock had gained the limits of
+a third metal-only change (``signoff/sae_eco3.limits.toml``) after c150e5d.
+It was stopped after 19 checks had passed. Commit adf975a is c150e5d with
+that file copied in and nothing else. On the build of the c150e5d checkout,
+whose sources differ from adf975a's only in that file, ``signoff run
+signoff/sae_eco2.toml -j 4 --release`` and ``make eco-checks`` ran on the
+checkout of adf975a from 11:07 UTC, then ``make eco-ir-report``. The level
+``sae`` was not run again: its layout is release 1.3's, byte for byte, and
+1.3's release run signed it off. The change's sign-off ended with
+``SIGNOFF PASS`` after 11,774 s, every own check of the change passed, and
+the drop at 1.25 times power read 1.93% and 2.14%::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  frozen       15 of 15 items passed, 374 s
+   PASS  equiv        6 of 6 items passed, 525 s
+   PASS  lvs          7 of 7 items passed, 560 s
+   PASS  crossings    10 of 10 items passed, 855 s
+   PASS  rtl          6 of 6 items passed, 3884 s
+   PASS  bench        17 of 17 items passed, 6158 s
+   PASS  slack        72 of 72 items passed, 6171 s
+   PASS  coverage     3 of 3 items passed, 6346 s
+   PASS  ir           2 of 2 items passed, 8020 s
+   PASS  routing      6 of 6 items passed, 8155 s
+   PASS  gatesim      24 of 24 items passed, 10434 s
+   PASS  drc          3 of 3 items passed, 10932 s
+   PASS  mutants      2 of 2 items passed, 11349 s
+   PASS  sdc          40 of 40 items passed, 11774 s
+   PASS  goals        11 of 11 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS sae_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Coverage read 96.8% of lines and 96.4% of branches, and the mutants 100%
+(30 of 30) and 80% (16 of 20 control).
+
 
 Figures
 -------
