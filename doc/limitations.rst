@@ -37,7 +37,7 @@ Static drop
 -----------
 
 The hand-off report at 1.25 times the workload's power (``make ir-report``)
-reads 1.93% on VDD and 2.14% on VSS. Sign-off's figures at the workload's
+reads 1.94% on VDD and 2.14% on VSS. Sign-off's figures at the workload's
 power, scaled by 1.25, read lower, 1.52% and 1.93%. Both analyses get the
 same instance powers and feed points, and both are under the 3% limit. The
 difference lies in the two tools' solvers (run record *Hand-off views*,

@@ -334,6 +334,51 @@ the placed standard-cell and macro area.
      - 0
      - 0
      - 12,824 (sign-off cell area, macros out)
+   * - `Release 1.4 <eco2.rst>`_, clean checkout, ``make signoff SIGNOFF_RECORD=--release`` (second attempt)
+     - c150e5d
+     - rebuilt to 1.3's DEF and the change 2 DEF again; lock failed on both levels, since the lock had gained the limits of a third metal-only change, so the run was stopped after 19 checks passed
+     - +75.4 (sign-off, SS)
+     - 0
+     - +5.8 (sign-off, FF)
+     - 0
+     - 0
+     - 12,824 (sign-off cell area, macros out)
+   * - `Release 1.4 <eco2.rst>`_, ``signoff run signoff/sae_eco2.toml --release`` and ``make eco-checks`` on the build of that checkout
+     - adf975a (c150e5d with the third limits file)
+     - SIGNOFF PASS sae_eco2 (30 passed, record 21 of 21), every own check of the change passed, IR at 1.25x 1.93% / 2.14%; ``sae`` not run again, its layout being 1.3's
+     - +75.4 (sign-off, SS)
+     - 0
+     - +5.8 (sign-off, FF)
+     - 0
+     - 0
+     - 12,824 (sign-off cell area, macros out)
+   * - `Release 1.5 <release-1.5.rst>`_, first layout, 4 threads
+     - 055d4a6 (before the status path bound)
+     - GDS, sign-off slack and electrical passed; not kept, since the constraints changed
+     - +64.4 (sign-off, SS)
+     - 0
+     - +2.9 (sign-off, FF)
+     - 3 (global route)
+     - 0
+     - n/a
+   * - `Release 1.5 <release-1.5.rst>`_, record build, ``signoff run signoff/sae.toml --only bench,size,placement,routing,power,slack,constrained,exceptions,goals --record``
+     - b007b59 (records committed in 0fe4839)
+     - GDS, nine checks passed, records written; every own check passed
+     - +35.3 (sign-off, SS)
+     - 0
+     - +3.9 (sign-off, FF)
+     - 1 (global route)
+     - 0
+     - 12,863 (sign-off cell area, macros out)
+   * - `Release 1.5 <release-1.5.rst>`_, clean checkout, ``make signoff SIGNOFF_RECORD=--release``
+     - 0fe4839
+     - built to the record build's DEF (9b1279f3...), whole sign-off with the release bars (SIGNOFF PASS sae, 29 passed, record 21 of 21); the make recipe was stopped by a mistaken kill, so the own checks (all passed) and the IR report at 1.25x (1.94% / 2.14%) were run again on the same build
+     - +35.3 (sign-off, SS)
+     - 0
+     - +3.9 (sign-off, FF)
+     - 1 (global route)
+     - 0
+     - 12,863 (sign-off cell area, macros out)
 
 Other records
 -------------
