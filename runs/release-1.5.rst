@@ -267,6 +267,9 @@ CI
 1.4's release run, passed all five lines in 2,337 s. The longest line was
 the unit benches, the random-start bench and the clock gate mutants, at
 4 threads on a loaded machine. Proofs: 18 of 18 as expected.
+On a clean clone of 05f2c02, with the machine otherwise idle, it passed in
+1,676 s (benches 1,676 s, proofs 1,317 s, layout 1,135 s, four-state 82 s,
+sign-off's lock and design 13 s).
 
 Left open
 ---------
