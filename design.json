@@ -76,7 +76,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=burst",
+      "+test=burst +then=reset_events",
       "+test=memport",
       "+test=races",
       "+test=forwarding",

@@ -964,6 +964,7 @@ module sae_tb;
   `include "sae_tb_bist_order.svh"
   `include "sae_tb_tport_third.svh"
   `include "sae_tb_writes.svh"
+  `include "sae_tb_events.svh"
 
   // watchdog and verdict
 

@@ -1918,6 +1918,7 @@ task automatic run_test(input string test);
     "tport_review3": test_tport_review3();
     "reload_writes": test_reload_writes();
     "status_writes": test_status_writes();
+    "reset_events":  test_reset_events();
     default:         report_error($sformatf("unknown test %s", test));
   endcase
 endtask
