@@ -562,6 +562,50 @@ bench-window8:
 	    fi; \
 	done; exit $$failed
 
+# The one-line faults of tests/cases/bench_faults.txt, each on a copy of its RTL file, through the
+# top-level bench in the four-state simulator. A fault is caught when the run finishes and prints
+# its case as failed. The target fails on a fault that is not caught, on a run that does not
+# finish, and on a list line that does not match the RTL (tests/bench_faults.py).
+BENCH_FAULTS := $(BUILD)/bench_faults
+FAULT_LIST ?= tests/cases/bench_faults.txt
+
+.PHONY: bench-faults
+bench-faults:
+	@rm -rf $(BENCH_FAULTS) && mkdir -p $(BENCH_FAULTS)
+	@count=$$($(PYTHON_EXE) tests/bench_faults.py count $(FAULT_LIST)) || exit 1; \
+	failed=0; \
+	for n in $$(seq 1 $$count); do \
+	    dir=$(BENCH_FAULTS)/fault$$n; \
+	    if ! $(PYTHON_EXE) tests/bench_faults.py apply $(FAULT_LIST) $$n $$dir; then \
+	        echo "FAIL fault $$n of $(FAULT_LIST) does not apply"; failed=1; continue; \
+	    fi; \
+	    file=$$(cat $$dir/file); where=$$(cat $$dir/where); plusargs=$$(cat $$dir/plusargs); case=$$(cat $$dir/case); \
+	    rtl="$$(for f in $(RTL); do [ $$f = $$file ] || echo $$f; done) $$dir/$$(basename $$file)"; \
+	    $(call simulate_copy_bench,$$rtl,model/sae_model_pkg.sv,$$plusargs,$$dir/bench.log) < /dev/null; \
+	    if ! grep -qE '^BENCH (PASS|FAIL)$$' $$dir/bench.log; then \
+	        echo "FAIL fault $$n at $$where: the bench did not finish ($$dir/bench.log)"; failed=1; \
+	    elif grep -qxF "NOTE $$case: failed" $$dir/bench.log && grep -qx 'BENCH FAIL' $$dir/bench.log; then \
+	        echo "CAUGHT fault $$n at $$where by '$$case' ($$plusargs)"; \
+	    else \
+	        echo "FAIL fault $$n at $$where is not caught by '$$case' ($$dir/bench.log)"; failed=1; \
+	    fi; \
+	done; exit $$failed
+
+# make bench-faults on the bad inputs of tests/cases/bench_faults_bad.txt, each of which it must
+# report as a failure
+.PHONY: test-bench-faults
+test-bench-faults:
+	@log=$(BUILD)/bench_faults_bad.log; \
+	if $(MAKE) --no-print-directory BENCH_FAULTS=$(BUILD)/bench_faults_bad FAULT_LIST=tests/cases/bench_faults_bad.txt bench-faults > $$log 2>&1; then \
+	    cat $$log; echo "FAIL make bench-faults passed its bad inputs"; exit 1; \
+	fi; \
+	count=$$($(PYTHON_EXE) tests/bench_faults.py count tests/cases/bench_faults_bad.txt) || exit 1; \
+	failed=0; \
+	for n in $$(seq 1 $$count); do \
+	    if grep -q "^FAIL fault $$n " $$log; then echo "PASS bad input $$n: $$(grep "^FAIL fault $$n " $$log)"; \
+	    else echo "FAIL bad input $$n was not reported as a failure ($$log)"; failed=1; fi; \
+	done; exit $$failed
+
 # CI: five lines of work run side by side, each with its share of the
 # machine's threads and its own log. Every line runs to its end, and the
 # logs are printed in turn once all have ended.
@@ -597,7 +641,8 @@ ci-benches:
 ci-four-state:
 	$(call ci_line,$@,$(MAKE) -j1 bench-four-state && $(MAKE) -j1 bench-tport-reset && $(MAKE) -j1 bench-tport-review \
 	    && $(MAKE) -j1 bench-tport-review2 && $(MAKE) -j1 bench-tport-bist-order && $(MAKE) -j1 bench-sync-late \
-	    && $(MAKE) -j1 bench-tport-review3 && $(MAKE) -j1 bench-window8)
+	    && $(MAKE) -j1 bench-tport-review3 && $(MAKE) -j1 bench-window8 \
+	    && $(MAKE) -j1 bench-faults && $(MAKE) -j1 test-bench-faults)
 
 ci-proofs:
 	$(call ci_line,$@,$(MAKE) -j1 PROOF_JOBS=6 proofs)
