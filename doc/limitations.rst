@@ -269,6 +269,21 @@ write made while the core is still in reset. That a descriptor reloaded after
 a write during the reload itself takes the new word is not checked by the
 top-level bench.
 
+Event strobes at a core reset
+-----------------------------
+
+The ingress and the map register their event strobes, and the register
+block registers every event once more before its counters. test=reset_events
+takes a framing drop, an empty packet and a packet data beat in the last
+cycle before a core reset and then checks every counter, which catches the
+ingress's three strobes and the register block's event register without
+their reset values (design review G60; ``make bench-faults`` keeps the first
+in CI). The map's two drop strobes (disabled descriptor, out of bounds) have
+no such case, since no test places a window's mapping in that cycle. Without
+their reset values they start unknown at power-up, and the four-state runs
+read their counters as unknown; that was seen in one probe run of
+test=burst with test=reset_events for each of the two, which was not kept.
+
 Hand-off views
 --------------
 

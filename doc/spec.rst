@@ -1946,13 +1946,18 @@ keeps its side of them. The ``test`` plusarg selects the run.
    * - test=status_writes
      - A STATUS write answered OKAY in core reset and in the tag walk, where
        BIST_FAIL, counter and CTRL writes answer SLVERR
+   * - test=reset_events
+     - A core reset in a back-to-back stream of data beats with no packet
+       open, of empty packets, and of data beats of an open packet, each
+       with a beat taken in the last cycle before ``rx_tready`` falls, then
+       every event counter against the reference model
 
-Sign-off takes at most twelve runs, so five of them chain a second test with
+Sign-off takes at most twelve runs, so six of them chain a second test with
 ``+then=TEST``, which starts after every reset has been pulsed at its minimum
-length: test=tport_reset follows test=reset_domains, test=tport_review
-follows test=reset_all, test=tport_review2 follows test=reset_core,
-test=reload_writes follows test=registers, and test=status_writes follows
-test=reset_sweep.
+length: test=reset_events follows test=burst, test=tport_reset follows
+test=reset_domains, test=tport_review follows test=reset_all,
+test=tport_review2 follows test=reset_core, test=reload_writes follows
+test=registers, and test=status_writes follows test=reset_sweep.
 ``make bench-tport-reset``, ``make bench-tport-review``, ``make
 bench-tport-review2``, ``make bench-tport-review3`` and ``make
 bench-tport-bist-order`` run each alone, and fail on a failing case that
@@ -1989,6 +1994,17 @@ The bench cannot set ``SORT_WINDOW``, because sign-off's bench may not
 override a parameter of the block. ``make bench-window8`` therefore runs
 test=reload_writes and test=status_writes on copies of ``rtl/sae.v`` and the
 reference model with the window set to 8, and CI runs it too.
+
+``make bench-faults`` runs each one-line fault of
+``tests/cases/bench_faults.txt`` on a copy of its RTL file through the
+top-level bench in the four-state simulator, and fails unless the run
+finishes and prints the case that the list names as failed. The list holds
+the ingress's framing-drop strobe without its reset value, which only
+test=reset_events shows at the ports: the counter reads one more framing
+drop after the reset. ``make test-bench-faults`` runs the target on four bad
+inputs (a fault that changes no behaviour, a case that the fault does not
+fail, a line text and a line number that do not match the RTL), each of which
+it must report as a failure. CI runs both.
 
 The macro models take a stuck cell for the BIST runs: with
 ``+data_fault=NAME`` or ``+tag_fault=NAME``, every macro whose instance path

@@ -390,6 +390,8 @@ These records have no row in the table, because they made no new layout:
 - `BIST start race in the bench <bench-race.rst>`_
 - `Capture simulation of the final netlist <capture.rst>`_
 - `Surviving mutants <mutants.rst>`_ and their proofs
+- `Event counters across a core reset <reset-events.rst>`_: test=reset_events
+  and the one-line fault that it finds
 - `Release 1.1 review <release-1.1-review.rst>`_: SLVT cells, the worst setup
   path and the phase of cfg_clk
 

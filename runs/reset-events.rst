@@ -1,0 +1,84 @@
+Event counters across a core reset
+==================================
+
+A one-line fault of the RTL passed every test that CI ran on commit d5b7a47:
+the ingress's framing-drop strobe with its reset value left out
+(``rtl/sae_ingress.v``, line 116, ``ev_drop_framing <= 1'b0;`` made an
+empty statement). The RTL is unchanged. This record gives why no test saw
+the fault, the test that now does, and the runs made with it on commit
+ff0c886 (design review G60).
+
+What the fault does
+-------------------
+
+The strobe is a register that is 1 in the cycle after the ingress drops a
+data beat that came with no packet open. The register block registers it
+once more, and the count CNT_DROP_FRAMING adds it. Without its reset value
+the strobe keeps its last value while the core is in reset. When a drop is
+taken in the last cycle before the reset reaches the core, the strobe holds
+1 through the reset, the register block takes it in the first cycle after,
+and the counter, which the reset cleared, counts one drop that came before
+the reset.
+
+No test took a framing drop in that cycle. At power-up the fault does not
+show either: the core's reset synchronizer puts out an unknown value at the
+first ``core_clk`` edge, the strobe's process then takes its else branch and
+loads 0, since no beat is offered, and only then does the reset reach it. A
+probe of a four-state run on the copy with the fault read the strobe as
+unknown before the first edge and as 0 just after it, with the
+synchronizer's output still unknown.
+
+The test
+--------
+
+test=reset_events (``tb/sae_tb_events.svh``) has three cases. Each offers a
+stream of 48 beats of one kind back to back, starts a 16-cycle core reset
+after 16 of them are taken, and keeps only the beat offered across the
+reset. The kinds are data beats with no packet open (framing drops), headers
+of empty packets, and data beats of one open packet on a descriptor that is
+never programmed and so stays disabled, which keeps the memory lines out of
+it. Each case first checks its own premise: a beat was taken in the cycle
+before ``rx_tready`` fell and another was offered across the reset. Then it
+reads all nine counters against the reference model, which counts only
+what comes after the reset. Sign-off takes at most twelve bench runs, so the
+test runs chained after test=burst.
+
+Runs
+----
+
+All on the four-state simulator unless named otherwise, with the bench's
+seed 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``+test=reset_events`` on the RTL
+     - BENCH PASS, 3 of 3 cases met; after each reset the reference
+       counts one framing drop, one packet and one framing drop (the beat
+       offered across the reset)
+   * - the same on a copy with the fault
+     - BENCH FAIL, first case failed: ``read 030: 00000002, expected
+       00000001``; the other two met
+   * - the same on copies with ``ev_pairs`` and ``ev_packet`` without their
+       reset values (probe runs, not kept)
+     - BENCH FAIL in the third case (CNT_PAIRS 4 against 0) and in the
+       second case (CNT_PACKETS 2 against 1)
+   * - the same on the RTL with the stream offered at 50% valid, a bad input
+       of the premise check (the test file edited for the run and restored)
+     - BENCH FAIL, all three cases failed their premise
+   * - ``make bench-faults``
+     - CAUGHT fault 1 at ``rtl/sae_ingress.v:116`` by the framing-drop case
+   * - ``make test-bench-faults``
+     - all four bad inputs reported as failures
+   * - ``make bench-four-state``
+     - all 12 runs of sign-off's bench list passed, the burst run with
+       test=reset_events chained
+   * - ``make gate-mutants`` (the bench in Verilator, 4 threads)
+     - 110 of 112 caught, the two listed survivors only; every bench run
+       passed with no mutant on
+   * - ``signoff run signoff/sae.toml --only bench -j 6``
+     - PASS bench, 17 of 17 items, 833 s; figures
+       ``bench_reset_events_cases_missed=0``,
+       ``bench_updates_per_cycle=2.714``, ``bench_burst_beats_per_cycle=1``

@@ -31,6 +31,12 @@ release run on adf975a (`runs/eco2.rst`, section *Sign-off*). The figures
 below are release 1.5's (`runs/release-1.5.rst`). `signoff/pending` is
 empty.
 
+Since release 1.5 the bench has test=reset_events, which finds the
+ingress's framing-drop strobe without its reset value, a one-line fault
+that passed every earlier test (design review G60), and `make bench-faults`
+keeps that fault in CI. The RTL and the layout are release 1.5's; the test's
+runs on ff0c886 are in `runs/reset-events.rst`.
+
 ## Targets
 
 An asterisk marks an estimate that rests on the SRAMs' typical-only,
@@ -60,6 +66,7 @@ powerless abstracts.
 | Testbench coverage, lines and branches | >= 90% | 96.9%, 96.7% | sign-off coverage |
 | Test port cases missed, test=tport_reset, tport_review and tport_review2 | 0 | 0 of 17, 0 of 91, 0 of 46 | sign-off bench, goals |
 | Register port after resets, test=reload_writes and test=status_writes | pass | pass (9 and 2 cases) | sign-off bench |
+| Event counters after a core reset in a stream of events, test=reset_events | pass | pass (3 cases) on ff0c886, not in release 1.5's run (`runs/reset-events.rst`) | sign-off bench |
 | Mutants caught, all / control | >= 85% / 70% | 100% / 80% | sign-off mutants |
 
 ## Building
@@ -74,7 +81,7 @@ sign-off. Only its `SIGNOFF PASS` counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI test, which CI runs on every landing, in five lines side by side with their logs in `build/ci`: sign-off's lock and design checks, the unit benches, the top-level bench from a random start state and in the four-state simulator, the test port tests, the synchronizer-model runs and G38's cases, the register port tests with `SORT_WINDOW` 8 (`make bench-window8`), the clock gate mutants, the mutant proofs, and the flow through detailed placement with its checks, its equivalence proof, the placed-design check, sign-off's early checks and the bad inputs of the metal-change stages. Sign-off's bench, coverage and mutant checks run in `make signoff`: on a clean clone of 9e2102d they took 2,840 s of CI's 2,841 s (`runs/eco2.rst`, section *CI*) |
+| `make test` | the CI test, which CI runs on every landing, in five lines side by side with their logs in `build/ci`: sign-off's lock and design checks, the unit benches, the top-level bench from a random start state and in the four-state simulator, the test port tests, the synchronizer-model runs and G38's cases, the register port tests with `SORT_WINDOW` 8 (`make bench-window8`), the one-line RTL faults that the bench must catch with their bad inputs (`make bench-faults`, `make test-bench-faults`), the clock gate mutants, the mutant proofs, and the flow through detailed placement with its checks, its equivalence proof, the placed-design check, sign-off's early checks and the bad inputs of the metal-change stages. Sign-off's bench, coverage and mutant checks run in `make signoff`: on a clean clone of 9e2102d they took 2,840 s of CI's 2,841 s (`runs/eco2.rst`, section *CI*) |
 | `make place` | synthesis, floorplan, scan flip-flops, taps, power grid, placement and scan stitching |
 | `make handoff` | clock trees, routing, ECO, fillers and the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) |
 | `make signoff` | everything above from a clean checkout, sign-off (`signoff/sae.toml`) with the own checks beside it, and the IR report at 1.25 times power |
@@ -143,6 +150,10 @@ Each item is given in full in `doc/limitations.rst` with its run record.
   test mode is not described (G36). G54's held status word with a
   handshake is not in release 1.5, whose base layers were made for G56 to
   G59 alone, and BUSY against BIST_BUSY keeps the bound without latency.
+- **Event counters.** test=reset_events takes an event of each ingress
+  strobe in the last cycle before a core reset; the map's two drop strobes
+  have no such case, and their reset faults show only as unknown counts
+  from power-up in the four-state runs.
 - **Register port.** A descriptor word written during the reload itself is
   checked by the top-level bench only on a disabled descriptor, since its
   model does not follow the reload order.
