@@ -70,8 +70,8 @@ test=status_writes run chained in sign-off's bench list, and ``make
 bench-window8`` runs them again with ``SORT_WINDOW`` 8 on copies of the top
 and the reference model.
 
-Row G60 comes from one-line faults of the RTL run against the CI tests. It
-needs no RTL change, and ``make bench-faults`` keeps the fault in CI.
+Row G60 is a gap in the tests, not in the design: the RTL is unchanged,
+and ``make bench-faults`` runs the fault in CI.
 
 The bank pipeline model and the memory port model are the two Murphi models
 that ``make model`` runs. Testbench runs are named by their ``test`` plusarg.
@@ -1364,15 +1364,15 @@ that ``make model`` runs. Testbench runs are named by their ``test`` plusarg.
        since scan stitching became a stage of its own.
      - ``make ir`` on release 1.5's build.
    * - G60
-     - The ingress's framing-drop strobe without its reset value passes
-       every CI test. A data beat with no packet open, taken in the last
-       cycle before ``core_rst_n`` reaches the core, then counts in
-       CNT_DROP_FRAMING after the reset, which clears every other count.
+     - The ingress's framing-drop strobe without its reset value. A data
+       beat with no packet open, taken in the last cycle before
+       ``core_rst_n`` reaches the core, then counts in CNT_DROP_FRAMING
+       after the reset, which clears every other count.
      - low
-     - No RTL change: the RTL resets the strobe. No test took a framing
-       drop in that cycle, and at power-up the strobe loads 0 while the
-       reset synchronizer's output is still unknown, so the four-state runs
-       do not show the fault either.
+     - No RTL change: the RTL resets the strobe. The fault shows at the
+       ports only when a framing drop is taken in that cycle. At power-up
+       the strobe loads 0 while the reset synchronizer's output is still
+       unknown, so a run from power-up does not show it.
      - test=reset_events (3 cases: a framing drop, an empty packet and a
        packet data beat in the last cycle before a core reset, then every
        counter), chained after test=burst in sign-off's bench list. Its

@@ -1,12 +1,14 @@
 Event counters across a core reset
 ==================================
 
-A one-line fault of the RTL passed every test that CI ran on commit d5b7a47:
-the ingress's framing-drop strobe with its reset value left out
-(``rtl/sae_ingress.v``, line 116, ``ev_drop_framing <= 1'b0;`` made an
-empty statement). The RTL is unchanged. This record gives why no test saw
-the fault, the test that now does, and the runs made with it on commit
-ff0c886 (design review G60).
+The fault of this record is the ingress's framing-drop strobe with its reset
+value left out (``rtl/sae_ingress.v``, line 116, ``ev_drop_framing <=
+1'b0;`` made an empty statement). The twelve runs of commit d5b7a47's
+sign-off bench list all pass with it in the four-state simulator (table
+below); the other CI tests were not run with it. The RTL is unchanged. This
+record gives why only a framing drop in one cycle shows the fault, the test
+that takes one, and the runs made with it on commit ff0c886 (design review
+G60).
 
 What the fault does
 -------------------
@@ -20,13 +22,13 @@ taken in the last cycle before the reset reaches the core, the strobe holds
 and the counter, which the reset cleared, counts one drop that came before
 the reset.
 
-No test took a framing drop in that cycle. At power-up the fault does not
-show either: the core's reset synchronizer puts out an unknown value at the
-first ``core_clk`` edge, the strobe's process then takes its else branch and
-loads 0, since no beat is offered, and only then does the reset reach it. A
-probe of a four-state run on the copy with the fault read the strobe as
-unknown before the first edge and as 0 just after it, with the
-synchronizer's output still unknown.
+Only a run that takes a framing drop in that cycle and then reads the
+counter shows the fault. At power-up it does not show either: the core's
+reset synchronizer puts out an unknown value at the first ``core_clk`` edge,
+the strobe's process then takes its else branch and loads 0, since no beat
+is offered, and only then does the reset reach it. A probe of a four-state
+run on the copy with the fault read the strobe as unknown before the first
+edge and as 0 just after it, with the synchronizer's output still unknown.
 
 The test
 --------
@@ -54,6 +56,8 @@ seed 1.
 
    * - Run
      - Result
+   * - the twelve runs of d5b7a47's bench list on a copy with the fault
+     - BENCH PASS in all twelve
    * - ``+test=reset_events`` on the RTL
      - BENCH PASS, 3 of 3 cases met; after each reset the reference
        counts one framing drop, one packet and one framing drop (the beat

@@ -31,11 +31,12 @@ release run on adf975a (`runs/eco2.rst`, section *Sign-off*). The figures
 below are release 1.5's (`runs/release-1.5.rst`). `signoff/pending` is
 empty.
 
-Since release 1.5 the bench has test=reset_events, which finds the
-ingress's framing-drop strobe without its reset value, a one-line fault
-that passed every earlier test (design review G60), and `make bench-faults`
-keeps that fault in CI. The RTL and the layout are release 1.5's; the test's
-runs on ff0c886 are in `runs/reset-events.rst`.
+Head adds to release 1.5 only bench and test changes: test=reset_events
+checks every event counter after a core reset that comes in a stream of
+events, and `make bench-faults` runs the ingress's framing-drop strobe
+without its reset value, which only that test shows at the ports (design
+review G60). The RTL and the layout are release 1.5's; the test's runs on
+ff0c886 are in `runs/reset-events.rst`.
 
 ## Targets
 
