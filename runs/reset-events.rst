@@ -86,3 +86,19 @@ seed 1.
      - PASS bench, 17 of 17 items, 833 s; figures
        ``bench_reset_events_cases_missed=0``,
        ``bench_updates_per_cycle=2.714``, ``bench_burst_beats_per_cycle=1``
+   * - ``signoff run signoff/sae.toml --only coverage,mutants -j 8``
+     - PASS coverage, 3 of 3 items, 910 s: 96.85% of lines and 96.70% of
+       branches (release 1.5's run: 96.9% and 96.7%). PASS mutants, 2 of 2
+       items, 1,112 s: 100% of all mutants (30 of 30) and 85% of control
+       mutants (17 of the 20 not found equivalent, 4 of them by a hung run).
+       Three control mutants survive, the lane tail enable, the bank's
+       tag chip enable and the map gate's reset term; sign-off's own proof
+       decided the window's ``spill`` mutant equivalent in this run, which it
+       does in some runs and not in others. The run that holds
+       test=reset_events is credited with two mutants of the other draw and
+       no control mutant, so the rise from release 1.5's 80% is not traced
+       to the new test; release 1.5's verdict of each mutant was not kept
+   * - CI (``.ci/run``) on a clean clone of 14705de, with an empty HOME
+     - passed in 1,192 s, the clock gate mutants' line the longest; the
+       four-state line ran ``make bench-faults`` (fault 1 caught) and ``make
+       test-bench-faults`` (4 of 4 bad inputs reported) in its 76 s
