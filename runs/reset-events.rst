@@ -99,6 +99,7 @@ seed 1.
        no control mutant, so the rise from release 1.5's 80% is not traced
        to the new test; release 1.5's verdict of each mutant was not kept
    * - CI (``.ci/run``) on a clean clone of 14705de, with an empty HOME
-     - passed in 1,192 s, the clock gate mutants' line the longest; the
-       four-state line ran ``make bench-faults`` (fault 1 caught) and ``make
+     - passed in 1,192 s, the line of the unit benches, the random-start
+       bench and the clock gate mutants the longest; the four-state line
+       ran ``make bench-faults`` (fault 1 caught) and ``make
        test-bench-faults`` (4 of 4 bad inputs reported) in its 76 s
