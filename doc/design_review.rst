@@ -1378,4 +1378,5 @@ that ``make model`` runs. Testbench runs are named by their ``test`` plusarg.
        counter), chained after test=burst in sign-off's bench list. Its
        first case fails on the fault (CNT_DROP_FRAMING reads 2 where 1 is
        counted after the reset). ``make bench-faults`` in CI runs the fault
-       and needs that case to fail.
+       and needs that case to fail, and sign-off plants it as a fault of
+       its own that the run must fail.

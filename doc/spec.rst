@@ -2005,6 +2005,10 @@ drop after the reset. ``make test-bench-faults`` runs the target on four bad
 inputs (a fault that changes no behaviour, a case that the fault does not
 fail, a line text and a line number that do not match the RTL), each of which
 it must report as a failure. CI runs both.
+Sign-off plants the same fault from
+``tests/faults/ingress_drop_framing_reset.patch`` and needs the bench run
+that holds test=reset_events to fail on it, and one of its goals holds
+``bench_reset_events_cases_missed`` at 0.
 
 The macro models take a stuck cell for the BIST runs: with
 ``+data_fault=NAME`` or ``+tag_fault=NAME``, every macro whose instance path

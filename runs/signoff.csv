@@ -1,6 +1,7 @@
 name,figure,value
 sae,bench_burst_beats_per_cycle,1
 sae,bench_cycles,566
+sae,bench_reset_events_cases_missed,0
 sae,bench_tport_reset_cases_missed,0
 sae,bench_tport_review2_cases_missed,0
 sae,bench_tport_review_cases_missed,0

@@ -85,3 +85,14 @@ reason = "the test port's synchronized reset reaches core_clk as its in-reset fl
 [[goal]]
 figure = "bench_tport_reset_cases_missed"
 max = 0
+
+# No case of test=reset_events may fail (design review G60).
+[[goal]]
+figure = "bench_reset_events_cases_missed"
+max = 0
+
+# The ingress's framing-drop strobe without its reset value (design review
+# G60) must fail the bench run that holds test=reset_events.
+[[fault]]
+patch = "tests/faults/ingress_drop_framing_reset.patch"
+fails = "bench:run/test=burst,then=reset_events"
