@@ -103,3 +103,34 @@ seed 1.
        bench and the clock gate mutants the longest; the four-state line
        ran ``make bench-faults`` (fault 1 caught) and ``make
        test-bench-faults`` (4 of 4 bad inputs reported) in its 76 s
+
+Sign-off of head
+----------------
+
+A clean clone of 3b9aced built through ``make signoff SIGNOFF_JOBS=12`` to
+the DEF of release 1.5 byte for byte (sha256 9b1279f3...). Its sign-off run
+passed every check but record, which failed on
+``bench_reset_events_cases_missed``, a figure that ``runs/signoff.csv`` did
+not hold yet. ``signoff run signoff/sae.toml --only bench,faults,goals
+--record -j 8`` then wrote that figure (the other six bench figures kept
+their values; goals could not run, with no layout figures in a run of
+three checks) and passed the new planted fault in 1,898 s. Commit fcc3254
+holds the record, the fault and a goal of 0 missed cases.
+
+``make signoff SIGNOFF_JOBS=12`` on fcc3254, with the build of 3b9aced,
+whose flow stages were all up to date::
+
+   PASS  bench        17 of 17 items passed, 2332 s
+   PASS  coverage     3 of 3 items passed, 2429 s
+   PASS  mutants      2 of 2 items passed, 3143 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  faults       1 of 1 items passed, 2194 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS sae: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Every other check passed as in release 1.5's run, lock included, with the
+same figures: setup +35.3 ps at SS, hold +3.9 ps at FF, power 65.69 mW,
+wire 619,310 um, 59,978 cells from synthesis. Coverage read 96.85% of lines
+and 96.70% of branches, the mutants 100% and 85% of control mutants. The
+own checks beside it passed, and the drop at 1.25 times power read 1.94% on
+VDD and 2.14% on VSS. This is a normal run, not a release run.

@@ -35,8 +35,10 @@ Head adds to release 1.5 only bench and test changes: test=reset_events
 checks every event counter after a core reset that comes in a stream of
 events, and `make bench-faults` runs the ingress's framing-drop strobe
 without its reset value, which only that test shows at the ports (design
-review G60). The RTL and the layout are release 1.5's; the test's runs on
-ff0c886 are in `runs/reset-events.rst`.
+review G60), and sign-off plants that fault too. The RTL and the layout are
+release 1.5's. `make signoff` on fcc3254 ended with `SIGNOFF PASS sae` (30
+passed, faults and record 22 of 22 among them) on a layout byte-equal to
+release 1.5's; the test's runs are in `runs/reset-events.rst`.
 
 ## Targets
 
@@ -67,7 +69,7 @@ powerless abstracts.
 | Testbench coverage, lines and branches | >= 90% | 96.9%, 96.7% | sign-off coverage |
 | Test port cases missed, test=tport_reset, tport_review and tport_review2 | 0 | 0 of 17, 0 of 91, 0 of 46 | sign-off bench, goals |
 | Register port after resets, test=reload_writes and test=status_writes | pass | pass (9 and 2 cases) | sign-off bench |
-| Event counters after a core reset in a stream of events, test=reset_events | pass | pass (3 cases) on ff0c886, not in release 1.5's run (`runs/reset-events.rst`) | sign-off bench |
+| Event counters after a core reset in a stream of events, test=reset_events | pass | pass (3 cases) on fcc3254, not in release 1.5's run (`runs/reset-events.rst`) | sign-off bench, goals |
 | Mutants caught, all / control | >= 85% / 70% | 100% / 80% | sign-off mutants |
 
 ## Building
