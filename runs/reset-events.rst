@@ -134,3 +134,6 @@ wire 619,310 um, 59,978 cells from synthesis. Coverage read 96.85% of lines
 and 96.70% of branches, the mutants 100% and 85% of control mutants. The
 own checks beside it passed, and the drop at 1.25 times power read 1.94% on
 VDD and 2.14% on VSS. This is a normal run, not a release run.
+
+CI (``.ci/run``) passed in 1,319 s on a clean clone of ccc8228 with an
+empty HOME.
